@@ -1,0 +1,429 @@
+alresford-tbf interface
+=======================
+
+The block has three interfaces: the carrier from the modem on ``clk_core``, eight element ports on ``clk_core``, and an
+APB4 slave on ``clk_apb``, which is asynchronous to ``clk_core``. This document gives what can be seen at the ports
+and registers, including the outcome wherever two requests meet on one address or resource. The arithmetic, the
+framing rules and the latency budget are in the *alresford-tbf specification*.
+
+
+Ports
+-----
+
+Every output is driven straight from a flop. Input and output delays are given against the clock named, as the
+largest external delay (the smallest is 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 30 10
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing budget
+     - Edge
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.0 ns (func), 10 ns (shift)
+     - south
+   * - ``rst_core_n``
+     - in
+     - 1
+     - none
+     - asynchronous, 1.0 ns to its synchronizer, low at least 5 ns
+     - south
+   * - ``clk_apb``
+     - in
+     - 1
+     -
+     - 5.0 ns (func), 10 ns (shift)
+     - south
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - none
+     - asynchronous, 1.0 ns to its synchronizer
+     - south
+   * - ``carrier_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - input 400 ps
+     - west
+   * - ``carrier_frame``
+     - in
+     - 1
+     - ``clk_core``
+     - input 400 ps
+     - west
+   * - ``carrier_i``
+     - in
+     - 12
+     - ``clk_core``
+     - input 400 ps
+     - west
+   * - ``carrier_q``
+     - in
+     - 12
+     - ``clk_core``
+     - input 400 ps
+     - west
+   * - ``elem_valid``
+     - out
+     - 8
+     - ``clk_core``
+     - output 500 ps
+     - east, below the keep-out
+   * - ``elem_frame``
+     - out
+     - 8
+     - ``clk_core``
+     - output 500 ps
+     - east, below the keep-out
+   * - ``elem_i``
+     - out
+     - 96
+     - ``clk_core``
+     - output 500 ps
+     - east, below the keep-out
+   * - ``elem_q``
+     - out
+     - 96
+     - ``clk_core``
+     - output 500 ps
+     - east, below the keep-out
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``clk_apb``
+     - input 2.0 ns
+     - south
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``clk_apb``
+     - input 2.0 ns
+     - south
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``clk_apb``
+     - input 2.0 ns
+     - south
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``clk_apb``
+     - input 2.0 ns
+     - south
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``clk_apb``
+     - input 2.0 ns
+     - south
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``clk_apb``
+     - output 2.5 ns
+     - south
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``clk_apb``
+     - output 2.5 ns
+     - south
+   * - ``scan_mode``
+     - in
+     - 1
+     - none
+     - static: 0 in func, 1 in shift
+     - south
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     - static: 0 in func, 1 in shift
+     - south
+   * - ``scan_in``
+     - in
+     - 16
+     - bits 14 to 0 ``clk_core``, bit 15 ``clk_apb``
+     - input 2.0 ns (shift), 200 ps (func)
+     - south
+   * - ``scan_out``
+     - out
+     - 16
+     - bits 14 to 0 ``clk_core``, bit 15 ``clk_apb``
+     - output 2.0 ns (shift), 200 ps (func)
+     - south
+
+Element port p uses ``elem_valid[p]``, ``elem_frame[p]``, and bits 12p+11 to 12p of ``elem_i`` and ``elem_q``. The
+chip's supplies reach the block on its M9 straps (VDD and VSS).
+
+
+Carrier
+-------
+
+The modem sends one carrier as 12-bit two's complement I/Q samples at 500 MS/s, one sample in every second cycle of
+``clk_core``. A cycle with ``carrier_valid`` high presents a sample. ``carrier_frame`` is asserted with the first new
+sample of each frame, every 128 samples, and is read only when ``carrier_valid`` is high. The first strobe after a
+core reset starts framing, and every 256 cycles after it the next strobe is expected.
+
+The rules that turn the stream into frames are the *Framing* rules of the specification. Their outcome at the ports
+is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Event
+     - Counted in
+     - Outcome at the element ports
+   * - Sample in the cycle after an accepted sample
+     - ERRORS rate errors
+     - sample and its strobe are dropped, the frames go on
+   * - Strobe while the region holds fewer than 128 samples
+     - ERRORS cadence errors
+     - a new region and frame start, unless the strobe comes too early (below); the short region's unwritten slots read
+       as zero
+   * - 129th sample without a strobe
+     - ERRORS missing strobes
+     - no frame for that region, so the ports show a gap of one frame
+   * - Strobe less than 256 cycles after the last frame read
+     - FRAMES dropped
+     - the frame is dropped, its samples still serve the next frame's old half
+   * - Samples before the first strobe after a core reset
+     - none
+     - discarded
+   * - A pair arriving too late for its read
+     - none
+     - the frame leaves on time, with unspecified content
+
+Every frame that is read leaves at every enabled port at the same latency. Nothing in the carrier stream can make a
+frame late, stall the pipeline or leave a control output unknown.
+
+
+Element ports
+-------------
+
+An enabled port shows each frame as 256 consecutive cycles with ``elem_valid`` high, bins in natural order 0 to 255.
+``elem_frame`` is high with bin 0 alone. ``elem_i`` and ``elem_q`` carry the rotator output of lane ``map[p]`` for
+that bin. In every cycle without a valid bin, and on a disabled port, ``elem_valid``, ``elem_frame``, ``elem_i`` and
+``elem_q`` are all low. At the nominal cadence the frames follow each other without a gap, so each enabled port is
+valid in every cycle and its frame marks are exactly 256 cycles apart.
+
+The latency from the strobe at the carrier pins to bin 0 at the element pins is at most 560 cycles, and is the same on
+every port and for every map. A frame appears on all enabled ports in the same cycles.
+
+The map and the port enables change only at a frame boundary, in the cycle in which bin 0 is presented to the
+crossbar, so every port sees whole frames from one lane. One lane can feed several ports.
+
+
+APB
+---
+
+The slave follows APB4. A transfer has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and one or more access
+cycles, and ends in the access cycle with ``apb_pready`` high. ``apb_pslverr`` is valid only in that cycle.
+``apb_prdata`` holds the read data in the last cycle of a read without an error, and is 0 in every other cycle.
+
+* ``apb_paddr`` is a byte address, and bits 1 and 0 are ignored.
+* A write with ``apb_pstrb`` other than 4'hF ends with an error and has no effect.
+* ``apb_pprot`` is ignored.
+* Registers local to the APB domain end the transfer in the first access cycle (no wait state).
+* A SLOPE access holds ``apb_pready`` low until the core answers, normally within a few tens of ``clk_apb`` cycles.
+* Any offset not listed below ends with an error, and a read there returns 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x54424601
+   * - 0x004
+     - CONFIG
+     - RO
+     - [3:0] ``LANES``, [7:4] ``PORTS`` (8)
+   * - 0x008
+     - CONTROL
+     - RW
+     - [7:0] port enable, [8] requested bank
+   * - 0x00C
+     - MAP
+     - RW
+     - lane of port p in [4p+3:4p]
+   * - 0x010
+     - STATUS
+     - RO, bit 4 W1C
+     - flags, below
+   * - 0x014
+     - FRAMES
+     - RO
+     - [15:0] frames started, [31:16] frames dropped, each modulo 2^16
+   * - 0x018
+     - ERRORS
+     - RO
+     - [7:0] cadence errors, [15:8] missing strobes, [23:16] rate errors, each modulo 256
+   * - 0x800 to 0xFFF
+     - SLOPE
+     - RW
+     - [23:10] slope, [9:0] offset
+
+CONTROL and MAP reset to 0, and every bit not listed reads 0. After an APB reset, STATUS bit 3 reads 1 until the
+first snapshot is acknowledged, and the status copy reads 0 until the core's next status arrives. A write to ID, CONFIG, FRAMES or
+ERRORS ends with an error and has no effect. A MAP write with any field of ``LANES`` or more ends with an error and
+has no effect.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - active bank
+     - bank committed for the latest frame
+   * - 1
+     - swap pending
+     - requested bank differs from the committed bank
+   * - 2
+     - core in reset
+     - the core domain is in reset, as seen through the synchronizer
+   * - 3
+     - snapshot pending
+     - the core has not yet acknowledged a snapshot taken after the last CONTROL or MAP write and the last core reset
+   * - 4
+     - core reset seen
+     - set by every core reset, cleared by writing 1; a reset in the cycle of the clearing write leaves it set
+
+Bits 0 and 1 and the counters are sent from the core through the status handshake and read from a copy in the APB
+domain that is a few ``clk_apb`` cycles old. One copy holds all of them, so FRAMES and ERRORS read in one transfer are
+from the same moment.
+
+Slope table access
+~~~~~~~~~~~~~~~~~~
+
+A SLOPE address holds {bank, group[3:0], lane[3:0]} in bits 10 to 2, so the entry of lane l in group g of bank b is
+at 0x800 + 0x400 b + 0x40 g + 4 l. A read returns {8'b0, slope, offset}. An entry that was never written reads as an
+undefined value, so software writes both banks before it uses them.
+
+A SLOPE access waits until the core has acknowledged a configuration snapshot taken after the last CONTROL or MAP write
+and after the last core reset, so that the core checks against the latest requested bank. It then ends with an error
+and no effect in these cases:
+
+* the lane is ``LANES`` or more;
+* a write goes to the committed bank or to the requested bank, which includes every write while a swap is pending;
+* the core is in reset, or in its release window, when the access starts;
+* the core enters reset while the access is outstanding. Such a write may already have been applied, and software
+  writes the entry again.
+
+Software loads the bank that is neither active nor requested, and then requests it through CONTROL.
+
+
+Colliding requests
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Slope read-modify-write against the group prefetch
+     - They share the slope table's single port. The prefetch has priority and the write takes cycles that the prefetch
+       leaves free, so frames are never disturbed. The write goes to a bank that is neither committed nor requested,
+       so no word that a frame reads ever changes. A slope read and a prefetch read of one word return the same data
+       in either order.
+   * - Slope write against a pending swap
+     - Refused with an error and no effect, because both banks are then committed or requested.
+   * - Slope write against a CONTROL write that requests its bank
+     - APB orders them. A write that completes before the CONTROL write is in the macro before the core sees the
+       request. A write after it waits for the new snapshot and is refused.
+   * - Bank request against the group-0 read
+     - The read of each frame's group-0 word commits the bank that the core holds at that cycle. A request that arrives
+       after it waits one frame. Because the request crosses clocks, the frame that first uses the new bank is
+       uncertain by one. Every frame is steered from one bank, and STATUS shows the swap done when bit 1 is 0.
+   * - Map or enable change against a frame
+     - Applied at the next frame boundary after the core receives the snapshot, uncertain by one frame. A frame in
+       progress finishes with the old map. MAP and CONTROL are separate writes, so they can take effect at different
+       boundaries, and the order between them is free.
+   * - Slope access against a core reset: before
+     - The core is seen in reset when the access starts: error, no effect.
+   * - Slope access against a core reset: during
+     - The access ends with an error when the APB side sees the reset. A write may already have been applied.
+   * - Slope access against a core reset: release window
+     - An access that starts while STATUS bit 2 still reads 1, until about three ``clk_apb`` cycles after
+       ``rst_core_n`` rises, ends with an error. A later access waits for a fresh snapshot and then completes normally.
+   * - STATUS bit 4 clear against a core reset
+     - The flag stays set.
+   * - Framing errors
+     - As listed under *Carrier*. Each error is counted once, and none delays a frame that is read.
+
+Two-port macros
+~~~~~~~~~~~~~~~
+
+In the FFT's three delay macros every loop, with the registers around the macro, is exactly as long as its delay L
+(128, 64, 32). Both addresses count modulo L, and the read address runs ahead of the write address by one plus the number of
+registers in the loop, so a read and a write never share an address in one cycle.
+
+In the reorder pair each macro holds one frame. The write address of bin k is word k/2 (rounded down), with the write
+mask on half k[0], and bin k arrives at position bitrev8(k). The read address runs through the words in natural order,
+starting 227 cycles after the frame's first write. A read and a write never meet on one word, and the next frame is
+written into the other macro.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - ``rst_core_n`` alone
+     - ``rst_apb_n`` alone
+   * - Carrier
+     - ignored while the core's synchronized reset is asserted; samples before the next strobe are discarded
+     - unaffected
+   * - Element ports
+     - valid, frame and data low from the cycle after the synchronized reset acts; disabled until a snapshot has arrived
+       and a frame boundary has passed
+     - unaffected until the snapshot of the defaults reaches the core, and every port disabled from the next frame
+       boundary after that
+   * - APB local registers
+     - unaffected; STATUS bit 2 reads 1 and bit 4 is set; the counters read 0 once the core's copy has been sent
+     - back to their defaults (every port disabled, bank request 0, map 0); ``apb_pready`` low while the synchronized
+       reset is asserted
+   * - SLOPE accesses
+     - error, as listed under *Slope table access*
+     - an outstanding access is abandoned, and a write may or may not have been applied
+
+The core's synchronized reset is released at the fourth rising ``clk_core`` edge after ``rst_core_n`` rises, and the
+APB domain's at the fourth rising ``clk_apb`` edge after ``rst_apb_n`` rises. The outcome of a transfer in the first
+cycle after each reset ends is:
+
+* ``rst_apb_n``: a transfer whose setup cycle is the first cycle after the pin rises waits with ``apb_pready`` low
+  until the synchronized reset is released, and then completes normally against the default registers. A transfer
+  whose setup cycle follows the release completes normally, with no wait state for a local register.
+* ``rst_core_n``, APB side: a SLOPE access in the first ``clk_apb`` cycle after the pin rises ends with an error. A
+  SLOPE access that starts in the first cycle after STATUS bit 2 returns to 0 waits for a fresh snapshot and then
+  completes normally. Local registers answer normally throughout.
+* ``rst_core_n``, carrier: a strobe sampled at the first rising edge after the synchronized reset is released opens a
+  region and starts a frame with a zero old half, like any first strobe after reset. A strobe presented in the first
+  cycle after the pin rises is ignored. Every transfer presented eight or more cycles after the pin rises is taken.
+
+The testbench drives reset pins away from the rising clock edges, so the release edges above are exact.

@@ -1,0 +1,820 @@
+alresford-tbf specification
+===========================
+
+alresford-tbf is the transmit beam steerer of the flat-panel satcom terminal chip. It takes one carrier from the
+modem, cuts it into 256-sample overlap-save frames, transforms each frame into 256 bins, multiplies every bin by a
+complex weight for each element lane and drives eight subarray ports. It runs at 1.0 GHz on ASAP7 and is hardened flat
+with seven SRAM macros and about 52,000 standard cells.
+
+Each port receives one 256-bin frame every 256 cycles, one bin per cycle, in natural bin order. The weights steer
+the beam with a phase that is linear in frequency across each group of 16 bins, so every lane applies its own true
+time delay to the wideband carrier. A programmable crossbar maps lanes to ports, so that a failed subarray can be
+served by a spare lane. Software reaches the slope tables, the map and the status over APB4 on its own clock.
+
+The ports, registers and the outcome of every collision seen at them are given in *alresford-tbf interface*.
+
+
+Data flow
+---------
+
+Samples enter on the west side and bins leave on the east side. Every unit in the core domain runs free: each
+register and delay line advances in every cycle, and the valid, first and index tags travel with the data. Nothing
+in the pipeline is ever stalled or enabled by valid, so a frame is always 256 consecutive valid cycles at every
+point, and a gap between frames only leaves invalid cycles between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Unit
+     - Modules
+     - Memory
+     - Function
+   * - Input buffer
+     - ``tbf_input_buffer``
+     - 256x64 single-port
+     - framing, sample packing, FFT read sequence
+   * - FFT
+     - ``tbf_fft``, ``tbf_fft_stage``, ``tbf_fft_twiddle``, ``tbf_fft_eighth_turn``
+     - 128x64, 64x64, 32x46 two-port
+     - 256-point radix-2^3 single-path delay feedback
+   * - Reorder
+     - ``tbf_reorder``
+     - two 128x64 two-port
+     - bit-reversed to natural order
+   * - Broadcast
+     - ``tbf_bin_broadcast``
+     -
+     - registered fan-out of each bin to the lanes
+   * - Weight generator
+     - ``tbf_weight_gen``, ``tbf_weight_lane``, ``tbf_slope_table``
+     - 64x256 single-port
+     - phase accumulation and quarter-wave table per lane
+   * - Rotators
+     - ``tbf_rotator``
+     -
+     - complex multiply, rounding and saturation per lane
+   * - Crossbar
+     - ``tbf_crossbar``
+     -
+     - lane-to-port map and output registers
+   * - Control
+     - ``tbf_apb``, ``tbf_regs``, ``tbf_cdc_handshake``
+     -
+     - APB4 slave, registers, crossings
+   * - Wrappers
+     - ``tbf_sram_*``, ``tbf_clock_gate``, ``tbf_sync``, ``tbf_reset_sync``
+     -
+     - macros, clock gate, synchronizers
+
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Value
+     - Note
+   * - Element lanes (``LANES``)
+     - 8
+     - 6 to 10 allowed, fixed at RTL freeze
+   * - Element ports (``PORTS``)
+     - 8
+     - fixed
+   * - Carrier sample
+     - 12-bit I/Q
+     - two's complement, one sample every second cycle
+   * - FFT data, bins
+     - 16-bit I/Q
+     - 17 bits after odd stages
+   * - Twiddles
+     - 14-bit
+     - tables in logic
+   * - Weight
+     - 8-bit I/Q
+     - 7 fraction bits
+   * - Slope entry
+     - 24 bits
+     - 14-bit slope, 10-bit offset, 10 entries in a 256-bit word
+   * - Element output
+     - 12-bit I/Q
+     - 192 data bits and 16 marks over eight ports
+   * - Standard cells
+     - about 52,000
+     - estimate before the first synthesis
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 34 22 16 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_input_buffer.u_ram``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - sample ring, two samples per word
+   * - ``u_fft.u_stage1.u_delay``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 128-sample feedback delay
+   * - ``u_fft.u_stage2.u_delay``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 64-sample feedback delay
+   * - ``u_fft.u_stage3.u_delay``
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 32-sample feedback delay
+   * - ``u_reorder.u_ram0``, ``u_reorder.u_ram1``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6 each
+     - frame buffers, two bins per word
+   * - ``u_weight_gen.u_slope_table.u_ram``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - two banks of 16 group words
+
+The seven macros cover 3,437 um2. Each wrapper holds its macro as ``u_macro``. Every macro input comes from a
+register placed beside the macro, and every macro output is registered beside it. The macros have typical-only
+Liberty views (218 ps clock to output, 50 ps setup), so every timing figure that involves a macro is an estimate.
+The project models each macro itself, because the kit's models are missing or have other ports. A two-port model
+returns an unknown word when one edge writes and reads the same address, and a single-port model returns an unknown
+word after a write.
+
+
+Units and pipelines
+-------------------
+
+Input buffer
+~~~~~~~~~~~~
+
+The carrier ports are registered on entry. Two accepted samples are packed into one 64-bit word, so the 256-word
+macro holds a ring of 512 samples in four regions of 64 words. The single
+port is shared by a four-cycle slot schedule that runs free from reset and is never re-anchored: one write slot, two
+read slots and one spare. A completed pair waits in a register for the next write slot. The FFT reads one sample per
+cycle, so each read slot returns the next two samples of the frame. The framing rules are given below under
+*Framing*.
+
+FFT
+~~~
+
+The FFT is a 256-point radix-2^3 single-path delay feedback pipeline with eight radix-2 stages. Stage s has a
+feedback delay of L = 128, 64, 32, 16, 8, 4, 2 and 1 samples. Stages 1 to 3 keep the delay in the 128x64, 64x64 and
+32x46 two-port macros, and stages 4 to 8 keep it in flops. Each feedback loop, with the registers around its macro,
+is exactly L cycles long. The read address therefore runs ahead of the write address by one plus the number of registers in
+the loop, modulo L, and no cycle reads and writes the same address of a macro. The rotations between stages have
+pipeline registers of their own, and the trivial rotations by -j are swaps and negations. The FFT's latency is 255
+cycles of delay plus its pipeline registers. Bins leave in bit-reversed order.
+
+Reorder
+~~~~~~~
+
+The two 128x64 macros alternate by frame. Bins k and k+1 (k even) share word k/2, and each bin is written into its
+half through the write mask. Bin k arrives at position bitrev8(k) of the frame. Reading in natural order starts
+exactly 227 cycles after the frame's first write. A start of 225 or 226 would, for some odd k, read word (k-1)/2 in
+the cycle in which bin k is written into it, so 227 is the first start at which reads and writes never meet on a
+word. The frame's last read ends 482 cycles after its first write, before the same macro takes the frame after next
+(512 cycles at the nominal cadence). The reorder also gives the bin index and frame mark exactly 8 cycles ahead of
+the bin (``ahead_*``) for the weight generator.
+
+Broadcast
+~~~~~~~~~
+
+The bin (32 bits), its index and the frame mark leave the reorder through one register at the source and one
+register copy for each pair of lanes (lanes 2k and 2k+1 share copy k), each copy placed with its lanes. Its latency
+is 2 cycles. Synthesis keeps the copies, which it would otherwise merge.
+
+Weight generator
+~~~~~~~~~~~~~~~~
+
+The slope table word of each group is read one group ahead into per-lane registers. The group-0 word of each frame
+is read when the frame mark arrives on the ``ahead_*`` tags, and that read commits the bank: it takes the core's
+current bank request, and every later group of the frame reads the committed bank. A request that arrives after that
+read waits for the next frame, so every frame is steered from one bank. Each lane accumulates its phase by adding the
+slope once per bin within the group and looks up its weight in a quarter-wave table. The weight is aligned with the
+broadcast bin at the rotator's input. The per-lane registers are clock-gated.
+
+A slope table access from APB is a read, or a read-modify-write of one lane's 24 bits in its group word, in cycles
+that the group reads leave free. The core refuses a write (no effect, error answer) when its bank is the committed
+bank or the requested bank, checked in the cycle that commits the write, and refuses a lane number of ``LANES`` or
+more. Reads of either bank are allowed. The core answers no access before it has received a configuration snapshot
+since its own reset.
+
+Rotator
+~~~~~~~
+
+Each lane multiplies the bin (16-bit I/Q) by its weight (8-bit I/Q). Each output component is one carry-save tree
+over the partial products of both of its products, with the rounding constant folded in, and one final adder. The
+result is rounded and saturated to 12 bits. The rotator has three register stages.
+
+Crossbar
+~~~~~~~~
+
+Port p takes lane ``map[p]`` when it is enabled, and one lane can feed several ports. The map and the enables in force
+change only in the cycle in which the lanes present bin 0, so every port sees whole frames from one lane. A disabled
+port, and an enabled port without a valid bin, drive valid, frame and data low. The crossbar has the same depth for
+every map, and its output registers are the last stage, placed at the east edge.
+
+Control
+~~~~~~~
+
+The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank) live in
+the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to the
+core continuously through a handshake, and the core applies the latest complete snapshot at frame boundaries. Status
+and counters come back through a second handshake and are read from their held copy in the APB domain. Slope table
+accesses cross as requests through a third handshake, answered by the core.
+
+
+Arithmetic
+----------
+
+The reference model and the RTL follow these definitions bit for bit. All values are two's complement integers.
+
+.. list-table:: Notation
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operator
+     - Definition
+   * - ``sat_n(x)``
+     - x clamped to [-2^(n-1), 2^(n-1) - 1]
+   * - ``rne1(x)``
+     - x/2 rounded half to even: ``(x >>> 1) + (x[0] & x[1])``
+   * - ``rhu13(x)``
+     - floor((x + 2^12) / 2^13), round half up by an arithmetic shift
+   * - ``rne7(x)``
+     - y = x >>> 7, plus 1 when x[6:0] > 64, or when x[6:0] = 64 and y is odd
+   * - ``round(x)``
+     - nearest integer, halves away from zero (used only to build tables)
+   * - ``bitrev8(x)``
+     - the eight bits of x in reverse order
+
+FFT stages and rotations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Carrier samples are sign-extended from 12 to 16 bits on entry to the FFT. Input position n = 0 to 255 counts the
+frame's samples in natural order, oldest first. The FFT decimates in frequency. Stage s with delay L works on blocks
+of 2L positions: the first L inputs of a block are stored, and then a = stored and b = current give a + b in the
+first L output positions of the block and a - b in the next L. The radix-2^3 grouping places the trivial and
+eighth-turn rotations inside each group of three stages and the general twiddles between groups.
+
+Each rotation is applied to the stream entering a stage, where q is the position (q[7] most significant) in the output
+of the stage before. Position s of the stage 8 output holds bin bitrev8(s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Before stage
+     - Rotation
+   * - 2
+     - -j when q[7] = 1 and q[6] = 1
+   * - 3
+     - when q[5] = 1, W8^e with e = q[7] + 2 q[6]
+   * - 4
+     - general twiddle W256^k, k = q[4:0] (q[7] + 2 q[6] + 4 q[5])
+   * - 5
+     - -j when q[4] = 1 and q[3] = 1
+   * - 6
+     - when q[2] = 1, W8^e with e = q[4] + 2 q[3]
+   * - 7
+     - general twiddle W256^k, k = 8 q[1:0] (q[4] + 2 q[3] + 4 q[2])
+   * - 8
+     - -j when q[1] = 1 and q[0] = 1
+
+W8^e is 1 for e = 0, the eighth turn (1 - j)/sqrt(2) for e = 1, -j for e = 2, and the eighth turn (-1 - j)/sqrt(2) for
+e = 3. W256^k is cos(2 pi k/256) - j sin(2 pi k/256).
+
+Rotation arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+Each rotation keeps the width w of the stream that it rotates and saturates to it.
+
+* Trivial -j: re' = im, im' = sat_w(-re). The saturation acts only on -2^(w-1).
+* Eighth turn: the constant K = 5793 = round(8192/sqrt(2)) has the canonical signed digits
+  2^13 - 2^11 - 2^9 + 2^7 + 2^5 + 2^0 (8192 - 2048 - 512 + 128 + 32 + 1). The sums re + im and im - re are formed
+  exactly first. For (1 - j)/sqrt(2): re' = rhu13((re + im) K), im' = rhu13((im - re) K). For (-1 - j)/sqrt(2):
+  re' = rhu13((im - re) K), im' = rhu13(-(re + im) K). Both results are then saturated to w bits.
+* General twiddle: the table holds c = round(8192 cos(2 pi k/256)) and s = round(-8192 sin(2 pi k/256)), both 14-bit.
+  re' = sat_w(rhu13(re c - im s)), im' = sat_w(rhu13(re s + im c)). For k = 0 the data pass unchanged, because 8192 is
+  not a 14-bit value. The exponents in use are 121 distinct non-zero values up to 217, and their entries lie in
+  -8192 to 8190 (k = 64 gives s = -8192, and k = 192, which would need +8192, never occurs).
+
+Widths, rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Odd stages output a + b and a - b one bit wider than their input, with no rounding and no saturation. Even stages
+divide by two with convergent rounding and saturate: sat_16(rne1(a + b)) and sat_16(rne1(a - b)). The scale of the
+whole transform is therefore 1/16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Point
+     - Width
+     - Rounding and saturation
+   * - FFT input
+     - 16
+     - sign-extended from 12
+   * - Stage 1
+     - 17
+     - none
+   * - -j before stage 2
+     - 17
+     - sat_17 on the negation
+   * - Stage 2
+     - 16
+     - rne1, sat_16
+   * - W8 before stage 3
+     - 16
+     - rhu13, sat_16
+   * - Stage 3
+     - 17
+     - none
+   * - Twiddle before stage 4
+     - 17
+     - rhu13, sat_17
+   * - Stage 4
+     - 16
+     - rne1, sat_16
+   * - -j before stage 5
+     - 16
+     - sat_16 on the negation
+   * - Stage 5
+     - 17
+     - none
+   * - W8 before stage 6
+     - 17
+     - rhu13, sat_17
+   * - Stage 6
+     - 16
+     - rne1, sat_16
+   * - Twiddle before stage 7
+     - 16
+     - rhu13, sat_16
+   * - Stage 7
+     - 17
+     - none
+   * - -j before stage 8
+     - 17
+     - sat_17 on the negation
+   * - Stage 8 (bins)
+     - 16
+     - rne1, sat_16
+
+Weight generator arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slope table word at address {bank, group} holds lane l in bits 24l+23 to 24l: the slope (14 bits, taken modulo
+2^14) in the upper 14 bits and the offset in the lower 10. The macro address is {0, bank, group[3:0]}. For bin b, the
+group is g = b[7:4] and the bin in group is i = b[3:0]. Lane l forms
+
+    acc = (16 offset(l, g) + i slope(l, g)) mod 2^14
+
+by adding the slope once per bin, and its phase is p = acc[13:4] (10 bits).
+
+The quarter-wave table has 256 entries sampled at half steps, Q[i] = round(127 sin(2 pi (i + 1/2)/1024)), with values
+0 to 127. With quadrant q = p[9:8], index i = p[7:0], s0 = Q[i] and c0 = Q[255 - i], the weight w = cos + j sin is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - c0
+     - s0
+   * - 1
+     - -s0
+     - c0
+   * - 2
+     - -c0
+     - -s0
+   * - 3
+     - s0
+     - -c0
+
+The half-step sampling makes the fold exact, and phase 0 gives 127 + j0. The weight magnitude lies between 126.4 and
+127.6.
+
+Rotator arithmetic
+~~~~~~~~~~~~~~~~~~
+
+With the bin br + j bi (16 bits each), the exact products give
+
+    re = br cos - bi sin,  im = br sin + bi cos    (25 bits)
+
+and the outputs are sat_12(rne7(re)) and sat_12(rne7(im)).
+
+The division by 2^7 reads the weight as a fraction with 7 fraction bits (127/128 is close to 1). The element output
+LSB then equals the bin LSB, and a wideband carrier keeps its rms level through the block: for noise of rms r at the
+input, the FFT's 1/16 scale cancels the sqrt(256) growth, so the bins and the element outputs also have rms r.
+
+Saturation levels
+~~~~~~~~~~~~~~~~~
+
+Input levels are given as the largest magnitude of a sample component. The levels below were derived from the
+transform's coefficients at every saturation point and confirmed with the bit-exact arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - First saturating input level
+   * - Worst-case input, at any saturation point before stage 8
+     - 2,896 (above the 12-bit range, so never)
+   * - Worst-case input, at the stage 8 output: components of +-A whose signs follow one bin's twiddles
+     - 1,609
+   * - Complex tone or DC at a bin centre, in the FFT
+     - never (peak 16 x 2047 = 32,752, and -2048 gives exactly -32,768)
+   * - Bin magnitude, at the rotator output
+     - about 2,054 (262,080 / 127.6)
+   * - Complex tone at a bin centre, at the rotator output
+     - 129 (128 never saturates)
+   * - Real tone at a bin centre, at the rotator output
+     - 257 (its two bins carry half the amplitude each)
+
+The worst-case gain from the input to a stage 8 output is 20.37, against 16 for a tone. A complex tone of amplitude
+above 128 of 2047 saturates the element outputs. This is accepted, because the outputs are scaled for a wideband
+carrier at its rms level.
+
+
+Framing
+-------
+
+The carrier presents at most one sample every second cycle, and ``carrier_frame`` marks the first new sample of each
+frame, every 128 samples. The input buffer applies these rules in order.
+
+1. A transfer is a cycle with ``carrier_valid`` high. ``carrier_frame`` is read only with it.
+2. A transfer in the cycle after an accepted one is dropped, with its strobe, and counted as a rate error. Gaps of any
+   length are allowed.
+3. Samples before the first strobe after a core reset are discarded.
+4. The stream is cut into regions of at most 128 samples (64 words), four regions to the ring. A strobe opens a new
+   region. A strobe that opens a region while the region before holds fewer than 128 samples counts a cadence error,
+   except for the first strobe after a core reset.
+5. A sample that would be the 129th of a region opens a new region without a strobe and counts a missing strobe. Such
+   a region starts no frame.
+6. A region that closes with an odd number of samples writes its last pair with zero in the missing half.
+7. Each strobe's frame is read from a fixed start, D = 12 cycles after the strobe cycle at the pins. A frame reads
+   256 samples, oldest first: the 128 slots of the region before its own in the ring, then its own 128 slots.
+8. A slot not written since its region was opened reads as zero (each region keeps a fill count). The first frame after
+   a core reset therefore has a zero old half, and a region cut short by a strobe has zeros at its end.
+9. When a frame's read start falls before the previous frame's read has ended, that is, when its strobe comes less
+   than 256 cycles after the strobe of the last frame read, the frame is dropped and counted. Its region is still
+   written, so the next frame's old half is right. A frame never starts late.
+10. A pair of the new half is read as data when its second sample (or its closing, for an odd last sample) arrives at
+    least 12 cycles before the cycle in which the pair's first sample is read. At the nominal rate every pair does. A
+    frame whose pair arrives later, or whose ring slots are taken over by a newer region within 12 cycles of their
+    read, has unspecified content, and is still counted and timed like any other frame.
+
+With D = 12, the last new sample, presented 254 cycles after the strobe at the nominal rate, is read 267 cycles after
+it, 13 cycles after it arrives.
+
+Counters (frames started, frames dropped, cadence errors, missing strobes, rate errors) count in the core domain,
+wrap, and are cleared by a core reset. A frame counts as started when its read begins.
+
+
+Latency
+-------
+
+Latency counts from the cycle in which ``carrier_frame`` is presented at the pins with a frame's first new sample to
+the cycle in which that frame's bin 0 is presented at an element port with ``elem_frame``. The requirement is at most
+560 cycles, identical on every port and for every map, because the return link's burst timing assumes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Budget (cycles)
+   * - Input register and buffer, to the FFT's first read
+     - 12
+   * - FFT, 255 of delay plus pipeline registers
+     - 287
+   * - Reorder, read start 227 plus macro and registers
+     - 231
+   * - Broadcast
+     - 3
+   * - Rotator (three register stages), with the weight aligned in parallel
+     - 4
+   * - Crossbar and output register
+     - 2
+   * - Total
+     - 539
+
+Of the total, 494 cycles are fixed by the read start D, the FFT's delays and the reorder's read start, and the rest
+are pipeline registers. The budget leaves 21 cycles below the requirement. The exact figure comes from the RTL. The
+top-level testbench measures the latency of every frame at every enabled port and reports the largest value and the
+largest difference between ports. Since the pipeline runs free, the last frame before a gap leaves at the
+same latency as every other.
+
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Clock
+     - Frequency
+     - Tree
+   * - ``clk_core``
+     - 1.0 GHz
+     - one tree from the south pin for the flops, the clock gates and the seven macros, skew target 30 ps
+   * - ``clk_apb``
+     - 200 MHz
+     - its own tree, asynchronous to ``clk_core``
+
+Clock gates are the kit's integrated clock gate behind ``tbf_clock_gate``, with its test enable on ``scan_en``. They
+gate the per-lane weight registers and the APB register file.
+
+Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``,
+``rst_apb_n``, active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary
+flops, so the reset that leaves it is synchronous in both directions and every path from it is timed. Its output is
+asserted at the second or third rising edge after the pin falls, and released at the fourth rising edge after the
+pin rises (the fifth when the pin rises within the first flop's recovery window). Any pulse that clears the first
+flops gives at least two cycles of reset. Every other flop uses this synchronous reset, or none in the datapath, so
+every flop outside the synchronizers can become a scan flop. No other flop has an asynchronous reset.
+
+A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the pipeline,
+the framing state, the counters, the committed bank (to 0) and the received snapshot, so the element ports stay
+disabled until the core has received a snapshot and a frame boundary has passed. The APB side sees the core in reset
+through a synchronizer until about three ``clk_apb`` cycles after ``rst_core_n`` rises. ``rst_core_n`` must be low for at
+least 5 ns so that the APB side sees every core reset, since the synchronized reset then lasts at least 6 ns, longer
+than one ``clk_apb`` period. An APB reset returns the registers to their defaults (every port disabled, bank request 0,
+map 0), and the core applies them at its next frame boundary. The outcome at the ports is given in
+*alresford-tbf interface*, section *Resets*.
+
+In shift mode both clocks run at 100 MHz on the same trees. ``scan_mode`` holds every reset synchronizer's output
+released, ``scan_en`` selects the shift path and opens the clock gates, and the scan flops, which have no asynchronous
+reset, shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches 16 chains after the
+first global placement. Each chain holds flops of one clock only and ends on no synchronizer's first stage.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Crossing
+     - Direction
+     - Mechanism
+   * - Configuration snapshot
+     - APB to core
+     - four-phase handshake, sent continuously, data held by the sender
+   * - Slope access request and answer
+     - both
+     - four-phase handshake, request APB to core, answer core to APB
+   * - Status and counters
+     - core to APB
+     - four-phase handshake, sent continuously
+   * - Core in reset
+     - core to APB
+     - ``tbf_sync`` on the level
+   * - Reset pins
+     - into each domain
+     - ``tbf_reset_sync``
+
+Each handshake synchronizes its request and acknowledge through ``tbf_sync`` (two plain flops a bit), and the sender
+holds the data stable from before the request rises until the acknowledge returns. The receiver samples the data only
+after the synchronized request, at least two of its own cycles after the request flop changed. The constraints bound
+every crossing path by ``set_max_delay -ignore_clock_latency`` of one core period (1.0 ns) and cut hold on it with
+``set_false_path -hold``. The bound keeps every data bit ahead of the request by construction, and the hold cut is
+safe because the data do not change while the receiver may sample them.
+
+After its reset the core acts on a slope request only once it has seen the request low, and after an abort the APB
+side waits for the acknowledge to fall before it raises another request, so no stale acknowledge completes a new
+request. A configuration snapshot taken before the last write to CONTROL or MAP, or before the last core reset, does
+not count as acknowledged, so a slope access waits for a fresh one.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, wide side east-west, sized at the first synthesis for 54% utilization and fixed at
+RTL freeze. Utilization is defined as
+
+    utilization = (scan netlist standard-cell area + macro area) / (core area - keep-out area)
+
+and the floorplan script computes it. Sign-off's ``utilisation_pct`` divides cells, taps and macros by the whole core,
+keep-out included, and so reads about four points lower. At the planned size the core is about 182 x 121 um
+(22,022 um2), the keep-out takes 45.5 x 40.3 um (1,834 um2), and 54% of the remaining 20,188 um2 leaves 7,465 um2 for
+standard cells beside the 3,437 um2 of macros. Sign-off then reads about 49.5%.
+
+The keep-out is the northeast corner of the core, a quarter of its width by a third of its height, reserved for the
+DAC sample-clock PLL. It holds no rows, cells, pins, wires or straps on any layer, and every strap and rail stops at
+its edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+   * - West
+     - ``carrier_*``
+     - 26
+     -
+   * - East, below the keep-out
+     - ``elem_*``, in port order
+     - 208
+     - about 0.39 um
+   * - South
+     - ``apb_*`` and ``scan_*`` toward the southwest, ``clk_*`` and ``rst_*`` central
+     - 126
+     -
+   * - North, and east beside the keep-out
+     - none
+     - 0
+     -
+
+Signal pins and wires use M1 to M7. M8 and M9 carry power only.
+
+The floorplan follows the data flow from west to east. The input buffer macro sits on the west edge beside the
+carrier pins, flipped (FN) so its pins face east. The FFT's three delay macros run east along the north band in stage
+order, west of the keep-out, each with its pins facing its butterfly. The reorder pair sits at the centre. The lanes
+fill the south-east two thirds west of the crossbar, which lies against the east edge below the keep-out. The slope
+table sits on the south edge beside the lanes with its pins facing them, and the APB logic sits beside its pins in the
+southwest. Every macro is placed N or FN, because its signal pins lie on one vertical edge in M4 (the west edge when
+placed N).
+
+Each macro pin edge has at least 5 um of rows for the macro's input and output registers and their hold buffers.
+The macros need about 50 ps of hold on every input (55 ps with the derate) against about 34 ps of clock-to-output
+from a register beside them at FF, so each of the 1,016 macro inputs takes one to three hold buffers. These buffers
+are part of the cell count and the utilization.
+
+
+Power grid
+----------
+
+The grid uses M8 and M9 only, so M1 to M7 stay free for signals. Vertical M9 straps carry VDD and VSS alternately,
+horizontal M8 straps tie them into a mesh, and the block's VDD and VSS pins are its M9 straps. The followpin rails on
+M1 and M2 (0.018 um wide, one rail of each net every 0.54 um) join every M9 strap that crosses them through a via
+stack, and the macros' horizontal M4 supply pins join the M9 straps above them the same way. Every strap and rail
+stops at the keep-out edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Note
+   * - M9, vertical
+     - 0.48 um
+     - 4.80 um
+     - VSS offset by 2.40 um from VDD; block pins
+   * - M8, horizontal
+     - 0.48 um
+     - 10.80 um
+     - mesh between M9 straps, 40 rows
+
+The pitch and width follow from the static IR-drop budget of 3% per rail, which the block shares with the chip's
+grid above its M9 pins. The figures below are an estimate until a layout run gives the real drop. The assumptions
+are:
+
+* supply 0.63 V (SS), so the budget is 18.9 mV per rail;
+* block power about 50 mW: 21 mW for the seven macros at 3 mW each, and about 29 mW for the standard cells, of which
+  16 mW is clock (about 7,000 flops at 1.8 fJ a cycle, and the tree), 10 mW datapath switching (45,000 cells at
+  0.5 fJ a transition and an activity of 0.3, and the flop outputs) and 3 mW leakage at 100 C;
+* standard-cell current 46 mA over the 16,750 um2 of the core outside the keep-out and the macros, 2.75 uA/um2, taken
+  twice for crowding in the lanes, J = 5.5 uA/um2;
+* sheet resistance 0.4 ohm per square on M8 and M9, as sign-off takes for M9, and the cut resistances of the kit's
+  extraction settings (a single-cut stack from an M2 rail to M9 is 80.7 ohm, a stack from M4 to M9 with two cuts a
+  level is 23.2 ohm);
+* the supply enters along the M9 pins, as sign-off feeds a block.
+
+With the M9 pitch P and the macro current I_m = 3 mW / 0.63 V = 4.76 mA, the block's own drop has three parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Part
+     - Formula
+     - Worked figure (P = 4.8 um)
+   * - M1 and M2 rails between stacks (27.9 ohm/um in parallel, i = 0.54 J = 3.0 uA/um)
+     - i r P^2 / 8
+     - 0.24 mV
+   * - Rail via stack
+     - i P R_stack
+     - 1.15 mV
+   * - Macro via stacks (n supply stripes, m straps across the macro)
+     - I_m R_stack / (n m)
+     - 9.2 mV for the 32x46 register file (n = 12, m = 1)
+
+The macro stacks set the pitch. The narrowest macro (6.08 um wide, with M4 supply pins 5.89 um long) must have at
+least one whole strap of each net across it wherever it is placed, which needs P + W plus 0.2 um at each end to fit
+in 5.89 um, so P = 4.8 um (60 M9 tracks). Its 9.2 mV is the largest drop in the block (1.5%), and the standard-cell
+rails take 1.4 mV. The other 9.7 mV (1.5%) is left to the chip's grid.
+
+The width sets the cuts in each stack and the strap's own drop. One cut a level would double the macro figure to
+18.4 mV, the whole budget, and two cuts a level need a strap of about 0.2 um. Where the chip feeds a strap at points
+L = 50 um apart instead of along its length, the strap adds J rho P L^2 / (8 W) over the standard cells, and keeping
+that within the chip's 9.7 mV needs W >= 0.34 um. The straps are 0.48 um wide, the widest below the wide-metal
+spacing step at 0.5 um, which gives 6.9 mV in that case and room for four cuts a level. Over the register files the
+current is concentrated on one strap pair, so the chip's feed points belong above the FFT band. The M8 straps match
+the M9 width and carry current only where the feed is uneven.
+
+
+Timing
+------
+
+Every register-to-register stage is planned for at most 600 ps of logic at SS in RVT cells. The rest of the 1.0 ns
+period is kept as follows (planning figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Setup uncertainty
+     - 30
+   * - Clock skew target
+     - 30
+   * - Flop clock to output and setup (SS, RVT)
+     - 130
+   * - 5% OCV on the data path
+     - 40
+   * - Scan multiplexer
+     - 20
+   * - Wires and buffering
+     - 150
+   * - Logic
+     - 600
+
+Hold uncertainty is 10 ps, and hold must be met at SS and FF. The macros' typical-only views are derated by 10%. The
+rotators, the twiddle multipliers and the broadcast are the first long paths, and their stages are set in the RTL.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``carrier_*`` input
+     - ``clk_core``
+     - 400 ps
+     - 570 ps to the input registers at the west edge
+   * - ``elem_*`` output
+     - ``clk_core``
+     - 500 ps
+     - 470 ps from the clock pin through the output registers at the east edge
+   * - ``apb_*`` input
+     - ``clk_apb``
+     - 2.0 ns
+     - 2.8 ns
+   * - ``apb_*`` output
+     - ``clk_apb``
+     - 2.5 ns
+     - 2.3 ns, every output straight from a flop
+
+Synthesis and closure use RVT, LVT and SLVT cells, with RVT first so that flops and clock buffers are RVT. A recovery
+stage on the routed database then swaps cells to a higher threshold in slack order until SLVT is at most 28% and RVT
+at least 30% of the standard cells (tap, fill and decap cells aside), with every timing target still met. The
+project's own script reports the mix.
+
+
+Verification
+------------
+
+The bit-exact model follows the *Arithmetic* and *Framing* sections. The self-checking top-level testbench compares
+every frame at every enabled port with it and, in the sustained workload run, prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Line
+     - Meaning
+     - Goal
+   * - ``FIGURE frame_cycles N``
+     - longest interval between successive frame marks at any enabled port, in the sustained window
+     - exactly 256
+   * - ``FIGURE valid_pct N``
+     - share of cycles in the sustained window with a valid bin at every enabled port
+     - 100
+   * - ``FIGURE latency_cycles N``
+     - longest latency of any frame at any port
+     - at most 560
+   * - ``FIGURE latency_spread_cycles N``
+     - largest latency difference between ports for one frame
+     - 0
