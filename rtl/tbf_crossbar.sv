@@ -1,0 +1,106 @@
+module tbf_crossbar #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [LANES-1:0]       lane_valid,
+  input  logic [LANES-1:0]       lane_first,
+  input  logic [LANES-1:0][11:0] lane_i,
+  input  logic [LANES-1:0][11:0] lane_q,
+  input  logic [7:0][3:0]        config_map,
+  input  logic [7:0]             config_enable,
+  input  logic                   snapshot_valid,
+  output logic [7:0]             elem_valid,
+  output logic [7:0]             elem_frame,
+  output logic [95:0]            elem_i,
+  output logic [95:0]            elem_q
+);
+
+  localparam int PORTS = 8;
+
+  // map in force
+  // every lane presents bin 0 in the same cycle, so lane 0 alone marks the frame boundary
+  logic snapshot_seen;
+  logic boundary;
+  logic [PORTS-1:0][3:0] map_active;
+  logic [PORTS-1:0] enable_active;
+  logic [PORTS-1:0][3:0] map_now;
+  logic [PORTS-1:0] enable_now;
+
+  assign boundary = lane_valid[0] && lane_first[0];
+
+  always_comb begin
+    map_now = map_active;
+    enable_now = enable_active;
+    if (boundary) begin
+      map_now = config_map;
+      enable_now = snapshot_seen ? config_enable : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_seen <= 1'b0;
+      map_active <= '0;
+      enable_active <= '0;
+    end else begin
+      snapshot_seen <= snapshot_seen | snapshot_valid;
+      map_active <= map_now;
+      enable_active <= enable_now;
+    end
+  end
+
+  // lane select
+  logic [PORTS-1:0] select_valid;
+  logic [PORTS-1:0] select_first;
+  logic [PORTS-1:0][11:0] select_i;
+  logic [PORTS-1:0][11:0] select_q;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      select_valid[p] = 1'b0;
+      select_first[p] = 1'b0;
+      select_i[p] = '0;
+      select_q[p] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (map_now[p] == 4'(l) && lane_valid[l]) begin
+          select_valid[p] = 1'b1;
+          select_first[p] = lane_first[l];
+          select_i[p] = lane_i[l];
+          select_q[p] = lane_q[l];
+        end
+      end
+    end
+  end
+
+  // port registers
+  logic [PORTS-1:0] port_valid;
+  logic [PORTS-1:0] port_frame;
+  logic [PORTS-1:0][11:0] port_i;
+  logic [PORTS-1:0][11:0] port_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+      port_frame <= '0;
+      elem_valid <= '0;
+      elem_frame <= '0;
+    end else begin
+      port_valid <= select_valid & enable_now;
+      port_frame <= select_valid & select_first & enable_now;
+      elem_valid <= port_valid;
+      elem_frame <= port_frame;
+    end
+  end
+
+  // reset is in the data term as well, so a port drives zeros from the first cycle of a core reset
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_i[p] <= select_valid[p] && enable_now[p] && rst_n ? select_i[p] : '0;
+      port_q[p] <= select_valid[p] && enable_now[p] && rst_n ? select_q[p] : '0;
+    end
+    elem_i <= rst_n ? port_i : '0;
+    elem_q <= rst_n ? port_q : '0;
+  end
+
+endmodule
