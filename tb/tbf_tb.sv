@@ -1,0 +1,1261 @@
+`timescale 1ns/1ps
+
+module tbf_tb;
+
+  localparam int PORTS = 8;
+  localparam int POINTS = 256;
+  localparam int MODEL_LANES = 10;
+  localparam int MAX_FRAMES = 96;
+  localparam int FRAME_WORDS = 2 * MODEL_LANES * POINTS;
+  localparam int EXPECTED_DEPTH = MAX_FRAMES * FRAME_WORDS;
+  localparam int CARRIER_DEPTH = 1 << 16;
+  localparam int META_DEPTH = 16 + MAX_FRAMES;
+  localparam int SLOPE_DEPTH = 2 * 16 * MODEL_LANES;
+  localparam int MAX_EVENTS = 64;
+
+  localparam logic [31:0] ID_VALUE = 32'h5442_4601;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_CONTROL = 12'h008;
+  localparam logic [11:0] ADDR_MAP = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_FRAMES = 12'h014;
+  localparam logic [11:0] ADDR_ERRORS = 12'h018;
+
+  // the fft and the reorder alone take longer than this, so a frame mark
+  // belongs to the latest strobe at least this far back
+  localparam int MIN_LATENCY = 480;
+  localparam int MAX_LATENCY = 560;
+
+  // cycles from a configuration write to the last frame that must still show the old setting, and a bound
+  // on the snapshot handshake (two four-phase rounds take well under 100 core cycles)
+  localparam int BANK_MARGIN = 12;
+  localparam int MAP_MARGIN = 2;
+  localparam int CROSSING_CYCLES = 256;
+
+  localparam int APB_TIMEOUT = 400;
+  localparam real WATCHDOG_NS = 300000.0;
+
+  // dut ports
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        clk_apb = 1'b0;
+  logic        rst_apb_n = 1'b0;
+  logic        carrier_valid = 1'b0;
+  logic        carrier_frame = 1'b0;
+  logic [11:0] carrier_i = '0;
+  logic [11:0] carrier_q = '0;
+  logic [7:0]  elem_valid;
+  logic [7:0]  elem_frame;
+  logic [95:0] elem_i;
+  logic [95:0] elem_q;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [2:0]  apb_pprot = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  tbf dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_apb(clk_apb),
+    .rst_apb_n(rst_apb_n),
+    .carrier_valid(carrier_valid),
+    .carrier_frame(carrier_frame),
+    .carrier_i(carrier_i),
+    .carrier_q(carrier_q),
+    .elem_valid(elem_valid),
+    .elem_frame(elem_frame),
+    .elem_i(elem_i),
+    .elem_q(elem_q),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pprot(apb_pprot),
+    .apb_pstrb(apb_pstrb),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run selection
+  string test_name;
+  string case_name;
+  string vector_dir;
+  real period_ns;
+  real apb_phase_ns;
+
+  // clocks, started once the plusargs are read
+  initial begin
+    #0.001;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.001;
+    #(apb_phase_ns);
+    forever #2.5 clk_apb = ~clk_apb;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // failures
+  int errors = 0;
+
+  function automatic void fail(input string reason);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL %s (%0t, cycle %0d)", reason, $time, cycle);
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // vectors
+  logic [31:0] meta [0:META_DEPTH-1];
+  logic [26:0] carrier_mem [0:CARRIER_DEPTH-1];
+  logic [24:0] expected_mem [0:EXPECTED_DEPTH-1];
+  logic [24:0] slope_mem [0:SLOPE_DEPTH-1];
+
+  int lanes = 0;
+  int frame_count;
+  int carrier_cycles;
+  int core_reset_at;
+  longint strobe_cycle [MAX_FRAMES];
+  bit unspecified [MAX_FRAMES];
+
+  task automatic load_vectors(input string name);
+    string path;
+
+    case_name = name;
+    for (int i = 0; i < META_DEPTH; i++)
+      meta[i] = 32'hFFFF_FFFF;
+    path = $sformatf("%s/%s/meta.hex", vector_dir, name);
+    $readmemh(path, meta);
+    if (meta[0] === 32'hFFFF_FFFF || $isunknown(meta[0])) begin
+      fail($sformatf("cannot read %s", path));
+      finish_run();
+    end
+    frame_count = int'(meta[0]);
+    carrier_cycles = int'(meta[1]);
+    core_reset_at = int'(meta[7]);
+    if (frame_count < 1 || frame_count > MAX_FRAMES || carrier_cycles < 1 || carrier_cycles > CARRIER_DEPTH) begin
+      fail($sformatf("%s: %0d frames or %0d carrier cycles out of range", path, frame_count, carrier_cycles));
+      finish_run();
+    end
+    for (int f = 0; f < frame_count; f++) begin
+      if (meta[16 + f] === 32'hFFFF_FFFF) begin
+        fail($sformatf("%s: no strobe for frame %0d", path, f));
+        finish_run();
+      end
+      unspecified[f] = meta[16 + f][31];
+    end
+
+    for (int i = 0; i < CARRIER_DEPTH; i++)
+      carrier_mem[i] = 27'h400_0000;
+    path = $sformatf("%s/%s/carrier.hex", vector_dir, name);
+    $readmemh(path, carrier_mem);
+    if (carrier_mem[carrier_cycles - 1][26] !== 1'b0) begin
+      fail($sformatf("%s holds fewer than %0d lines", path, carrier_cycles));
+      finish_run();
+    end
+
+    for (int i = 0; i < SLOPE_DEPTH; i++)
+      slope_mem[i] = 25'h100_0000;
+    path = $sformatf("%s/%s/slopes.hex", vector_dir, name);
+    $readmemh(path, slope_mem);
+    if (slope_mem[SLOPE_DEPTH - 1][24] !== 1'b0) begin
+      fail($sformatf("%s holds fewer than %0d lines", path, SLOPE_DEPTH));
+      finish_run();
+    end
+
+    for (int i = 0; i < EXPECTED_DEPTH; i++)
+      expected_mem[i] = 25'h100_0000;
+    path = $sformatf("%s/%s/expected.hex", vector_dir, name);
+    $readmemh(path, expected_mem);
+    if (expected_mem[frame_count * FRAME_WORDS - 1][24] !== 1'b0) begin
+      fail($sformatf("%s holds fewer than %0d lines", path, frame_count * FRAME_WORDS));
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [23:0] expected_word(input int frame, input int bank, input int lane, input int index);
+    return expected_mem[((frame * 2 + bank) * MODEL_LANES + lane) * POINTS + index][23:0];
+  endfunction
+
+  function automatic logic [23:0] slope_word(input int bank, input int group, input int lane);
+    return slope_mem[(bank * 16 + group) * MODEL_LANES + lane][23:0];
+  endfunction
+
+  // waiting
+  task automatic wait_core(input longint count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_apb(input int count);
+    repeat (count) @(negedge clk_apb);
+  endtask
+
+  // apb master
+  logic [31:0] apb_rdata;
+  bit apb_error;
+  int apb_waits;
+  longint apb_done_cycle;
+  int apb_accesses = 0;
+  bit apb_in_access = 1'b0;
+  bit apb_abandoned = 1'b0;
+
+  realtime apb_rise_time = 0.0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, input logic [2:0] protection);
+    @(negedge clk_apb);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = protection;
+
+    @(negedge clk_apb);
+    apb_penable = 1'b1;
+    apb_in_access = 1'b1;
+    apb_waits = 0;
+    apb_abandoned = 1'b0;
+    while (apb_pready !== 1'b1) begin
+      if (!rst_apb_n) begin
+        apb_abandoned = 1'b1;
+        break;
+      end
+      if ($isunknown(apb_pready))
+        fail($sformatf("apb_pready unknown during access to 0x%03h", address));
+      if (apb_waits >= APB_TIMEOUT) begin
+        fail($sformatf("apb access to 0x%03h got no pready in %0d cycles", address, APB_TIMEOUT));
+        break;
+      end
+      apb_waits++;
+      @(negedge clk_apb);
+    end
+    if (apb_abandoned) begin
+      apb_error = 1'b1;
+      apb_rdata = 32'h0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_in_access = 1'b0;
+      return;
+    end
+    apb_done_cycle = cycle;
+    if (!address[11] && apb_waits != 0 && $realtime - apb_rise_time > 50.0)
+      fail($sformatf("local register 0x%03h took %0d wait cycles", address, apb_waits));
+    apb_rdata = apb_prdata;
+    apb_error = apb_pslverr;
+    if ($isunknown(apb_pslverr))
+      fail($sformatf("apb_pslverr unknown at the end of an access to 0x%03h", address));
+    if (!write && !apb_pslverr && $isunknown(apb_prdata))
+      fail($sformatf("read of 0x%03h returned unknown data %h", address, apb_prdata));
+    apb_accesses++;
+
+    @(negedge clk_apb);
+    apb_in_access = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_access(1'b1, address, data, 4'hF, 3'b000);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address);
+    apb_access(1'b0, address, 32'h0, 4'h0, 3'b000);
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit error, input string what);
+    apb_write(address, data);
+    if (apb_error !== error)
+      fail($sformatf("%s: write of %h to 0x%03h ended with pslverr %b, expected %b", what, data, address, apb_error, error));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask, input string what);
+    apb_read(address);
+    if (apb_error !== 1'b0)
+      fail($sformatf("%s: read of 0x%03h ended with pslverr", what, address));
+    else if ((apb_rdata & mask) !== (data & mask))
+      fail($sformatf("%s: read of 0x%03h gave %h, expected %h (mask %h)", what, address, apb_rdata, data, mask));
+  endtask
+
+  // polls a status register until the masked value appears; the status copy is a few cycles old
+  task automatic poll(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask, input int limit,
+                      input string what);
+    int tries;
+
+    tries = 0;
+    forever begin
+      apb_read(address);
+      if (!apb_error && (apb_rdata & mask) === (data & mask))
+        break;
+      tries++;
+      if (tries >= limit) begin
+        fail($sformatf("%s: 0x%03h reads %h (pslverr %b), waiting for %h under mask %h", what, address, apb_rdata,
+                       apb_error, data, mask));
+        break;
+      end
+    end
+  endtask
+
+  function automatic logic [11:0] slope_address(input int bank, input int group, input int lane);
+    return 12'h800 | 12'(bank << 10) | 12'(group << 6) | 12'(lane << 2);
+  endfunction
+
+  task automatic slope_write(input int bank, input int group, input int lane, input logic [23:0] data, input bit error,
+                             input string what);
+    expect_write(slope_address(bank, group, lane), {8'h00, data}, error, what);
+  endtask
+
+  task automatic slope_check(input int bank, input int group, input int lane, input logic [23:0] data, input string what);
+    expect_read(slope_address(bank, group, lane), {8'h00, data}, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic load_bank(input int bank, input logic [9:0] lane_set);
+    for (int group = 0; group < 16; group++)
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_set[lane])
+          slope_write(bank, group, lane, slope_word(bank, group, lane), 1'b0, $sformatf("loading bank %0d", bank));
+  endtask
+
+  task automatic check_bank(input int bank, input logic [9:0] lane_set);
+    for (int group = 0; group < 16; group++)
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_set[lane])
+          slope_check(bank, group, lane, slope_word(bank, group, lane), $sformatf("bank %0d read-back", bank));
+  endtask
+
+  logic [11:0] unmapped_offsets [4] = '{12'h01C, 12'h020, 12'h400, 12'h7FC};
+
+  // configuration history, as written over apb
+  logic [31:0] control_shadow = '0;
+  logic [31:0] map_shadow = '0;
+  int config_count = 1;
+  longint config_cycle [MAX_EVENTS];
+  logic [31:0] config_control [MAX_EVENTS];
+  logic [31:0] config_map [MAX_EVENTS];
+
+  initial begin
+    config_cycle[0] = -1_000_000;
+    config_control[0] = '0;
+    config_map[0] = '0;
+  end
+
+  function automatic void record_config(input longint at);
+    if (config_count >= MAX_EVENTS) begin
+      fail("too many configuration changes in one run");
+      return;
+    end
+    config_cycle[config_count] = at;
+    config_control[config_count] = control_shadow;
+    config_map[config_count] = map_shadow;
+    config_count++;
+  endfunction
+
+  task automatic write_control(input logic [31:0] data);
+    expect_write(ADDR_CONTROL, data, 1'b0, "CONTROL");
+    if (!apb_error) begin
+      control_shadow = data & 32'h1FF;
+      record_config(apb_done_cycle);
+    end
+  endtask
+
+  task automatic write_map(input logic [31:0] data);
+    expect_write(ADDR_MAP, data, 1'b0, "MAP");
+    if (!apb_error) begin
+      map_shadow = data;
+      record_config(apb_done_cycle);
+    end
+  endtask
+
+  // windows of cycles: frames may be cut short, no valid bin may leave, a missing frame is excused, or a
+  // frame may come from a strobe that the model leaves out
+  localparam int CUT = 0;
+  localparam int QUIET = 1;
+  localparam int EXCUSED = 2;
+  localparam int UNLISTED = 3;
+
+  int window_count = 0;
+  int window_kind [MAX_EVENTS];
+  longint window_from [MAX_EVENTS];
+  longint window_to [MAX_EVENTS];
+
+  function automatic int open_window(input int kind, input longint from, input longint to);
+    window_kind[window_count] = kind;
+    window_from[window_count] = from;
+    window_to[window_count] = to;
+    window_count++;
+    return window_count - 1;
+  endfunction
+
+  function automatic bit in_window(input int kind, input longint at);
+    for (int i = 0; i < window_count; i++)
+      if (window_kind[i] == kind && at >= window_from[i] && at <= window_to[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // resets
+  int core_resets = 0;
+  bit checks_on = 1'b0;
+
+  task automatic core_reset_pulse(input real width_ns);
+    int quiet;
+    int excused;
+
+    void'(open_window(CUT, cycle, cycle + 8));
+    quiet = open_window(QUIET, cycle + 9, cycle + 1_000_000);
+    excused = open_window(EXCUSED, cycle, cycle + 1_000_000);
+    rst_core_n = 1'b0;
+    #(width_ns);
+    rst_core_n = 1'b1;
+    window_to[quiet] = cycle + 300;
+    window_to[excused] = cycle + MAX_LATENCY + 2 * POINTS;
+    core_resets++;
+  endtask
+
+  task automatic apb_reset_pulse(input real width_ns);
+    longint fall;
+
+    fall = cycle;
+    rst_apb_n = 1'b0;
+    #(width_ns);
+    rst_apb_n = 1'b1;
+    apb_rise_time = $realtime;
+    control_shadow = '0;
+    map_shadow = '0;
+    record_config(fall);
+  endtask
+
+  task automatic wait_core_rise(input int count);
+    while (core_resets < count)
+      @(negedge clk_apb);
+  endtask
+
+  // carrier
+  bit carrier_on = 1'b0;
+  longint carrier_start = -1;
+  int carrier_index = 0;
+
+  always @(negedge clk_core) begin
+    if (carrier_on && cycle >= carrier_start) begin
+      carrier_index = int'(cycle - carrier_start);
+      if (carrier_index < carrier_cycles)
+        {carrier_valid, carrier_frame, carrier_i, carrier_q} = carrier_mem[carrier_index][25:0];
+      else
+        {carrier_valid, carrier_frame, carrier_i, carrier_q} = '0;
+    end
+  end
+
+  task automatic start_carrier();
+    @(negedge clk_core);
+    carrier_start = cycle + 1;
+    for (int f = 0; f < frame_count; f++)
+      strobe_cycle[f] = carrier_start + longint'(meta[16 + f][30:0]);
+    carrier_on = 1'b1;
+    if (core_reset_at != 0)
+      void'(open_window(UNLISTED, carrier_start + core_reset_at - MAX_LATENCY - POINTS, carrier_start + core_reset_at + 8));
+    if (core_reset_at != 0)
+      fork
+        begin
+          wait_until(carrier_start + core_reset_at);
+          core_reset_pulse(4.0);
+        end
+      join_none
+  endtask
+
+  // element monitor
+  int frame_latency = -1;
+  bit frame_seen [PORTS][MAX_FRAMES];
+  logic [19:0] frame_match [PORTS][MAX_FRAMES];
+  longint frame_mark [PORTS][MAX_FRAMES];
+  bit in_frame [PORTS];
+  int frame_bin [PORTS];
+  int frame_index [PORTS];
+  logic [19:0] match [PORTS];
+  longint last_mark [PORTS];
+  longint longest_interval = 0;
+  longint first_mark = -1;
+  longint last_frame_end = -1;
+  longint full_cycles = 0;
+  logic [7:0] figure_ports = '0;
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      in_frame[p] = 1'b0;
+      last_mark[p] = -1;
+      for (int f = 0; f < MAX_FRAMES; f++)
+        frame_seen[p][f] = 1'b0;
+    end
+
+  function automatic int frame_of(input longint mark);
+    for (int f = frame_count - 1; f >= 0; f--)
+      if (carrier_start >= 0 && strobe_cycle[f] <= mark - MIN_LATENCY)
+        return f;
+    return -1;
+  endfunction
+
+  function automatic void watch_port(input int p);
+    logic valid;
+    logic mark;
+    logic [23:0] sample;
+    int f;
+    longint latency;
+
+    valid = elem_valid[p];
+    mark = elem_frame[p];
+    sample = {elem_i[12 * p +: 12], elem_q[12 * p +: 12]};
+
+    if (!valid) begin
+      if (mark !== 1'b0 || sample !== 24'h0)
+        fail($sformatf("port %0d without a valid bin drives frame %b and data %h", p, mark, sample));
+      if (in_frame[p]) begin
+        in_frame[p] = 1'b0;
+        if (!in_window(CUT, cycle))
+          fail($sformatf("port %0d: frame %0d ends after %0d bins", p, frame_index[p], frame_bin[p]));
+      end
+      return;
+    end
+
+    if (in_window(QUIET, cycle))
+      fail($sformatf("port %0d drives a valid bin while the core should be quiet", p));
+
+    if (mark) begin
+      if (in_frame[p])
+        fail($sformatf("port %0d: frame mark after %0d bins of frame %0d", p, frame_bin[p], frame_index[p]));
+      in_frame[p] = 1'b0;
+      f = frame_of(cycle);
+      if (frame_latency >= 0 && in_window(UNLISTED, cycle) && (f < 0 || cycle - strobe_cycle[f] != frame_latency)) begin
+        in_frame[p] = 1'b1;
+        frame_bin[p] = 1;
+        frame_index[p] = -1;
+        return;
+      end
+      if (f < 0) begin
+        fail($sformatf("port %0d: frame mark with no strobe %0d or more cycles before", p, MIN_LATENCY));
+        return;
+      end
+      latency = cycle - strobe_cycle[f];
+      if (frame_latency < 0) begin
+        frame_latency = int'(latency);
+        $display("frame %0d reaches port %0d after %0d cycles", f, p, latency);
+      end
+      if (latency != frame_latency)
+        fail($sformatf("port %0d: frame %0d arrives after %0d cycles, others after %0d", p, f, latency, frame_latency));
+      if (latency > MAX_LATENCY)
+        fail($sformatf("port %0d: frame %0d arrives after %0d cycles, above %0d", p, f, latency, MAX_LATENCY));
+      if (frame_seen[p][f])
+        fail($sformatf("port %0d: frame %0d seen twice", p, f));
+      if (figure_ports[p]) begin
+        if (last_mark[p] >= 0 && cycle - last_mark[p] > longest_interval)
+          longest_interval = cycle - last_mark[p];
+        if (first_mark < 0)
+          first_mark = cycle;
+      end
+      last_mark[p] = cycle;
+      in_frame[p] = 1'b1;
+      frame_bin[p] = 0;
+      frame_index[p] = f;
+      match[p] = '1;
+      frame_mark[p][f] = cycle;
+    end else if (!in_frame[p]) begin
+      fail($sformatf("port %0d: valid bin outside a frame", p));
+      return;
+    end
+
+    f = frame_index[p];
+    if (f < 0) begin
+      frame_bin[p]++;
+      if (frame_bin[p] == POINTS)
+        in_frame[p] = 1'b0;
+      return;
+    end
+    if (!unspecified[f])
+      for (int bank = 0; bank < 2; bank++)
+        for (int lane = 0; lane < MODEL_LANES; lane++)
+          if (lane >= lanes || sample !== expected_word(f, bank, lane, frame_bin[p]))
+            match[p][bank * MODEL_LANES + lane] = 1'b0;
+
+    frame_bin[p]++;
+    if (frame_bin[p] == POINTS) begin
+      in_frame[p] = 1'b0;
+      frame_seen[p][f] = 1'b1;
+      frame_match[p][f] = match[p];
+      if (figure_ports[p] && cycle > last_frame_end)
+        last_frame_end = cycle;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (checks_on) begin
+      if ($isunknown(elem_valid) || $isunknown(elem_frame))
+        fail($sformatf("unknown element control: valid %b frame %b", elem_valid, elem_frame));
+      for (int p = 0; p < PORTS; p++)
+        watch_port(p);
+      if (first_mark >= 0 && figure_ports != 0 && (elem_valid & figure_ports) == figure_ports)
+        full_cycles++;
+      if (errors > 200)
+        finish_run();
+    end
+  end
+
+  always @(negedge clk_apb)
+    if (checks_on && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
+      fail($sformatf("unknown apb control: pready %b pslverr %b", apb_pready, apb_pslverr));
+
+  // read data only in the last cycle of a read without an error
+  always @(posedge clk_apb)
+    if (checks_on && rst_apb_n && apb_prdata !== 32'h0
+        && !(apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1 && apb_pslverr === 1'b0))
+      fail($sformatf("apb_prdata is %h outside the last cycle of a read", apb_prdata));
+
+  // frame judgement against the configuration history
+  // a setting written at t is in force for no frame leaving by t + margin, may be for the first frame
+  // after that when the crossing is still under way, and is for every later one
+  function automatic longint first_boundary(input longint after);
+    for (int f = 0; f < frame_count; f++)
+      if (strobe_cycle[f] + frame_latency > after)
+        return strobe_cycle[f] + frame_latency;
+    return longint'(1) << 60;
+  endfunction
+
+  function automatic void config_range(input longint at, input int margin, output int low, output int high);
+    low = 0;
+    high = 0;
+    for (int i = 1; i < config_count; i++) begin
+      if (first_boundary(config_cycle[i] + margin) < at || config_cycle[i] + CROSSING_CYCLES < at)
+        low = i;
+      if (config_cycle[i] + margin < at)
+        high = i;
+    end
+  endfunction
+
+  function automatic void check_frames(input longint last_cycle);
+    int low;
+    int high;
+    int bank_low;
+    int bank_high;
+    int judged;
+    longint at;
+    bit may_on;
+    bit must_on;
+    bit matched;
+    logic [1:0] banks;
+    logic [1:0] port_banks;
+    logic [1:0] common;
+    bit any_present;
+    logic [1:0] shown_bank;
+
+    shown_bank = 2'b00;
+    if (frame_latency < 0) begin
+      fail("no frame reached any port");
+      return;
+    end
+    judged = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      at = strobe_cycle[f] + frame_latency;
+      if (at + POINTS > last_cycle)
+        continue;
+      config_range(at, MAP_MARGIN, low, high);
+      config_range(at, BANK_MARGIN, bank_low, bank_high);
+      banks = '0;
+      for (int i = bank_low; i <= bank_high; i++)
+        banks[config_control[i][8]] = 1'b1;
+      common = banks;
+      any_present = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        may_on = 1'b0;
+        must_on = 1'b1;
+        for (int i = low; i <= high; i++) begin
+          if (config_control[i][p])
+            may_on = 1'b1;
+          else
+            must_on = 1'b0;
+        end
+        if (frame_seen[p][f]) begin
+          judged++;
+          if (!may_on) begin
+            fail($sformatf("frame %0d reached port %0d, which was disabled", f, p));
+            continue;
+          end
+          if (unspecified[f])
+            continue;
+          matched = 1'b0;
+          port_banks = '0;
+          for (int i = low; i <= high; i++)
+            if (config_control[i][p])
+              for (int bank = 0; bank < 2; bank++)
+                if (banks[bank] && frame_match[p][f][bank * MODEL_LANES + int'(config_map[i][4 * p +: 4])]) begin
+                  matched = 1'b1;
+                  port_banks[bank] = 1'b1;
+                end
+          if (!matched) begin
+            fail($sformatf("frame %0d at port %0d matches no allowed lane and bank (banks %b, lane matches %b)", f, p,
+                           banks, frame_match[p][f]));
+            continue;
+          end
+          any_present = 1'b1;
+          common &= port_banks;
+        end else if (must_on && !in_window(EXCUSED, at)) begin
+          fail($sformatf("frame %0d (strobe at cycle %0d) missing at port %0d", f, strobe_cycle[f], p));
+        end
+      end
+      if (any_present && common == 2'b00)
+        fail($sformatf("frame %0d is steered from different banks at different ports", f));
+      if (any_present && common != 2'b11 && common != 2'b00 && common != shown_bank) begin
+        $display("frame %0d onwards steered from bank %0d", f, common[1]);
+        shown_bank = common;
+      end
+    end
+    $display("%0d frames judged at the ports", judged);
+    if (judged == 0)
+      fail("no frame was judged");
+  endfunction
+
+  task automatic wait_frames_out();
+    longint last;
+
+    last = strobe_cycle[frame_count - 1] + (frame_latency < 0 ? MAX_LATENCY : frame_latency) + POINTS + 200;
+    wait_until(last);
+  endtask
+
+  task automatic wait_latency();
+    while (frame_latency < 0 && cycle < carrier_start + MAX_LATENCY + POINTS)
+      @(negedge clk_core);
+    if (frame_latency < 0) begin
+      fail("no frame reached any port");
+      finish_run();
+    end
+  endtask
+
+  function automatic longint frame_out(input int f);
+    return strobe_cycle[f] + frame_latency;
+  endfunction
+
+  // first frame whose bin 0 leaves at least a given number of cycles from now
+  function automatic int next_frame(input longint distance);
+    for (int f = 0; f < frame_count; f++)
+      if (frame_out(f) > cycle + distance)
+        return f;
+    return frame_count;
+  endfunction
+
+  // status counters against the model
+  task automatic check_counters();
+    logic [31:0] frames_word;
+    logic [31:0] errors_word;
+
+    frames_word = {meta[5][15:0], meta[6][15:0]};
+    errors_word = {8'h00, meta[4][7:0], meta[3][7:0], meta[2][7:0]};
+    poll(ADDR_FRAMES, frames_word, 32'hFFFF_FFFF, 20, "FRAMES against the model");
+    poll(ADDR_ERRORS, errors_word, 32'h00FF_FFFF, 20, "ERRORS against the model");
+  endtask
+
+  // bring-up
+  function automatic logic [31:0] spread_map(input int first, input int step);
+    logic [31:0] value;
+
+    value = '0;
+    if (lanes < 1)
+      fail("lane map built before CONFIG was read");
+    else
+      for (int p = 0; p < PORTS; p++)
+        value[4 * p +: 4] = 4'((first + step * p + 4 * lanes) % lanes);
+    return value;
+  endfunction
+
+  task automatic start_resets();
+    #40.3;
+    rst_apb_n = 1'b1;
+    apb_rise_time = $realtime;
+    #7.1;
+    rst_core_n = 1'b1;
+    checks_on = 1'b1;
+    wait_apb(12);
+  endtask
+
+  task automatic read_identity();
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_read(ADDR_CONFIG);
+    lanes = int'(apb_rdata[3:0]);
+    if (apb_error || apb_rdata[7:4] !== 4'd8 || lanes < 6 || lanes > 10) begin
+      fail($sformatf("CONFIG reads %h (pslverr %b): lanes must be 6 to 10 and ports 8", apb_rdata, apb_error));
+      finish_run();
+    end
+    $display("%0d lanes, case %s, test %s", lanes, case_name, test_name);
+  endtask
+
+  // loads bank 1 and requests it before traffic, so that frame 0 already commits it
+  task automatic bring_up(input logic [7:0] enables, input logic [31:0] map);
+    expect_write(ADDR_STATUS, 32'h10, 1'b0, "STATUS clear");
+    poll(ADDR_STATUS, 32'h0, 32'h1F, 40, "STATUS after bring-up");
+    load_bank(1, '1);
+    write_map(map);
+    write_control({23'h0, 1'b1, enables});
+    poll(ADDR_STATUS, 32'h2, 32'h0F, 40, "bring-up swap pending before traffic");
+    figure_ports = enables;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    start_carrier();
+    wait_frames_out();
+    check_counters();
+    poll(ADDR_STATUS, 32'h1, 32'h0F, 20, "STATUS after traffic");
+    check_frames(cycle);
+    report_figures();
+  endtask
+
+  // bank 0 can only be written once the first frame has committed bank 1, so it is loaded during traffic
+  // for two lanes, which the eight ports share
+  task automatic run_swap();
+    int first;
+    logic [23:0] original;
+    logic [9:0] lane_set;
+    logic [31:0] map_value;
+
+    start_resets();
+    read_identity();
+    lane_set = '0;
+    lane_set[0] = 1'b1;
+    lane_set[lanes - 1] = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      map_value[4 * p +: 4] = p[0] ? 4'(lanes - 1) : 4'd0;
+
+    // bank 0 is committed and requested after reset
+    slope_write(0, 0, 0, 24'h00_1234, 1'b1, "write to the committed bank before traffic");
+    load_bank(1, '1);
+    write_map(map_value);
+
+    // bring-up swap
+    write_control(32'h1FF);
+    original = slope_word(1, 5, 1);
+    slope_write(1, 5, 1, ~original, 1'b1, "write to the requested bank");
+    slope_check(1, 5, 1, original, "refused write to the requested bank");
+    slope_write(0, 0, 0, 24'h00_1234, 1'b1, "write to the committed bank while a swap is pending");
+    figure_ports = 8'hFF;
+
+    start_carrier();
+    poll(ADDR_STATUS, 32'h1, 32'h03, 400, "bank 1 active after the first frame");
+    original = slope_word(1, 15, lanes - 1);
+    slope_write(1, 15, lanes - 1, ~original, 1'b1, "write to the active bank");
+    slope_check(1, 15, lanes - 1, original, "refused write to the active bank");
+    load_bank(0, lane_set);
+    wait_latency();
+
+    // request placed well before the group 0 read
+    first = next_frame(400);
+    if (first + 6 >= frame_count) begin
+      fail($sformatf("case %s is too short for three swaps after loading bank 0 (frame %0d of %0d)", case_name, first,
+                     frame_count));
+      finish_run();
+    end
+    wait_until(frame_out(first) - 200);
+    write_control(32'h0FF);
+    $display("swap to bank 0 requested %0d cycles before frame %0d", frame_out(first) - apb_done_cycle, first);
+    original = slope_word(0, 9, 0);
+    slope_write(0, 9, 0, ~original, 1'b1, "write to the requested bank during traffic");
+    slope_check(0, 9, 0, original, "refused write to the requested bank during traffic");
+
+    // request placed at the group 0 read
+    wait_until(frame_out(first + 2) - 28);
+    write_control(32'h1FF);
+    $display("swap to bank 1 requested %0d cycles before frame %0d", frame_out(first + 2) - apb_done_cycle, first + 2);
+
+    // request placed after the group 0 read
+    wait_until(frame_out(first + 4) + 8);
+    write_control(32'h0FF);
+    $display("swap to bank 0 requested %0d cycles after frame %0d", apb_done_cycle - frame_out(first + 4), first + 4);
+
+    wait_frames_out();
+    poll(ADDR_STATUS, 32'h0, 32'h03, 20, "bank 0 active after the last swap");
+    check_bank(0, lane_set);
+    check_bank(1, '1);
+    check_frames(cycle);
+  endtask
+
+  task automatic run_phases();
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(0, 1));
+    start_carrier();
+    wait_latency();
+    wait_until(frame_out(frame_count / 2) - 100);
+    write_map(spread_map(lanes - 1, -1));
+    wait_frames_out();
+    check_frames(cycle);
+  endtask
+
+  task automatic run_core_reset();
+    if (core_reset_at == 0) begin
+      fail($sformatf("case %s has no core reset", case_name));
+      finish_run();
+    end
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    start_carrier();
+    wait_core_rise(1);
+
+    // slope access in the core's release window
+    @(posedge clk_apb);
+    apb_read(slope_address(1, 0, 0));
+    if (apb_error !== 1'b1)
+      fail("slope read in the first cycle after the core reset did not end with pslverr");
+
+    wait_apb(40);
+    expect_read(ADDR_CONTROL, control_shadow, 32'hFFFF_FFFF, "CONTROL after the core reset");
+    expect_read(ADDR_MAP, map_shadow, 32'hFFFF_FFFF, "MAP after the core reset");
+    poll(ADDR_STATUS, 32'h10, 32'h14, 20, "core reset seen after the core reset");
+    expect_write(ADDR_STATUS, 32'h0, 1'b0, "STATUS write of 0");
+    expect_read(ADDR_STATUS, 32'h10, 32'h10, "core reset seen after writing 0");
+    expect_write(ADDR_STATUS, 32'h10, 1'b0, "STATUS clear");
+    poll(ADDR_STATUS, 32'h00, 32'h10, 20, "core reset seen cleared");
+    slope_check(1, 0, 0, slope_word(1, 0, 0), "slope entry after the core reset");
+    slope_check(1, 15, lanes - 1, slope_word(1, 15, lanes - 1), "slope entry after the core reset");
+
+    wait_frames_out();
+    if (in_window(EXCUSED, strobe_cycle[frame_count - 1] + frame_latency))
+      fail("no frame of the case leaves after the core reset's excused window");
+    check_counters();
+    check_frames(cycle);
+  endtask
+
+  task automatic run_apb_reset();
+    int first;
+    logic [31:0] new_map;
+
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    start_carrier();
+    wait_latency();
+    first = next_frame(300);
+    if (first + 8 >= frame_count) begin
+      fail($sformatf("case %s is too short for the apb reset", case_name));
+      finish_run();
+    end
+
+    // the reset abandons an outstanding slope write, which may or may not have been applied
+    slope_write(0, 7, 1, slope_word(0, 7, 1), 1'b0, "slope write before the apb reset");
+    wait_until(frame_out(first) - 117);
+    fork
+      apb_write(slope_address(0, 7, 1), {8'h00, ~slope_word(0, 7, 1)});
+      begin
+        wait (apb_in_access);
+        #3.1;
+        apb_reset_pulse(23.3);
+      end
+    join
+    if (!apb_abandoned)
+      fail("the slope write was not outstanding when the apb reset came");
+
+    // write in the first cycle after the reset: it waits, then completes
+    @(posedge clk_apb);
+    new_map = spread_map(1, 3);
+    write_map(new_map);
+    if (apb_waits < 1)
+      fail("MAP write in the first cycle after the apb reset did not wait for the synchronized reset");
+    expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the apb reset");
+    expect_read(ADDR_MAP, new_map, 32'hFFFF_FFFF, "MAP after the apb reset and a write");
+
+    // ports disabled from the next boundary; bank 1 again before enabling
+    wait_until(frame_out(first + 2) + 10);
+    write_control(32'h100);
+    wait_until(frame_out(first + 4) + 10);
+    write_control(32'h1FF);
+    apb_read(slope_address(0, 7, 1));
+    if (apb_error || (apb_rdata !== {8'h00, slope_word(0, 7, 1)} && apb_rdata !== {8'h00, ~slope_word(0, 7, 1)}))
+      fail($sformatf("slope entry after the abandoned write reads %h (pslverr %b)", apb_rdata, apb_error));
+    wait_frames_out();
+    check_counters();
+    check_frames(cycle);
+  endtask
+
+  task automatic run_slope_abort();
+    logic [23:0] first_value;
+    logic [23:0] second_value;
+    logic [23:0] third_value;
+    logic [11:0] address;
+
+    start_resets();
+    read_identity();
+    address = slope_address(1, 3, 2);
+    first_value = slope_word(1, 3, 2);
+    second_value = ~first_value;
+    third_value = slope_word(1, 4, 3);
+    void'(open_window(QUIET, 0, 1_000_000_000));
+
+    slope_write(1, 3, 2, first_value, 1'b0, "slope write before the pulse");
+    slope_check(1, 3, 2, first_value, "slope write before the pulse");
+
+    // a core reset while the write is outstanding
+    fork
+      expect_write(address, {8'h00, second_value}, 1'b1, "slope write cut by a core reset");
+      begin
+        wait (apb_in_access);
+        @(posedge clk_apb);
+        #1.3;
+        core_reset_pulse(4.0);
+      end
+    join
+    poll(ADDR_STATUS, 32'h00, 32'h04, 20, "core out of reset after the pulse");
+    apb_read(address);
+    if (apb_error || (apb_rdata !== {8'h00, first_value} && apb_rdata !== {8'h00, second_value}))
+      fail($sformatf("slope entry after the cut write reads %h (pslverr %b)", apb_rdata, apb_error));
+    slope_write(1, 3, 2, third_value, 1'b0, "slope write after the cut write");
+    slope_check(1, 3, 2, third_value, "slope write after the cut write");
+
+    // a local register in the first cycle after a core reset answers at once
+    fork
+      core_reset_pulse(4.0);
+    join
+    @(posedge clk_apb);
+    apb_read(ADDR_STATUS);
+    if (apb_error || apb_waits != 0 || apb_rdata[2] !== 1'b1)
+      fail($sformatf("STATUS read after the core reset: pslverr %b, %0d wait cycles, value %h (core in reset expected)",
+                     apb_error, apb_waits, apb_rdata));
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the core reset");
+    poll(ADDR_STATUS, 32'h10, 32'h14, 20, "core reset seen after the pulses");
+    slope_check(1, 3, 2, third_value, "slope entry after the second pulse");
+  endtask
+
+  task automatic run_framing();
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    start_carrier();
+    wait_frames_out();
+    check_counters();
+    check_frames(cycle);
+  endtask
+
+  task automatic run_remap();
+    int first;
+    logic [31:0] map_value;
+
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    start_carrier();
+    wait_latency();
+    first = next_frame(300);
+    if (first + 8 >= frame_count) begin
+      fail($sformatf("case %s is too short for the remap steps", case_name));
+      finish_run();
+    end
+
+    // port 3 disabled in mid-frame
+    wait_until(frame_out(first) - 128);
+    write_control(32'h1F7);
+
+    // one lane on several ports, written just before a boundary
+    map_value = map_shadow;
+    map_value[3:0] = 4'd2;
+    map_value[7:4] = 4'd2;
+    map_value[11:8] = 4'd2;
+    map_value[27:24] = 4'd2;
+    wait_until(frame_out(first + 2) - 16);
+    write_map(map_value);
+
+    // port 3 back and a new map, written across a boundary
+    wait_until(frame_out(first + 4) - 8);
+    write_control(32'h1FF);
+    write_map(spread_map(2, 3));
+
+    // a field beyond the lanes is refused
+    map_value = map_shadow;
+    map_value[23:20] = 4'(lanes);
+    expect_write(ADDR_MAP, map_value, 1'b1, "MAP with a lane beyond LANES");
+    map_value[23:20] = 4'hF;
+    expect_write(ADDR_MAP, map_value, 1'b1, "MAP with lane 15");
+    expect_read(ADDR_MAP, map_shadow, 32'hFFFF_FFFF, "MAP after refused writes");
+
+    wait_frames_out();
+    check_frames(cycle);
+  endtask
+
+  task automatic run_apb_errors();
+    logic [23:0] value;
+    int beyond_lanes [2];
+
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    beyond_lanes = '{lanes, 15};
+    start_carrier();
+    poll(ADDR_STATUS, 32'h1, 32'h03, 400, "bank 1 active after the first frame");
+
+    // unmapped offsets
+    foreach (unmapped_offsets[i]) begin
+      apb_read(unmapped_offsets[i]);
+      if (apb_error !== 1'b1 || apb_rdata !== 32'h0)
+        fail($sformatf("read of unmapped 0x%03h: pslverr %b, data %h", unmapped_offsets[i], apb_error, apb_rdata));
+      expect_write(unmapped_offsets[i], 32'hFFFF_FFFF, 1'b1, "write to an unmapped offset");
+    end
+
+    // read-only registers
+    expect_write(ADDR_ID, 32'h0, 1'b1, "write to ID");
+    expect_write(ADDR_CONFIG, 32'h0, 1'b1, "write to CONFIG");
+    expect_write(ADDR_FRAMES, 32'h0, 1'b1, "write to FRAMES");
+    expect_write(ADDR_ERRORS, 32'hFFFF_FFFF, 1'b1, "write to ERRORS");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    expect_read(ADDR_CONFIG, {24'h0, 4'd8, 4'(lanes)}, 32'hFFFF_FFFF, "CONFIG after a write");
+
+    // partial strobes
+    apb_access(1'b1, ADDR_CONTROL, 32'h0, 4'h7, 3'b000);
+    if (apb_error !== 1'b1)
+      fail("CONTROL write with pstrb 7 was not refused");
+    apb_access(1'b1, ADDR_MAP, 32'h0, 4'hE, 3'b000);
+    if (apb_error !== 1'b1)
+      fail("MAP write with pstrb E was not refused");
+    expect_read(ADDR_CONTROL, control_shadow, 32'hFFFF_FFFF, "CONTROL after a partial write");
+    expect_read(ADDR_MAP, map_shadow, 32'hFFFF_FFFF, "MAP after a partial write");
+    value = slope_word(0, 6, 1);
+    expect_write(slope_address(0, 6, 1), {8'hA5, value}, 1'b0, "slope write with upper bits set");
+    slope_check(0, 6, 1, value, "slope entry with upper bits written");
+    apb_access(1'b1, slope_address(0, 6, 1), {8'h00, ~value}, 4'h3, 3'b000);
+    if (apb_error !== 1'b1)
+      fail("slope write with pstrb 3 was not refused");
+    slope_check(0, 6, 1, value, "slope entry after a partial write");
+
+    // lanes beyond LANES
+    foreach (beyond_lanes[i]) begin
+      apb_read(slope_address(0, 2, beyond_lanes[i]));
+      if (apb_error !== 1'b1)
+        fail($sformatf("slope read of lane %0d was not refused", beyond_lanes[i]));
+      slope_write(0, 2, beyond_lanes[i], 24'h00_0001, 1'b1, $sformatf("slope write of lane %0d", beyond_lanes[i]));
+    end
+
+    // word addressing and protection
+    expect_read(ADDR_CONTROL | 12'h3, control_shadow, 32'hFFFF_FFFF, "CONTROL at byte offset 3");
+    apb_access(1'b0, ADDR_ID, 32'h0, 4'h0, 3'b111);
+    if (apb_error || apb_rdata !== ID_VALUE)
+      fail($sformatf("ID read with pprot 7 gave %h, pslverr %b", apb_rdata, apb_error));
+
+    wait_frames_out();
+    check_counters();
+    check_frames(cycle);
+  endtask
+
+
+  // figures of the sustained window
+  task automatic report_figures();
+    longint spread;
+    longint lowest;
+    longint highest;
+    longint window;
+
+    spread = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      lowest = -1;
+      highest = -1;
+      for (int p = 0; p < PORTS; p++)
+        if (figure_ports[p] && frame_seen[p][f]) begin
+          if (lowest < 0 || frame_mark[p][f] < lowest)
+            lowest = frame_mark[p][f];
+          if (frame_mark[p][f] > highest)
+            highest = frame_mark[p][f];
+        end
+      if (highest - lowest > spread)
+        spread = highest - lowest;
+    end
+    window = last_frame_end - first_mark + 1;
+    if (first_mark < 0 || window < 2 * POINTS || longest_interval == 0) begin
+      fail("the workload gave no sustained window");
+      return;
+    end
+    $display("FIGURE frame_cycles %0d", longest_interval);
+    $display("FIGURE valid_pct %0d", full_cycles * 100 / window);
+    $display("FIGURE latency_cycles %0d", frame_latency);
+    $display("FIGURE latency_spread_cycles %0d", spread);
+    if (longest_interval != POINTS)
+      fail($sformatf("frames follow each other after up to %0d cycles", longest_interval));
+    if (full_cycles != window)
+      fail($sformatf("%0d of %0d cycles in the window have a valid bin at every port", full_cycles, window));
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, the first printed above", errors);
+    $finish;
+
+    // the simulation ends with this time step
+    #1;
+  endtask
+
+  // test sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("vectors=%s", vector_dir))
+      vector_dir = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    apb_phase_ns = 0.137 + 0.311 * (test_name.len() % 11);
+
+    case (test_name)
+      "workload", "swap", "apb_reset", "slope_abort", "remap", "apb_errors": load_vectors("nominal");
+      "phases": load_vectors("phases");
+      "core_reset": load_vectors("core_reset");
+      "framing": load_vectors("framing");
+      "gap": load_vectors("gap");
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    case (test_name)
+      "workload": run_workload();
+      "swap": run_swap();
+      "phases": run_phases();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "slope_abort": run_slope_abort();
+      "framing", "gap": run_framing();
+      "remap": run_remap();
+      "apb_errors": run_apb_errors();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule
