@@ -1,0 +1,44 @@
+SHELL = /bin/bash
+
+design = python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+
+RTL_FILES := $(shell $(design) 'd["files"]')
+BENCH_FILES := $(shell $(design) 'd["bench"]["files"]')
+BENCH_TOP := $(shell $(design) '[d["bench"]["top"]]')
+MACRO_MODELS := $(wildcard models/*.v)
+
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
+
+.PHONY: all synth lint bench clean
+
+all: lint synth
+
+include tools/flow.mk
+include tools/layout.mk
+
+synth: $(SYNTH_DIR)/tbf.v
+
+# the kit's cell models are not ours to lint
+build/verilator/kit.vlt:
+	mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT) > $@
+
+lint: build/verilator/kit.vlt
+	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
+
+build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+	verilator --binary --timing -j 4 -Wno-fatal $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir build/bench \
+		$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(BENCH_FILES)
+
+# every run from design.json, each must end with BENCH PASS ahead of the simulator's own closing lines
+bench: build/bench/V$(BENCH_TOP)
+	$(design) 'd["bench"]["plusargs"]' | while read -r args; do \
+		log=build/bench/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
+		if build/bench/V$(BENCH_TOP) $$args +period_ns=1 > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
+		then echo "pass $$args"; else echo "FAIL $$args ($$log)"; exit 1; fi; \
+	done
+
+clean:
+	rm -rf build/tbf build/bench build/verilator

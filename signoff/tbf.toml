@@ -1,0 +1,125 @@
+include = "signoff/tbf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tbf/synth/tbf.v"
+def = "build/tbf/final/tbf.def"
+gds = "build/tbf/final/tbf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ports that the specification gives no budget, and every port in shift
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+load_ff = 4.0
+
+[[timing.port]]
+name = "carrier_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# the kit ships no model of fakeram7_64x256 and fakeregfile models with other ports
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+reason = "asynchronous reset pins, each cleared into its own domain through two clearing stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_slope_cdc.request", "u_status_cdc.request"]
+reason = "handshake request level, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge", "u_slope_cdc.acknowledge", "u_status_cdc.acknowledge"]
+reason = "handshake acknowledge level, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_status.in_reset"]
+reason = "core reset flag for the APB status register, a level that changes at most once per core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.request_data", "u_slope_cdc.request_data", "u_status_cdc.request_data"]
+reason = "request data held by the sender from before the request until after the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slope_cdc.answer.answer_data"]
+reason = "answer held by the receiver while the acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave takes a transfer on psel alone, ignores the protection type, and reads word addresses only"
