@@ -1,0 +1,322 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# kit and netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef [glob $platform/lef/asap7sc7p5t_28_${vt}_1x_*.lef]
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_views SS
+read_verilog $netlist
+link_design tbf
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# area of the scan netlist
+# Every flop outside the reset synchronizers becomes its SDFH twin in the next stage, so it is counted at that size.
+proc scan_candidate {inst} {
+  set name [$inst getName]
+  expr {[string match DFFHQN* [[$inst getMaster] getName]] && ![string match u_reset_core.* $name]
+        && ![string match u_reset_apb.* $name]}
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[scan_candidate $inst]} {
+    set master [$db findMaster [regsub {^DFFHQN} [$master getName] SDFH]]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline
+# The keep-out takes a twelfth of the core. Rows come in threes and sites in fours, so that the keep-out edges fall
+# on the row and site grid, and the width is then chosen for the utilization.
+foreach lib [$db getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set free_share [expr {1.0 - $keepout_width_share * $keepout_height_share}]
+set core_needed [expr {($cell_area + $macro_area) / $target_utilization / $free_share}]
+set rows [expr {3 * round(sqrt($core_needed / $aspect_ratio) / $row_height / 3)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {4 * round($core_needed / $core_height / $site_width / 4)}]
+set core_width [expr {$sites * $site_width}]
+
+set core_x1 $core_margin
+set core_y1 $core_margin
+set core_x2 [expr {$core_x1 + $core_width}]
+set core_y2 [expr {$core_y1 + $core_height}]
+set die_x2 [expr {$core_x2 + $core_margin}]
+set die_y2 [expr {$core_y2 + $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_x2 $die_y2] -core_area [list $core_x1 $core_y1 $core_x2 $core_y2] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# keep-out in the northeast corner
+set keepout_x1 [expr {$core_x2 - $sites / 4 * $site_width}]
+set keepout_y1 [expr {$core_y2 - $rows / 3 * $row_height}]
+set keepout_area [expr {($core_x2 - $keepout_x1) * ($core_y2 - $keepout_y1)}]
+
+# Rows in the keep-out band are cut back to its west edge, since tapcell cuts rows only around macros. So is the row
+# just below it, whose top rail would run along the keep-out edge, where no via stack can reach that rail.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $keepout_y1 - $row_height - 0.001} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set x [$box xMin]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set kept [expr {round(($keepout_x1 - [microns $x]) / $site_width)}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL $kept [$row_site getWidth]
+}
+
+# The blockages run out to the die edge, so that the margin beside the keep-out stays empty too.
+odb::dbBlockage_create $block [dbu $keepout_x1] [dbu $keepout_y1] [dbu $die_x2] [dbu $die_y2]
+foreach layer $all_metals {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+    [dbu $keepout_x1] [dbu $keepout_y1] [dbu $die_x2] [dbu $die_y2]
+}
+
+# macros
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro query $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+# N keeps the pins on the west edge, FN turns them east. The position is taken down to the site and row grid,
+# and place_macro then moves the macro by less than a track to put its pins on the M4 tracks.
+proc put_macro {inst x y orient} {
+  global site_width row_height
+  set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+  set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
+  set orientation [dict get {N R0 FN MY} $orient]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set input_buffer [find_macro u_input_buffer.*u_macro]
+set fft_delays [list [find_macro u_fft.u_stage1.*u_macro] [find_macro u_fft.u_stage2.*u_macro] \
+  [find_macro u_fft.u_stage3.*u_macro]]
+set reorder_west [find_macro u_reorder.u_ram0*u_macro]
+set reorder_east [find_macro u_reorder.u_ram1*u_macro]
+set slope_table [find_macro u_weight_gen.*u_macro]
+
+# input buffer in the northwest corner, pins east to the framing logic
+lassign [macro_size $input_buffer] width height
+put_macro $input_buffer $core_x1 [expr {$core_y2 - $height}] FN
+set input_buffer_east [expr {$core_x1 + $width}]
+
+# The FFT band between the input buffer and the keep-out gives each macro stage a quarter. Each delay macro sits at
+# the east end of its quarter with its pins facing west to its butterfly, and stages 4 to 8 take the last quarter.
+set fft_column [expr {($keepout_x1 - $input_buffer_east) / 4}]
+set stage 0
+foreach delay $fft_delays {
+  incr stage
+  lassign [macro_size $delay] width height
+  put_macro $delay [expr {$input_buffer_east + $stage * $fft_column - $width}] [expr {$core_y2 - $height}] N
+}
+
+# reorder pair at the centre, pins facing each other across a channel for the reorder logic
+set reorder_channel [expr {2 * ($macro_halo_x + $pin_edge_rows) + $channel_margin}]
+set core_centre_x [expr {($core_x1 + $core_x2) / 2}]
+set core_centre_y [expr {($core_y1 + $core_y2) / 2}]
+lassign [macro_size $reorder_west] width height
+set reorder_x1 [expr {$core_centre_x - $reorder_channel / 2 - $width}]
+put_macro $reorder_west $reorder_x1 [expr {$core_centre_y - $height / 2}] FN
+put_macro $reorder_east [expr {$core_centre_x + $reorder_channel / 2}] [expr {$core_centre_y - $height / 2}] N
+
+# slope table on the south edge, pins east toward the lanes, a channel of rows short of the reorder pair
+lassign [macro_size $slope_table] width height
+set slope_channel [expr {2 * $macro_halo_x + $pin_edge_rows + $channel_margin}]
+set slope_x1 [expr {$reorder_x1 - $slope_channel - $width}]
+put_macro $slope_table $slope_x1 $core_y1 FN
+
+# pin edges
+# Each macro needs rows beyond its halo along its pin edge, clear of the core edge, the keep-out and other macros.
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 - 0.001 && $bx1 < $ax2 - 0.001 && $ay1 < $by2 - 0.001 && $by1 < $ay2 - 0.001}
+}
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+set macros [concat [list $input_buffer] $fft_delays [list $reorder_west $reorder_east $slope_table]]
+foreach macro $macros {
+  lassign [inst_box $macro] x1 y1 x2 y2
+  if {[$macro getOrient] eq "R0"} {
+    set strip [list [expr {$x1 - $macro_halo_x - $pin_edge_rows}] $y1 $x1 $y2]
+  } else {
+    set strip [list $x2 $y1 [expr {$x2 + $macro_halo_x + $pin_edge_rows}] $y2]
+  }
+  set blocked [expr {[lindex $strip 0] < $core_x1 || [lindex $strip 2] > $core_x2}]
+  if {[overlaps $strip [list $keepout_x1 $keepout_y1 $core_x2 $core_y2]]} {
+    set blocked 1
+  }
+  foreach other $macros {
+    if {$other ne $macro && [overlaps $strip [inst_box $other]]} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    error "the pin edge of [$macro getName] has less than $pin_edge_rows um of rows"
+  }
+  puts [format "macro %-45s %-3s at %7.3f %7.3f" [$macro getName] [$macro getOrient] $x1 $y1]
+}
+
+# taps and end caps, rows cut around each macro with its halo
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance $tap_distance \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Every site must lie within the tap rule of a tap in its own row, which also covers both of its wells.
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+  }
+}
+set worst_tap_distance 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x1 [microns [$box xMin]]
+  set row_x2 [microns [$box xMax]]
+  if {![dict exists $taps_by_row [$box yMin]]} {
+    error "row [$row getName] has no tap"
+  }
+  set centres [lsort -real [dict get $taps_by_row [$box yMin]]]
+  set previous {}
+  set distance 0.0
+  foreach centre $centres {
+    if {$centre < $row_x1 || $centre > $row_x2} {
+      continue
+    }
+    if {$previous eq {}} {
+      set distance [expr {max($distance, $centre - $row_x1)}]
+    } else {
+      set distance [expr {max($distance, ($centre - $previous) / 2)}]
+    }
+    set previous $centre
+  }
+  if {$previous eq {}} {
+    error "row [$row getName] has no tap"
+  }
+  set distance [expr {max($distance, $row_x2 - $previous)}]
+  set worst_tap_distance [expr {max($worst_tap_distance, $distance)}]
+}
+if {$worst_tap_distance > $tap_rule} {
+  error "a site lies $worst_tap_distance um from the nearest tap"
+}
+
+# pins
+proc ports {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+proc bus_order {names} {
+  lsort -command {apply {{a b} {
+    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> a_base a_bit
+    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> b_base b_bit
+    if {$a_base ne $b_base} {
+      return [string compare $a_base $b_base]
+    }
+    expr {($a_bit eq "" ? 0 : $a_bit) - ($b_bit eq "" ? 0 : $b_bit)}
+  }}} $names
+}
+
+# carrier on the west edge just south of the input buffer
+set carrier_pins [ports carrier_*]
+set carrier_top [expr {$core_y2 - [lindex [macro_size $input_buffer] 1] - $macro_halo_y}]
+set carrier_bottom [expr {$carrier_top - 0.5 * [llength $carrier_pins]}]
+set_io_pin_constraint -pin_names $carrier_pins -region left:$carrier_bottom-$carrier_top
+
+# Element ports on the east edge below the keep-out, port 0 southmost, each port's valid, frame, I and Q together.
+set element_pins {}
+for {set port 0} {$port < 8} {incr port} {
+  lappend element_pins "elem_valid\[$port\]" "elem_frame\[$port\]"
+  for {set bit [expr {12 * $port}]} {$bit < 12 * $port + 12} {incr bit} {
+    lappend element_pins "elem_i\[$bit\]"
+  }
+  for {set bit [expr {12 * $port}]} {$bit < 12 * $port + 12} {incr bit} {
+    lappend element_pins "elem_q\[$bit\]"
+  }
+}
+if {[llength $element_pins] != [llength [ports elem_*]]} {
+  error "element ports: [llength [ports elem_*]] in the netlist, [llength $element_pins] expected"
+}
+set element_top [expr {$keepout_y1 - 1.0}]
+set_io_pin_constraint -pin_names $element_pins -region right:$core_y1-$element_top
+set_io_pin_constraint -pin_names $element_pins -group -order
+
+# APB and scan in the southwest, west of the slope table, APB westmost
+set apb_pins [bus_order [ports apb_*]]
+set scan_pins [bus_order [ports scan_*]]
+set_io_pin_constraint -pin_names [concat $apb_pins $scan_pins] -region bottom:$core_x1-[expr {$slope_x1 - 1.0}]
+set_io_pin_constraint -pin_names [concat $apb_pins $scan_pins] -group -order
+
+# clocks and resets central
+set clock_pins [concat [ports clk_*] [ports rst_*]]
+set_io_pin_constraint -pin_names $clock_pins -region bottom:[expr {$core_centre_x - 3.0}]-[expr {$core_centre_x + 3.0}]
+
+set placed_pins [llength [concat $carrier_pins $element_pins $apb_pins $scan_pins $clock_pins]]
+if {$placed_pins != [llength [$block getBTerms]]} {
+  error "$placed_pins of [llength [$block getBTerms]] ports have a side"
+}
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:$element_top-$die_y2 -min_distance 2 \
+  -min_distance_in_tracks
+
+# figures
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lassign [macro_size $inst] width height
+    set tap_area [expr {$tap_area + $width * $height}]
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2), aspect %.4f" \
+  $die_x2 $die_y2 $core_width $core_height $core_area [expr {$core_width / $core_height}]]
+puts [format "keep-out %.3f x %.3f um (%.1f um2) from %.3f %.3f" \
+  [expr {$core_x2 - $keepout_x1}] [expr {$core_y2 - $keepout_y1}] $keepout_area $keepout_x1 $keepout_y1]
+puts [format "scan netlist cells %.1f um2, macros %.1f um2, taps %.1f um2, worst tap distance %.2f um" \
+  $cell_area $macro_area $tap_area $worst_tap_distance]
+puts [format "utilization %.2f%% of the core less the keep-out, %.2f%% as sign-off reads it (taps on the whole core)" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}] \
+  [expr {100 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
+
+save_stage 01_floorplan

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] settings.tcl]
+load_stage 01_floorplan
+
+set block [ord::get_db_block]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Straps and pitches follow the static drop budget of the power grid specification. The M9 straps alternate VDD
+# and VSS every 2.4 um, so that every macro, the narrowest too, has a whole strap of each net across its M4 pins.
+set m9_width 0.48
+set m9_pitch 4.8
+set core [$block getCoreArea]
+set row_height 0.27
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -offset [expr {$m9_pitch / 4}]
+
+# The via arrays keep the cut pitch of the kit's V6 and V8 spacing rules on every level of each stack.
+set cut_pitch 0.114
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
+
+# macro supply pins on M4 up to the M9 straps
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch
+
+pdngen -failed_via_report $layout_dir/02_power_grid.failed_vias.rpt
+
+# M8 mesh
+# pdngen takes an M8 strap as a blockage for every rail stack under it, which leaves those rails unconnected, so the
+# M8 straps are drawn here instead. Each lies centred on a rail of its own net (VSS on the even row boundaries, VDD
+# on the odd ones) and overlaps the M8 pads of that rail's stacks, which join it to every M9 strap of its net. It is
+# narrow enough that the stacks of the rails of the other net, 0.27 um away, keep their spacing. The straps stop at
+# the keep-out and short of the macros, whose own stacks they would meet.
+set m8_width 0.288
+set m8_pitch [expr {40 * $row_height}]
+set m8_clearance 0.3
+set m8 [[[ord::get_db] getTech] findLayer M8]
+set core_x1 [$core xMin]
+set core_x2 [$core xMax]
+set core_y2 [$core yMax]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M8"} {
+    set keepout_x1 [$box xMin]
+    set keepout_y1 [$box yMin]
+  }
+}
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_spans [list [expr {[$box xMin] - [dbu $m8_clearance]}] [expr {[$box yMin] - [dbu $m8_clearance]}] \
+      [expr {[$box xMax] + [dbu $m8_clearance]}] [expr {[$box yMax] + [dbu $m8_clearance]}]]
+  }
+}
+set m8_straps 0
+foreach {net_name first_row} {VDD 9 VSS 30} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  for {set centre [expr {[$core yMin] + [dbu [expr {$first_row * $row_height}]]}]} {$centre < $core_y2} \
+      {incr centre [dbu $m8_pitch]} {
+    set y1 [expr {$centre - [dbu $m8_width] / 2}]
+    set y2 [expr {$centre + [dbu $m8_width] / 2}]
+    set end [expr {$y2 > $keepout_y1 ? $keepout_x1 : $core_x2}]
+    set pieces [list [list $core_x1 $end]]
+    foreach span [lsort -integer -index 0 $macro_spans] {
+      lassign $span macro_x1 macro_y1 macro_x2 macro_y2
+      if {$y2 <= $macro_y1 || $y1 >= $macro_y2} {
+        continue
+      }
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece x1 x2
+        if {$macro_x1 > $x1} {
+          lappend cut [list $x1 [expr {min($x2, $macro_x1)}]]
+        }
+        if {$macro_x2 < $x2} {
+          lappend cut [list [expr {max($x1, $macro_x2)}] $x2]
+        }
+      }
+      set pieces $cut
+    }
+    foreach piece $pieces {
+      lassign $piece x1 x2
+      if {$x2 - $x1 > [dbu $m9_pitch]} {
+        odb::dbSBox_create $swire $m8 $x1 $y1 $x2 $y2 STRIPE
+        incr m8_straps
+      }
+    }
+  }
+}
+puts "power grid: $m8_straps M8 straps"
+
+# nothing of the grid in the keep-out
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMax] > $keepout_x1 && [$sbox yMax] > $keepout_y1} {
+        error "$net_name shape at [microns [$sbox xMin]] [microns [$sbox yMin]] reaches into the keep-out"
+      }
+    }
+  }
+}
+
+# checks
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Drop estimate with the macros at the power budget of the power grid specification. The kit gives M8 and M9 no
+# resistance, so they get the extraction rules' values here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.003
+  }
+}
+analyze_power_grid -net VDD -voltage_file $layout_dir/02_power_grid.VDD.csv
+analyze_power_grid -net VSS -voltage_file $layout_dir/02_power_grid.VSS.csv
+
+save_stage 02_power_grid

@@ -1,0 +1,81 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+
+set layout_dir build/tbf/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
+set netlist build/tbf/synth/tbf.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set func_sdc constraints/func.sdc
+
+# floorplan
+set target_utilization 0.54
+set aspect_ratio 1.5
+set keepout_width_share 0.25
+set keepout_height_share [expr {1.0 / 3}]
+set core_margin 1.08
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set pin_edge_rows 5.0
+set channel_margin 2.0
+set tap_distance 25
+set tap_rule 30.0
+
+# placement
+set placement_density 0.65
+
+# layers
+set signal_layers {M2 M7}
+set power_layers {M8 M9}
+set rail_layers {M1 M2}
+set all_metals {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# scan
+set scan_chains 16
+
+set_thread_count 4
+
+proc read_views {corner} {
+  global lib_dir macro_masters
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
+  }
+  # the macros have one typical view, the SDC derates it
+  foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+proc read_constraints {} {
+  global platform func_sdc
+  read_sdc $func_sdc
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
+}
+
+proc load_stage {name} {
+  global layout_dir
+  read_views SS
+  read_db $layout_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+  write_def $layout_dir/$name.def
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
