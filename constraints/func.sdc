@@ -88,15 +88,17 @@ set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # held data
-set request_held [get_cells -hierarchical *_cdc.request_data*]
-set request_taken [get_cells -hierarchical *_cdc.receive_data*]
-set answer_held [get_cells -hierarchical *_cdc.answer.answer_data*]
-set answer_taken [get_cells -hierarchical *_cdc.send_answer*]
-# Handshake data are held by the sender from before the request until after the acknowledge, which takes at least
-# two receiving edges, so the path is bounded by one core period without clock latency.
-set_max_delay 1000 -ignore_clock_latency -from $request_held -to $request_taken
-# The held data do not change while the receiver takes them, so hold is not checked.
-set_false_path -hold -from $request_held -to $request_taken
+foreach handshake {u_config_cdc u_slope_cdc u_status_cdc} {
+  set request_held [get_cells -hierarchical $handshake.request_data*]
+  set request_taken [get_cells -hierarchical $handshake.receive_data*]
+  # Handshake data are held by the sender from before the request until after the acknowledge, which takes at
+  # least two receiving edges, so the path is bounded by one core period without clock latency.
+  set_max_delay 1000 -ignore_clock_latency -from $request_held -to $request_taken
+  # The held data do not change while the receiver takes them, so hold is not checked.
+  set_false_path -hold -from $request_held -to $request_taken
+}
+set answer_held [get_cells -hierarchical u_slope_cdc.answer.answer_data*]
+set answer_taken [get_cells -hierarchical u_slope_cdc.send_answer*]
 # The answer is held by the receiver while the acknowledge is high, and the sender takes it after two of its own
 # edges, so the path is bounded by one core period without clock latency.
 set_max_delay 1000 -ignore_clock_latency -from $answer_held -to $answer_taken
