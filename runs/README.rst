@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are at SS in the func mode. Placed
+figures use ideal clocks and wires estimated from placement; hold is at FF unless noted.
+
+===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
+Run   Stage reached                  LANES        WNS ps  TNS ps  Hold ps   Overflow DRC   Cells      Area um2
+===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
+r01   synthesis                      8            0       0       n/a       n/a      n/a   39,623     9,074 (cells and macros)
+r01   synthesis                      10           0       0       n/a       n/a      n/a   44,141     9,681 (cells and macros)
+r02   detailed placement             8            0       0       -12.1     0        n/a   42,122     core 19,686
+r03   detailed placement             10           0       0       -11.0 SS  0        n/a   see r03    core 20,921
+===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
+
+Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
+first routed run on.
