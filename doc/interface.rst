@@ -33,7 +33,7 @@ largest external delay (the smallest is 0).
      - in
      - 1
      - none
-     - asynchronous, 1.0 ns to its synchronizer, low at least 5 ns
+     - asynchronous, 1.0 ns to its synchronizer, pulse width under *Resets*
      - south
    * - ``clk_apb``
      - in
@@ -45,7 +45,7 @@ largest external delay (the smallest is 0).
      - in
      - 1
      - none
-     - asynchronous, 1.0 ns to its synchronizer
+     - asynchronous, 1.0 ns to its synchronizer, pulse width under *Resets*
      - south
    * - ``carrier_valid``
      - in
@@ -194,13 +194,13 @@ is as follows.
    * - 129th sample without a strobe
      - ERRORS missing strobes
      - no frame for that region, so the ports show a gap of one frame
-   * - Strobe less than 256 cycles after the last frame read
+   * - Strobe less than 256 cycles after the strobe of the last frame started
      - FRAMES dropped
      - the frame is dropped, its samples still serve the next frame's old half
    * - Samples before the first strobe after a core reset
      - none
      - discarded
-   * - A pair arriving too late for its read
+   * - A pair completed too late for its read (specification, *Framing*, rule 10)
      - none
      - the frame leaves on time, with unspecified content
 
@@ -217,8 +217,9 @@ that bin. In every cycle without a valid bin, and on a disabled port, ``elem_val
 ``elem_q`` are all low. At the nominal cadence the frames follow each other without a gap, so each enabled port is
 valid in every cycle and its frame marks are exactly 256 cycles apart.
 
-The latency from the strobe at the carrier pins to bin 0 at the element pins is at most 560 cycles, and is the same on
-every port and for every map. A frame appears on all enabled ports in the same cycles.
+The latency from the strobe at the carrier pins to bin 0 at the element pins is 528 cycles, below the required 560,
+and is the same on every port and for every map. The specification derives it in its *Latency* section. A frame
+appears on all enabled ports in the same cycles.
 
 The map and the port enables change only at a frame boundary, in the cycle in which bin 0 is presented to the
 crossbar, so every port sees whole frames from one lane. One lane can feed several ports.
@@ -227,16 +228,34 @@ crossbar, so every port sees whole frames from one lane. One lane can feed sever
 APB
 ---
 
-The slave follows APB4. A transfer has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and one or more access
-cycles, and ends in the access cycle with ``apb_pready`` high. ``apb_pslverr`` is valid only in that cycle.
-``apb_prdata`` holds the read data in the last cycle of a read without an error, and is 0 in every other cycle.
+The slave has one fixed timing. It takes a transfer on ``apb_psel`` alone, in the setup cycle, and reads
+``apb_paddr[11:2]``, ``apb_pwrite``, ``apb_pstrb`` and ``apb_pwdata`` in that cycle. ``apb_pready`` comes from a flop
+and rises in the next cycle, the first access cycle, for every local register and for every access that the slave
+refuses itself (a partial write strobe, an offset not listed, a SLOPE access while STATUS bit 2 reads 1).
+``apb_penable``, ``apb_pprot`` and ``apb_paddr[1:0]`` are not read. ``apb_pslverr`` is valid only in the cycle with
+``apb_pready`` high. ``apb_prdata`` holds the read data in that cycle of a read without an error, and is 0 in every
+other cycle.
+
+For a master this means:
+
+* Every cycle with ``apb_psel`` high and ``apb_pready`` low starts a transfer, unless a SLOPE access is waiting. A
+  master must raise ``apb_psel`` only for a transfer, and must drop it or begin the next setup cycle in the cycle
+  after ``apb_pready`` is high, as APB4 requires. A master that kept ``apb_psel`` high longer would repeat the access.
+* A local register write takes effect at the end of the setup cycle, so it happens even if ``apb_penable`` never
+  follows.
+* A SLOPE access reads the address and data again when its request goes to the core, so they must stay stable until
+  ``apb_pready``, as APB4 requires.
+* A transfer whose setup cycle falls inside the APB domain's reset is taken in the first cycle after the synchronized
+  reset is released, and ``apb_pready`` rises in the next cycle.
+
+The rules of the register space are:
 
 * ``apb_paddr`` is a byte address, and bits 1 and 0 are ignored.
-* A write with ``apb_pstrb`` other than 4'hF ends with an error and has no effect.
-* ``apb_pprot`` is ignored.
+* A write with ``apb_pstrb`` other than 4'hF ends with an error and has no effect, at every offset. ``apb_pstrb`` is
+  not checked on a read.
 * Registers local to the APB domain end the transfer in the first access cycle (no wait state).
 * A SLOPE access holds ``apb_pready`` low until the core answers, normally within a few tens of ``clk_apb`` cycles.
-* Any offset not listed below ends with an error, and a read there returns 0.
+* Any offset not listed below (0x01C and 0x020 to 0x7FC) ends with an error, and a read there returns 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -282,10 +301,11 @@ Register map
      - RW
      - [23:10] slope, [9:0] offset
 
-CONTROL and MAP reset to 0, and every bit not listed reads 0. After an APB reset, STATUS bit 3 reads 1 until the
-first snapshot is acknowledged, and the status copy reads 0 until the core's next status arrives. A write to ID, CONFIG, FRAMES or
-ERRORS ends with an error and has no effect. A MAP write with any field of ``LANES`` or more ends with an error and
-has no effect.
+CONTROL and MAP reset to 0, and every bit not listed reads 0. A CONTROL write takes bits 8 to 0 and ignores the rest.
+A MAP write with any field of ``LANES`` or more ends with an error and has no effect. A write to ID, CONFIG, FRAMES or
+ERRORS ends with an error and has no effect. A STATUS write with a full strobe never ends with an error, and only
+bit 4 of its data has an effect. After an APB reset, STATUS bit 3 reads 1 until a fresh snapshot is acknowledged,
+and STATUS bits 1 and 0, FRAMES and ERRORS read 0 until the first status from the core arrives.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -296,40 +316,47 @@ has no effect.
      - Meaning
    * - 0
      - active bank
-     - bank committed for the latest frame
+     - bank committed at the core's latest group-0 read
    * - 1
      - swap pending
-     - requested bank differs from the committed bank
+     - the core's requested bank differs from the committed bank
    * - 2
      - core in reset
-     - the core domain is in reset, as seen through the synchronizer
+     - the core's synchronized reset is asserted or was released less than 16 core cycles ago, seen through a
+       two-flop synchronizer
    * - 3
      - snapshot pending
-     - the core has not yet acknowledged a snapshot taken after the last CONTROL or MAP write and the last core reset
+     - set by an APB reset, by an accepted CONTROL or MAP write and while bit 2 is 1, cleared when the core
+       acknowledges a fresh snapshot (specification, *Crossings*)
    * - 4
      - core reset seen
-     - set by every core reset, cleared by writing 1; a reset in the cycle of the clearing write leaves it set
+     - set while bit 2 is 1, cleared by writing 1 while bit 2 is 0, so a clearing write while bit 2 reads 1 leaves it
+       set
 
 Bits 0 and 1 and the counters are sent from the core through the status handshake and read from a copy in the APB
-domain that is a few ``clk_apb`` cycles old. One copy holds all of them, so FRAMES and ERRORS read in one transfer are
-from the same moment.
+domain that is a few ``clk_apb`` cycles old. Each copy is taken in one core cycle, but FRAMES and ERRORS are read in
+separate transfers and can come from different copies. Bits 2 to 4 are held in the APB domain and read as they are.
 
 Slope table access
 ~~~~~~~~~~~~~~~~~~
 
 A SLOPE address holds {bank, group[3:0], lane[3:0]} in bits 10 to 2, so the entry of lane l in group g of bank b is
-at 0x800 + 0x400 b + 0x40 g + 4 l. A read returns {8'b0, slope, offset}. An entry that was never written reads as an
-undefined value, so software writes both banks before it uses them.
+at 0x800 + 0x400 b + 0x40 g + 4 l. A write takes ``apb_pwdata[23:0]`` and ignores bits 31 to 24. A read returns
+{8'b0, slope, offset}. An entry that was never written reads as an undefined value, so software writes both banks
+before it uses them.
 
-A SLOPE access waits until the core has acknowledged a configuration snapshot taken after the last CONTROL or MAP write
-and after the last core reset, so that the core checks against the latest requested bank. It then ends with an error
-and no effect in these cases:
+A SLOPE access waits until the core has acknowledged a fresh configuration snapshot, one taken after the last
+accepted CONTROL or MAP write, the last APB reset and the last time the APB side saw the core in reset, so that the
+core checks against the latest requested bank. It ends with an error and no effect in these cases:
 
-* the lane is ``LANES`` or more;
+* the lane is ``LANES`` or more, for a read or a write;
 * a write goes to the committed bank or to the requested bank, which includes every write while a swap is pending;
-* the core is in reset, or in its release window, when the access starts;
-* the core enters reset while the access is outstanding. Such a write may already have been applied, and software
+* STATUS bit 2 reads 1 when the access starts, and the error then comes in the first access cycle;
+* STATUS bit 2 rises while the access is outstanding. Such a write may already have been applied, and software
   writes the entry again.
+
+An APB reset abandons an outstanding SLOPE access, which then gets no ``apb_pready``. A write abandoned in this way
+may or may not have been applied.
 
 Software loads the bank that is neither active nor requested, and then requests it through CONTROL.
 
@@ -366,8 +393,8 @@ Colliding requests
    * - Slope access against a core reset: during
      - The access ends with an error when the APB side sees the reset. A write may already have been applied.
    * - Slope access against a core reset: release window
-     - An access that starts while STATUS bit 2 still reads 1, until about three ``clk_apb`` cycles after
-       ``rst_core_n`` rises, ends with an error. A later access waits for a fresh snapshot and then completes normally.
+     - An access that starts while STATUS bit 2 still reads 1, until 6 to 7 ``clk_apb`` cycles after ``rst_core_n``
+       rises, ends with an error. A later access waits for a fresh snapshot and then completes normally.
    * - STATUS bit 4 clear against a core reset
      - The flag stays set.
    * - Framing errors
@@ -377,8 +404,9 @@ Two-port macros
 ~~~~~~~~~~~~~~~
 
 In the FFT's three delay macros every loop, with the registers around the macro, is exactly as long as its delay L
-(128, 64, 32). Both addresses count modulo L, and the read address runs ahead of the write address by one plus the number of
-registers in the loop, so a read and a write never share an address in one cycle.
+(128, 64, 32). Both addresses count modulo L, and the read address runs three ahead of the write address (the
+loop's write data and read data registers and the macro's read cycle), so a read and a write never share an address
+in one cycle.
 
 In the reorder pair each macro holds one frame. The write address of bin k is word k/2 (rounded down), with the write
 mask on half k[0], and bin k arrives at position bitrev8(k). The read address runs through the words in natural order,
@@ -400,8 +428,8 @@ Resets
      - ignored while the core's synchronized reset is asserted; samples before the next strobe are discarded
      - unaffected
    * - Element ports
-     - valid, frame and data low from the cycle after the synchronized reset acts; disabled until a snapshot has arrived
-       and a frame boundary has passed
+     - valid, frame and data low from the third rising ``clk_core`` edge after the pin falls, the first at which the
+       synchronized reset acts; disabled until a snapshot has arrived and a frame boundary has passed
      - unaffected until the snapshot of the defaults reaches the core, and every port disabled from the next frame
        boundary after that
    * - APB local registers
@@ -412,9 +440,18 @@ Resets
      - error, as listed under *Slope table access*
      - an outstanding access is abandoned, and a write may or may not have been applied
 
-The core's synchronized reset is released at the fourth rising ``clk_core`` edge after ``rst_core_n`` rises, and the
-APB domain's at the fourth rising ``clk_apb`` edge after ``rst_apb_n`` rises. The outcome of a transfer in the first
-cycle after each reset ends is:
+Each domain's synchronized reset is asserted at the second rising edge of its clock after its pin falls and released
+at the fourth rising edge after the pin rises. A pulse of any width that clears the synchronizer's two asynchronous
+flops is a complete reset of its domain, because it gives at least two cycles of synchronized reset, and because the
+core holds its in-reset flag 16 core cycles past its release, so that the APB side sees every core reset. Neither
+pin therefore has a minimum width in clock cycles. The only limit is the minimum clear pulse width of the
+synchronizer's flops. The testbench pulses ``rst_core_n`` for 4 ns in mid-traffic and during a SLOPE write.
+
+A frame's bank is committed 10 cycles before its bin 0 enters the crossbar. After a core reset the ports are
+therefore enabled only at the first frame boundary at least 15 cycles after the first snapshot has reached the core,
+so the first frame shown is always steered from the bank in that snapshot.
+
+The outcome of a transfer in the first cycle after each reset ends is:
 
 * ``rst_apb_n``: a transfer whose setup cycle is the first cycle after the pin rises waits with ``apb_pready`` low
   until the synchronized reset is released, and then completes normally against the default registers. A transfer
@@ -422,8 +459,10 @@ cycle after each reset ends is:
 * ``rst_core_n``, APB side: a SLOPE access in the first ``clk_apb`` cycle after the pin rises ends with an error. A
   SLOPE access that starts in the first cycle after STATUS bit 2 returns to 0 waits for a fresh snapshot and then
   completes normally. Local registers answer normally throughout.
-* ``rst_core_n``, carrier: a strobe sampled at the first rising edge after the synchronized reset is released opens a
-  region and starts a frame with a zero old half, like any first strobe after reset. A strobe presented in the first
-  cycle after the pin rises is ignored. Every transfer presented eight or more cycles after the pin rises is taken.
+* ``rst_core_n``, carrier: transfers sampled at the first to fourth rising ``clk_core`` edges after the pin rises are
+  ignored, and from the fifth edge on every transfer is taken. A strobe taken at the fifth edge opens a region and
+  starts a frame with a zero old half, like any first strobe after reset. The reference model and the test vectors
+  keep the first strobe after a core reset at least 8 cycles after the pin rises.
 
-The testbench drives reset pins away from the rising clock edges, so the release edges above are exact.
+The edges above are exact when the pin changes away from a rising edge of its clock, as the testbench drives it. A
+pin that rises within the first flop's recovery window is seen one edge later.

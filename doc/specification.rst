@@ -4,7 +4,7 @@ alresford-tbf specification
 alresford-tbf is the transmit beam steerer of the flat-panel satcom terminal chip. It takes one carrier from the
 modem, cuts it into 256-sample overlap-save frames, transforms each frame into 256 bins, multiplies every bin by a
 complex weight for each element lane and drives eight subarray ports. It runs at 1.0 GHz on ASAP7 and is hardened flat
-with seven SRAM macros and about 52,000 standard cells.
+with seven SRAM macros and, at ten lanes, about 44,100 standard cells after synthesis.
 
 Each port receives one 256-bin frame every 256 cycles, one bin per cycle, in natural bin order. The weights steer
 the beam with a phase that is linear in frequency across each group of 16 bins, so every lane applies its own true
@@ -18,9 +18,11 @@ Data flow
 ---------
 
 Samples enter on the west side and bins leave on the east side. Every unit in the core domain runs free: each
-register and delay line advances in every cycle, and the valid, first and index tags travel with the data. Nothing
-in the pipeline is ever stalled or enabled by valid, so a frame is always 256 consecutive valid cycles at every
-point, and a gap between frames only leaves invalid cycles between them.
+register and delay line advances in every cycle, and the valid and frame tags travel with the data. Each FFT stage
+delays the frame mark by its own latency and rebuilds valid as the 256 cycles from it, so the delay lines carry no
+tags and need no clean contents after a reset. The bin index exists only inside the reorder and on its ``ahead_*``
+tags. Nothing in the pipeline is ever stalled or enabled by valid, so a frame is always 256 consecutive valid cycles
+at every point, and a gap between frames only leaves invalid cycles between them.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,8 @@ point, and a gap between frames only leaves invalid cycles between them.
      - 256x64 single-port
      - framing, sample packing, FFT read sequence
    * - FFT
-     - ``tbf_fft``, ``tbf_fft_stage``, ``tbf_fft_twiddle``, ``tbf_fft_eighth_turn``
+     - ``tbf_fft``, ``tbf_fft_stage``, ``tbf_fft_minus_j``, ``tbf_fft_eighth_turn``, ``tbf_fft_twiddle``,
+       ``tbf_fft_csa_tree``
      - 128x64, 64x64, 32x46 two-port
      - 256-point radix-2^3 single-path delay feedback
    * - Reorder
@@ -59,9 +62,9 @@ point, and a gap between frames only leaves invalid cycles between them.
      -
      - lane-to-port map and output registers
    * - Control
-     - ``tbf_apb``, ``tbf_regs``, ``tbf_cdc_handshake``
+     - ``tbf_apb``, ``tbf_regs``, ``tbf_cdc_handshake``, ``tbf_core_status``
      -
-     - APB4 slave, registers, crossings
+     - APB4 slave, registers, crossings, core counters and reset flag
    * - Wrappers
      - ``tbf_sram_*``, ``tbf_clock_gate``, ``tbf_sync``, ``tbf_reset_sync``
      -
@@ -79,8 +82,8 @@ Main sizes
      - Value
      - Note
    * - Element lanes (``LANES``)
-     - 8
-     - 6 to 10 allowed, fixed at RTL freeze
+     - 10
+     - 6 to 10 allowed, planned 8, set to 10 after the first synthesis
    * - Element ports (``PORTS``)
      - 8
      - fixed
@@ -92,7 +95,7 @@ Main sizes
      - 17 bits after odd stages
    * - Twiddles
      - 14-bit
-     - tables in logic
+     - magnitudes up to 8192 in a table in logic, sign by quadrant
    * - Weight
      - 8-bit I/Q
      - 7 fraction bits
@@ -103,8 +106,8 @@ Main sizes
      - 12-bit I/Q
      - 192 data bits and 16 marks over eight ports
    * - Standard cells
-     - about 52,000
-     - estimate before the first synthesis
+     - 44,100
+     - first synthesis at ``LANES`` = 10 (39,600 at 8), against an estimate of 52,000
 
 .. list-table:: Memories
    :header-rows: 1
@@ -143,8 +146,8 @@ The seven macros cover 3,437 um2. Each wrapper holds its macro as ``u_macro``. E
 register placed beside the macro, and every macro output is registered beside it. The macros have typical-only
 Liberty views (218 ps clock to output, 50 ps setup), so every timing figure that involves a macro is an estimate.
 The project models each macro itself, because the kit's models are missing or have other ports. A two-port model
-returns an unknown word when one edge writes and reads the same address, and a single-port model returns an unknown
-word after a write.
+returns an unknown word when one edge writes and reads the same address, a single-port model returns an unknown
+word after a write, and an unknown enable or address makes a single-port model's whole contents unknown.
 
 
 Units and pipelines
@@ -153,12 +156,17 @@ Units and pipelines
 Input buffer
 ~~~~~~~~~~~~
 
-The carrier ports are registered on entry. Two accepted samples are packed into one 64-bit word, so the 256-word
-macro holds a ring of 512 samples in four regions of 64 words. The single
-port is shared by a four-cycle slot schedule that runs free from reset and is never re-anchored: one write slot, two
-read slots and one spare. A completed pair waits in a register for the next write slot. The FFT reads one sample per
-cycle, so each read slot returns the next two samples of the frame. The framing rules are given below under
-*Framing*.
+The carrier ports are registered on entry. Two accepted samples are packed into one 64-bit word, the even sample in
+bits 23 to 0 and the odd one in bits 55 to 32, so the 256-word macro holds a ring of 512 samples in four regions of
+64 words. Access to the single port follows a four-cycle slot schedule that runs free from reset and is never
+re-anchored. Slots 1 and 3 read. Slot 0 writes a waiting pair, and so does slot 2, the spare, so a completed pair
+waits at most one cycle. The spare write is needed when a region closes with an odd sample count, because its padded
+last pair and the first pair of the next region then complete two cycles apart. Each region keeps a count of the
+words written since it was opened, and a word beyond that count is read as two zero samples. Each read returns the
+next two samples of the frame, and the odd sample is held in a register for its own cycle.
+
+A frame's read starts at a fixed time: the strobe's sample enters the FFT with the frame mark D = 7 cycles after the
+strobe cycle at the pins. The framing rules, and the time by which a sample must arrive, are given under *Framing*.
 
 FFT
 ~~~
@@ -166,68 +174,123 @@ FFT
 The FFT is a 256-point radix-2^3 single-path delay feedback pipeline with eight radix-2 stages. Stage s has a
 feedback delay of L = 128, 64, 32, 16, 8, 4, 2 and 1 samples. Stages 1 to 3 keep the delay in the 128x64, 64x64 and
 32x46 two-port macros, and stages 4 to 8 keep it in flops. Each feedback loop, with the registers around its macro,
-is exactly L cycles long. The read address therefore runs ahead of the write address by one plus the number of registers in
-the loop, modulo L, and no cycle reads and writes the same address of a macro. The rotations between stages have
-pipeline registers of their own, and the trivial rotations by -j are swaps and negations. The FFT's latency is 255
-cycles of delay plus its pipeline registers. Bins leave in bit-reversed order.
+is exactly L cycles long. The loop has one register on the macro's write data and one on its read data, so the read
+address runs three ahead of the write address, modulo L, and no cycle reads and writes the same address of a macro.
+The trivial rotations by -j are swaps and negations. The eighth turns multiply by signed-digit constants, and the
+general twiddles are Booth-coded multiplies by values from tables in logic. Each eighth-turn and twiddle output
+component is one carry-save tree and one final adder. Bins leave in bit-reversed order.
+
+The latency from a frame mark at the FFT's input to the same frame's first bin at its output is 283 cycles: 255
+cycles of feedback delay and 28 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 18 20
+
+   * - Part
+     - Registers each
+     - Total
+   * - Input register
+     - 1
+     - 1
+   * - Odd stages 1, 3, 5, 7: output register
+     - 1
+     - 4
+   * - Even stages 2, 4, 6, 8: butterfly register and halving register
+     - 2
+     - 8
+   * - -j before stages 2, 5, 8
+     - 1
+     - 3
+   * - Eighth turn before stages 3 and 6: carry-save register and output register
+     - 2
+     - 4
+   * - Twiddle before stages 4 and 7: table index, Booth digits, carry-save register and output register
+     - 4
+     - 8
+   * - Total
+     -
+     - 28
 
 Reorder
 ~~~~~~~
 
-The two 128x64 macros alternate by frame. Bins k and k+1 (k even) share word k/2, and each bin is written into its
-half through the write mask. Bin k arrives at position bitrev8(k) of the frame. Reading in natural order starts
-exactly 227 cycles after the frame's first write. A start of 225 or 226 would, for some odd k, read word (k-1)/2 in
-the cycle in which bin k is written into it, so 227 is the first start at which reads and writes never meet on a
-word. The frame's last read ends 482 cycles after its first write, before the same macro takes the frame after next
-(512 cycles at the nominal cadence). The reorder also gives the bin index and frame mark exactly 8 cycles ahead of
-the bin (``ahead_*``) for the weight generator.
+The two 128x64 macros alternate by frame, and each frame mark switches the write side. Bins k and k+1 (k even)
+share word k/2, and each bin is written into its half through the write mask. Bin k arrives at position bitrev8(k) of
+the frame, so its word is the reversed low seven bits of the position and its half is the position's top bit.
+Reading in natural order starts exactly 227 cycles after the frame's first write, with one read per word at its even
+bin. A start of 225 or 226 would, for some odd k, read word (k-1)/2 in the cycle in which bin k is written into it,
+so 227 is the first start at which reads and writes never meet on a word. The frame's last read comes 481 cycles
+after its first write, before the same macro takes the frame after next, which starts at least 512 cycles later.
+
+The frame's first bin leaves the reorder 231 cycles after the first bin enters it: one write register, the read start
+of 227, the macro read, the read data register and the output register. The reorder also presents the frame mark,
+valid and bin index (``ahead_*``) 223 cycles after the first bin enters, exactly 8 cycles ahead of the same bin on its
+outputs, for the weight generator.
 
 Broadcast
 ~~~~~~~~~
 
-The bin (32 bits), its index and the frame mark leave the reorder through one register at the source and one
-register copy for each pair of lanes (lanes 2k and 2k+1 share copy k), each copy placed with its lanes. Its latency
-is 2 cycles. Synthesis keeps the copies, which it would otherwise merge.
+The bin (32 bits), valid and the frame mark leave the reorder through one register at the source and one register
+copy for each pair of lanes (lanes 2k and 2k+1 share copy k), each copy placed with its lanes. Its latency is 2
+cycles. Synthesis keeps the copies, which it would otherwise merge. These registers have no reset, because a core
+reset clears the reorder's outputs and they flush within two cycles.
 
 Weight generator
 ~~~~~~~~~~~~~~~~
 
-The slope table word of each group is read one group ahead into per-lane registers. The group-0 word of each frame
-is read when the frame mark arrives on the ``ahead_*`` tags, and that read commits the bank: it takes the core's
-current bank request, and every later group of the frame reads the committed bank. A request that arrives after that
-read waits for the next frame, so every frame is steered from one bank. Each lane accumulates its phase by adding the
-slope once per bin within the group and looks up its weight in a quarter-wave table. The weight is aligned with the
-broadcast bin at the rotator's input. The per-lane registers are clock-gated.
+The slope table word of each group is read into one register for all lanes, and each lane then takes its 24 bits
+into its own registers. The read for a group is issued 3 cycles after the index of the group's first bin appears on
+the ``ahead_*`` tags, and the weight of every bin reaches the rotator 10 cycles after its index, in the cycle in which
+the same bin leaves the broadcast. The read of each frame's group-0 word, 3 cycles after ``ahead_first`` and 5
+cycles before bin 0 leaves the reorder, commits the bank. It takes the core's current bank request, and every later
+group of the frame reads the committed bank. A request that reaches the core after that cycle waits for the next
+frame, so every frame is steered from one bank. Each lane loads 16 times the offset into its accumulator at the
+group's first bin, adds the slope once per later bin, and looks up its weight in the quarter-wave table in two
+register stages. The group word register and the per-lane entry registers are clock-gated.
 
-A slope table access from APB is a read, or a read-modify-write of one lane's 24 bits in its group word, in cycles
-that the group reads leave free. The core refuses a write (no effect, error answer) when its bank is the committed
-bank or the requested bank, checked in the cycle that commits the write, and refuses a lane number of ``LANES`` or
-more. Reads of either bank are allowed. The core answers no access before it has received a configuration snapshot
-since its own reset.
+A slope table access from APB reaches the weight generator as a one-cycle request. A lane number of ``LANES`` or more
+is answered with an error 2 cycles later, and the macro is not accessed. Any other access first reads the group word
+in a cycle that no group read uses. A read answers with the lane's 24 bits 5 cycles after the request. A write
+merges its 24 bits into the word, is issued to the macro 4 cycles after the request, and answers in the next cycle,
+at whose end the macro takes the word. A group read has the port first, so the access can slip by one cycle. It
+slips at most once, because group reads are 16 cycles apart.
+
+The core refuses a write (no effect, error answer) when its bank is the committed bank or the requested bank, checked
+in the cycle in which the write is issued. It also refuses every write until it has received a configuration
+snapshot since its own reset, because the requested bank is not known before that. Reads of either bank are allowed.
 
 Rotator
 ~~~~~~~
 
 Each lane multiplies the bin (16-bit I/Q) by its weight (8-bit I/Q). Each output component is one carry-save tree
 over the partial products of both of its products, with the rounding constant folded in, and one final adder. The
-result is rounded and saturated to 12 bits. The rotator has three register stages.
+result is rounded and saturated to 12 bits. The rotator has three register stages (carry-save rows, final sums,
+rounded and saturated outputs), so its latency is 3 cycles. Like the broadcast, it has no reset.
 
 Crossbar
 ~~~~~~~~
 
-Port p takes lane ``map[p]`` when it is enabled, and one lane can feed several ports. The map and the enables in force
-change only in the cycle in which the lanes present bin 0, so every port sees whole frames from one lane. A disabled
-port, and an enabled port without a valid bin, drive valid, frame and data low. The crossbar has the same depth for
-every map, and its output registers are the last stage, placed at the east edge.
+Port p takes lane ``map[p]`` when it is enabled, and one lane can feed several ports. The map and the enables in
+force change only in the cycle in which the lanes present bin 0, which is taken from lane 0 because every lane
+presents it in the same cycle. Every port therefore sees whole frames from one lane. After a core reset the enables
+taken at a boundary stay 0 until the core has received a snapshot. A disabled port, and an enabled port without a
+valid bin, drive valid, frame and data low. The crossbar has two register stages for every map, so its latency is
+2 cycles, and its output registers are the last stage, placed at the east edge. The core's synchronized reset clears
+the data of both stages as well as valid and frame, so every port drives zeros from the first clock edge at which
+the reset acts.
 
 Control
 ~~~~~~~
 
 The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank) live in
 the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to the
-core continuously through a handshake, and the core applies the latest complete snapshot at frame boundaries. Status
-and counters come back through a second handshake and are read from their held copy in the APB domain. Slope table
-accesses cross as requests through a third handshake, answered by the core.
+core continuously through a handshake. The core holds the latest complete snapshot and uses it at frame boundaries,
+the requested bank at the group-0 read and the map and enables at the crossbar's boundary. ``tbf_core_status``
+counts frames and errors in the core domain, and a second handshake sends the counters, the committed bank and the
+swap flag to a held copy in the APB domain, from which they are read. Slope table accesses cross as requests through
+a third handshake and are answered by the core. ``tbf_core_status`` also drives the core's in-reset flag, described
+under *Clocks, resets and scan*.
 
 
 Arithmetic
@@ -296,14 +359,17 @@ Rotation arithmetic
 Each rotation keeps the width w of the stream that it rotates and saturates to it.
 
 * Trivial -j: re' = im, im' = sat_w(-re). The saturation acts only on -2^(w-1).
-* Eighth turn: the constant K = 5793 = round(8192/sqrt(2)) has the canonical signed digits
-  2^13 - 2^11 - 2^9 + 2^7 + 2^5 + 2^0 (8192 - 2048 - 512 + 128 + 32 + 1). The sums re + im and im - re are formed
-  exactly first. For (1 - j)/sqrt(2): re' = rhu13((re + im) K), im' = rhu13((im - re) K). For (-1 - j)/sqrt(2):
-  re' = rhu13((im - re) K), im' = rhu13(-(re + im) K). Both results are then saturated to w bits.
-* General twiddle: the table holds c = round(8192 cos(2 pi k/256)) and s = round(-8192 sin(2 pi k/256)), both 14-bit.
-  re' = sat_w(rhu13(re c - im s)), im' = sat_w(rhu13(re s + im c)). For k = 0 the data pass unchanged, because 8192 is
-  not a 14-bit value. The exponents in use are 121 distinct non-zero values up to 217, and their entries lie in
-  -8192 to 8190 (k = 64 gives s = -8192, and k = 192, which would need +8192, never occurs).
+* Eighth turn: K = 5793 = round(8192/sqrt(2)). For (1 - j)/sqrt(2): re' = rhu13((re + im) K),
+  im' = rhu13((im - re) K). For (-1 - j)/sqrt(2): re' = rhu13((im - re) K), im' = rhu13(-(re + im) K). Both results
+  are then saturated to w bits. The hardware forms K from the six signed digits 2^12 + 2^11 - 2^9 + 2^7 + 2^5 + 2^0
+  and adds the digit rows of re and of im in one tree, which gives the same exact products as forming re + im and
+  im - re first.
+* General twiddle: c = round(8192 cos(2 pi k/256)) and s = round(-8192 sin(2 pi k/256)), and
+  re' = sat_w(rhu13(re c - im s)), im' = sat_w(rhu13(re s + im c)). The table in logic holds the 65 magnitudes
+  round(8192 cos(2 pi i/256)) for i = 0 to 64, and each quadrant swaps and negates them. Rounding half away from zero
+  is symmetric, so the folded values equal c and s. For k = 0 the hardware multiplies by 8192, and
+  rhu13(8192 re) = re, so the data pass unchanged, exactly as a bypass would leave them. The exponents in use are 121
+  distinct non-zero values up to 217.
 
 Widths, rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,20 +530,25 @@ frame, every 128 samples. The input buffer applies these rules in order.
 5. A sample that would be the 129th of a region opens a new region without a strobe and counts a missing strobe. Such
    a region starts no frame.
 6. A region that closes with an odd number of samples writes its last pair with zero in the missing half.
-7. Each strobe's frame is read from a fixed start, D = 12 cycles after the strobe cycle at the pins. A frame reads
-   256 samples, oldest first: the 128 slots of the region before its own in the ring, then its own 128 slots.
+7. Each strobe's frame is read from a fixed start: its first sample enters the FFT D = 7 cycles after the strobe
+   cycle at the pins. A frame reads 256 samples, oldest first: the 128 slots of the region before its own in the
+   ring, then its own 128 slots.
 8. A slot not written since its region was opened reads as zero (each region keeps a fill count). The first frame after
    a core reset therefore has a zero old half, and a region cut short by a strobe has zeros at its end.
 9. When a frame's read start falls before the previous frame's read has ended, that is, when its strobe comes less
-   than 256 cycles after the strobe of the last frame read, the frame is dropped and counted. Its region is still
+   than 256 cycles after the strobe of the last frame started, the frame is dropped and counted. Its region is still
    written, so the next frame's old half is right. A frame never starts late.
-10. A pair of the new half is read as data when its second sample (or its closing, for an odd last sample) arrives at
-    least 12 cycles before the cycle in which the pair's first sample is read. At the nominal rate every pair does. A
-    frame whose pair arrives later, or whose ring slots are taken over by a newer region within 12 cycles of their
-    read, has unspecified content, and is still counted and timed like any other frame.
+10. A pair of the new half is read as data when the sample that completes it (its odd sample, or for an odd last
+    sample the sample that closes the region) is presented at least 7 cycles before the cycle in which the pair's
+    even sample enters the FFT. A pair completed 5 cycles or fewer before reads as zero. At 6 cycles the outcome
+    depends on the phase of the slot schedule against the strobe. A frame with a pair inside this margin, or whose
+    slots are taken over by the region four later in the ring when that region is opened before, or within 7 cycles
+    after, the cycle in which the slot's sample enters the FFT, has unspecified content. Such a frame is still
+    counted and timed like any other frame.
 
-With D = 12, the last new sample, presented 254 cycles after the strobe at the nominal rate, is read 267 cycles after
-it, 13 cycles after it arrives.
+At the nominal rate the margin is met exactly: the last new pair is completed by the sample presented 254 cycles
+after the strobe, and its even sample enters the FFT 261 cycles after the strobe. D = 7 is therefore the smallest read
+start at which every pair of a nominal frame is read as data.
 
 Counters (frames started, frames dropped, cadence errors, missing strobes, rate errors) count in the core domain,
 wrap, and are cleared by a core reset. A frame counts as started when its read begins.
@@ -492,30 +563,46 @@ the cycle in which that frame's bin 0 is presented at an element port with ``ele
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 16 16 16
 
    * - Part
-     - Budget (cycles)
-   * - Input register and buffer, to the FFT's first read
+     - Budget
+     - RTL
+     - Counted between
+   * - Input register and buffer
      - 12
-   * - FFT, 255 of delay plus pipeline registers
+     - 7
+     - strobe at the pins, frame mark into the FFT
+   * - FFT, 255 of delay and 28 registers
      - 287
-   * - Reorder, read start 227 plus macro and registers
+     - 283
+     - frame mark in, first bin out
+   * - Reorder, read start 227, write register, macro read and two registers
      - 231
+     - 231
+     - first bin in, bin 0 out
    * - Broadcast
      - 3
+     - 2
+     - bin 0 in, bin 0 at the rotators
    * - Rotator (three register stages), with the weight aligned in parallel
      - 4
+     - 3
+     - bin 0 in, bin 0 out
    * - Crossbar and output register
      - 2
-   * - Total
+     - 2
+     - bin 0 in, ``elem_frame`` at the pins
+   * - Total, against 560
      - 539
+     - 528
+     -
 
-Of the total, 494 cycles are fixed by the read start D, the FFT's delays and the reorder's read start, and the rest
-are pipeline registers. The budget leaves 21 cycles below the requirement. The exact figure comes from the RTL. The
-top-level testbench measures the latency of every frame at every enabled port and reports the largest value and the
-largest difference between ports. Since the pipeline runs free, the last frame before a gap leaves at the
-same latency as every other.
+Of the 528 cycles, 489 are fixed by the read start D = 7, the FFT's 255 cycles of delay and the reorder's read start
+of 227, and the other 39 are registers. The latency leaves 32 cycles below the requirement. The top-level
+testbench measures the latency of every frame at every enabled port, and its sustained workload run gives the same
+figure (see *Verification*). Since the pipeline runs free, the last frame before a gap leaves at the same latency as
+every other.
 
 
 Clocks, resets and scan
@@ -536,23 +623,27 @@ Clocks, resets and scan
      - its own tree, asynchronous to ``clk_core``
 
 Clock gates are the kit's integrated clock gate behind ``tbf_clock_gate``, with its test enable on ``scan_en``. They
-gate the per-lane weight registers and the APB register file.
+gate the per-lane weight registers, the slope table's word register and the APB register file.
 
 Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``,
 ``rst_apb_n``, active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary
-flops, so the reset that leaves it is synchronous in both directions and every path from it is timed. Its output is
-asserted at the second or third rising edge after the pin falls, and released at the fourth rising edge after the
-pin rises (the fifth when the pin rises within the first flop's recovery window). Any pulse that clears the first
-flops gives at least two cycles of reset. Every other flop uses this synchronous reset, or none in the datapath, so
-every flop outside the synchronizers can become a scan flop. No other flop has an asynchronous reset.
+flops, so the reset that leaves it is synchronous in both directions and every path from it is timed. The clear
+acts at once, so the output is asserted at the second rising edge after the pin falls. It is released at the fourth
+rising edge after the pin rises (the fifth when the pin rises within the first flop's recovery window). Any pulse
+that clears the first two flops, however short, gives at least two cycles of synchronized reset. Every other flop
+uses this synchronous reset, or none in the datapath, so every flop outside the synchronizers can become a scan flop.
+No other flop has an asynchronous reset.
 
-A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the pipeline,
-the framing state, the counters, the committed bank (to 0) and the received snapshot, so the element ports stay
-disabled until the core has received a snapshot and a frame boundary has passed. The APB side sees the core in reset
-through a synchronizer until about three ``clk_apb`` cycles after ``rst_core_n`` rises. ``rst_core_n`` must be low for at
-least 5 ns so that the APB side sees every core reset, since the synchronized reset then lasts at least 6 ns, longer
-than one ``clk_apb`` period. An APB reset returns the registers to their defaults (every port disabled, bank request 0,
-map 0), and the core applies them at its next frame boundary. The outcome at the ports is given in
+A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the
+pipeline's control flops, the framing state, the counters, the committed bank (to 0) and the received snapshot (to
+bank request 0 with every port disabled), so the element ports stay disabled until the core has received a snapshot
+and a frame boundary has passed. ``tbf_core_status`` raises the core's in-reset flag while the synchronized reset is
+asserted and holds it for 16 core cycles after the release. The flag therefore lasts at least 17 core cycles, longer
+than three ``clk_apb`` periods, and the APB side sees every core reset, however short the pulse on ``rst_core_n``.
+The APB side reads the flag through a two-flop synchronizer and sees the core in reset until 6 to 7 ``clk_apb``
+cycles after ``rst_core_n`` rises (about 20 core cycles to the end of the flag, then two ``clk_apb`` edges). An APB
+reset returns the registers to their defaults (every port disabled, bank request 0, map 0), and the core applies
+them at its next frame boundary. The outcome at the ports, and the rule for the width of a reset pulse, are given in
 *alresford-tbf interface*, section *Resets*.
 
 In shift mode both clocks run at 100 MHz on the same trees. ``scan_mode`` holds every reset synchronizer's output
@@ -582,7 +673,7 @@ Crossings
      - four-phase handshake, sent continuously
    * - Core in reset
      - core to APB
-     - ``tbf_sync`` on the level
+     - ``tbf_sync`` on the level, which the core holds 16 cycles past its release
    * - Reset pins
      - into each domain
      - ``tbf_reset_sync``
@@ -594,10 +685,16 @@ every crossing path by ``set_max_delay -ignore_clock_latency`` of one core perio
 ``set_false_path -hold``. The bound keeps every data bit ahead of the request by construction, and the hold cut is
 safe because the data do not change while the receiver may sample them.
 
-After its reset the core acts on a slope request only once it has seen the request low, and after an abort the APB
-side waits for the acknowledge to fall before it raises another request, so no stale acknowledge completes a new
-request. A configuration snapshot taken before the last write to CONTROL or MAP, or before the last core reset, does
-not count as acknowledged, so a slope access waits for a fresh one.
+After its own reset a receiver takes a request only once it has seen the request low, because a request still high
+may be stale while its data change. The status receiver in the APB domain acknowledges such a stale request without
+taking its data, since the core never learns of an APB reset. A request that falls before the receiver has replied
+was abandoned, and its reply raises no acknowledge. After its own reset or an abort, a sender waits for the
+acknowledge to fall before it raises another request. No stale acknowledge can therefore complete a new request.
+The APB side aborts the snapshot and slope requests while it sees the core in reset, and starts no snapshot then.
+
+A configuration snapshot counts as fresh only when it was taken after the last accepted write to CONTROL or MAP,
+after the last APB reset and after the APB side last saw the core in reset. A slope access waits for the acknowledge
+of a fresh snapshot, so the core checks the write against the latest requested bank.
 
 
 Floorplan
@@ -797,24 +894,31 @@ Verification
 ------------
 
 The bit-exact model follows the *Arithmetic* and *Framing* sections. The self-checking top-level testbench compares
-every frame at every enabled port with it and, in the sustained workload run, prints these figures.
+every frame at every enabled port with it. Its runs are listed in *Testbench*, section *Runs*, and all ten pass in
+the simulator on the RTL at ``LANES`` = 10 with the project's own macro models. The sustained workload run
+(``test=workload``, eight ports over all lanes) prints these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 44 20
+   :widths: 32 40 14 14
 
    * - Line
      - Meaning
      - Goal
+     - Workload run
    * - ``FIGURE frame_cycles N``
      - longest interval between successive frame marks at any enabled port, in the sustained window
      - exactly 256
+     - 256
    * - ``FIGURE valid_pct N``
      - share of cycles in the sustained window with a valid bin at every enabled port
+     - 100
      - 100
    * - ``FIGURE latency_cycles N``
      - longest latency of any frame at any port
      - at most 560
+     - 528
    * - ``FIGURE latency_spread_cycles N``
      - largest latency difference between ports for one frame
+     - 0
      - 0

@@ -20,6 +20,7 @@ module tbf_crossbar #(
 
   // map in force
   // every lane presents bin 0 in the same cycle, so lane 0 alone marks the frame boundary
+  logic [3:0] snapshot_age;
   logic snapshot_seen;
   logic boundary;
   logic [PORTS-1:0][3:0] map_active;
@@ -28,6 +29,10 @@ module tbf_crossbar #(
   logic [PORTS-1:0] enable_now;
 
   assign boundary = lane_valid[0] && lane_first[0];
+
+  // A frame's bank is committed 10 cycles before its bin 0 gets here, so the ports open only at a boundary 15
+  // cycles or more after the first snapshot, when that frame's bank was taken from the snapshot too.
+  assign snapshot_seen = &snapshot_age;
 
   always_comb begin
     map_now = map_active;
@@ -40,11 +45,13 @@ module tbf_crossbar #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snapshot_seen <= 1'b0;
+      snapshot_age <= '0;
       map_active <= '0;
       enable_active <= '0;
     end else begin
-      snapshot_seen <= snapshot_seen | snapshot_valid;
+      if ((snapshot_valid || snapshot_age != '0) && !snapshot_seen) begin
+        snapshot_age <= snapshot_age + 4'd1;
+      end
       map_active <= map_now;
       enable_active <= enable_now;
     end
