@@ -1,0 +1,45 @@
+CHECK_DIR = build/checks
+
+# the design under the checks: the placed database now, the final one later
+CHECK_DB = $(LAYOUT_DIR)/06_detail_place.odb
+CHECK_DEF = $(basename $(CHECK_DB)).def
+CHECK_NETLIST = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).v
+SIM_NETLIST = $(basename $(CHECK_NETLIST)).sim.v
+SCAN_REPORT = $(LAYOUT_DIR)/scan_chains.txt
+FLOORPLAN_DEF = $(LAYOUT_DIR)/03_scan_insert.def
+PLACED_DEF = $(LAYOUT_DIR)/06_detail_place.def
+
+KIT_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CHECK_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+	$(patsubst %,$(KIT)/lef/%.lef,$(shell $(design) 'd["macros"]'))
+SIMULATE = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
+
+OWN_CHECKS = scan-shift reset-x vt-mix utilization
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+$(CHECK_NETLIST): $(CHECK_DB) flow/netlist.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	NETLIST_DB=$(CHECK_DB) NETLIST_OUT=$(basename $@) $(PNR) flow/netlist.tcl > $(basename $@).log 2>&1 \
+		|| { tail -n 20 $(basename $@).log; exit 1; }
+
+# The kit models its cells in RVT alone, and each threshold of a cell has the same function.
+$(SIM_NETLIST): $(CHECK_NETLIST)
+	sed -E 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' $< > $@
+
+scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_REPORT) --work $(CHECK_DIR)/scan_shift -- \
+		$(SIMULATE) --top scan_shift_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/scan_shift_tb.sv
+
+reset-x: $(SIM_NETLIST)
+	python3 scripts/reset_x.py -- \
+		$(SIMULATE) --top reset_x_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/reset_x_tb.sv
+
+vt-mix:
+	python3 scripts/vt_mix.py $(CHECK_DEF)
+
+utilization:
+	python3 scripts/utilization.py --lef $(CHECK_LEFS) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
