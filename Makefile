@@ -11,12 +11,14 @@ KIT = $(FLOW_HOME)/platforms/asap7
 KIT_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
 
-.PHONY: all synth lint bench clean
+.PHONY: all synth lint bench clean check model-test ci-signoff
 
 all: lint synth
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/equiv.mk
+include tools/checks.mk
 
 synth: $(SYNTH_DIR)/tbf.v
 
@@ -39,6 +41,40 @@ bench: build/bench/V$(BENCH_TOP)
 		if build/bench/V$(BENCH_TOP) $$args +period_ns=1 > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 		then echo "pass $$args"; else echo "FAIL $$args ($$log)"; exit 1; fi; \
 	done
+
+model-test:
+	python3 -m pytest -q tests
+
+# lint, bench and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
+ci-signoff:
+	mkdir -p build
+	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,mutants -j 4 --out build/signoff-ci \
+		| tee build/signoff-ci.log
+	grep "^SIGNOFF" build/signoff-ci.log | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) "
+
+# Every step runs after a failure too, except those that need the placed design, which fail unrun when placement
+# fails, because each would only repeat it.
+CHECK_STEPS = model-test ci-signoff place floorplan-check equiv early
+PLACED_STEPS = floorplan-check equiv early
+
+check:
+	@mkdir -p build; : > build/check.txt; placed=yes; \
+	for step in $(CHECK_STEPS); do \
+		start=$$(date +%s); \
+		if [ $$placed = no ] && [[ " $(PLACED_STEPS) " == *" $$step "* ]]; then \
+			result="FAIL (not run)"; \
+		elif $(MAKE) --no-print-directory $$step; then \
+			result=pass; \
+		else \
+			result=FAIL; \
+			[ $$step = place ] && placed=no; \
+		fi; \
+		printf '%-16s %-15s %5d s\n' $$step "$$result" $$(( $$(date +%s) - start )) >> build/check.txt; \
+	done; \
+	echo; cat build/check.txt; \
+	passed=$$(grep -c " pass " build/check.txt); failed=$$(grep -c " FAIL" build/check.txt); \
+	echo "check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/tbf build/bench build/verilator

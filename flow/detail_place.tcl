@@ -10,6 +10,22 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# supplies of the placed cells
+check_power_grid -net VDD
+check_power_grid -net VSS
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are unconnected"
+}
+
 # placed timing at SS in func
 estimate_parasitics -placement
 set reports $layout_dir/06_detail_place
@@ -25,6 +41,12 @@ report_checks -path_delay max -from [all_inputs] -format end -group_path_count 3
 report_worst_slack -max
 report_wns
 report_tns
+
+# constraint gaps
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $reports.check_setup.rpt
+if {[file size $reports.check_setup.rpt] > 0} {
+  error "the constraints leave gaps, listed in $reports.check_setup.rpt"
+}
 
 save_stage 06_detail_place
 

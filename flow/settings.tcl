@@ -54,7 +54,29 @@ proc read_views {corner} {
 
 proc read_constraints {} {
   global platform func_sdc
-  read_sdc $func_sdc
+
+  # A query that matches nothing is only a warning in the timer, so it is made an error while the constraints are
+  # read, and a constraint that names a missing object stops the stage.
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query any_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [any_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $func_sdc} message]
+  foreach query $queries {
+    rename $query {}
+    rename any_$query $query
+  }
+  if {$failed} {
+    error $message
+  }
+
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
 }

@@ -1,0 +1,84 @@
+# Insertion delay and skew of each clock tree at every corner, at the registers (as sign-off counts them) and at
+# each macro clock pin, and the hold slack of every macro input. Sourced in a timing session behind the tree.
+# Arrivals are the midpoint of early and late, so the derates do not count as skew.
+
+proc clock_arrivals {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene $pin}
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      dict set found $clock [expr {($early + $late) / 2}]
+    }
+  }
+  return $found
+}
+
+set macro_instances {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_instances [get_cells [$inst getName]]
+  }
+}
+set macro_clock_pins {}
+foreach macro $macro_instances {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend macro_clock_pins $pin
+    }
+  }
+}
+set macro_names [lmap macro $macro_instances {get_full_name $macro}]
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
+    lappend register_pins $pin
+  }
+}
+
+
+puts "clock tree report"
+foreach scene $::corners {
+  set times {}
+  foreach pin $register_pins {
+    dict for {clock time} [clock_arrivals $pin $scene] {
+      dict lappend times $clock $time
+    }
+  }
+  dict for {clock values} $times {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $scene $clock $mean
+    puts [format "registers %-3s %-9s %5d pins  insertion %6.1f to %6.1f mean %6.1f ps  skew %5.1f ps" \
+      $scene $clock [llength $values] $low $high $mean [expr {$high - $low}]]
+  }
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_clock_pins] {
+    dict for {clock time} [clock_arrivals $pin $scene] {
+      set offset [expr {$time - [dict get $means $scene $clock]}]
+      puts [format "macro     %-3s %-9s %-55s insertion %6.1f ps  %+6.1f ps from the registers' mean" \
+        $scene $clock [get_full_name $pin] $time $offset]
+    }
+  }
+}
+
+# macro input hold, worst of both corners
+set macro_inputs 0
+set failing 0
+set worst 1e9
+foreach macro $macro_instances {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    incr macro_inputs
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+}
+puts [format "macro inputs %d timed for hold, %d failing, worst hold slack %.1f ps" $macro_inputs $failing $worst]
