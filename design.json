@@ -74,7 +74,8 @@
       "+test=framing",
       "+test=gap",
       "+test=remap",
-      "+test=apb_errors"
+      "+test=apb_errors",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -123,3 +123,20 @@ reason = "answer held by the receiver while the acknowledge is high"
 what = "unread_input"
 names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the slave takes a transfer on psel alone, ignores the protection type, and reads word addresses only"
+
+# branches that no input reaches
+[[coverage.exclude]]
+module = "tbf_fft_minus_j"
+text = ["assign negated = (in_re == MOST_NEGATIVE) ? ~in_re : -in_re;"]
+reason = "only the most negative value of a stream saturates on negation, and a 12-bit carrier reaches at most about 4,100, 11,600 and 46,300 in magnitude at the -j rotations before stages 2, 5 and 8, against 65,536, 32,768 and 65,536"
+
+[[coverage.exclude]]
+module = "tbf_fft_eighth_turn"
+text = ["assign negated = (in_re == MOST_NEGATIVE) ? ~in_re : -in_re;"]
+reason = "only the most negative value of a stream saturates on negation, and a 12-bit carrier reaches at most about 4,100 and 21,400 in magnitude at the eighth-turn rotations before stages 3 and 6, against 32,768 and 65,536"
+
+[[coverage.exclude]]
+module = "tbf_slope_table"
+text = ["default: begin"]
+reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
+

@@ -781,6 +781,12 @@ module tbf_tb;
     errors_word = {8'h00, meta[4][7:0], meta[3][7:0], meta[2][7:0]};
     poll(ADDR_FRAMES, frames_word, 32'hFFFF_FFFF, 20, "FRAMES against the model");
     poll(ADDR_ERRORS, errors_word, 32'h00FF_FFFF, 20, "ERRORS against the model");
+
+    // with the carrier idle the counts hold, so every later copy of them must agree
+    repeat (8) begin
+      expect_read(ADDR_FRAMES, frames_word, 32'hFFFF_FFFF, "FRAMES held after the traffic");
+      expect_read(ADDR_ERRORS, errors_word, 32'hFFFF_FFFF, "ERRORS held after the traffic");
+    end
   endtask
 
   // bring-up
@@ -837,6 +843,8 @@ module tbf_tb;
     wait_frames_out();
     check_counters();
     poll(ADDR_STATUS, 32'h1, 32'h0F, 20, "STATUS after traffic");
+    repeat (4)
+      expect_read(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS held after traffic");
     check_frames(cycle);
     report_figures();
   endtask
@@ -944,6 +952,10 @@ module tbf_tb;
     poll(ADDR_STATUS, 32'h10, 32'h14, 20, "core reset seen after the core reset");
     expect_write(ADDR_STATUS, 32'h0, 1'b0, "STATUS write of 0");
     expect_read(ADDR_STATUS, 32'h10, 32'h10, "core reset seen after writing 0");
+    apb_access(1'b1, ADDR_STATUS, 32'h10, 4'h7, 3'b000);
+    if (apb_error !== 1'b1)
+      fail("STATUS clear with pstrb 7 was not refused");
+    expect_read(ADDR_STATUS, 32'h10, 32'h10, "core reset seen after a refused clear");
     expect_write(ADDR_STATUS, 32'h10, 1'b0, "STATUS clear");
     poll(ADDR_STATUS, 32'h00, 32'h10, 20, "core reset seen cleared");
     slope_check(1, 0, 0, slope_word(1, 0, 0), "slope entry after the core reset");
@@ -1011,6 +1023,7 @@ module tbf_tb;
     logic [23:0] first_value;
     logic [23:0] second_value;
     logic [23:0] third_value;
+    logic [23:0] fourth_value;
     logic [11:0] address;
 
     start_resets();
@@ -1053,6 +1066,70 @@ module tbf_tb;
     expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the core reset");
     poll(ADDR_STATUS, 32'h10, 32'h14, 20, "core reset seen after the pulses");
     slope_check(1, 3, 2, third_value, "slope entry after the second pulse");
+
+    // an apb reset that falls in the setup cycle of a slope read leaves its request high for one clk_apb
+    // cycle, so the request falls while the core still works on it. The reads after it must get their own
+    // answers.
+    fourth_value = slope_word(1, 6, 4);
+    if (fourth_value === third_value)
+      fail("case slopes (1, 6, 4) and (1, 4, 3) must differ for the abandoned read");
+    slope_write(1, 6, 4, fourth_value, 1'b0, "slope write before the apb reset");
+    fork
+      apb_read(slope_address(1, 6, 4));
+      begin
+        wait (apb_psel);
+        #1.1;
+        apb_reset_pulse(23.3);
+      end
+    join
+    if (!apb_abandoned)
+      fail("the slope read was not outstanding when the apb reset came");
+    slope_check(1, 3, 2, third_value, "first slope read after the abandoned one");
+    slope_check(1, 6, 4, fourth_value, "second slope read after the abandoned one");
+  endtask
+
+  // an apb reset that spans a core reset sends no snapshot, so the first frame boundary after the core
+  // reset must pass with every port disabled
+  task automatic run_resets();
+    int first;
+
+    start_resets();
+    read_identity();
+    bring_up(8'hFF, spread_map(lanes - 1, -1));
+    start_carrier();
+    wait_latency();
+    first = next_frame(300);
+    if (first + 12 >= frame_count) begin
+      fail($sformatf("case %s is too short for the overlapping resets", case_name));
+      finish_run();
+    end
+
+    // the core reset cuts this frame short
+    wait_until(frame_out(first) + 100);
+    void'(open_window(EXCUSED, frame_out(first), frame_out(first)));
+    fork
+      apb_reset_pulse(900.3);
+      begin
+        #20.7;
+        core_reset_pulse(6.0);
+      end
+    join
+
+    // defaults, then bank 1 before the ports are enabled
+    expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the overlapping resets");
+    expect_read(ADDR_MAP, 32'h0, 32'hFFFF_FFFF, "MAP after the overlapping resets");
+    poll(ADDR_STATUS, 32'h0, 32'h0C, 40, "core out of reset with a fresh snapshot");
+    write_map(spread_map(1, 3));
+    write_control(32'h100);
+    wait_until(frame_out(first + 7) + 10);
+    write_control(32'h1FF);
+    slope_check(1, 0, 0, slope_word(1, 0, 0), "slope entry after the overlapping resets");
+
+    wait_frames_out();
+    if (frame_seen[0][first + 6] || !frame_seen[0][frame_count - 1])
+      fail($sformatf("port 0 shows frame %0d (%b) or misses frame %0d (%b)", first + 6, frame_seen[0][first + 6],
+                     frame_count - 1, frame_seen[0][frame_count - 1]));
+    check_frames(cycle);
   endtask
 
   task automatic run_framing();
@@ -1075,7 +1152,7 @@ module tbf_tb;
     start_carrier();
     wait_latency();
     first = next_frame(300);
-    if (first + 8 >= frame_count) begin
+    if (first + 8 + lanes >= frame_count) begin
       fail($sformatf("case %s is too short for the remap steps", case_name));
       finish_run();
     end
@@ -1106,12 +1183,19 @@ module tbf_tb;
     expect_write(ADDR_MAP, map_value, 1'b1, "MAP with lane 15");
     expect_read(ADDR_MAP, map_shadow, 32'hFFFF_FFFF, "MAP after refused writes");
 
+    // one rotation a frame, so every lane reaches every port
+    for (int step = 0; step < lanes; step++) begin
+      wait_until(frame_out(first + 6 + step) - 100);
+      write_map(spread_map(step, 1));
+    end
+
     wait_frames_out();
     check_frames(cycle);
   endtask
 
   task automatic run_apb_errors();
     logic [23:0] value;
+    logic [31:0] map_value;
     int beyond_lanes [2];
 
     start_resets();
@@ -1161,6 +1245,14 @@ module tbf_tb;
         fail($sformatf("slope read of lane %0d was not refused", beyond_lanes[i]));
       slope_write(0, 2, beyond_lanes[i], 24'h00_0001, 1'b1, $sformatf("slope write of lane %0d", beyond_lanes[i]));
     end
+
+    // a map field beyond the lanes is refused at every port
+    for (int p = 0; p < PORTS; p++) begin
+      map_value = map_shadow;
+      map_value[4 * p +: 4] = 4'(beyond_lanes[p % 2]);
+      expect_write(ADDR_MAP, map_value, 1'b1, $sformatf("MAP with lane %0d at port %0d", beyond_lanes[p % 2], p));
+    end
+    expect_read(ADDR_MAP, map_shadow, 32'hFFFF_FFFF, "MAP after refused writes");
 
     // word addressing and protection
     expect_read(ADDR_CONTROL | 12'h3, control_shadow, 32'hFFFF_FFFF, "CONTROL at byte offset 3");
@@ -1232,7 +1324,7 @@ module tbf_tb;
     apb_phase_ns = 0.137 + 0.311 * (test_name.len() % 11);
 
     case (test_name)
-      "workload", "swap", "apb_reset", "slope_abort", "remap", "apb_errors": load_vectors("nominal");
+      "workload", "swap", "apb_reset", "slope_abort", "remap", "apb_errors", "resets": load_vectors("nominal");
       "phases": load_vectors("phases");
       "core_reset": load_vectors("core_reset");
       "framing": load_vectors("framing");
@@ -1250,6 +1342,7 @@ module tbf_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "slope_abort": run_slope_abort();
+      "resets": run_resets();
       "framing", "gap": run_framing();
       "remap": run_remap();
       "apb_errors": run_apb_errors();
