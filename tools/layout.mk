@@ -3,7 +3,7 @@ LAYOUT_SCRIPTS = flow/settings.tcl
 PNR = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
-.PHONY: floorplan place floorplan-check picture early
+.PHONY: floorplan place floorplan-check picture early cts route vt-recovery final
 
 # Each stage reads the database of the one before, so a stage reruns alone once its script changes.
 define layout_stage
@@ -31,9 +31,53 @@ $(LAYOUT_DIR)/05_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(LAYOU
 $(LAYOUT_DIR)/06_detail_place.odb: flow/detail_place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/05_scan_stitch.odb
 	$(call layout_stage,detail_place)
 
+ROUTED_SCRIPTS = $(LAYOUT_SCRIPTS) flow/corners.tcl scripts/clock_report.tcl
+
+$(LAYOUT_DIR)/07_cts.odb: flow/cts.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/06_detail_place.odb
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/08_global_route.odb: flow/global_route.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/07_cts.odb
+	$(call layout_stage,global_route)
+
+$(LAYOUT_DIR)/09_detail_route.odb: flow/detail_route.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/08_global_route.odb
+	$(call layout_stage,detail_route)
+
+$(LAYOUT_DIR)/10_eco.odb: flow/eco.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/09_detail_route.odb
+	$(call layout_stage,eco)
+
+$(LAYOUT_DIR)/10_vt_recovery.odb: flow/vt_recovery.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/10_eco.odb
+	$(call layout_stage,vt_recovery)
+
+$(LAYOUT_DIR)/11_final.odb: flow/final.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/10_vt_recovery.odb
+	$(call layout_stage,final)
+
+# The final stage also writes the sign-off DEF and netlist, which the GDS is streamed from.
+FINAL_DIR = build/tbf/final
+
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(wildcard $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+	$(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
+KIT_GDS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of its memories, so they stay empty cells in the GDS.
+$(FINAL_DIR)/tbf.gds: scripts/stream_gds.py $(LAYOUT_DIR)/11_final.odb
+	klayout -zz -r scripts/stream_gds.py -rd layout_def=$(FINAL_DIR)/tbf.def -rd out=$@ \
+		-rd tech=$(KIT)/KLayout/asap7.lyt -rd "lefs=$(KIT_LEFS)" -rd "cells=$(KIT_GDS)" -rd "allow_empty=fake.*" \
+		> $(LAYOUT_DIR)/stream_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/stream_gds.log; exit 1; }
+
+$(LAYOUT_DIR)/routed.png: flow/routed_picture.tcl $(LAYOUT_DIR)/11_final.odb
+	$(PICTURE) flow/routed_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
+
 floorplan: $(LAYOUT_DIR)/02_power_grid.odb
 
 place: $(LAYOUT_DIR)/06_detail_place.odb
+
+cts: $(LAYOUT_DIR)/07_cts.odb
+
+route: $(LAYOUT_DIR)/10_eco.odb
+
+vt-recovery: $(LAYOUT_DIR)/10_vt_recovery.odb
+
+final: $(FINAL_DIR)/tbf.gds $(LAYOUT_DIR)/routed.png
 
 # CI runs this on the globally placed design: make floorplan-check PLACED_STAGE=05_scan_stitch
 PLACED_STAGE = 06_detail_place
