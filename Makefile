@@ -11,7 +11,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 KIT_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
 
-.PHONY: all synth lint bench clean check model-test ci-signoff
+.PHONY: all synth lint bench clean check model-test ci-signoff signoff
 
 all: lint synth
 
@@ -75,6 +75,13 @@ check:
 	passed=$$(grep -c " pass " build/check.txt); failed=$$(grep -c " FAIL" build/check.txt); \
 	echo "check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The whole sign-off: the layout to GDS from the committed sources, the sign-off command, then the project's own
+# checks on the final database. Only SIGNOFF PASS with every own check passing signs the design off.
+signoff: final
+	signoff run signoff/tbf.toml -j 4 --out build/signoff | tee build/signoff.log
+	$(MAKE) --no-print-directory own-checks
+	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS"
 
 clean:
 	rm -rf build/tbf build/bench build/verilator

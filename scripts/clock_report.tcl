@@ -1,6 +1,4 @@
-# Insertion delay and skew of each clock tree at every corner, at the registers (as sign-off counts them) and at
-# each macro clock pin, and the hold slack of every macro input. Sourced in a timing session behind the tree.
-# Arrivals are the midpoint of early and late, so the derates do not count as skew.
+# An arrival is the midpoint of its early and late times, so the derates do not count as skew.
 
 proc clock_arrivals {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene $pin}

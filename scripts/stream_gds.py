@@ -1,6 +1,3 @@
-# Streams a routed DEF to GDS with the platform's layer map, and replaces each cell's LEF abstract by the kit's
-# own layout, kept as an instance. Run as: klayout -zz -r scripts/stream_gds.py -rd layout_def=... -rd out=...
-# -rd tech=LYT -rd lefs="A.lef B.lef" -rd cells="A.gds B.gds" -rd allow_empty=REGEX
 import re
 import sys
 
