@@ -7,8 +7,7 @@ that review. Cases C1 to C6 came from a second review of the changed architectur
 and the specification and the interface document state the result. Row V1 is a fault that the top-level testbench
 found in the RTL against a rule of the interface. It is kept here because its fix changed how a unit meets that rule.
 
-Testbench runs are named as the testbench names them (``test=NAME``), and all ten pass on the RTL at ``LANES`` = 10.
-Runs marked planned have not been made yet.
+Testbench runs are named as the testbench names them (``test=NAME``), and all eleven pass on the RTL at ``LANES`` = 10.
 
 .. list-table::
    :header-rows: 1
@@ -79,20 +78,22 @@ Runs marked planned have not been made yet.
      - medium
      - Utilization is defined over the core less the keep-out, the floorplan script measures it, and the documents
        give both figures.
-     - CI floorplan check on the placed design. A run on a wrong outline, to see it fail, is planned.
+     - CI floorplan check on the placed design, seen to fail on a DEF with a wrong die outline and on a moved pin.
    * - R9
      - A register beside a macro launches with about 34 ps at FF against 55 ps of derated macro hold, so about 1,000
        macro inputs fail hold without repair.
      - medium
      - At least 5 um of rows along each macro pin edge, and the hold buffers counted in the cells and utilization.
-     - first full layout run: hold at FF met on every macro pin, with the hold buffer count (planned)
+     - runs r04 and r05: hold at FF met on all 756 timed macro inputs (worst +14.4 ps in r04), with 1,880 hold
+       buffers in r04 and 1,987 in r05; sign-off hold slack +9.7 ps in r05
    * - R10
      - Stock M5 and M6 straps took signal layers, and M6 runs parallel to the macros' M4 supply pins and cannot join
        them.
      - medium
      - Straps on M8 and M9 only, with via stacks from the M1 and M2 rails and the macro M4 pins to the vertical M9
        straps.
-     - first full layout run: static IR drop within 3% per rail and no router violation at the stacks (planned)
+     - run r04 read 4.3% at the 32x46 register file with a 4.8 um M9 pitch; run r05, with 2.4 um, reads 2.08%,
+       and sign-off's routing and DRC checks pass with no violation
    * - C1
      - A frame whose strobe came early started late, after the frame in progress, so its latency exceeded the fixed
        figure and could pass 560 cycles.
@@ -126,7 +127,7 @@ Runs marked planned have not been made yet.
      - medium
      - Two ordinary flops follow the two asynchronously cleared ones in each reset synchronizer, so assertion is
        synchronous and timed.
-     - ``test=core_reset``, and the timing sign-off of the reset paths (planned)
+     - ``test=core_reset``, and the timing sign-off of the reset paths in run r05
    * - C6
      - The plan gave the rotator's rounding and saturation but no scale, so the model and the RTL could divide the
        25-bit product differently.

@@ -700,15 +700,33 @@ of a fresh snapshot, so the core checks the write against the latest requested b
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2, wide side east-west, sized at the first synthesis for 54% utilization and fixed at
-RTL freeze. Utilization is defined as
+The outline is a rectangle of about 3:2, wide side east-west. It was sized at the first synthesis at ten lanes for
+54% utilization and is frozen since the RTL freeze. Utilization is defined as
 
     utilization = (scan netlist standard-cell area + macro area) / (core area - keep-out area)
 
 and the floorplan script computes it. Sign-off's ``utilisation_pct`` divides cells, taps and macros by the whole core,
-keep-out included, and so reads about four points lower. At the planned size the core is about 182 x 121 um
-(22,022 um2), the keep-out takes 45.5 x 40.3 um (1,834 um2), and 54% of the remaining 20,188 um2 leaves 7,465 um2 for
-standard cells beside the 3,437 um2 of macros. Sign-off then reads about 49.5%.
+keep-out included, and so reads about four points lower.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Size
+     - Area
+   * - Die
+     - 179.712 x 121.230 um
+     - 21,786 um2
+   * - Core
+     - 177.552 x 119.070 um (441 rows by 3,288 sites)
+     - 21,141 um2
+   * - Keep-out
+     - 44.388 x 39.690 um, from (134.244, 80.460) um
+     - 1,762 um2
+
+On this outline the floorplan reads 54.02% by the definition above and 49.96% as sign-off reads it, and the placed
+design 54.76% and 50.64% (run r05).
 
 The keep-out is the northeast corner of the core, a quarter of its width by a third of its height, reserved for the
 DAC sample-clock PLL. It holds no rows, cells, pins, wires or straps on any layer, and every strap and rail stops at
@@ -774,12 +792,12 @@ stops at the keep-out edge.
      - Note
    * - M9, vertical
      - 0.48 um
-     - 4.80 um
-     - VSS offset by 2.40 um from VDD; block pins
+     - 2.40 um
+     - VSS offset by 1.20 um from VDD; block pins
    * - M8, horizontal
-     - 0.48 um
+     - 0.288 um
      - 10.80 um
-     - mesh between M9 straps, 40 rows
+     - mesh between M9 straps, 40 rows, each strap centred on a rail of its own net
 
 The pitch and width follow from the static IR-drop budget of 3% per rail, which the block shares with the chip's
 grid above its M9 pins. The figures below are an estimate until a layout run gives the real drop. The assumptions
@@ -804,29 +822,29 @@ With the M9 pitch P and the macro current I_m = 3 mW / 0.63 V = 4.76 mA, the blo
 
    * - Part
      - Formula
-     - Worked figure (P = 4.8 um)
+     - Worked figure (P = 2.4 um)
    * - M1 and M2 rails between stacks (27.9 ohm/um in parallel, i = 0.54 J = 3.0 uA/um)
      - i r P^2 / 8
-     - 0.24 mV
+     - 0.06 mV
    * - Rail via stack
      - i P R_stack
-     - 1.15 mV
+     - 0.58 mV
    * - Macro via stacks (n supply stripes, m straps across the macro)
      - I_m R_stack / (n m)
-     - 9.2 mV for the 32x46 register file (n = 12, m = 1)
+     - 4.6 mV for the 32x46 register file (n = 12, m = 2)
 
-The macro stacks set the pitch. The narrowest macro (6.08 um wide, with M4 supply pins 5.89 um long) must have at
-least one whole strap of each net across it wherever it is placed, which needs P + W plus 0.2 um at each end to fit
-in 5.89 um, so P = 4.8 um (60 M9 tracks). Its 9.2 mV is the largest drop in the block (1.5%), and the standard-cell
-rails take 1.4 mV. The other 9.7 mV (1.5%) is left to the chip's grid.
+The macro stacks set the pitch. The narrowest macro (6.08 um wide, with M4 supply pins 5.89 um long) must have
+whole straps of each net across it wherever it is placed. The first layout used P = 4.8 um, one strap of each net
+across that macro, which the estimate put at 9.2 mV (1.5%). Sign-off read 4.34% on VSS at that macro (run r04),
+because it adds the specification's 3 mW to the power that each macro's typical Liberty gives (about 7.7 mW a macro
+in all, 54 mW for the seven), and because each stack has a single cut at V5. Halving the pitch to P = 2.4 um puts two
+straps of each net across every macro, and sign-off then read 2.08% (14.6 mV) as the worst rail drop of the block
+(run r05), against the 3% budget. The other 0.9% is left to the chip's grid.
 
-The width sets the cuts in each stack and the strap's own drop. One cut a level would double the macro figure to
-18.4 mV, the whole budget, and two cuts a level need a strap of about 0.2 um. Where the chip feeds a strap at points
-L = 50 um apart instead of along its length, the strap adds J rho P L^2 / (8 W) over the standard cells, and keeping
-that within the chip's 9.7 mV needs W >= 0.34 um. The straps are 0.48 um wide, the widest below the wide-metal
-spacing step at 0.5 um, which gives 6.9 mV in that case and room for four cuts a level. Over the register files the
-current is concentrated on one strap pair, so the chip's feed points belong above the FFT band. The M8 straps match
-the M9 width and carry current only where the feed is uneven.
+The width sets the cuts in each stack and the strap's own drop. The M9 straps are 0.48 um wide, the widest below the
+wide-metal spacing step at 0.5 um. The M8 straps are 0.288 um wide, because a wider M8 strap is taken by the grid
+generator as a blockage for the rail stacks beneath it, which then stay unconnected. Over the register files the
+current is concentrated on a few strap pairs, so the chip's feed points belong above the FFT band.
 
 
 Timing
@@ -894,7 +912,7 @@ Verification
 ------------
 
 The bit-exact model follows the *Arithmetic* and *Framing* sections. The self-checking top-level testbench compares
-every frame at every enabled port with it. Its runs are listed in *Testbench*, section *Runs*, and all ten pass in
+every frame at every enabled port with it. Its runs are listed in *Testbench*, section *Runs*, and all eleven pass in
 the simulator on the RTL at ``LANES`` = 10 with the project's own macro models. The sustained workload run
 (``test=workload``, eight ports over all lanes) prints these figures.
 
@@ -922,3 +940,11 @@ the simulator on the RTL at ``LANES`` = 10 with the project's own macro models. 
      - largest latency difference between ports for one frame
      - 0
      - 0
+
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANES`` = 10, with the outline of the *Floorplan* section, since the first whole sign-off
+that passed (run r05). Every later RTL change needs a reason from a report, a review or a failing test, written in
+its commit, and the outline stays as frozen, so that the utilization is reported against it and no longer sets it.

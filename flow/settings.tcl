@@ -15,6 +15,10 @@ set func_sdc constraints/func.sdc
 # floorplan
 set target_utilization 0.54
 set aspect_ratio 1.5
+
+# outline frozen at the RTL freeze: core 177.552 x 119.070 um, die 179.712 x 121.230 um
+set frozen_rows 441
+set frozen_sites 3288
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3}]
 set core_margin 1.08
