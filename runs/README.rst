@@ -11,7 +11,9 @@ r01   synthesis                      8            0       0       n/a       n/a 
 r01   synthesis                      10           0       0       n/a       n/a      n/a   44,141     9,681 (cells and macros)
 r02   detailed placement             8            0       0       -12.1     0        n/a   42,122     core 19,686
 r03   detailed placement             10           0       0       -11.0 SS  0        n/a   see r03    core 20,921
+r04   whole sign-off, FAIL (ir)      10           +54.6   0       +8.4      0        0     50,022     cells 7,437
+r05   whole sign-off, PASS           10           +49.1   0       +9.7      0        0     50,295     cells 7,465
 ===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
-first routed run on.
+first routed run on. Routed slacks are sign-off's, on extracted parasitics.
