@@ -52,9 +52,7 @@ set row_height [microns [$site getHeight]]
 set free_share [expr {1.0 - $keepout_width_share * $keepout_height_share}]
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization / $free_share}]
 set rows [expr {3 * round(sqrt($core_needed / $aspect_ratio) / $row_height / 3)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {4 * round($core_needed / $core_height / $site_width / 4)}]
-set core_width [expr {$sites * $site_width}]
+set sites [expr {4 * round($core_needed / ($rows * $row_height) / $site_width / 4)}]
 puts [format "outline for %.0f%%: %d rows by %d sites" [expr {100 * $target_utilization}] $rows $sites]
 
 # Since the RTL freeze the outline is the frozen one, whatever the netlist's area, and the utilization is only
@@ -62,9 +60,9 @@ puts [format "outline for %.0f%%: %d rows by %d sites" [expr {100 * $target_util
 if {[info exists frozen_rows]} {
   set rows $frozen_rows
   set sites $frozen_sites
-  set core_height [expr {$rows * $row_height}]
-  set core_width [expr {$sites * $site_width}]
 }
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
 
 set core_x1 $core_margin
 set core_y1 $core_margin
