@@ -88,3 +88,8 @@ max = 560
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline frozen at the RTL freeze: die 179.712 x 121.230 um
+[[goal]]
+figure = "die_area_um2"
+max = 21786.5
