@@ -45,20 +45,30 @@ bench: build/bench/V$(BENCH_TOP)
 model-test:
 	python3 -m pytest -q tests
 
-# lint, bench and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
+# lint, bench, coverage and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
 ci-signoff:
 	mkdir -p build
-	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,mutants -j 4 --out build/signoff-ci \
+	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
 		| tee build/signoff-ci.log
 	grep "^SIGNOFF" build/signoff-ci.log | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) "
 
-# Every step runs after a failure too, except those that need the placed design, which fail unrun when placement
-# fails, because each would only repeat it.
-CHECK_STEPS = model-test ci-signoff place floorplan-check equiv early
+# The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
+# a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
+# only repeat it.
+CHECK_STEPS = model-test place floorplan-check equiv early
 PLACED_STEPS = floorplan-check equiv early
+SIDE_STEP = ci-signoff
+
+define check_line
+printf '%-16s %-15s %5d s\n' $(1) "$(2)" $$(( $$(date +%s) - $(3) ))
+endef
 
 check:
-	@mkdir -p build; : > build/check.txt; placed=yes; \
+	@mkdir -p build; : > build/check.txt; \
+	( start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(SIDE_STEP) > build/$(SIDE_STEP).out 2>&1; then result=pass; else result=FAIL; fi; \
+	  $(call check_line,$(SIDE_STEP),$$result,$$start) > build/$(SIDE_STEP).txt ) & \
+	side=$$!; placed=yes; \
 	for step in $(CHECK_STEPS); do \
 		start=$$(date +%s); \
 		if [ $$placed = no ] && [[ " $(PLACED_STEPS) " == *" $$step "* ]]; then \
@@ -69,8 +79,12 @@ check:
 			result=FAIL; \
 			[ $$step = place ] && placed=no; \
 		fi; \
-		printf '%-16s %-15s %5d s\n' $$step "$$result" $$(( $$(date +%s) - start )) >> build/check.txt; \
+		$(call check_line,$$step,$$result,$$start) >> build/check.txt; \
 	done; \
+	wait $$side; \
+	cat build/$(SIDE_STEP).out; \
+	if [ -s build/$(SIDE_STEP).txt ]; then cat build/$(SIDE_STEP).txt >> build/check.txt; \
+	else printf '%-16s %-15s\n' $(SIDE_STEP) "FAIL (no result)" >> build/check.txt; fi; \
 	echo; cat build/check.txt; \
 	passed=$$(grep -c " pass " build/check.txt); failed=$$(grep -c " FAIL" build/check.txt); \
 	echo "check: $$passed passed, $$failed failed"; \
