@@ -747,7 +747,7 @@ its edge.
    * - East, below the keep-out
      - ``elem_*``, in port order
      - 208
-     - about 0.39 um
+     - 0.096 um
    * - South
      - ``apb_*`` and ``scan_*`` toward the southwest, ``clk_*`` and ``rst_*`` central
      - 126
@@ -757,7 +757,8 @@ its edge.
      - 0
      -
 
-Signal pins and wires use M1 to M7. M8 and M9 carry power only.
+The pin placer keeps two tracks between pins and packs each group near the logic behind it, so the element pins span
+only about 20 um of the east edge (run r06). Signal pins and wires use M1 to M7. M8 and M9 carry power only.
 
 The floorplan follows the data flow from west to east. The input buffer macro sits on the west edge beside the
 carrier pins, flipped (FN) so its pins face east. The FFT's three delay macros run east along the north band in stage

@@ -1,0 +1,260 @@
+alresford-tbf integration notes
+===============================
+
+alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 50,300 placed
+standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. Every measured figure below comes
+from run r06 on commit 7b78633: the layout from the committed scripts, ``signoff run signoff/tbf.toml``, which gave
+SIGNOFF PASS, and the project's own checks, which passed. Coordinates are in um from the lower-left corner of the
+die, with the block placed N. The function, ports and registers are given in *alresford-tbf specification* and
+*alresford-tbf interface*.
+
+
+Outline and keep-out
+--------------------
+
+===================== ============================================ =========================================
+Item                  Size                                         Corners
+===================== ============================================ =========================================
+Die                   179.712 x 121.230 um                         (0, 0) to (179.712, 121.230)
+Core                  177.552 x 119.070 um, 441 rows, 3,288 sites  (1.080, 1.080) to (178.632, 120.150)
+Keep-out, in the core 44.388 x 39.690 um                           (134.244, 80.460) to (178.632, 120.150)
+Keep-out, as blocked  45.468 x 40.770 um                           (134.244, 80.460) to (179.712, 121.230)
+===================== ============================================ =========================================
+
+The keep-out is the northeast corner, a quarter of the width of the core by a third of its height, reserved for
+the DAC sample-clock PLL. The blocked area runs out to the die edge, and the chip may place the PLL, its supplies
+and its wiring there on any layer. The block has no cells, rows, pins, signal wires or supply straps in it on any
+layer, and its LEF has no obstruction or pin there. In the final GDS of r06 the area holds only the die boundary
+(235/0) and one placement-blockage marker (31/0). Block shapes reach up to the keep-out's west edge (the M1 shapes
+and M8 straps of the keep-out band end on it) and to within 0.040 um of its south edge (the ends of the M9 straps
+below it). The PLL must keep the kit's spacing from both edges.
+
+
+Pins
+----
+
+Signal pins lie on M4 on the west and east edges and on M5 on the south edge. Each pin is 0.024 um wide and
+reaches 0.084 um into the die. Within every group the pitch is 0.096 um, two routing tracks. Positions are pin
+centres. The north edge, and the east edge above y = 79.460, carry no pins.
+
+============ ====================== ===== ================== ================================================
+Edge, layer  Ports                  Pins  Span, um           Order
+============ ====================== ===== ================== ================================================
+West, M4     ``carrier_*``          26    y 75.132 to 77.532 free, ``carrier_valid`` southmost and
+                                                             ``carrier_frame`` northmost in r06
+East, M4     ``elem_*``             208   y 27.900 to 47.772 port 0 southmost, each port's ``elem_valid``,
+                                                             ``elem_frame``, then I and Q from its lowest bit up
+South, M5    ``apb_*``, ``scan_*``  122   x 19.356 to 30.972 west to east: ``apb_paddr``, ``apb_penable``,
+                                                             ``apb_pprot``, ``apb_prdata``, ``apb_pready``,
+                                                             ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``,
+                                                             ``apb_pwdata``, ``apb_pwrite``, ``scan_en``,
+                                                             ``scan_in``, ``scan_mode``, ``scan_out``, each bus
+                                                             from bit 0 up
+South, M5    ``clk_*``, ``rst_*``   4     x 86.940 to 87.228 free, in r06 west to east ``clk_apb``,
+                                                             ``rst_apb_n``, ``rst_core_n``, ``clk_core``
+============ ====================== ===== ================== ================================================
+
+Element port p takes 26 pins from y = 27.900 + 2.496 p. The floorplan script sets the side and the allowed range
+of every group, and the order within the element group and within the APB and scan group. The order of the
+carrier pins and of the clock and reset pins is left to the pin placer and can change with a new layout. The LEF
+of each build gives the positions that hold.
+
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. Its supply pins are its M9 straps, 74 of each net. Every strap and
+rail stops at the keep-out edge.
+
+====== ========== ======== ========= ====================================================================
+Layer  Direction  Width    Pitch     Position and extent
+                           per net
+====== ========== ======== ========= ====================================================================
+M9     vertical   0.480 um 2.400 um  VDD centres at x = 1.680 to 176.880, VSS 1.200 um east of each
+                                     (2.880 to 178.080), the height of the core, except the 37 straps
+                                     east of x = 134.244, which stop at y = 80.420
+M8     horizontal 0.288 um 10.800 um VDD centres at y = 3.510 to 111.510, VSS at 9.180 to 117.180, cut
+                                     0.3 um short of every macro and, in the keep-out band, at x = 134.244
+M1, M2 horizontal 0.018 um 0.540 um  followpin rails on every row boundary, cut around the macros and at
+                                     the keep-out's west edge
+====== ========== ======== ========= ====================================================================
+
+The M9 straps reach the rails through a via stack at each crossing, and the macros' M4 supply pins through stacks
+to the straps above them. The chip's grid joins the block on M9 alone, on the block's VDD and VSS straps. Outside
+the keep-out the chip routes nothing else over the block, because M1 to M7 carry the block's signals, M8 its mesh
+and M9 its straps. Sign-off takes an ideal supply on every M9 pin shape, and the chip should contact every strap.
+The densest contacts belong above the FFT band in the north, where the three register files of the FFT draw their
+current (the specification's *Power grid* section).
+
+The block's own static drop at sign-off (r06) is 1.59% (11.1 mV) on VDD and 2.08% (14.6 mV) on VSS, both at the
+32x46 register file of FFT stage 3 near (102, 111). The specification's limit is 3% per rail. In a hierarchy the
+limit is shared out between the levels, because the drop of the chip's grid adds to the block's own. The chip's
+grid may therefore drop at most 1.41% on VDD and 0.92% on VSS between its supply and the block's M9 pins. The macro
+powers behind these figures are estimates (see *Status and estimates*).
+
+
+Clocks
+------
+
+Each clock has its own tree from its pin on the south edge. ``clk_core`` drives every core flop, the core's clock
+gates and the clock pins of the seven macros, and ``clk_apb`` drives the APB domain. The figures below are the
+project's clock report on the routed database with extracted wires after the last timing repair (ECO stage of
+r06). They hold for the final layout, because the Vt recovery leaves the clock network alone and the final stage
+only adds fillers. An arrival is the midpoint of its early and late times.
+
+============ ====== ============= ================= ========= =========
+Clock        Corner Register pins Insertion, ps     Mean, ps  Skew, ps
+============ ====== ============= ================= ========= =========
+``clk_core`` SS     7,685         196.4 to 218.2    207.7     21.8
+``clk_core`` FF     7,685         107.9 to 118.9    113.0     11.0
+``clk_apb``  SS     260           127.2 to 131.9    130.2     4.7
+``clk_apb``  FF     260           68.3 to 70.8      69.7      2.5
+============ ====== ============= ================= ========= =========
+
+The 12 clock pins of the macros see 205.9 to 211.2 ps at SS (1.9 ps before to 3.4 ps after the registers' mean)
+and 109.7 to 116.4 ps at FF (3.3 ps before to 3.4 ps after). Sign-off extracts the layout again and reads the mean
+arrival at the registers as 209.4 ps (SS), 147.8 ps (TT) and 113.9 ps (FF) for ``clk_core``, and 138.2, 97.0 and
+73.6 ps for ``clk_apb``, with a skew of 22.9 ps and a clock slew of at most 31.8 ps at TT. The port budgets count
+from these mean arrivals. At SS the registers behind the ports lie within 11.1 ps of the mean (264 registers on
+``clk_core``) and within 3.6 ps (114 registers on ``clk_apb``), and at FF within 5.3 ps and 1.6 ps.
+
+``clk_apb`` is asynchronous to ``clk_core``, and the chip may take the two from unrelated sources with any phase.
+Every crossing is a four-phase handshake through two-flop synchronizers, and the block's constraints bound each
+crossing path by one core period (``set_max_delay -ignore_clock_latency``) with hold cut (the specification's
+*Crossings* section). These bounds must stay in force at chip level. An asynchronous clock group over the two
+clocks would remove them. In scan shift both clocks run at 100 MHz on the same trees.
+
+
+Resets and bring-up
+-------------------
+
+``rst_core_n`` and ``rst_apb_n`` are asynchronous and active low, and each feeds only its own domain's reset
+synchronizer. The synchronized reset is asserted at the second rising edge of the domain's clock after the pin falls
+and released at the fourth after it rises, so each clock must run while its reset is asserted. Neither pin has a
+minimum width in cycles. The only limit on a pulse is the minimum clear pulse width of the synchronizer's flops, and
+neither pin needs a timing relation to any clock. The constraints bound each pin's path to its synchronizer by
+1.0 ns. Each reset may be applied alone at any time, and the two may be released in either order. The exact edges
+are given in *alresford-tbf interface*, section *Resets*.
+
+============= ===================================================== ==================================================
+Ports         ``rst_core_n`` alone                                  ``rst_apb_n`` alone
+============= ===================================================== ==================================================
+``elem_*``    all low from the third rising ``clk_core`` edge       unaffected until the snapshot of the defaults
+              after the pin falls, then disabled until a snapshot   reaches the core, then every port disabled from
+              has reached the core and a frame boundary has passed  the next frame boundary
+``carrier_*`` ignored, and samples before the next strobe discarded unaffected
+``apb_*``     local registers answer, STATUS bit 2 reads 1 and bit  ``apb_pready`` and ``apb_prdata`` low, and the
+              4 is set, and SLOPE accesses end with an error        registers back to their defaults
+============= ===================================================== ==================================================
+
+After a core reset the ports open at the first frame boundary at least 15 cycles after the first snapshot has
+reached the core, and the first frame shown is steered from the bank in that snapshot. The APB registers keep their
+values through a core reset, and the ports open again without any write. A frame reaches the element ports 528
+cycles after its strobe at the carrier pins.
+
+The bring-up from power-on is:
+
+1. Hold both resets low, with ``scan_mode`` and ``scan_en`` low, and start both clocks.
+2. Release both resets, in either order.
+3. Wait until STATUS bit 2 reads 0, which happens 6 to 7 ``clk_apb`` cycles after ``rst_core_n`` rises, and
+   clear STATUS bit 4 by writing 1 to it.
+4. Load slope table bank 1, which is neither committed nor requested after the reset, write MAP, and then write
+   CONTROL with the port enables and bank request 1.
+5. Start the carrier. Its first strobe should come at least 8 ``clk_core`` cycles after ``rst_core_n`` rises, as
+   in the reference model and the test vectors. Transfers at the first four edges after the rise are ignored.
+6. Once STATUS reads bit 1 = 0 and bit 0 = 1, bank 0 may be loaded for the next swap.
+
+
+Scan
+----
+
+The flow stitches 16 chains after the first global placement, each within one clock. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. Every scan flop has only an inverted output, and the chain passes from each
+flop's QN to the next flop's scan input, so a chain of odd length inverts. The lengths and polarities below are
+those of r06, confirmed by the project's scan shift simulation through every chain of the final netlist. They
+follow the flop count, and the flow's scan report (``scan_chains.txt`` beside the layout) gives each chain's clock,
+length and end flops for every build.
+
+======== ============ ========== ========
+Chains   Clock        Flops each Polarity
+======== ============ ========== ========
+0 to 13  ``clk_core`` 512        true
+14       ``clk_core`` 513        inverted
+15       ``clk_apb``  256        true
+======== ============ ========== ========
+
+The chains hold 7,937 flops, every flop of the block except the four of each reset synchronizer. In shift,
+``scan_mode`` high holds both synchronizers released, ``scan_en`` high selects the scan inputs and opens every clock
+gate, and both clocks run at 100 MHz. In functional mode both pins are held low. The shift-mode constraints give
+``scan_in`` and ``scan_out`` 2.0 ns of external delay, and the functional ones 200 ps.
+
+
+Port budgets
+------------
+
+The chip must meet these external delays. Each counts from the mean arrival of the port's clock at the registers
+of the block, not at its clock pin. The chip's timing must therefore add the insertion delay given under *Clocks*
+to its own clock latency at the clock pin. The smallest external delay is 0 on every port, and inputs are timed
+as driven by ``BUFx4_ASAP7_75t_R``. The slacks are sign-off's in functional mode (r06), the worst of each group,
+setup at SS and hold at FF.
+
+======================== ============= ======== ======== ====== ============ ===========
+Ports                    Clock         Input    Output   Load   Setup slack  Hold slack
+                                       delay    delay           (ps)         (ps)
+======================== ============= ======== ======== ====== ============ ===========
+``carrier_*``            ``clk_core``  400 ps            2 fF   339.6        22.5
+``elem_*``               ``clk_core``           500 ps   4 fF   281.6        53.1
+``apb_*`` inputs         ``clk_apb``   2.0 ns            4 fF   1,829.9      11.5
+``apb_*`` outputs        ``clk_apb``            2.5 ns   4 fF   2,085.2      56.1
+``scan_in``              chain's clock 200 ps                   496.4        15.8
+``scan_out``             chain's clock          200 ps   4 fF   348.6        47.4
+======================== ============= ======== ======== ====== ============ ===========
+
+Every output comes straight from a flop. The reset pins have no port budget, and ``scan_mode`` and ``scan_en`` are
+static in each mode.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/tbf/handoff/``. They are not committed.
+
+======== ============================================================== ==========================================
+View     Contents                                                       Rests on
+======== ============================================================== ==========================================
+GDS      the merged layout, kit cells included                          the seven macros are empty cells, because
+                                                                        the kit ships no layout of its memories
+LEF      abstract: die outline, signal pins, obstructions M1 to M7 over no obstruction or pin in the keep-out
+         the core, supply pins on M9
+Liberty  functional mode at SS and FF                                   the routed database with its parasitics
+Netlists the final netlist, and one with the physical-only cells for    the final database
+         LVS
+SPEF     SS with maximum RC, FF with minimum RC, and typical            the kit's extraction rules
+SDC      functional and shift modes                                     the block's constraints by mode
+Vt mix   the share of each threshold                                    r06: SLVT 3.32%, LVT 10.35%, RVT 86.33%
+                                                                        of 50,295 standard cells
+======== ============================================================== ==========================================
+
+Every view and figure that involves the SRAMs rests on the macros' typical-only models and is an estimate.
+
+
+Status and estimates
+--------------------
+
+Run r06 gave SIGNOFF PASS with 28 checks passed. Not applicable were the comparison with a locked copy of the limits
+(none was present), the antenna check (the kit has no antenna rules), and the frozen, rebuilt, levels and faults
+checks, which list nothing for this block. These results rest on estimates or were checked only in part:
+
+* Timing through the macros uses their typical-only Liberty, derated by 10%. Every path that touches a macro is
+  therefore an estimate, as are the Liberty views made from it.
+* Power and static drop take each macro's power from its typical Liberty plus the specification's 3 mW, and leave
+  glitch power out.
+* The kit has one set of extraction rules, which serves the slow and the fast corner alike, so the three SPEF files
+  carry the same RC (31.29 pF of wire capacitance at each corner in r06).
+* DRC ran its deck on 47 of the die's 234 windows, and did not judge 102,561 markers in 18 rules that stock blocks
+  break as well. DRC and LVS take the macros as black boxes with their LEF pins.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no devices.
+* Equivalence was proven with ``scan_en`` = 0 only. The scan paths are covered by the scan shift simulation.
+* The crossing check reads structure only, and leaves the stability of the handshake data to the testbench.
+* The testbench places no configuration snapshot inside the seven-cycle window before a frame boundary, and the
+  fix for that window rests on reading the RTL.
