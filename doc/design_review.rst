@@ -149,5 +149,8 @@ Testbench runs are named as the testbench names them (``test=NAME``), and all el
      - medium
      - The crossbar opens the ports only at a boundary 15 or more cycles after the first snapshot, so the frame's
        bank was committed from the snapshot.
-     - none: no run places a snapshot inside that window, so the fix rests on reading the RTL, and the gap is
-       listed among the testbench's weaknesses
+     - ``test=resets``: its last 22 steps each hold an APB reset across a core reset and end it with a CONTROL
+       write that the first snapshot carries. The write moves one cycle per step, so the snapshot is taken from 2
+       cycles after to 19 cycles before a frame boundary. Every frame that leaves must be bit-exact from bank 1 while
+       bank 0 holds other entries. With the 15-cycle wait removed, the run failed at exactly the eight steps inside
+       the window.

@@ -448,8 +448,9 @@ pin therefore has a minimum width in clock cycles. The only limit is the minimum
 synchronizer's flops. The testbench pulses ``rst_core_n`` for 4 ns in mid-traffic and during a SLOPE write.
 
 A frame's bank is committed 10 cycles before its bin 0 enters the crossbar. After a core reset the ports are
-therefore enabled only at the first frame boundary at least 15 cycles after the first snapshot has reached the core,
-so the first frame shown is always steered from the bank in that snapshot.
+therefore enabled only at the first frame boundary at least 15 cycles after the first snapshot is valid in the core,
+which is two cycles after the core takes it, so the first frame shown is always steered from the bank in that
+snapshot.
 
 The outcome of a transfer in the first cycle after each reset ends is:
 

@@ -274,7 +274,8 @@ Crossbar
 Port p takes lane ``map[p]`` when it is enabled, and one lane can feed several ports. The map and the enables in
 force change only in the cycle in which the lanes present bin 0, which is taken from lane 0 because every lane
 presents it in the same cycle. Every port therefore sees whole frames from one lane. After a core reset the enables
-taken at a boundary stay 0 until the core has received a snapshot. A disabled port, and an enabled port without a
+taken at a boundary stay 0 until the core has received a snapshot and a frame boundary has passed at least 15
+cycles after it. A disabled port, and an enabled port without a
 valid bin, drive valid, frame and data low. The crossbar has two register stages for every map, so its latency is
 2 cycles, and its output registers are the last stage, placed at the east edge. The core's synchronized reset clears
 the data of both stages as well as valid and frame, so every port drives zeros from the first clock edge at which

@@ -11,7 +11,7 @@ module tbf_tb;
   localparam int CARRIER_DEPTH = 1 << 16;
   localparam int META_DEPTH = 16 + MAX_FRAMES;
   localparam int SLOPE_DEPTH = 2 * 16 * MODEL_LANES;
-  localparam int MAX_EVENTS = 64;
+  localparam int MAX_EVENTS = 128;
 
   localparam logic [31:0] ID_VALUE = 32'h5442_4601;
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -413,6 +413,10 @@ module tbf_tb;
   longint window_to [MAX_EVENTS];
 
   function automatic int open_window(input int kind, input longint from, input longint to);
+    if (window_count >= MAX_EVENTS) begin
+      fail("too many windows in one run");
+      return 0;
+    end
     window_kind[window_count] = kind;
     window_from[window_count] = from;
     window_to[window_count] = to;
@@ -468,11 +472,12 @@ module tbf_tb;
   bit carrier_on = 1'b0;
   longint carrier_start = -1;
   int carrier_index = 0;
+  int carrier_end = CARRIER_DEPTH;
 
   always @(negedge clk_core) begin
     if (carrier_on && cycle >= carrier_start) begin
       carrier_index = int'(cycle - carrier_start);
-      if (carrier_index < carrier_cycles)
+      if (carrier_index < carrier_cycles && carrier_index < carrier_end)
         {carrier_valid, carrier_frame, carrier_i, carrier_q} = carrier_mem[carrier_index][25:0];
       else
         {carrier_valid, carrier_frame, carrier_i, carrier_q} = '0;
@@ -1130,6 +1135,108 @@ module tbf_tb;
       fail($sformatf("port 0 shows frame %0d (%b) or misses frame %0d (%b)", first + 6, frame_seen[0][first + 6],
                      frame_count - 1, frame_seen[0][frame_count - 1]));
     check_frames(cycle);
+
+    // bank 0 of lane 0 gets the complement of the model's entries, so a frame steered from it matches neither bank
+    for (int group = 0; group < 16; group++)
+      slope_write(0, group, 0, ~slope_word(0, group, 0), 1'b0, "bank 0 spoiled for lane 0");
+    snapshot_sweep();
+  endtask
+
+  // replays frames 0 and 1 of the case, since frame 0 starts from a zero old half like the first frame after any
+  // core reset
+  task automatic restart_carrier();
+    for (int p = 0; p < PORTS; p++) begin
+      in_frame[p] = 1'b0;
+      for (int f = 0; f < MAX_FRAMES; f++)
+        frame_seen[p][f] = 1'b0;
+    end
+    carrier_end = int'(meta[18][30:0]);
+    start_carrier();
+  endtask
+
+  // An APB reset spans a core reset, so the core gets no snapshot until the APB reset ends, and the CONTROL write
+  // in the first cycle after it is in the first snapshot. The write can only move in whole clk_apb periods, so the
+  // carrier restarts one cycle later at each step instead, and the write walks back across frame 0's boundary.
+  localparam real SWEEP_HOLD_NS = 570.0;
+  localparam int SWEEP_RESTART = 30;
+  localparam int SWEEP_STEPS = 22;
+  localparam int CROSSBAR_CYCLES = 2;
+
+  int sweep_write [SWEEP_STEPS];
+  int sweep_opened [SWEEP_STEPS];
+
+  task automatic snapshot_step(input int step);
+    logic [3:0] lane;
+    int write;
+
+    @(negedge clk_apb);
+    fork
+      apb_reset_pulse(SWEEP_HOLD_NS);
+      begin
+        #20.7;
+        core_reset_pulse(4.0);
+        wait_core(SWEEP_RESTART + step);
+        restart_carrier();
+      end
+    join
+    write_control(32'h1FF);
+    wait_until(frame_out(1) + POINTS + 4);
+
+    // every frame shown must be steered from bank 1, and frame 1 comes long after any snapshot
+    write = int'(apb_done_cycle - (frame_out(0) - CROSSBAR_CYCLES));
+    sweep_write[step] = write;
+    sweep_opened[step] = frame_seen[0][0] ? 0 : 1;
+    for (int f = 0; f < 2; f++)
+      for (int p = 0; p < PORTS; p++) begin
+        lane = map_shadow[4 * p +: 4];
+        if (!frame_seen[p][f]) begin
+          if (f == 1 || frame_seen[0][0])
+            fail($sformatf("write at %0d: frame %0d missing at port %0d", write, f, p));
+        end else if (!frame_match[p][f][MODEL_LANES + int'(lane)]) begin
+          fail($sformatf("write at %0d: frame %0d at port %0d is not lane %0d from bank 1 (lane matches %b)", write, f,
+                         p, lane, frame_match[p][f]));
+        end
+      end
+  endtask
+
+  // The core cannot be seen taking the snapshot, so the sweep places it by the rule that opens the ports. At the
+  // latest write whose frame 0 still leaves, the snapshot reached the core 15 cycles before the boundary, and it
+  // moves one cycle with every step. A failed step voids that rule, and the sweep then prints the writes alone.
+  task automatic snapshot_sweep();
+    int errors_before;
+    int latest;
+    int boundary_write;
+
+    errors_before = errors;
+    for (int step = 0; step < SWEEP_STEPS; step++)
+      snapshot_step(step);
+
+    latest = -1;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      if (step > 0 && sweep_write[step] != sweep_write[step - 1] - 1)
+        fail($sformatf("sweep write at %0d follows %0d", sweep_write[step], sweep_write[step - 1]));
+      if (sweep_opened[step] == 0 && latest < 0)
+        latest = step;
+      if (sweep_opened[step] == 1 && latest >= 0)
+        fail($sformatf("frame 0 leaves for the write at %0d but not for the earlier write at %0d",
+                       sweep_write[latest], sweep_write[step]));
+    end
+    if (latest < 0)
+      fail("frame 0 leaves for no write of the sweep");
+
+    if (errors != errors_before) begin
+      for (int step = 0; step < SWEEP_STEPS; step++)
+        $display("write at %0d cycles from frame 0's boundary, ports open at frame %0d", sweep_write[step],
+                 sweep_opened[step]);
+      return;
+    end
+    boundary_write = sweep_write[latest] + 15;
+    for (int step = 0; step < SWEEP_STEPS; step++)
+      $display("write at %0d and snapshot at %0d cycles from frame 0's boundary, ports open at frame %0d",
+               sweep_write[step], sweep_write[step] - boundary_write, sweep_opened[step]);
+    if (sweep_write[0] < boundary_write)
+      fail($sformatf("the sweep ends with the snapshot %0d cycles before the boundary",
+                     boundary_write - sweep_write[0]));
   endtask
 
   task automatic run_framing();
