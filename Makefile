@@ -11,7 +11,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 KIT_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
 
-.PHONY: all synth lint bench clean check model-test ci-signoff signoff
+.PHONY: all synth lint bench clean check model-test ci-signoff signoff handoff
 
 all: lint synth
 
@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 synth: $(SYNTH_DIR)/tbf.v
 
@@ -91,11 +92,15 @@ check:
 	[ $$failed -eq 0 ]
 
 # The whole sign-off: the layout to GDS from the committed sources, the sign-off command, then the project's own
-# checks on the final database. Only SIGNOFF PASS with every own check passing signs the design off.
+# checks on the final database and the hand-off views. Only SIGNOFF PASS with every own check passing signs the
+# design off. Each part runs after a failure of another, so that one run shows every miss.
 signoff: final
 	signoff run signoff/tbf.toml -j 4 --out build/signoff | tee build/signoff.log
-	$(MAKE) --no-print-directory own-checks
-	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS"
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/tbf build/bench build/verilator

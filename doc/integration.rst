@@ -217,25 +217,44 @@ static in each mode.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/tbf/handoff/``. They are not committed.
+``make handoff`` builds the views into ``build/tbf/handoff/`` from the final database, and ``make signoff`` builds
+them too. They are not committed. Each view is read back once by the tool that would use it, and ``make handoff``
+fails when a read-back fails. ``readback.txt`` keeps their lines.
 
-======== ============================================================== ==========================================
-View     Contents                                                       Rests on
-======== ============================================================== ==========================================
-GDS      the merged layout, kit cells included                          the seven macros are empty cells, because
-                                                                        the kit ships no layout of its memories
-LEF      abstract: die outline, signal pins, obstructions M1 to M7 over no obstruction or pin in the keep-out
-         the core, supply pins on M9
-Liberty  functional mode at SS and FF                                   the routed database with its parasitics
-Netlists the final netlist, and one with the physical-only cells for    the final database
-         LVS
-SPEF     SS with maximum RC, FF with minimum RC, and typical            the kit's extraction rules
-SDC      functional and shift modes                                     the block's constraints by mode
-Vt mix   the share of each threshold                                    r06: SLVT 3.32%, LVT 10.35%, RVT 86.33%
-                                                                        of 50,295 standard cells
-======== ============================================================== ==========================================
+================= ================================================ =============================================
+File              Contents                                         Read back
+================= ================================================ =============================================
+``tbf.gds``       the merged layout that sign-off reads            by sign-off's DRC and LVS
+``tbf.lef``       die outline, the 360 signal pins on their edges  with the block as a macro under a small top:
+                  and layers, M1 to M8 obstructed over the die     size, pins and sides, supply shapes, the
+                  outside the keep-out with a window at each pin,  obstruction cover, nothing in the keep-out
+                  VDD and VSS pins on the M9 straps
+``tbf.SS.lib``,   timing model of the functional mode at SS and    with the LEF: pins, clock to output faster at
+``tbf.FF.lib``    FF, from the routed database and its             FF than at SS, a setup and hold arc on each
+                  parasitics, written one corner a session         input
+``tbf.v``         the final netlist                                by the SPEF read-back
+``tbf.lvs.v``     the netlist with supplies and the physical-only  instance count against the layout's
+                  cells (taps, fill, decap), for chip-level LVS    components
+``tbf.SS.spef``,  parasitics at SS (maximum RC), FF (minimum RC)   against ``tbf.v``: every net with a load
+``tbf.FF.spef``,  and typical, extracted as sign-off extracts      annotated
+``tbf.TT.spef``
+``sdc/``          ``func.sdc`` and ``shift.sdc`` as signed off,    read with the SPEF at each corner, and the
+                  and ``func.CORNER.resolved.sdc``                 worst slacks printed
+``vt_mix.rpt``    cells and area by threshold for the block and    against the specification's bar
+                  each top-level unit
+================= ================================================ =============================================
 
-Every view and figure that involves the SRAMs rests on the macros' typical-only models and is an estimate.
+The LEF obstructs M8 as well as M1 to M7, because the block's M8 mesh lies there, and covers the 1.08 um margin
+between core and die edge, which the pin wires cross. The signed-off constraints take the port budgets from the
+mean clock arrival at the registers through ``at_mean_arrival``, a procedure of the sign-off command's SDC
+library, so a tool without that library should use the resolved copies, whose budgets are numbers for one corner.
+In the Liberty views the inputs have ideal transitions, because the views are written without the driving cells,
+and path exceptions given with ``-through`` or ``-to`` are left out of the model. The per-unit rows of the Vt-mix
+report are estimates: only the cells that keep their RTL instance name are counted exactly, and each cell added by
+synthesis, repair or the clock trees is counted under the unit that it drives or that drives it.
+
+Every view and figure that involves the SRAMs rests on the macros' typical-only models and is an estimate. The
+macros are empty cells in the GDS, because the kit ships no layout of its memories.
 
 
 Status and estimates
@@ -256,5 +275,3 @@ checks, which list nothing for this block. These results rest on estimates or we
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no devices.
 * Equivalence was proven with ``scan_en`` = 0 only. The scan paths are covered by the scan shift simulation.
 * The crossing check reads structure only, and leaves the stability of the handshake data to the testbench.
-* The testbench places no configuration snapshot inside the seven-cycle window before a frame boundary, and the
-  fix for that window rests on reading the RTL.

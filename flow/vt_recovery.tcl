@@ -100,6 +100,10 @@ proc slack_line {figures} {
 # slack that was already below them may not get worse.
 set margins [dict create setup 10.0 setup_tns 0.0 hold 8.0 hold_tns 0.0]
 set before_mix [mix]
+set before_masters [dict create]
+foreach inst [standard_cells] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
 set before [slacks]
 set floors [dict create]
 foreach corner $corners {
@@ -200,9 +204,24 @@ proc swap_batch {batch} {
   expr {[swap_batch [lrange $batch 0 [expr {$half - 1}]]] + [swap_batch [lrange $batch $half end]]}
 }
 
+proc share_line {counts} {
+  global slvt_max_share rvt_min_share
+  set total [expr {[dict get $counts SL] + [dict get $counts L] + [dict get $counts R]}]
+  set slvt [expr {100.0 * [dict get $counts SL] / $total}]
+  set rvt [expr {100.0 * [dict get $counts R] / $total}]
+  format "SLVT %.2f%% is %s %g%% and RVT %.2f%% is %s %g%%" \
+    $slvt [compared $slvt [expr {100 * $slvt_max_share}]] [expr {100 * $slvt_max_share}] \
+    $rvt [compared $rvt [expr {100 * $rvt_min_share}]] [expr {100 * $rvt_min_share}]
+}
+
+proc compared {value limit} {
+  expr {$value < $limit ? "below" : $value > $limit ? "above" : "at"}
+}
+
 # recovery in slack order
 # SLVT cells step up to LVT until the SLVT share is met, then LVT cells step up to RVT until the RVT share is.
 set swaps [dict create SL 0 L 0]
+set outcome {}
 while {1} {
   set counts [mix]
   set total [expr {[dict get $counts SL] + [dict get $counts L] + [dict get $counts R]}]
@@ -214,6 +233,9 @@ while {1} {
   } elseif {$rvt_shortfall > 0} {
     set from L
     set needed $rvt_shortfall
+  } elseif {[dict get $swaps SL] + [dict get $swaps L] == 0} {
+    set outcome "nothing to raise: [share_line $counts]"
+    break
   } else {
     break
   }
@@ -239,7 +261,8 @@ while {1} {
     set from SL
   }
   if {[llength $candidates] == 0} {
-    puts "vt recovery: no cell left to raise"
+    set outcome "no cell left to raise: [share_line $counts]"
+    puts "vt recovery: $outcome"
     break
   }
   set candidates [lsort -real -decreasing -index 1 $candidates]
@@ -258,15 +281,35 @@ set after_mix [mix]
 set after [slacks]
 set total [expr {[dict get $after_mix SL] + [dict get $after_mix L] + [dict get $after_mix R]}]
 set met [expr {[dict get $after_mix SL] <= $slvt_max_share * $total && [dict get $after_mix R] >= $rvt_min_share * $total}]
+
+# Every cell whose master changed, as instance, old master and new master. A cell that was raised and then taken
+# back is not listed.
+set moved_file [file rootname $output_db].vt_moved.txt
+set moved [open $moved_file w]
+set moved_count 0
+foreach inst [standard_cells] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $before_masters $name] ne $master} {
+    puts $moved "$name [dict get $before_masters $name] $master"
+    incr moved_count
+  }
+}
+close $moved
+
 set report [open [file rootname $output_db].vt.rpt w]
 foreach channel [list stdout $report] {
   puts $channel "parasitics $parasitics, [dict size $clock_cells] clock network cells left alone"
   puts $channel "before: [mix_line $before_mix]"
   puts $channel "before: [slack_line $before]"
+  if {$outcome ne {}} {
+    puts $channel "vt recovery: $outcome"
+  }
   puts $channel "raised SLVT to LVT [dict get $swaps SL], LVT to RVT [dict get $swaps L], [dict size $kept] cells kept"
+  puts $channel "moved $moved_count cells, listed in [file tail $moved_file]"
   puts $channel "after: [mix_line $after_mix]"
   puts $channel "after: [slack_line $after]"
-  puts $channel "vt recovery: targets [expr {$met ? "met" : "not met"}]"
+  puts $channel "vt recovery: targets [expr {$met ? "met" : "not met"}], [share_line $after_mix]"
 }
 close $report
 
