@@ -140,3 +140,38 @@ module = "tbf_slope_table"
 text = ["default: begin"]
 reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
 
+# faults for the project's own checks
+[[fault]]
+name = "apb_pins_west"
+patch = "tests/faults/apb_pins_west.patch"
+build = "make -o build/tbf/synth/tbf.v place"
+command = "make -o build/tbf/layout/06_detail_place.odb floorplan-check"
+says = "on the west side, not south"
+
+[[fault]]
+name = "wide_outline"
+patch = "tests/faults/wide_outline.patch"
+build = "make -o build/tbf/synth/tbf.v place"
+command = "make utilization"
+says = "(target 54% within 1 point): miss"
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/tbf/layout/11_final.def"
+command = "make vt-mix"
+says = "(at most 28%): miss"
+release = true
+
+[[fault]]
+name = "unscan_flop"
+build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/unscan_flop.py build/checks/11_final.v"
+command = "make -o build/tbf/layout/11_final.odb scan-shift"
+says = "0 scan inputs after"
+release = true
+
+[[fault]]
+name = "tie_core_reset"
+build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
+command = "make -o build/tbf/layout/11_final.odb reset-x"
+says = "elem_valid after reset: unknown in 2000 of 2000 cycles: miss"
+release = true
