@@ -16,4 +16,4 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 1400 {*}$arguments $layout_dir/routed.png
+save_image -width 720 {*}$arguments $layout_dir/routed.png
