@@ -11,7 +11,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 KIT_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
 
-.PHONY: all synth lint bench clean check model-test ci-signoff signoff handoff
+.PHONY: all synth lint bench clean check model-test ci-signoff signoff handoff worst-paths
 
 all: lint synth
 
@@ -101,6 +101,12 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || status=1; \
 	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
+
+# the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics
+worst-paths: $(LAYOUT_DIR)/11_final.odb
+	openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
+		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
+	echo "worst paths: build/tbf/worst_paths.log"
 
 clean:
 	rm -rf build/tbf build/bench build/verilator

@@ -1,7 +1,9 @@
 # An arrival is the midpoint of its early and late times, so the derates do not count as skew.
 
 proc clock_arrivals {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene $pin}
+  # The command goes in as a list, because the timer evaluates the body in a frame of its own, where a braced
+  # body finds neither the pin nor the scene.
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
   set found {}
   foreach line [split $text \n] {
     if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
@@ -80,3 +82,44 @@ foreach macro $macro_instances {
   }
 }
 puts [format "macro inputs %d timed for hold, %d failing, worst hold slack %.1f ps" $macro_inputs $failing $worst]
+
+# port registers
+# Each group is traced from its ports through the logic to the first registers, which are the ones that the port
+# budgets count from. A clock gate on the way is no register and is left out.
+set register_by_name {}
+foreach pin $register_pins {
+  dict set register_by_name [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_groups [list \
+  "carrier in" [get_fanout -from [get_ports carrier_*] -endpoints_only -flat -only_cells] \
+  "element out" [get_fanin -to [get_ports elem_*] -startpoints_only -flat -only_cells] \
+  "apb in" [get_fanout -from [get_ports apb_* -filter "direction == input"] -endpoints_only -flat -only_cells] \
+  "apb out" [get_fanin -to [get_ports {apb_prdata* apb_pready apb_pslverr}] -startpoints_only -flat -only_cells] \
+  "scan in" [get_fanout -from [get_ports scan_in*] -endpoints_only -flat -only_cells] \
+  "scan out" [get_fanin -to [get_ports scan_out*] -startpoints_only -flat -only_cells]]
+foreach scene $::corners {
+  foreach {group cells} $port_groups {
+    set times {}
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {![dict exists $register_by_name $name]} {
+        continue
+      }
+      dict for {clock time} [clock_arrivals [dict get $register_by_name $name] $scene] {
+        dict lappend times $clock $time
+      }
+    }
+    if {![dict size $times]} {
+      error "port registers: no register found for $group"
+    }
+    dict for {clock values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set registers_mean [dict get $means $scene $clock]
+      set offset [expr {max(abs($low - $registers_mean), abs($high - $registers_mean))}]
+      puts [format "ports     %-3s %-9s %-11s %5d pins  insertion %6.1f to %6.1f mean %6.1f ps  skew %5.1f ps  at most %5.1f ps from the registers' mean" \
+        $scene $clock $group [llength $values] $low $high $mean [expr {$high - $low}] $offset]
+    }
+  }
+}
