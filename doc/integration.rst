@@ -260,9 +260,9 @@ macros are empty cells in the GDS, because the kit ships no layout of its memori
 Status and estimates
 --------------------
 
-Run r06 gave SIGNOFF PASS with 28 checks passed. Not applicable were the comparison with a locked copy of the limits
-(none was present), the antenna check (the kit has no antenna rules), and the frozen, rebuilt, levels and faults
-checks, which list nothing for this block. These results rest on estimates or were checked only in part:
+Release 1.0 (run r07, commit 33275e7) gave SIGNOFF PASS under ``--release`` with 30 checks passed and the same
+figures as r06. Not applicable were the antenna check (the kit has no antenna rules) and the frozen, rebuilt and
+levels checks, which list nothing for this block. These results rest on estimates or were checked only in part:
 
 * Timing through the macros uses their typical-only Liberty, derated by 10%. Every path that touches a macro is
   therefore an estimate, as are the Liberty views made from it.

@@ -14,6 +14,7 @@ r03   detailed placement             10           0       0       -11.0 SS  0   
 r04   whole sign-off, FAIL (ir)      10           +54.6   0       +8.4      0        0     50,022     cells 7,437
 r05   whole sign-off, PASS           10           +49.1   0       +9.7      0        0     50,295     cells 7,465
 r06   whole sign-off, PASS, clean    10           +49.1   0       +9.7      0        0     50,295     cells 7,465
+r07   release sign-off, PASS         10           +49.1   0       +9.7      0        0     50,295     cells 7,465
 ===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
