@@ -13,6 +13,12 @@ proc clock_arrivals {pin scene} {
   return $found
 }
 
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  list $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 set macro_instances {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -30,24 +36,26 @@ foreach macro $macro_instances {
 set macro_names [lmap macro $macro_instances {get_full_name $macro}]
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
-    lappend register_pins $pin
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {$name ni $macro_names} {
+    dict set register_pins $name $pin
   }
 }
 
 
 puts "clock tree report"
+set arrivals {}
 foreach scene $::corners {
   set times {}
-  foreach pin $register_pins {
-    dict for {clock time} [clock_arrivals $pin $scene] {
+  dict for {name pin} $register_pins {
+    set found [clock_arrivals $pin $scene]
+    dict set arrivals $scene $name $found
+    dict for {clock time} $found {
       dict lappend times $clock $time
     }
   }
   dict for {clock values} $times {
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [spread $values] low high mean
     dict set means $scene $clock $mean
     puts [format "registers %-3s %-9s %5d pins  insertion %6.1f to %6.1f mean %6.1f ps  skew %5.1f ps" \
       $scene $clock [llength $values] $low $high $mean [expr {$high - $low}]]
@@ -86,10 +94,6 @@ puts [format "macro inputs %d timed for hold, %d failing, worst hold slack %.1f 
 # port registers
 # Each group is traced from its ports through the logic to the first registers, which are the ones that the port
 # budgets count from. A clock gate on the way is no register and is left out.
-set register_by_name {}
-foreach pin $register_pins {
-  dict set register_by_name [get_full_name [get_cells -of_objects $pin]] $pin
-}
 set port_groups [list \
   "carrier in" [get_fanout -from [get_ports carrier_*] -endpoints_only -flat -only_cells] \
   "element out" [get_fanin -to [get_ports elem_*] -startpoints_only -flat -only_cells] \
@@ -102,10 +106,10 @@ foreach scene $::corners {
     set times {}
     foreach cell $cells {
       set name [get_full_name $cell]
-      if {![dict exists $register_by_name $name]} {
+      if {![dict exists $arrivals $scene $name]} {
         continue
       }
-      dict for {clock time} [clock_arrivals [dict get $register_by_name $name] $scene] {
+      dict for {clock time} [dict get $arrivals $scene $name] {
         dict lappend times $clock $time
       }
     }
@@ -113,9 +117,7 @@ foreach scene $::corners {
       error "port registers: no register found for $group"
     }
     dict for {clock values} $times {
-      set low [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      lassign [spread $values] low high mean
       set registers_mean [dict get $means $scene $clock]
       set offset [expr {max(abs($low - $registers_mean), abs($high - $registers_mean))}]
       puts [format "ports     %-3s %-9s %-11s %5d pins  insertion %6.1f to %6.1f mean %6.1f ps  skew %5.1f ps  at most %5.1f ps from the registers' mean" \
