@@ -102,8 +102,9 @@ signoff: final
 	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
 
-# the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics
-worst-paths: $(LAYOUT_DIR)/11_final.odb
+# the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
+# or the hand-off's where sign-off has not run
+worst-paths: $(LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
 	openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"

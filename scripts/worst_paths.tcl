@@ -20,21 +20,19 @@ foreach macro $macro_masters {
 }
 read_corners
 
-# Sign-off's own parasitics are used where it wrote them, otherwise the routed DEF is extracted here. The timer
-# sees extracted wires only through a SPEF, so the extraction goes through a temporary one.
+# Sign-off's own parasitics are used where it wrote them, otherwise the hand-off's, which are extracted the same way.
 set spef_files [lmap corner $corners {file join $spef_dir $corner.spef}]
-if {[llength [lsearch -all -exact [lmap file $spef_files {file exists $file}] 0]] == 0} {
-  read_verilog $final_dir/tbf.v
-  link_design tbf
-  puts "parasitics: [join $spef_files {, }]"
-} else {
-  read_def $final_dir/tbf.def
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  close [file tempfile extracted .spef]
-  write_spef $extracted
-  set spef_files [lmap corner $corners {set extracted}]
-  puts "parasitics: extracted from $final_dir/tbf.def"
+if {![file exists [lindex $spef_files 0]]} {
+  set spef_files [lmap corner $corners {file join [file dirname $final_dir] handoff tbf.$corner.spef}]
 }
+foreach file $spef_files {
+  if {![file exists $file]} {
+    error "no parasitics: $file is missing, run make signoff or make handoff first"
+  }
+}
+read_verilog $final_dir/tbf.v
+link_design tbf
+puts "parasitics: [join $spef_files {, }]"
 
 proc read_parasitics {} {
   global corners spef_files
@@ -56,9 +54,6 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # The SDC sets the 5% derates, which count early against late only in on-chip variation analysis.
 set_operating_conditions -analysis_type on_chip_variation
 read_parasitics
-if {[info exists extracted]} {
-  file delete $extracted
-}
 
 # classes
 set macro_names {}
