@@ -224,6 +224,34 @@ appears on all enabled ports in the same cycles.
 The map and the port enables change only at a frame boundary, in the cycle in which bin 0 is presented to the
 crossbar, so every port sees whole frames from one lane. One lane can feed several ports.
 
+Link test pattern
+~~~~~~~~~~~~~~~~~
+
+CONTROL bit 9 puts a known pattern on the element ports, for bringing up the serializer links to the subarrays. The
+bit is part of the configuration snapshot with the port enables and the map, and takes force at the same frame
+boundary as they do, for every port at once. While the configuration in force has it set, each enabled port p sends
+a pattern frame in place of its steered frame, in the same cycles and with the same ``elem_valid`` and
+``elem_frame``. Bin k of a pattern frame (k = 0 to 255, counted from the frame mark) carries the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Value in bin k of port p
+   * - ``elem_i``
+     - k, with bits 11 to 8 zero
+   * - ``elem_q``
+     - 16 p + ``map[p]``, where ``map[p]`` is the lane of port p in the map in force, so bits 3 to 0 give the lane,
+       bits 6 to 4 the port and bits 11 to 7 are zero
+
+A disabled port stays low, as in normal operation. A frame is either a pattern frame or a steered frame, never a mix.
+The first pattern frame is the first frame that takes the snapshot carrying the bit at its boundary, and the first
+steered frame after the test is the first that takes a snapshot with the bit clear. Everything ahead of the crossbar
+(input buffer, FFT, weights, bank swap, counters and status) runs on unchanged during the test, so the latency, the
+cadence and the frame counts are those of normal operation, and a bank swap or a map change made during the test
+shows in the steered frames after it.
+
 
 APB
 ---
@@ -271,7 +299,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x54424601
+     - 0x54424602
    * - 0x004
      - CONFIG
      - RO
@@ -279,7 +307,7 @@ Register map
    * - 0x008
      - CONTROL
      - RW
-     - [7:0] port enable, [8] requested bank
+     - [7:0] port enable, [8] requested bank, [9] link test
    * - 0x00C
      - MAP
      - RW
@@ -301,7 +329,7 @@ Register map
      - RW
      - [23:10] slope, [9:0] offset
 
-CONTROL and MAP reset to 0, and every bit not listed reads 0. A CONTROL write takes bits 8 to 0 and ignores the rest.
+CONTROL and MAP reset to 0, and every bit not listed reads 0. A CONTROL write takes bits 9 to 0 and ignores the rest.
 A MAP write with any field of ``LANES`` or more ends with an error and has no effect. A write to ID, CONFIG, FRAMES or
 ERRORS ends with an error and has no effect. A STATUS write with a full strobe never ends with an error, and only
 bit 4 of its data has an effect. After an APB reset, STATUS bit 3 reads 1 until a fresh snapshot is acknowledged,
@@ -434,7 +462,7 @@ Resets
        boundary after that
    * - APB local registers
      - unaffected; STATUS bit 2 reads 1 and bit 4 is set; the counters read 0 once the core's copy has been sent
-     - back to their defaults (every port disabled, bank request 0, map 0); ``apb_pready`` low while the synchronized
+     - back to their defaults (every port disabled, bank request 0, link test off, map 0); ``apb_pready`` low while the synchronized
        reset is asserted
    * - SLOPE accesses
      - error, as listed under *Slope table access*

@@ -281,10 +281,18 @@ valid bin, drive valid, frame and data low. The crossbar has two register stages
 the data of both stages as well as valid and frame, so every port drives zeros from the first clock edge at which
 the reset acts.
 
+The link test bit of the snapshot is taken at the same boundary as the map and the enables, into a flop beside them.
+While it is set, the first crossbar stage loads each enabled port's data register with the pattern of *alresford-tbf
+interface*, section *Link test pattern*, in place of the selected lane's data: the bin index in I and 16 p plus the
+lane in force in Q. The bin index comes from an 8-bit counter that restarts at 0 in the boundary cycle and counts
+lane 0's valid bins, so it follows the same marks as the ports. Valid and frame, the qualification by the enables
+and the reset of the data take the same terms as before, so a pattern frame has the timing of the steered frame it
+replaces.
 Control
 ~~~~~~~
 
-The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank) live in
+The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank, link
+test) live in
 the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to the
 core continuously through a handshake. The core holds the latest complete snapshot and uses it at frame boundaries,
 the requested bank at the group-0 read and the map and enables at the crossbar's boundary. ``tbf_core_status``
@@ -637,13 +645,13 @@ No other flop has an asynchronous reset.
 
 A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the
 pipeline's control flops, the framing state, the counters, the committed bank (to 0) and the received snapshot (to
-bank request 0 with every port disabled), so the element ports stay disabled until the core has received a snapshot
+bank request 0 with every port disabled and the link test off), so the element ports stay disabled until the core has received a snapshot
 and a frame boundary has passed. ``tbf_core_status`` raises the core's in-reset flag while the synchronized reset is
 asserted and holds it for 16 core cycles after the release. The flag therefore lasts at least 17 core cycles, longer
 than three ``clk_apb`` periods, and the APB side sees every core reset, however short the pulse on ``rst_core_n``.
 The APB side reads the flag through a two-flop synchronizer and sees the core in reset until 6 to 7 ``clk_apb``
 cycles after ``rst_core_n`` rises (about 20 core cycles to the end of the flag, then two ``clk_apb`` edges). An APB
-reset returns the registers to their defaults (every port disabled, bank request 0, map 0), and the core applies
+reset returns the registers to their defaults (every port disabled, bank request 0, link test off, map 0), and the core applies
 them at its next frame boundary. The outcome at the ports, and the rule for the width of a reset pulse, are given in
 *alresford-tbf interface*, section *Resets*.
 
