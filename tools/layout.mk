@@ -1,5 +1,5 @@
 LAYOUT_DIR = build/tbf/layout
-LAYOUT_SCRIPTS = flow/settings.tcl
+LAYOUT_SCRIPTS = flow/settings.tcl tools/layout_hooks.tcl
 PNR = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
@@ -59,10 +59,14 @@ KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(wildcard $(
 KIT_GDS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The kit ships no layout of its memories, so they stay empty cells in the GDS.
-$(FINAL_DIR)/tbf.gds: scripts/stream_gds.py $(LAYOUT_DIR)/11_final.odb
-	klayout -zz -r scripts/stream_gds.py -rd layout_def=$(FINAL_DIR)/tbf.def -rd out=$@ \
+define stream_gds
+	klayout -zz -r scripts/stream_gds.py -rd layout_def=$(1)/tbf.def -rd out=$(1)/tbf.gds \
 		-rd tech=$(KIT)/KLayout/asap7.lyt -rd "lefs=$(KIT_LEFS)" -rd "cells=$(KIT_GDS)" -rd "allow_empty=fake.*" \
-		> $(LAYOUT_DIR)/stream_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/stream_gds.log; exit 1; }
+		> $(2)/stream_gds.log 2>&1 || { tail -n 20 $(2)/stream_gds.log; exit 1; }
+endef
+
+$(FINAL_DIR)/tbf.gds: scripts/stream_gds.py $(LAYOUT_DIR)/11_final.odb
+	$(call stream_gds,$(FINAL_DIR),$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/routed.png: flow/routed_picture.tcl $(LAYOUT_DIR)/11_final.odb
 	$(PICTURE) flow/routed_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
