@@ -8,7 +8,7 @@ set reports $layout_dir/09_detail_route
 # The kit has no antenna rules, so the router has none to cure.
 detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers 1] -skip_antennas -verbose 1
-check_wiring
+check_routed_wiring
 
 # The database is written before extraction, which drops the router's patches.
 save_stage 09_detail_route

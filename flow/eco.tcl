@@ -19,12 +19,12 @@ detailed_route -skip_antennas
 # last violations on extracted wires
 # Each round reroutes what it changed and extracts again. The hold margin covers the step to sign-off's own
 # extraction at FF.
-repair_routed_timing -setup_margin 10 -hold_margin 8 -extract_args $extraction -route_args {-skip_antennas}
+repair_routed -setup_margin 10 -hold_margin 8 -extract_args $extraction -route_args {-skip_antennas}
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
 # Extraction drops the router's patches, so the route is closed again before the database is written.
 detailed_route -skip_antennas -output_drc $reports.drc.rpt
-check_wiring
+check_routed_wiring
 save_stage 10_eco
 
 # routed timing

@@ -20,7 +20,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $layout_dir/11_final.drc.rpt
-check_wiring
+check_routed_wiring
 
 save_stage 11_final
 write_def $final_dir/tbf.def

@@ -43,6 +43,9 @@ set scan_chains 16
 
 set_thread_count 4
 
+# the layout tool's own commands, reached by the names in the hooks
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+
 proc read_views {corner} {
   global lib_dir macro_masters
   foreach vt {RVT LVT SLVT} {
