@@ -5,7 +5,7 @@ CHECK_DB = $(LAYOUT_DIR)/11_final.odb
 CHECK_DEF = $(basename $(CHECK_DB)).def
 CHECK_NETLIST = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).v
 SIM_NETLIST = $(basename $(CHECK_NETLIST)).sim.v
-SCAN_REPORT = $(LAYOUT_DIR)/scan_chains.txt
+SCAN_ORDER = $(basename $(CHECK_NETLIST)).scan_order.txt
 FLOORPLAN_DEF = $(LAYOUT_DIR)/03_scan_insert.def
 PLACED_DEF = $(LAYOUT_DIR)/06_detail_place.def
 
@@ -27,8 +27,14 @@ $(CHECK_NETLIST): $(CHECK_DB) flow/netlist.tcl $(LAYOUT_SCRIPTS)
 $(SIM_NETLIST): $(CHECK_NETLIST)
 	sed -E 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' $< > $@
 
-scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST)
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_REPORT) --work $(CHECK_DIR)/scan_shift -- \
+# chain order traced in the database, also the scan description for test
+$(SCAN_ORDER): $(CHECK_DB) scripts/scan_order.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$(CHECK_DB) SCAN_ORDER=$@ $(PNR) scripts/scan_order.tcl > $(basename $@).log 2>&1 \
+		|| { tail -n 20 $(basename $@).log; exit 1; }
+
+scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --work $(CHECK_DIR)/scan_shift -- \
 		$(SIMULATE) --top scan_shift_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/scan_shift_tb.sv
 
 reset-x: $(SIM_NETLIST)
