@@ -173,7 +173,10 @@ The flow stitches 16 chains after the first global placement, each within one cl
 flop's QN to the next flop's scan input, so a chain of odd length inverts. The lengths and polarities below are
 those of r06, confirmed by the project's scan shift simulation through every chain of the final netlist. They
 follow the flop count, and the flow's scan report (``scan_chains.txt`` beside the layout) gives each chain's clock,
-length and end flops for every build.
+length and end flops for every build. The scan shift check writes the order of every chain as traced in the final
+database to ``build/checks/11_final.scan_order.txt``, the scan description for test: one line per flop with its
+chain, position, instance name and the polarity at its scan input (``true`` when it captures the ``scan_in`` bit
+itself), and a last line per chain with ``scan_out`` and its polarity. Position 0 is the flop next to ``scan_in``.
 
 ======== ============ ========== ========
 Chains   Clock        Flops each Polarity

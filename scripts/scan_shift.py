@@ -9,7 +9,9 @@ from pathlib import Path
 
 CHAINS = 16
 CHECKED_BITS = 96
+MISPLACED_SHOWN = 20
 TIME_LIMIT_S = 1200
+FIRST_STAGE = re.compile(r"_sync\.meta")
 
 statement_pattern = re.compile(r"\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
@@ -140,20 +142,46 @@ def trace_chains(cells, aliases):
     return chains
 
 
-def read_report(path):
-    lengths = {}
-    for line in Path(path).read_text().splitlines()[1:]:
+def read_order(path):
+    order = {chain: {"flops": [], "out": None} for chain in range(CHAINS)}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split() != ["chain", "position", "instance", "polarity"]:
+        sys.exit(f"scan shift: {path} has no chain order header")
+    for line in lines[1:]:
         fields = line.split()
-        if len(fields) >= 3 and fields[0].isdigit():
-            lengths[int(fields[0])] = int(fields[2])
-    return lengths
+        if (len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or int(fields[0]) >= CHAINS
+                or fields[3] not in ("true", "inverted")):
+            sys.exit(f"scan shift: unparsed chain order line: {line}")
+        chain, position, name, polarity = int(fields[0]), int(fields[1]), fields[2], fields[3] == "inverted"
+        entry = order[chain]
+        if entry["out"] is not None or position != len(entry["flops"]):
+            sys.exit(f"scan shift: chain order line out of sequence: {line}")
+        if name == f"scan_out[{chain}]":
+            entry["out"] = polarity
+        else:
+            entry["flops"].append((name, polarity))
+    for chain, entry in order.items():
+        if entry["out"] is None:
+            sys.exit(f"scan shift: chain {chain} has no scan output in {path}")
+    return order
+
+
+def write_probe(path, order, cells):
+    lines = ["module scan_shift_probe;", "", "  function automatic void show(int cycle);"]
+    for chain in range(CHAINS):
+        bits = []
+        for name, _polarity in order[chain]["flops"]:
+            bits.append(f"scan_shift_tb.dut.\\{name} .QN" if "QN" in cells.get(name, ("", {}))[1] else "1'bz")
+        lines.append(f"    $display(\"STATE %0d {chain} %b\", cycle, {{{', '.join(bits)}}});")
+    lines += ["  endfunction", "", "endmodule", ""]
+    Path(path).write_text("\n".join(lines))
 
 
 def main():
     parser = argparse.ArgumentParser(description="The command after -- runs the shift bench on the netlist and is "
-                                     "given +pattern=FILE +cycles=N.")
+                                     "given +pattern=FILE +cycles=N +first_read=N and the flop probe.")
     parser.add_argument("netlist")
-    parser.add_argument("--chains", help="chain report of the stitching stage, compared with the netlist")
+    parser.add_argument("--order", required=True, help="chain order traced from the layout database")
     parser.add_argument("--work", default="build/checks/scan_shift")
     split = sys.argv.index("--") if "--" in sys.argv else len(sys.argv)
     arguments = parser.parse_args(sys.argv[1:split])
@@ -163,11 +191,12 @@ def main():
 
     cells, aliases = read_netlist(arguments.netlist)
     chains = trace_chains(cells, aliases)
-    report = read_report(arguments.chains) if arguments.chains else {}
+    order = read_order(arguments.order)
 
     # stimulus
-    longest = max(len(chain["flops"]) for chain in chains)
+    longest = max(max(len(chain["flops"]) for chain in chains), max(len(entry["flops"]) for entry in order.values()))
     cycles = longest + CHECKED_BITS + 2
+    reads = range(longest, cycles)
     generator = random.Random(20261222)
     pattern = [[generator.getrandbits(1) for _ in range(cycles)] for _ in range(CHAINS)]
     work = Path(arguments.work)
@@ -178,9 +207,24 @@ def main():
             word = sum(pattern[chain][cycle] << chain for chain in range(CHAINS))
             handle.write(f"{word:04x}\n")
 
+    # The bits a flop holds over the reads name its position, so they must differ from every other position's,
+    # inverted or not.
+    def held(chain, position, inverted):
+        return "".join(str(pattern[chain][cycle - 1 - position] ^ inverted) for cycle in reads)
+
+    positions = {}
+    for chain, entry in order.items():
+        for position in range(len(entry["flops"])):
+            positions[held(chain, position, 0)] = (chain, position)
+    signatures_distinct = len(positions) == sum(len(entry["flops"]) for entry in order.values()) and not any(
+        held_bits.translate(str.maketrans("01", "10")) in positions for held_bits in positions)
+
+    probe_file = work / "scan_probe.sv"
+    write_probe(probe_file, order, cells)
     try:
-        run = subprocess.run(command + [f"+pattern={pattern_file}", f"+cycles={cycles}"], capture_output=True,
-                             text=True, timeout=TIME_LIMIT_S)
+        run = subprocess.run(command + [str(probe_file), f"+pattern={pattern_file}", f"+cycles={cycles}",
+                                        f"+first_read={longest}"], capture_output=True, text=True,
+                             timeout=TIME_LIMIT_S)
         output = run.stdout + run.stderr
         status = run.returncode
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -189,11 +233,14 @@ def main():
     (work / "simulation.log").write_text(output)
 
     seen = {}
+    states = defaultdict(dict)
     done = False
     for line in output.splitlines():
         fields = line.split()
         if len(fields) == 3 and fields[0] == "SHIFT" and fields[1].isdigit() and len(fields[2]) == CHAINS:
             seen[int(fields[1])] = fields[2][::-1]
+        elif len(fields) == 4 and fields[0] == "STATE" and fields[1].isdigit() and fields[2].isdigit():
+            states[int(fields[1])][int(fields[2])] = fields[3]
         elif line.strip() == "SHIFT DONE":
             done = True
 
@@ -202,20 +249,53 @@ def main():
         print(f"scan shift simulation: exit {status}, {len(seen)} of {cycles} cycles, "
               f"{'ended' if done else 'no end line'}: miss")
         misses += 1
+    if not signatures_distinct:
+        print("scan shift pattern: two positions hold the same bits: miss")
+        misses += 1
 
+    misplaced = []
     for index, chain in enumerate(chains):
-        length = len(chain["flops"])
+        reference = order[index]
+        length = len(reference["flops"])
         clocks = ",".join(chain["clocks"]) or "none"
         notes = []
         if chain["problem"]:
             notes.append(chain["problem"])
         if len(chain["clocks"]) > 1:
             notes.append("more than one clock")
-        if report and report.get(index) != length:
-            notes.append(f"report gives {report.get(index)}")
+        if reference["flops"] and FIRST_STAGE.search(reference["flops"][-1][0]):
+            notes.append(f"ends on the synchronizer stage {reference['flops'][-1][0]}")
+        netlist_names = chain["flops"]
+        layout_names = [name for name, _polarity in reference["flops"]]
+        if netlist_names != layout_names:
+            differs = next((position for position, pair in enumerate(zip(netlist_names, layout_names))
+                            if pair[0] != pair[1]), min(len(netlist_names), len(layout_names)))
+            notes.append(f"netlist has {len(netlist_names)} flops and leaves the layout's order at position {differs}")
+
+        # each flop against the bits of its layout position
+        in_place = 0
+        for position, (name, inverted) in enumerate(reference["flops"]):
+            expected = held(index, position, 1 - inverted)
+            got = "".join(states[cycle].get(index, "")[position:position + 1] or "x" for cycle in reads)
+            if got == expected:
+                in_place += 1
+                continue
+            # the pattern bits that a position holds, as seen at QN through either polarity
+            source = positions.get(got) or positions.get(got.translate(str.maketrans("01", "10")))
+            if source:
+                found = "chain {} position {}".format(*source)
+            elif set(got) <= {"0", "1"}:
+                found = "no chain position"
+            else:
+                found = f"unknown values in {sum(bit not in '01' for bit in got)} of {len(got)} reads"
+            misplaced.append(f"scan flop {name} (chain {index} position {position} in the layout) holds the bits "
+                             f"of {found}: miss")
+        if in_place != length:
+            notes.append(f"{length - in_place} flops out of place")
+
         matched = 0
         for bit in range(CHECKED_BITS):
-            expected = pattern[index][bit] ^ chain["inverted"]
+            expected = pattern[index][bit] ^ reference["out"]
             got = seen.get(bit + length, "x" * CHAINS)[index]
             matched += got == str(expected)
         if matched != CHECKED_BITS:
@@ -228,17 +308,23 @@ def main():
             notes.append(f"first known output after {first_known} shifts")
         verdict = "miss" if notes or length == 0 else "pass"
         misses += verdict == "miss"
-        polarity = "inverted" if chain["inverted"] else "true"
+        polarity = "inverted" if reference["out"] else "true"
         print(f"scan chain {index} {clocks}: {length} flops, {polarity}, known after {first_known} shifts, "
-              f"{matched} of {CHECKED_BITS} bits{' (' + '; '.join(notes) + ')' if notes else ''}: {verdict}")
+              f"{matched} of {CHECKED_BITS} bits, {in_place} of {length} flops in place"
+              f"{' (' + '; '.join(notes) + ')' if notes else ''}: {verdict}")
+
+    for line in misplaced[:MISPLACED_SHOWN]:
+        print(line)
+    if len(misplaced) > MISPLACED_SHOWN:
+        print(f"scan flops out of place: {len(misplaced) - MISPLACED_SHOWN} more: miss")
+    misses += len(misplaced)
 
     flops = sum(len(chain["flops"]) for chain in chains)
+    layout_flops = sum(len(entry["flops"]) for entry in order.values())
     scan_cells = sum(1 for master, _pins in cells.values() if kind(master) == "scan")
-    if flops != scan_cells:
-        print(f"scan flops on chains: {flops} of {scan_cells}: miss")
-        misses += 1
-    else:
-        print(f"scan flops on chains: {flops} of {scan_cells}: pass")
+    verdict = "pass" if flops == scan_cells == layout_flops else "miss"
+    misses += verdict == "miss"
+    print(f"scan flops on chains: {flops} of {scan_cells} in the netlist, {layout_flops} in the layout: {verdict}")
     return 1 if misses else 0
 
 

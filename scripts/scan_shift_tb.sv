@@ -16,6 +16,7 @@ module scan_shift_tb;
   logic [15:0] pattern [0:4095];
   string       pattern_file;
   int          cycles;
+  int          first_read;
 
   // both clocks at 100 MHz, in phase
   always #5 clock = ~clock;
@@ -49,9 +50,13 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
+  // every scan flop's QN, in chain order
+  scan_shift_probe probe ();
+
   // Outputs are sampled and inputs changed at the falling edge, half a period away from the shift.
   initial begin
-    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles) || cycles > 4096) begin
+    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles) || cycles > 4096
+        || !$value$plusargs("first_read=%d", first_read)) begin
       $display("SHIFT NO PATTERN");
       $finish;
     end
@@ -59,6 +64,9 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
       $display("SHIFT %0d %b", cycle, scan_out);
+      if (cycle >= first_read) begin
+        probe.show(cycle);
+      end
       scan_in = pattern[cycle];
     end
     $display("SHIFT DONE");

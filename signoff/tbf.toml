@@ -173,5 +173,19 @@ release = true
 name = "tie_core_reset"
 build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
 command = "make -o build/tbf/layout/11_final.odb reset-x"
-says = "elem_valid after reset: unknown in 2000 of 2000 cycles: miss"
+says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
+release = true
+
+[[fault]]
+name = "exchange_scan_flops"
+build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks/11_final.v"
+command = "make -o build/tbf/layout/11_final.odb scan-shift"
+says = "holds the bits of chain 9 position 100: miss"
+release = true
+
+[[fault]]
+name = "untie_port_reset"
+build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/untie_port_reset.py build/checks/11_final.v"
+command = "make -o build/tbf/layout/11_final.odb reset-x"
+says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true
