@@ -17,6 +17,7 @@ all: lint synth
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -28,26 +29,29 @@ build/verilator/kit.vlt:
 	mkdir -p $(@D)
 	printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT) > $@
 
-lint: build/verilator/kit.vlt
-	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
+# lint and the testbench take the RTL of the current release, release 1.1
+ECO_BENCH_FILES = $(shell $(eco_design) 'd["bench"]["files"]')
 
-build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+lint: build/verilator/kit.vlt $(ECO_SOURCE)/applied
+	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(ECO_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
+
+build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(ECO_SOURCE)/applied $(MACRO_MODELS)
 	verilator --binary --timing -j 4 -Wno-fatal $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir build/bench \
-		$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(BENCH_FILES)
+		$(ECO_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(ECO_BENCH_FILES)
 
 # every run from design.json, each must end with BENCH PASS ahead of the simulator's own closing lines
 bench: build/bench/V$(BENCH_TOP)
-	$(design) 'd["bench"]["plusargs"]' | while read -r args; do \
+	$(eco_design) 'd["bench"]["plusargs"]' | while read -r args; do \
 		log=build/bench/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
 		if build/bench/V$(BENCH_TOP) $$args +period_ns=1 > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 		then echo "pass $$args"; else echo "FAIL $$args ($$log)"; exit 1; fi; \
 	done
 
-model-test:
-	python3 -m pytest -q tests
+model-test: $(ECO_SOURCE)/applied
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests
 
 # lint, bench, coverage and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
-ci-signoff:
+ci-signoff: $(ECO_SOURCE)/applied
 	mkdir -p build
 	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
 		| tee build/signoff-ci.log
@@ -94,7 +98,7 @@ check:
 # The whole sign-off: the layout to GDS from the committed sources, the sign-off command, then the project's own
 # checks on the final database and the hand-off views. Only SIGNOFF PASS with every own check passing signs the
 # design off. Each part runs after a failure of another, so that one run shows every miss.
-signoff: final
+signoff: final release
 	signoff run signoff/tbf.toml -j 4 --out build/signoff | tee build/signoff.log
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -104,10 +108,10 @@ signoff: final
 
 # the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
 # or the hand-off's where sign-off has not run
-worst-paths: $(LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
-	openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
+worst-paths: $(RELEASE_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
+	FINAL_DIR=$(RELEASE_FINAL_DIR) openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 
 clean:
-	rm -rf build/tbf build/bench build/verilator
+	rm -rf build/tbf build/bench build/verilator build/checks

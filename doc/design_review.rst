@@ -6,8 +6,11 @@ plan. They worked concrete cases through it and reported faults that they could 
 that review. Cases C1 to C6 came from a second review of the changed architecture. Every finding changed the plan,
 and the specification and the interface document state the result. Row V1 is a fault that the top-level testbench
 found in the RTL against a rule of the interface. It is kept here because its fix changed how a unit meets that rule.
+Cases L1 to L6 came from a review of the release 1.1 change (the link test pattern and its ECO on the routed
+database of release 1.0), held before its RTL was written.
 
-Testbench runs are named as the testbench names them (``test=NAME``), and all eleven pass on the RTL at ``LANES`` = 10.
+Testbench runs are named as the testbench names them (``test=NAME``), and all twelve pass on the release 1.1 RTL at
+``LANES`` = 10.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +157,47 @@ Testbench runs are named as the testbench names them (``test=NAME``), and all el
        cycles after to 19 cycles before a frame boundary. Every frame that leaves must be bit-exact from bank 1 while
        bank 0 holds other entries. With the 15-cycle wait removed, the run failed at exactly the eight steps inside
        the window.
+   * - L1
+     - Every gap of the release 1.0 database holds a filler, so with every start cell fixed no new cell can be
+       placed, and fill that is taken out reads as removed start cells.
+     - medium
+     - The patch stage removes the fill first and the final stage lays it again around the new cells. Fill has no
+       function and no connection, so the frozen placement comparison leaves it out, with that reason.
+     - ``[frozen]`` in the release 1.1 sign-off (run r08): no start cell moved, fill listed apart
+   * - L2
+     - Spare flops off the scan chains would fail the scan shift check if they were scan flops, and spare cells with
+       open outputs could be swept or sized by repair.
+     - medium
+     - The spare flops are plain DFFHQNx1 with every input tied low, which the scan check does not count as scan
+       flops, and every spare cell and its tie net are untouchable.
+     - Own scan shift check on release 1.1, sign-off ``structure`` and ``equiv`` in run r08
+   * - L3
+     - The chains cannot all stay within one flop of each other, because the ``clk_apb`` chain holds 256 flops and
+       the ``clk_core`` chains 512 or 513, and two of the new flops are on ``clk_apb``.
+     - low
+     - Each new flop joins one of the shortest chains of its own clock, between two flops and never at an end, so
+       the core chains hold 512 or 513 flops and the ``clk_apb`` chain 258. The scan check reads the chain order
+       from the database rather than the first stitch report.
+     - Own scan shift check on release 1.1, flop by flop against the traced order
+   * - L4
+     - The cones of the 192 port data registers take in the boundary, map and lane select logic, which still feeds
+       unchanged registers, so a copy of whole cones duplicates it beside the crossbar, the most crowded part of the
+       die. The first trial added 980 cells, removed 738 and left 10,004 router violations there.
+     - low
+     - The RTL keeps the steered data and the open condition of each port as nets of their own, so the existing
+       select logic still serves and the patch is one choice in front of each data register: 286 cells added and
+       6 removed.
+     - Patch stage figures and a clean route in run r08, sign-off ``equiv`` against the new netlist
+   * - L5
+     - Software written for release 1.0 that writes CONTROL with bits above 8 set (0xFFFFFFFF, say) turns every port
+       to pattern frames in release 1.1, with no error.
+     - medium
+     - The interface gives bit 9 and says that bits 31 to 10 are ignored, and the integration notes tell drivers to
+       write bit 9 as 0 outside a link test and to tell the releases apart by ID.
+     - ``test=link_test``: CONTROL read-back of bits 9 to 0 and pattern frames from the boundary that takes the bit
+   * - L6
+     - A bin counter that is cleared by the boundary, rather than reading 0 in the boundary cycle, gives 0, 0, 1 up
+       to 254, and a check of bin 0 alone would pass it.
+     - low
+     - The counter reads 0 in the boundary cycle itself and counts from 1 after it.
+     - ``test=link_test``: every bin of every pattern frame at every port against the model

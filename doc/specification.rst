@@ -20,8 +20,8 @@ Data flow
 Samples enter on the west side and bins leave on the east side. Every unit in the core domain runs free: each
 register and delay line advances in every cycle, and the valid and frame tags travel with the data. Each FFT stage
 delays the frame mark by its own latency and rebuilds valid as the 256 cycles from it, so the delay lines carry no
-tags and need no clean contents after a reset. The bin index exists only inside the reorder and on its ``ahead_*``
-tags. Nothing in the pipeline is ever stalled or enabled by valid, so a frame is always 256 consecutive valid cycles
+tags and need no clean contents after a reset. The bin index exists only inside the reorder, on its ``ahead_*``
+tags and in the crossbar's counter for the link test pattern. Nothing in the pipeline is ever stalled or enabled by valid, so a frame is always 256 consecutive valid cycles
 at every point, and a gap between frames only leaves invalid cycles between them.
 
 .. list-table::
@@ -292,8 +292,7 @@ Control
 ~~~~~~~
 
 The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank, link
-test) live in
-the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to the
+test) live in the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to the
 core continuously through a handshake. The core holds the latest complete snapshot and uses it at frame boundaries,
 the requested bank at the group-0 read and the map and enables at the crossbar's boundary. ``tbf_core_status``
 counts frames and errors in the core domain, and a second handshake sends the counters, the committed bank and the
@@ -922,7 +921,7 @@ Verification
 ------------
 
 The bit-exact model follows the *Arithmetic* and *Framing* sections. The self-checking top-level testbench compares
-every frame at every enabled port with it. Its runs are listed in *Testbench*, section *Runs*, and all eleven pass in
+every frame at every enabled port with it. Its runs are listed in *Testbench*, section *Runs*, and all twelve pass in
 the simulator on the RTL at ``LANES`` = 10 with the project's own macro models. The sustained workload run
 (``test=workload``, eight ports over all lanes) prints these figures.
 

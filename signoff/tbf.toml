@@ -1,10 +1,32 @@
 include = "signoff/tbf.limits.toml"
-design = "design.json"
+
+# release 1.1, the link test pattern as a functional ECO on the routed database of release 1.0
+design = "eco/design.json"
 
 [files]
-synth = "build/tbf/synth/tbf.v"
-def = "build/tbf/final/tbf.def"
-gds = "build/tbf/final/tbf.gds"
+synth = "build/tbf/eco/synth/tbf.v"
+def = "build/tbf/eco/final/tbf.def"
+gds = "build/tbf/eco/final/tbf.gds"
+
+# The ECO may add cells but moves no start cell. Exceptions: the six start gates that no longer drive anything once
+# the port data registers take the pattern choice (placement, removed), the twelve new flops of the link test
+# (clock_tree, new sinks on the nearest leaf nets), and the spare flops, whose clock pins are tied low (clock_tree,
+# new sinks of no tree). Fill is not compared, since the final stage lays it again around the new cells.
+[frozen]
+start = "build/tbf/final/tbf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_054084_", "_054085_", "_054086_", "_054087_", "_054090_", "_054134_",
+  "u_crossbar.bin_count*", "u_crossbar.link_active*", "u_regs.control[9]$_DFFE_PP_",
+  "u_config_cdc.request_data[41]$_DFFE_PP_", "u_config_cdc.receive_data[41]$_DFFE_PP_",
+  "spare_dffhqnx1_*",
+]
+reason = "swept gates of the changed cones, the link test's new flops on existing leaf nets, and the spare flops"
+
+# no start cell may move
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
@@ -157,35 +179,35 @@ says = "(target 54% within 1 point): miss"
 
 [[fault]]
 name = "slvt_swap"
-build = "python3 tests/faults/slvt_swap.py build/tbf/layout/11_final.def"
+build = "python3 tests/faults/slvt_swap.py build/tbf/eco/layout/11_final.def"
 command = "make vt-mix"
 says = "(at most 28%): miss"
 release = true
 
 [[fault]]
 name = "unscan_flop"
-build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/unscan_flop.py build/checks/11_final.v"
-command = "make -o build/tbf/layout/11_final.odb scan-shift"
+build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/unscan_flop.py build/checks/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb scan-shift"
 says = "0 scan inputs after"
 release = true
 
 [[fault]]
 name = "tie_core_reset"
-build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
-command = "make -o build/tbf/layout/11_final.odb reset-x"
+build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb reset-x"
 says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
 release = true
 
 [[fault]]
 name = "exchange_scan_flops"
-build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks/11_final.v"
-command = "make -o build/tbf/layout/11_final.odb scan-shift"
+build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb scan-shift"
 says = "holds the bits of chain 9 position 100: miss"
 release = true
 
 [[fault]]
 name = "untie_port_reset"
-build = "make -o build/tbf/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/untie_port_reset.py build/checks/11_final.v"
-command = "make -o build/tbf/layout/11_final.odb reset-x"
+build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/untie_port_reset.py build/checks/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb reset-x"
 says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true
