@@ -68,7 +68,8 @@ define check_line
 printf '%-16s %-15s %5d s\n' $(1) "$(2)" $$(( $$(date +%s) - $(3) ))
 endef
 
-check:
+# The patched sources of the release are written once, ahead of the steps that run side by side and read them.
+check: $(ECO_SOURCE)/applied
 	@mkdir -p build; : > build/check.txt; \
 	( start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $(SIDE_STEP) > build/$(SIDE_STEP).out 2>&1; then result=pass; else result=FAIL; fi; \

@@ -6,13 +6,13 @@ tbf,bench_valid_pct,100
 tbf,cell_area_um2,7465.28
 tbf,core_area_um2,21141.1
 tbf,die_area_um2,21786.5
-tbf,excepted_endpoints,676
+tbf,excepted_endpoints,680
 tbf,exceptions,20
-tbf,hold_slack_ns,0.009713
+tbf,hold_slack_ns,0.009729
 tbf,max_delays_ns,1
 tbf,period_ns,1
-tbf,power_mw,74.8996
-tbf,setup_slack_ns,0.049062
-tbf,synth_cells,45409
-tbf,timed_endpoints,33576
+tbf,power_mw,74.9457
+tbf,setup_slack_ns,0.049064
+tbf,synth_cells,44104
+tbf,timed_endpoints,33624
 tbf,wire_length_um,210105
