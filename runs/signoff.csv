@@ -3,7 +3,7 @@ tbf,bench_frame_cycles,256
 tbf,bench_latency_cycles,528
 tbf,bench_latency_spread_cycles,0
 tbf,bench_valid_pct,100
-tbf,cell_area_um2,7465.28
+tbf,cell_area_um2,7549.92
 tbf,core_area_um2,21141.1
 tbf,die_area_um2,21786.5
 tbf,excepted_endpoints,680
