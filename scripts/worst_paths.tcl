@@ -304,5 +304,32 @@ foreach class {"FFT rotations" "rotator trees" "broadcast copies" "macro inputs"
   }
 }
 
+# worst slack of each class, setup and hold at both corners
+set summary {}
+foreach {delay corner} {max SS max FF min SS min FF} {
+  foreach search $searches {
+    foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 10000000 \
+        -endpoint_path_count 1 -sort_by_slack {*}$search] {
+      set slack [get_property $end slack]
+      foreach class [path_classes $end] {
+        set key [list $class $delay $corner]
+        if {![dict exists $summary $key] || $slack < [dict get $summary $key]} {
+          dict set summary $key $slack
+        }
+      }
+    }
+  }
+}
+puts "\nworst slack of each class, func, ps"
+puts [format "%-34s %9s %9s %9s %9s" class "setup SS" "setup FF" "hold SS" "hold FF"]
+foreach class [lsort -unique [lmap key [dict keys $summary] {lindex $key 0}]] {
+  set row {}
+  foreach {delay corner} {max SS max FF min SS min FF} {
+    set key [list $class $delay $corner]
+    lappend row [expr {[dict exists $summary $key] ? [format "%.1f" [dict get $summary $key]] : "-"}]
+  }
+  puts [format "%-34s %9s %9s %9s %9s" $class {*}$row]
+}
+
 # clock arrival at the port registers and macros
 source scripts/clock_report.tcl
