@@ -1,12 +1,31 @@
 alresford-tbf integration notes
 ===============================
 
-alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 50,300 placed
-standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. Every measured figure below comes
-from run r06 on commit 7b78633: the layout from the committed scripts, ``signoff run signoff/tbf.toml``, which gave
-SIGNOFF PASS, and the project's own checks, which passed. Coordinates are in um from the lower-left corner of the
-die, with the block placed N. The function, ports and registers are given in *alresford-tbf specification* and
-*alresford-tbf interface*.
+alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed
+standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. This is release 1.1. The outline,
+pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633), which the
+release 1.1 ECO left in place. The clock, scan and timing figures that the ECO changed come from run r08 on release
+1.1 (commit 803ccd9), whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in
+um from the lower-left corner of the die, with the block placed N. The function, ports and registers are given in
+*alresford-tbf specification* and *alresford-tbf interface*.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the link test pattern of *alresford-tbf interface*, section *Link test pattern*, as a functional
+ECO on the routed database of release 1.0. For the chip the following holds:
+
+* The outline, the keep-out, every pin's place, layer and order, the supply straps and the clock trees are those of
+  release 1.0, and no cell of release 1.0 has moved. The sign-off's frozen check compares the final layout with
+  release 1.0's and finds no change to ports, pins, pin order, outline or placement.
+* CONTROL gains bit 9, the link test, and ID reads 0x54424602 in place of 0x54424601. A CONTROL write still ignores
+  bits 31 to 10. Software written for release 1.0 must write bit 9 as 0, because release 1.0 ignored it and release
+  1.1 turns every enabled port to pattern frames when it is set. Drivers can tell the releases apart by ID.
+* 72 spare kits of six cells and a tie cell are spread over the rows for later metal-only changes, as the
+  specification's *Spare cells* section gives.
+* Every hand-off view below is rebuilt from the release 1.1 database, and the clock figures include the 12 new
+  flops, which hang on existing leaf nets of the trees.
 
 
 Outline and keep-out
@@ -98,23 +117,23 @@ Clocks
 
 Each clock has its own tree from its pin on the south edge. ``clk_core`` drives every core flop, the core's clock
 gates and the clock pins of the seven macros, and ``clk_apb`` drives the APB domain. The figures below are the
-project's clock report on the routed database with extracted wires after the last timing repair (ECO stage of
-r06). They hold for the final layout, because the Vt recovery leaves the clock network alone and the final stage
-only adds fillers. An arrival is the midpoint of its early and late times.
+project's clock report on the final netlist of release 1.1 with sign-off's parasitics (``make worst-paths``, run
+r08). An arrival is the midpoint of its early and late times.
 
 ============ ====== ============= ================= ========= =========
 Clock        Corner Register pins Insertion, ps     Mean, ps  Skew, ps
 ============ ====== ============= ================= ========= =========
-``clk_core`` SS     7,685         196.4 to 218.2    207.7     21.8
-``clk_core`` FF     7,685         107.9 to 118.9    113.0     11.0
-``clk_apb``  SS     260           127.2 to 131.9    130.2     4.7
-``clk_apb``  FF     260           68.3 to 70.8      69.7      2.5
+``clk_core`` SS     7,695         197.8 to 220.9    209.5     23.2
+``clk_core`` FF     7,695         108.6 to 119.5    114.0     10.9
+``clk_apb``  SS     262           134.2 to 140.1    137.7     6.0
+``clk_apb``  FF     262           71.8 to 75.9      73.4      4.1
 ============ ====== ============= ================= ========= =========
 
-The 12 clock pins of the macros see 205.9 to 211.2 ps at SS (1.9 ps before to 3.4 ps after the registers' mean)
-and 109.7 to 116.4 ps at FF (3.3 ps before to 3.4 ps after). Sign-off extracts the layout again and reads the mean
-arrival at the registers as 209.4 ps (SS), 147.8 ps (TT) and 113.9 ps (FF) for ``clk_core``, and 138.2, 97.0 and
-73.6 ps for ``clk_apb``, with a skew of 22.9 ps and a clock slew of at most 31.8 ps at TT. The port budgets count
+The 12 clock pins of the macros see 208.3 to 213.6 ps at SS (1.2 ps before to 4.0 ps after the registers' mean)
+and 110.8 to 118.1 ps at FF (3.2 ps before to 4.1 ps after). The 12 flops of the link test hang on existing leaf
+nets, and the spare flops have their clock pins tied low, so they are on no tree. Sign-off extracts the layout
+again and reads the mean arrival at the registers as 209.5 ps (SS) and 114.0 ps (FF) for ``clk_core``, and 137.7 and
+73.4 ps for ``clk_apb``. The port budgets count
 from these mean arrivals. At SS the registers behind the ports lie within 11.1 ps of the mean (264 registers on
 ``clk_core``) and within 3.6 ps (114 registers on ``clk_apb``), and at FF within 5.3 ps and 1.6 ps.
 
@@ -171,9 +190,9 @@ Scan
 The flow stitches 16 chains after the first global placement, each within one clock. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Every scan flop has only an inverted output, and the chain passes from each
 flop's QN to the next flop's scan input, so a chain of odd length inverts. The lengths and polarities below are
-those of r06, confirmed by the project's scan shift simulation through every chain of the final netlist. They
-follow the flop count, and the flow's scan report (``scan_chains.txt`` beside the layout) gives each chain's clock,
-length and end flops for every build. The scan shift check writes the order of every chain as traced in the final
+those of release 1.1 (r08), confirmed flop by flop by the project's scan shift simulation through every chain of
+the final netlist. The ECO put each of its 12 new flops into one of the shortest chains of its clock, between two
+flops, so the ``clk_core`` chains hold 512 or 513 flops. The scan shift check writes the order of every chain as traced in the final
 database to ``build/checks/11_final.scan_order.txt``, the scan description for test: one line per flop with its
 chain, position, instance name and the polarity at its scan input (``true`` when it captures the ``scan_in`` bit
 itself), and a last line per chain with ``scan_out`` and its polarity. Position 0 is the flop next to ``scan_in``.
@@ -181,12 +200,13 @@ itself), and a last line per chain with ``scan_out`` and its polarity. Position 
 ======== ============ ========== ========
 Chains   Clock        Flops each Polarity
 ======== ============ ========== ========
-0 to 13  ``clk_core`` 512        true
-14       ``clk_core`` 513        inverted
-15       ``clk_apb``  256        true
+0 to 3   ``clk_core`` 512        true
+4 to 14  ``clk_core`` 513        inverted
+15       ``clk_apb``  258        true
 ======== ============ ========== ========
 
-The chains hold 7,937 flops, every flop of the block except the four of each reset synchronizer. In shift,
+The chains hold 7,949 flops, every flop of the block except the four of each reset synchronizer and the 72 spare
+flops. In shift,
 ``scan_mode`` high holds both synchronizers released, ``scan_en`` high selects the scan inputs and opens every clock
 gate, and both clocks run at 100 MHz. In functional mode both pins are held low. The shift-mode constraints give
 ``scan_in`` and ``scan_out`` 2.0 ns of external delay, and the functional ones 200 ps.
@@ -220,7 +240,7 @@ static in each mode.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/tbf/handoff/`` from the final database, and ``make signoff`` builds
+``make handoff`` builds the views into ``build/tbf/eco/handoff/`` from the final database of release 1.1, and ``make signoff`` builds
 them too. They are not committed. Each view is read back once by the tool that would use it, and ``make handoff``
 fails when a read-back fails. ``readback.txt`` keeps their lines.
 
@@ -264,8 +284,10 @@ Status and estimates
 --------------------
 
 Release 1.0 (run r07, commit 33275e7) gave SIGNOFF PASS under ``--release`` with 30 checks passed and the same
-figures as r06. Not applicable were the antenna check (the kit has no antenna rules) and the frozen, rebuilt and
-levels checks, which list nothing for this block. These results rest on estimates or were checked only in part:
+figures as r06. Release 1.1 (run r08, design commit 803ccd9) gave SIGNOFF
+PASS under ``--release`` with 31 checks passed, the frozen check against release 1.0's final layout among them, and
+all seven planted faults of the own checks caught. Not applicable were the antenna check (the kit has no antenna
+rules) and the rebuilt and levels checks, which list nothing for this block. These results rest on estimates or were checked only in part:
 
 * Timing through the macros uses their typical-only Liberty, derated by 10%. Every path that touches a macro is
   therefore an estimate, as are the Liberty views made from it.

@@ -781,6 +781,21 @@ The macros need about 50 ps of hold on every input (55 ps with the derate) again
 from a register beside them at FF, so each of the 1,016 macro inputs takes one to three hold buffers. These buffers
 are part of the cell count and the utilization.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 places 72 spare kits for later metal-only changes, one at each point of an even grid of about 13 um
+pitch over the rows, left out within 5 um of a macro and in the keep-out. A kit is a ``TIELOx1`` cell
+(``spare_tielo_NN``) whose output, the net ``spare_tie_NN``, ties every input of six cells: ``NAND2x1``,
+``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` and ``DFFHQNx1``, named ``spare_nand2x1_NN`` and so on, with NN from 00
+to 71. Their outputs are open, and every spare cell and tie net is marked untouchable, so that repair leaves them.
+The 504 cells are 1% of the standard cells. The kit has no two-input mux cell, so ``AO22x1`` with the kit's
+inverter on the select serves as one.
+
+A metal-only change takes the kit nearest to the logic it mends. It disconnects the inputs that it needs from the
+tie net, wires them and the output on the signal layers, and leaves every cell, fill and base layer in place. A spare
+flop takes its clock from the nearest leaf net of the clock tree. It is not a scan flop, so it stays off the chains.
+
 
 Power grid
 ----------

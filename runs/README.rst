@@ -4,18 +4,20 @@ Runs
 Each run that decided something has a record beside this table. Slacks are at SS in the func mode. Placed
 figures use ideal clocks and wires estimated from placement; hold is at FF unless noted.
 
-===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
-Run   Stage reached                  LANES        WNS ps  TNS ps  Hold ps   Overflow DRC   Cells      Area um2
-===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
-r01   synthesis                      8            0       0       n/a       n/a      n/a   39,623     9,074 (cells and macros)
-r01   synthesis                      10           0       0       n/a       n/a      n/a   44,141     9,681 (cells and macros)
-r02   detailed placement             8            0       0       -12.1     0        n/a   42,122     core 19,686
-r03   detailed placement             10           0       0       -11.0 SS  0        n/a   see r03    core 20,921
-r04   whole sign-off, FAIL (ir)      10           +54.6   0       +8.4      0        0     50,022     cells 7,437
-r05   whole sign-off, PASS           10           +49.1   0       +9.7      0        0     50,295     cells 7,465
-r06   whole sign-off, PASS, clean    10           +49.1   0       +9.7      0        0     50,295     cells 7,465
-r07   release sign-off, PASS         10           +49.1   0       +9.7      0        0     50,295     cells 7,465
-===== ============================== ============ ======= ======= ========= ======== ===== ========== =========================
+===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
+Run   Stage reached                  LANES        WNS ps  TNS ps  Hold ps   Overflow DRC    Cells      Area um2
+===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
+r01   synthesis                      8            0       0       n/a       n/a      n/a    39,623     9,074 (cells and macros)
+r01   synthesis                      10           0       0       n/a       n/a      n/a    44,141     9,681 (cells and macros)
+r02   detailed placement             8            0       0       -12.1     0        n/a    42,122     core 19,686
+r03   detailed placement             10           0       0       -11.0 SS  0        n/a    see r03    core 20,921
+r04   whole sign-off, FAIL (ir)      10           +54.6   0       +8.4      0        0      50,022     cells 7,437
+r05   whole sign-off, PASS           10           +49.1   0       +9.7      0        0      50,295     cells 7,465
+r06   whole sign-off, PASS, clean    10           +49.1   0       +9.7      0        0      50,295     cells 7,465
+r07   release sign-off, PASS         10           +49.1   0       +9.7      0        0      50,295     cells 7,465
+r08   ECO trial, whole cones         10           n/a     n/a     n/a       51       10,004 see r08    n/a
+r08   release 1.1 sign-off           10           +49.1   0       +9.7      0        0      51,073     cells 7,550
+===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
 first routed run on. Routed slacks are sign-off's, on extracted parasitics.
