@@ -224,7 +224,7 @@ index 605905b..cf0ebf5 100644
 +        return link_test_frame(port, lane)
 +    return frame.outputs[bank][lane]
 diff --git a/tb/tbf_tb.sv b/tb/tbf_tb.sv
-index 154faf9..99fa8c8 100644
+index 154faf9..3dfd655 100644
 --- a/tb/tbf_tb.sv
 +++ b/tb/tbf_tb.sv
 @@ -11,9 +11,10 @@ module tbf_tb;
@@ -285,7 +285,35 @@ index 154faf9..99fa8c8 100644
        record_config(apb_done_cycle);
      end
    endtask
-@@ -505,11 +529,13 @@ module tbf_tb;
+@@ -435,6 +459,14 @@ module tbf_tb;
+   int core_resets = 0;
+   bit checks_on = 1'b0;
+ 
++  // The ports close at the third rising edge after rst_core_n falls. They can open again no earlier than the
++  // release at the fourth edge after it rises, plus 15 cycles to a boundary and the crossbar's 2 cycles.
++  localparam int CLOSE_EDGES = 3;
++  localparam int OPEN_EDGES = 4 + 15 + 2;
++
++  longint closed_from = -1;
++  longint open_from = -1;
++
+   task automatic core_reset_pulse(input real width_ns);
+     int quiet;
+     int excused;
+@@ -442,9 +474,12 @@ module tbf_tb;
+     void'(open_window(CUT, cycle, cycle + 8));
+     quiet = open_window(QUIET, cycle + 9, cycle + 1_000_000);
+     excused = open_window(EXCUSED, cycle, cycle + 1_000_000);
++    closed_from = cycle + CLOSE_EDGES;
++    open_from = -1;
+     rst_core_n = 1'b0;
+     #(width_ns);
+     rst_core_n = 1'b1;
++    open_from = cycle + OPEN_EDGES;
+     window_to[quiet] = cycle + 300;
+     window_to[excused] = cycle + MAX_LATENCY + 2 * POINTS;
+     core_resets++;
+@@ -505,11 +540,13 @@ module tbf_tb;
    int frame_latency = -1;
    bit frame_seen [PORTS][MAX_FRAMES];
    logic [19:0] frame_match [PORTS][MAX_FRAMES];
@@ -299,7 +327,7 @@ index 154faf9..99fa8c8 100644
    longint last_mark [PORTS];
    longint longest_interval = 0;
    longint first_mark = -1;
-@@ -594,6 +620,7 @@ module tbf_tb;
+@@ -594,6 +631,7 @@ module tbf_tb;
        frame_bin[p] = 0;
        frame_index[p] = f;
        match[p] = '1;
@@ -307,7 +335,7 @@ index 154faf9..99fa8c8 100644
        frame_mark[p][f] = cycle;
      end else if (!in_frame[p]) begin
        fail($sformatf("port %0d: valid bin outside a frame", p));
-@@ -612,12 +639,16 @@ module tbf_tb;
+@@ -612,21 +650,39 @@ module tbf_tb;
          for (int lane = 0; lane < MODEL_LANES; lane++)
            if (lane >= lanes || sample !== expected_word(f, bank, lane, frame_bin[p]))
              match[p][bank * MODEL_LANES + lane] = 1'b0;
@@ -324,7 +352,30 @@ index 154faf9..99fa8c8 100644
        if (figure_ports[p] && cycle > last_frame_end)
          last_frame_end = cycle;
      end
-@@ -682,6 +713,10 @@ module tbf_tb;
+   endfunction
+ 
++  // every port low after a core reset until a frame mark opens the ports
++  function automatic void watch_closed();
++    if (closed_from < 0 || cycle < closed_from)
++      return;
++    if (open_from >= 0 && cycle >= open_from && (elem_valid & elem_frame) != '0) begin
++      closed_from = -1;
++      return;
++    end
++    if (elem_valid !== '0 || elem_frame !== '0 || elem_i !== '0 || elem_q !== '0)
++      fail($sformatf("ports drive valid %b frame %b i %h q %h %0d cycles after the core reset acted, before they may open",
++                     elem_valid, elem_frame, elem_i, elem_q, cycle - closed_from));
++  endfunction
++
+   always @(negedge clk_core) begin
+     if (checks_on) begin
+       if ($isunknown(elem_valid) || $isunknown(elem_frame))
+         fail($sformatf("unknown element control: valid %b frame %b", elem_valid, elem_frame));
++      watch_closed();
+       for (int p = 0; p < PORTS; p++)
+         watch_port(p);
+       if (first_mark >= 0 && figure_ports != 0 && (elem_valid & figure_ports) == figure_ports)
+@@ -682,6 +738,10 @@ module tbf_tb;
      logic [1:0] common;
      bit any_present;
      logic [1:0] shown_bank;
@@ -335,7 +386,7 @@ index 154faf9..99fa8c8 100644
  
      shown_bank = 2'b00;
      if (frame_latency < 0) begin
-@@ -700,6 +735,8 @@ module tbf_tb;
+@@ -700,6 +760,8 @@ module tbf_tb;
          banks[config_control[i][8]] = 1'b1;
        common = banks;
        any_present = 1'b0;
@@ -344,7 +395,7 @@ index 154faf9..99fa8c8 100644
        for (int p = 0; p < PORTS; p++) begin
          may_on = 1'b0;
          must_on = 1'b1;
-@@ -719,24 +756,42 @@ module tbf_tb;
+@@ -719,24 +781,42 @@ module tbf_tb;
              continue;
            matched = 1'b0;
            port_banks = '0;
@@ -393,7 +444,7 @@ index 154faf9..99fa8c8 100644
        if (any_present && common == 2'b00)
          fail($sformatf("frame %0d is steered from different banks at different ports", f));
        if (any_present && common != 2'b11 && common != 2'b00 && common != shown_bank) begin
-@@ -1142,15 +1197,15 @@ module tbf_tb;
+@@ -1142,15 +1222,15 @@ module tbf_tb;
      snapshot_sweep();
    endtask
  
@@ -412,7 +463,7 @@ index 154faf9..99fa8c8 100644
      start_carrier();
    endtask
  
-@@ -1176,7 +1231,7 @@ module tbf_tb;
+@@ -1176,7 +1256,7 @@ module tbf_tb;
          #20.7;
          core_reset_pulse(4.0);
          wait_core(SWEEP_RESTART + step);
@@ -421,7 +472,7 @@ index 154faf9..99fa8c8 100644
        end
      join
      write_control(32'h1FF);
-@@ -1372,6 +1427,195 @@ module tbf_tb;
+@@ -1372,6 +1452,208 @@ module tbf_tb;
      check_frames(cycle);
    endtask
  
@@ -509,8 +560,6 @@ index 154faf9..99fa8c8 100644
 +  task automatic run_link_test();
 +    int first;
 +    int last;
-+    int lane;
-+    bit shown;
 +    logic [1:0] taken_late;
 +    string action;
 +    string kind;
@@ -600,24 +649,39 @@ index 154faf9..99fa8c8 100644
 +    if (apb_waits != 0)
 +      fail($sformatf("CONTROL read after the core reset took %0d wait cycles", apb_waits));
 +    wait_until(frame_out(REPLAY_FRAMES - 1) + POINTS + 4);
++    judge_replay("core reset with the link test");
 +
-+    // frames 3 and 4 are lost to the reset, and frame 5 is the first after it
++    // A pulse shorter than a clk_core period gives two cycles of synchronized reset, fewer than the unreset valid
++    // stages ahead of the crossbar hold, so stale lane valids reach it after the release.
++    write_map(spread_map(0, 1));
++    restart_carrier(REPLAY_FRAMES);
++    wait_until(frame_out(2) + 100);
++    @(posedge clk_core);
++    #(0.2 * period_ns);
++    core_reset_pulse(0.4 * period_ns);
++    wait_until(frame_out(REPLAY_FRAMES - 1) + POINTS + 4);
++    judge_replay("short core reset with the link test");
++  endtask
++
++  // frames 3 and 4 are lost to a core reset 100 cycles into frame 2, and frame 5 is the first after it
++  function automatic void judge_replay(input string what);
++    int lane;
++    bit shown;
++
 +    for (int f = 0; f < REPLAY_FRAMES; f++)
 +      for (int p = 0; p < PORTS; p++) begin
 +        shown = control_shadow[p] && (f < 2 || f >= 5);
 +        lane = int'(map_shadow[4 * p +: 4]);
 +        if (frame_seen[p][f] != shown)
-+          fail($sformatf("core reset with the link test: port %0d %s replayed frame %0d", p,
-+                         shown ? "misses" : "shows", f));
++          fail($sformatf("%s: port %0d %s replayed frame %0d", what, p, shown ? "misses" : "shows", f));
 +        else if (shown && !frame_pattern[p][f][lane])
-+          fail($sformatf("core reset with the link test: replayed frame %0d at port %0d is not the pattern of lane %0d",
-+                         f, p, lane));
++          fail($sformatf("%s: replayed frame %0d at port %0d is not the pattern of lane %0d", what, f, p, lane));
 +      end
-+  endtask
++  endfunction
  
    // figures of the sustained window
    task automatic report_figures();
-@@ -1432,6 +1676,10 @@ module tbf_tb;
+@@ -1432,6 +1714,10 @@ module tbf_tb;
  
      case (test_name)
        "workload", "swap", "apb_reset", "slope_abort", "remap", "apb_errors", "resets": load_vectors("nominal");
@@ -628,7 +692,7 @@ index 154faf9..99fa8c8 100644
        "phases": load_vectors("phases");
        "core_reset": load_vectors("core_reset");
        "framing": load_vectors("framing");
-@@ -1453,6 +1701,7 @@ module tbf_tb;
+@@ -1453,6 +1739,7 @@ module tbf_tb;
        "framing", "gap": run_framing();
        "remap": run_remap();
        "apb_errors": run_apb_errors();
