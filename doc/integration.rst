@@ -5,9 +5,9 @@ alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM 
 standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. This is release 1.1. The outline,
 pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633), which the
 release 1.1 ECO left in place. The clock, scan and timing figures that the ECO changed come from run r08 on release
-1.1 (commit 803ccd9), whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in
-um from the lower-left corner of the die, with the block placed N. The function, ports and registers are given in
-*alresford-tbf specification* and *alresford-tbf interface*.
+1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), whose sign-off and own checks the *Status and
+estimates* section gives. Coordinates are in um from the lower-left corner of the die, with the block placed N. The
+function, ports and registers are given in *alresford-tbf specification* and *alresford-tbf interface*.
 
 
 Release 1.1
@@ -284,10 +284,11 @@ Status and estimates
 --------------------
 
 Release 1.0 (run r07, commit 33275e7) gave SIGNOFF PASS under ``--release`` with 30 checks passed and the same
-figures as r06. Release 1.1 (run r08, design commit 803ccd9) gave SIGNOFF
-PASS under ``--release`` with 31 checks passed, the frozen check against release 1.0's final layout among them, and
-all seven planted faults of the own checks caught. Not applicable were the antenna check (the kit has no antenna
-rules) and the rebuilt and levels checks, which list nothing for this block. These results rest on estimates or were checked only in part:
+figures as r06. Release 1.1 (run r09, design commit 73bf71e, with the layout of run r08) gave SIGNOFF PASS under
+``--release`` with 31 checks passed, the frozen check against release 1.0's final layout among them, and all seven
+planted faults of the own checks caught. Not applicable were the antenna check (the kit has no antenna rules) and
+the rebuilt and levels checks, which list nothing for this block. These results rest on estimates or were checked
+only in part:
 
 * Timing through the macros uses their typical-only Liberty, derated by 10%. Every path that touches a macro is
   therefore an estimate, as are the Liberty views made from it.

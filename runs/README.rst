@@ -17,6 +17,7 @@ r06   whole sign-off, PASS, clean    10           +49.1   0       +9.7      0   
 r07   release sign-off, PASS         10           +49.1   0       +9.7      0        0      50,295     cells 7,465
 r08   ECO trial, whole cones         10           n/a     n/a     n/a       51       10,004 see r08    n/a
 r08   release 1.1 sign-off           10           +49.1   0       +9.7      0        0      51,073     cells 7,550
+r09   release 1.1, final testbench   10           +49.1   0       +9.7      0        0      51,073     cells 7,550
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
