@@ -1,5 +1,6 @@
 EQUIV_DIR = build/tbf/equiv
-EQUIV_NETLIST = $(LAYOUT_DIR)/06_detail_place.equiv.v
+PLACED_EQUIV_NETLIST = $(LAYOUT_DIR)/06_detail_place.equiv.v
+EQUIV_NETLIST = $(PLACED_EQUIV_NETLIST)
 EQUIV_MACROS := $(shell $(design) 'd["macros"]')
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -9,7 +10,7 @@ EQUIV_SPACE := $() $()
 
 .PHONY: equiv
 
-$(EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/06_detail_place.odb
+$(PLACED_EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/06_detail_place.odb
 	$(PNR) flow/netlist.tcl > $(LAYOUT_DIR)/netlist.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/netlist.log; exit 1; }
 
 # The reference leaves out the scan outputs, which the RTL ties low and only the stitched netlist drives.
@@ -49,3 +50,16 @@ $(EQUIV_DIR)/job.yaml: tools/equiv.mk $(SYNTH_DIR)/tbf.v
 equiv: $(EQUIV_DIR)/inputs/ref.v $(EQUIV_DIR)/inputs/netlist.v $(EQUIV_DIR)/job.yaml
 	(cd $(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1); \
 	status=$$?; grep -h "Verdict" $(EQUIV_DIR)/run.log || tail -n 20 $(EQUIV_DIR)/run.log; exit $$status
+
+# Release 1.1: the final netlist of the ECO against the patched RTL, with the ECO's synthesis stages as hints.
+ECO_EQUIV_NETLIST = $(RELEASE_LAYOUT_DIR)/11_final.equiv.v
+
+$(ECO_EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(RELEASE_LAYOUT_DIR)/11_final.odb
+	NETLIST_DB=$(RELEASE_LAYOUT_DIR)/11_final.odb NETLIST_OUT=$(basename $(basename $@)) $(PNR) flow/netlist.tcl \
+		> $(RELEASE_LAYOUT_DIR)/netlist.log 2>&1 || { tail -n 30 $(RELEASE_LAYOUT_DIR)/netlist.log; exit 1; }
+
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_DIR)/tbf.v
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(RELEASE_DIR)/equiv EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) \
+		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
