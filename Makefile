@@ -60,8 +60,8 @@ ci-signoff: $(ECO_SOURCE)/applied
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
-CHECK_STEPS = model-test place floorplan-check equiv early
-PLACED_STEPS = floorplan-check equiv early
+CHECK_STEPS = model-test place floorplan-check equiv early eco-equiv
+PLACED_STEPS = floorplan-check equiv early eco-equiv
 SIDE_STEP = ci-signoff
 
 define check_line
