@@ -3,7 +3,7 @@ read_db $start_db
 
 # scan chains of the start, which the new netlist keeps
 set block [ord::get_db_block]
-file mkdir $eco_dir
+file mkdir $layout_dir
 set out [open $chain_file w]
 set total 0
 set index 0

@@ -6,7 +6,7 @@ read_tree_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-file mkdir $eco_dir
+file mkdir $layout_dir
 
 # start cells and their places
 remove_fillers
@@ -44,7 +44,7 @@ proc clock_network {} {
   return $cells
 }
 set start_clock_cells [dict keys [clock_network]]
-set start_file [open $eco_dir/start_cells.txt w]
+set start_file [open $layout_dir/start_cells.txt w]
 puts $start_file [join [lsort [dict keys $start_places]] \n]
 close $start_file
 
@@ -394,4 +394,4 @@ foreach flop $new_flops {
 }
 
 global_route -end_incremental
-save_eco_stage 12_eco_patch
+save_stage 12_eco_patch

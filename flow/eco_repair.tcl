@@ -1,17 +1,17 @@
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_eco_stage 13_eco_route
+load_routed_stage 13_eco_route
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set reports $eco_dir/14_eco_repair
+set reports $layout_dir/14_eco_repair
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 
 # start cells stay as they are
 # Repair may size and buffer only the ECO's own cells and nets, and every start cell is fixed in place, so that the
 # paths that the change touched are mended by new cells alone.
 set start_names [dict create]
-set start_file [open $eco_dir/start_cells.txt]
+set start_file [open $layout_dir/start_cells.txt]
 while {[gets $start_file name] >= 0} {
   dict set start_names $name 1
 }
@@ -47,7 +47,7 @@ foreach entry $locked {
 
 detailed_route -skip_antennas -output_drc $reports.drc.rpt
 check_routed_wiring
-save_eco_stage 14_eco_repair
+save_stage 14_eco_repair
 
 extract_parasitics -for_timing {*}$extraction
 report_stage $reports

@@ -1,29 +1,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # release 1.1 on the routed database of release 1.0
+# The start is release 1.0's final stage. The ECO stages then work in a layout folder of their own, so that the
+# stage procedures of the release read and write there.
 set start_db $layout_dir/11_final.odb
-set eco_dir [file join [file dirname $layout_dir] eco layout]
+set layout_dir [file join [file dirname $layout_dir] eco layout]
 if {[info exists ::env(ECO_DIR)]} {
-  set eco_dir $::env(ECO_DIR)
+  set layout_dir $::env(ECO_DIR)
 }
-set eco_netlist [file join [file dirname $eco_dir] synth tbf.v]
-set chain_file $eco_dir/start_chains.txt
-set target_netlist $eco_dir/target.v
+set eco_netlist [file join [file dirname $layout_dir] synth tbf.v]
+set chain_file $layout_dir/start_chains.txt
+set target_netlist $layout_dir/target.v
 set eco_prefix eco_
 set spare_prefix spare_
-
-proc load_eco_stage {name} {
-  global eco_dir
-  read_corners
-  read_db $eco_dir/$name.odb
-  read_tree_constraints
-}
-
-proc save_eco_stage {name} {
-  global eco_dir
-  write_db $eco_dir/$name.odb
-  write_def $eco_dir/$name.def
-}
 
 # the scan flop after a scan input or a flop's output, through the buffers and inverter pairs that repair put on
 # the shift path
