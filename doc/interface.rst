@@ -299,7 +299,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x54424602
+     - 0x54424603
    * - 0x004
      - CONFIG
      - RO
@@ -323,7 +323,7 @@ Register map
    * - 0x018
      - ERRORS
      - RO
-     - [7:0] cadence errors, [15:8] missing strobes, [23:16] rate errors, each modulo 256
+     - [7:0] cadence errors, [15:8] missing strobes, [23:16] rate errors, each saturating at 255
    * - 0x800 to 0xFFF
      - SLOPE
      - RW
@@ -364,6 +364,11 @@ and STATUS bits 1 and 0, FRAMES and ERRORS read 0 until the first status from th
 Bits 0 and 1 and the counters are sent from the core through the status handshake and read from a copy in the APB
 domain that is a few ``clk_apb`` cycles old. Each copy is taken in one core cycle, but FRAMES and ERRORS are read in
 separate transfers and can come from different copies. Bits 2 to 4 are held in the APB domain and read as they are.
+
+Each error counter of ERRORS counts up to 255 and then holds 255 until a core reset, so a value of 255 means 255
+errors or more. A counter at 254 that sees events in consecutive cycles reads 255 after the first and stays there.
+The frame counters of FRAMES wrap modulo 2^16. Releases 1.0 and 1.1 let the error counters wrap modulo 256 as well,
+and read ID 0x54424601 and 0x54424602.
 
 Slope table access
 ~~~~~~~~~~~~~~~~~~

@@ -558,8 +558,9 @@ At the nominal rate the margin is met exactly: the last new pair is completed by
 after the strobe, and its even sample enters the FFT 261 cycles after the strobe. D = 7 is therefore the smallest read
 start at which every pair of a nominal frame is read as data.
 
-Counters (frames started, frames dropped, cadence errors, missing strobes, rate errors) count in the core domain,
-wrap, and are cleared by a core reset. A frame counts as started when its read begins.
+Counters (frames started, frames dropped, cadence errors, missing strobes, rate errors) count in the core domain and
+are cleared by a core reset. A frame counts as started when its read begins. The two frame counters wrap modulo
+2^16. Each error counter takes an event only while it is below 255, so it stops at 255 (release 1.2 and later).
 
 
 Latency
@@ -795,6 +796,32 @@ inverter on the select serves as one.
 A metal-only change takes the kit nearest to the logic it mends. It disconnects the inputs that it needs from the
 tie net, wires them and the output on the signal layers, and leaves every cell, fill and base layer in place. A spare
 flop takes its clock from the nearest leaf net of the clock tree. It is not a scan flop, so it stays off the chains.
+
+Release 1.2 makes the error counters saturate and raises ID to 0x54424603 as such a change, with four ``AO22x1``
+spares and no other cell. Each spare computes (A1 and A2) or (B1 and B2) from nets that release 1.1 already has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Change
+     - Inputs
+     - Output replaces
+   * - each error counter
+     - A1 the counter's bits 0 to 6 all set (the incrementer's carry into bit 7), A2 bit 7, B1 and B2 the inverted
+       event flop of ``u_input_buffer``
+     - the event input of the gate that forms the counter's hold term (not in reset and no event)
+   * - ID bit 0
+     - A1 and A2 the bit 0 read data at the ``prdata[0]`` load gate, B1 release 1.1's select of an ID or CONFIG read,
+       B2 the inverted ``paddr[2]``
+     - that read data net at the load gate
+
+A counter at 255 therefore holds as it does without an event, and a core reset still clears it through the same
+gate. ID bit 0 reads 1 only on an ID read, since CONFIG's bit 0 (``LANES`` = 10) stays 0. Each function takes the
+nearest unused ``AO22x1`` to the centre of the pins that it joins. The counters sit about 55 um south of the event
+flops, so each counter spare lies between them and its output crosses that distance once more than before. The
+counters' paths have no other logic and ``clk_core`` has 1 ns, so the longer wire needs no repair. The ID read lies
+in the ``clk_apb`` domain. Repair, should it be needed, may take only unused spare buffers and inverter pairs.
 
 
 Power grid
