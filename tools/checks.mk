@@ -1,7 +1,7 @@
 CHECK_DIR = build/checks
 
 # the design under the checks, the current release
-CHECK_DB = $(RELEASE_LAYOUT_DIR)/11_final.odb
+CHECK_DB = $(METAL_LAYOUT_DIR)/11_final.odb
 CHECK_DEF = $(basename $(CHECK_DB)).def
 CHECK_NETLIST = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).v
 SIM_NETLIST = $(basename $(CHECK_NETLIST)).sim.v

@@ -1,6 +1,6 @@
 # the views of the current release
-HANDOFF_DIR = $(RELEASE_DIR)/handoff
-HANDOFF_ENV = LAYOUT_DIR=$(RELEASE_LAYOUT_DIR)
+HANDOFF_DIR = $(METAL_DIR)/handoff
+HANDOFF_ENV = LAYOUT_DIR=$(METAL_LAYOUT_DIR)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 OPENROAD = openroad -no_splash -exit
 STA = sta -no_splash -exit
@@ -20,20 +20,20 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/tbf.gds $(HANDOFF_DIR)/tbf.lef $(HANDOFF_DIR)/tbf
 handoff: $(HANDOFF_DIR)/readback.txt
 
 # the merged layout that sign-off reads
-$(HANDOFF_DIR)/tbf.gds: $(RELEASE_FINAL_DIR)/tbf.gds
+$(HANDOFF_DIR)/tbf.gds: $(METAL_FINAL_DIR)/tbf.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # abstract and netlists from the final database
 $(HANDOFF_DIR)/tbf.lef $(HANDOFF_DIR)/tbf.v $(HANDOFF_DIR)/tbf.lvs.v &: flow/handoff.tcl $(LAYOUT_SCRIPTS) \
-		$(RELEASE_LAYOUT_DIR)/11_final.odb
+		$(METAL_LAYOUT_DIR)/11_final.odb
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/handoff.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/handoff.log; exit 1; }
 
 # Parasitics come from OpenROAD's own extraction, the one that sign-off runs, since the router's extraction reads
 # about 13% more capacitance on the same layout.
 $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef) &: flow/handoff_spef.tcl $(LAYOUT_SCRIPTS) \
-		$(RELEASE_LAYOUT_DIR)/11_final.odb
+		$(METAL_LAYOUT_DIR)/11_final.odb
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/spef.log; exit 1; }
 
@@ -48,15 +48,15 @@ $(HANDOFF_DIR)/sdc/func.views.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/tbf.%.lib: flow/handoff_liberty.tcl $(ROUTED_SCRIPTS) $(RELEASE_LAYOUT_DIR)/11_final.odb \
+$(HANDOFF_DIR)/tbf.%.lib: flow/handoff_liberty.tcl $(ROUTED_SCRIPTS) $(METAL_LAYOUT_DIR)/11_final.odb \
 		$(HANDOFF_DIR)/tbf.%.spef $(HANDOFF_DIR)/sdc/func.views.sdc
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/liberty_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/vt_mix.rpt: scripts/vt_report.py $(RELEASE_LAYOUT_DIR)/11_final.odb
+$(HANDOFF_DIR)/vt_mix.rpt: scripts/vt_report.py $(METAL_LAYOUT_DIR)/11_final.odb
 	mkdir -p $(@D)
-	python3 scripts/vt_report.py $(RELEASE_FINAL_DIR)/tbf.def --lef $(KIT_LEFS) > $@.part
+	python3 scripts/vt_report.py $(METAL_FINAL_DIR)/tbf.def --lef $(KIT_LEFS) > $@.part
 	mv $@.part $@
 
 # Every read-back runs, and the summary is kept only when all of them pass.

@@ -1,0 +1,81 @@
+# Release 1.2: saturating error counters and ID 0x54424603, as a metal-only ECO on the spares of release 1.1. The RTL
+# and testbench are release 1.1's sources with eco/error_counters.patch applied, in a copy under the release's build
+# folder.
+METAL_DIR = build/tbf/metal
+METAL_LAYOUT_DIR = $(METAL_DIR)/layout
+METAL_FINAL_DIR = $(METAL_DIR)/final
+METAL_SOURCE = $(METAL_DIR)/src
+METAL_PATCH = eco/error_counters.patch
+METAL_DESIGN = eco/design_1_2.json
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+METAL_ENV = METAL_DIR=$(METAL_LAYOUT_DIR)
+
+metal_design = python3 -c 'import json, sys; d = json.load(open("$(METAL_DESIGN)")); print(*eval(sys.argv[1]), sep="\n")'
+METAL_RTL_FILES := $(shell $(metal_design) 'd["files"]')
+
+.PHONY: metal-source metal-synth metal release-1.2 metal-equiv
+
+$(METAL_SOURCE)/applied: $(METAL_PATCH) $(ECO_SOURCE)/applied
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)) $(METAL_SOURCE)/
+	patch -p1 -s --no-backup-if-mismatch -d $(METAL_SOURCE) < $(METAL_PATCH)
+	touch $@
+
+metal-source: $(METAL_SOURCE)/applied
+
+$(METAL_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc $(METAL_DESIGN) $(METAL_SOURCE)/applied
+	mkdir -p $(METAL_SYNTH_DIR)
+	gatesyn --run-record $(METAL_SYNTH_DIR)/run.json tools/synthesis.tcl $(METAL_SYNTH_DIR) $(METAL_RTL_FILES) \
+		> $(METAL_SYNTH_DIR)/synthesis.log 2>&1 || { tail -n 30 $(METAL_SYNTH_DIR)/synthesis.log; exit 1; }
+	grep -h "FLOW-040" $(METAL_SYNTH_DIR)/synthesis.log
+
+metal-synth: $(METAL_SYNTH_DIR)/tbf.v
+
+define metal_stage
+	mkdir -p $(METAL_LAYOUT_DIR)
+	start=$$(date +%s); \
+	$(METAL_ENV) $(PNR) flow/$(1).tcl > $(METAL_LAYOUT_DIR)/$(1).log 2>&1 \
+		|| { tail -n 30 $(METAL_LAYOUT_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(METAL_LAYOUT_DIR)/times.txt
+endef
+
+METAL_SCRIPTS = flow/spare_settings.tcl $(ROUTED_SCRIPTS)
+
+# The layout stages need no synthesis: the spares' wiring is written out in eco/, and the equivalence check proves it.
+$(METAL_LAYOUT_DIR)/12_spare_wire.odb: flow/spare_wire.tcl $(METAL_SCRIPTS) eco/error_counters.spares \
+		$(RELEASE_LAYOUT_DIR)/11_final.odb
+	$(call metal_stage,spare_wire)
+
+$(METAL_LAYOUT_DIR)/13_spare_route.odb: flow/spare_route.tcl $(METAL_SCRIPTS) $(METAL_LAYOUT_DIR)/12_spare_wire.odb
+	$(call metal_stage,spare_route)
+
+$(METAL_LAYOUT_DIR)/11_final.odb: flow/spare_final.tcl $(METAL_SCRIPTS) $(METAL_LAYOUT_DIR)/13_spare_route.odb
+	$(call metal_stage,spare_final)
+
+$(METAL_FINAL_DIR)/tbf.gds: scripts/stream_gds.py $(METAL_LAYOUT_DIR)/11_final.odb
+	$(call stream_gds,$(METAL_FINAL_DIR),$(METAL_LAYOUT_DIR))
+
+$(METAL_LAYOUT_DIR)/routed.png: flow/routed_picture.tcl $(METAL_LAYOUT_DIR)/11_final.odb
+	LAYOUT_DIR=$(METAL_LAYOUT_DIR) $(PICTURE) flow/routed_picture.tcl > $(METAL_LAYOUT_DIR)/routed_picture.log 2>&1 \
+		|| { tail -n 20 $(METAL_LAYOUT_DIR)/routed_picture.log; exit 1; }
+
+# the layers whose shapes differ from release 1.1, each a mask
+$(METAL_DIR)/layers.rpt: scripts/layer_changes.py $(RELEASE_FINAL_DIR)/tbf.gds $(METAL_FINAL_DIR)/tbf.gds
+	python3 scripts/layer_changes.py $(RELEASE_FINAL_DIR)/tbf.gds $(METAL_FINAL_DIR)/tbf.gds > $@.part
+	mv $@.part $@
+	cat $@
+
+metal: $(METAL_LAYOUT_DIR)/11_final.odb
+
+release-1.2: $(METAL_FINAL_DIR)/tbf.gds $(METAL_LAYOUT_DIR)/routed.png $(METAL_DIR)/layers.rpt
+
+METAL_EQUIV_NETLIST = $(METAL_LAYOUT_DIR)/11_final.equiv.v
+
+$(METAL_EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(METAL_LAYOUT_DIR)/11_final.odb
+	NETLIST_DB=$(METAL_LAYOUT_DIR)/11_final.odb NETLIST_OUT=$(basename $(basename $@)) $(PNR) flow/netlist.tcl \
+		> $(METAL_LAYOUT_DIR)/netlist.log 2>&1 || { tail -n 30 $(METAL_LAYOUT_DIR)/netlist.log; exit 1; }
+
+metal-equiv: $(METAL_EQUIV_NETLIST) $(METAL_SYNTH_DIR)/tbf.v
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(METAL_DIR)/equiv EQUIV_NETLIST=$(METAL_EQUIV_NETLIST) \
+		RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_SYNTH_DIR)
