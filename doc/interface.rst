@@ -366,7 +366,7 @@ domain that is a few ``clk_apb`` cycles old. Each copy is taken in one core cycl
 separate transfers and can come from different copies. Bits 2 to 4 are held in the APB domain and read as they are.
 
 Each error counter of ERRORS counts up to 255 and then holds 255 until a core reset, so a value of 255 means 255
-errors or more. A counter at 254 that sees events in consecutive cycles reads 255 after the first and stays there.
+errors or more. A counter at 254 reads 255 after its next event and stays there through every later one.
 The frame counters of FRAMES wrap modulo 2^16. Releases 1.0 and 1.1 let the error counters wrap modulo 256 as well,
 and read ID 0x54424601 and 0x54424602.
 

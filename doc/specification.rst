@@ -812,16 +812,21 @@ spares and no other cell. Each spare computes (A1 and A2) or (B1 and B2) from ne
        event flop of ``u_input_buffer``
      - the event input of the gate that forms the counter's hold term (not in reset and no event)
    * - ID bit 0
-     - A1 and A2 the bit 0 read data at the ``prdata[0]`` load gate, B1 release 1.1's select of an ID or CONFIG read,
-       B2 the inverted ``paddr[2]``
+     - A1 and A2 the bit 0 read data at the ``prdata[0]`` load gate, B1 release 1.1's bit 1 term (a transfer
+       starts, no APB reset, ``paddr[4:3]`` = 0), B2 the inverted ``paddr[2]``
      - that read data net at the load gate
 
 A counter at 255 therefore holds as it does without an event, and a core reset still clears it through the same
-gate. ID bit 0 reads 1 only on an ID read, since CONFIG's bit 0 (``LANES`` = 10) stays 0. Each function takes the
-nearest unused ``AO22x1`` to the centre of the pins that it joins. The counters sit about 55 um south of the event
-flops, so each counter spare lies between them and its output crosses that distance once more than before. The
-counters' paths have no other logic and ``clk_core`` has 1 ns, so the longer wire needs no repair. The ID read lies
-in the ``clk_apb`` domain. Repair, should it be needed, may take only unused spare buffers and inverter pairs.
+gate. The product of B1 and B2 is set in every transfer whose address has bits 4 to 2 at 0 (0x000, 0x020, 0x800
+and so on), writes and slope accesses included. The load gate of ``prdata[0]`` takes read data only on a local
+read without error, and of those only an ID read has ``paddr[4:2]`` = 0, so the term must not be reused as an ID
+read select elsewhere.
+
+Each function takes the nearest unused ``AO22x1`` to the centre of the pins that it joins. The counters sit about
+55 um south of the event flops and of the gates that form their hold terms, and the spares lie between, so each
+counter's own loop now runs north from its carry chain through the spare to the hold gate and back south to the
+counter, and starts at bit 0 instead of at the reset flop. The ID term lies in the ``clk_apb`` domain. Repair, should
+it be needed, may take only unused spare buffers and inverter pairs.
 
 
 Power grid
