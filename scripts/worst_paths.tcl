@@ -331,5 +331,27 @@ foreach class [lsort -unique [lmap key [dict keys $summary] {lindex $key 0}]] {
   puts [format "%-34s %9s %9s %9s %9s" $class {*}$row]
 }
 
+# spares in use
+# A spare whose output drives a net serves a metal-only change, and its paths are listed at both corners.
+set used_spares {}
+foreach pin [get_pins -quiet spare_*/Y] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend used_spares $pin
+  }
+}
+puts "\nspares in use: [llength $used_spares], worst slack through each output, func, ps"
+puts [format "%-24s %9s %9s %9s %9s  %s" spare "setup SS" "setup FF" "hold SS" "hold FF" "worst setup path at SS"]
+foreach pin $used_spares {
+  set row {}
+  foreach {delay corner} {max SS max FF min SS min FF} {
+    set ends [find_timing_paths -path_delay $delay -scenes $corner -through $pin -group_path_count 1]
+    lappend row [expr {[llength $ends] ? [format "%.1f" [get_property [lindex $ends 0] slack]] : "-"}]
+  }
+  set end [lindex [find_timing_paths -path_delay max -scenes SS -through $pin -group_path_count 1] 0]
+  puts [format "%-24s %9s %9s %9s %9s  %s to %s" [get_full_name [$pin instance]] {*}$row \
+    [get_full_name [get_property $end startpoint]] [endpoint_name $end]]
+}
+
 # clock arrival at the port registers and macros
 source scripts/clock_report.tcl
