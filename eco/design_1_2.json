@@ -71,7 +71,7 @@
       "+test=core_reset +vectors=build/tbf/metal/src/tests/cases",
       "+test=apb_reset +vectors=build/tbf/metal/src/tests/cases",
       "+test=slope_abort +vectors=build/tbf/metal/src/tests/cases",
-      "+test=framing +vectors=build/tbf/metal/src/tests/cases",
+      "+test=error_counts +vectors=build/tbf/metal/src/tests/cases",
       "+test=gap +vectors=build/tbf/metal/src/tests/cases",
       "+test=remap +vectors=build/tbf/metal/src/tests/cases",
       "+test=apb_errors +vectors=build/tbf/metal/src/tests/cases",
