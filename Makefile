@@ -18,6 +18,7 @@ all: lint synth
 include tools/flow.mk
 include tools/layout.mk
 include tools/eco.mk
+include tools/spares.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -29,29 +30,29 @@ build/verilator/kit.vlt:
 	mkdir -p $(@D)
 	printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT) > $@
 
-# lint and the testbench take the RTL of the current release, release 1.1
-ECO_BENCH_FILES = $(shell $(eco_design) 'd["bench"]["files"]')
+# lint and the testbench take the RTL of the current release, release 1.2
+METAL_BENCH_FILES = $(shell $(metal_design) 'd["bench"]["files"]')
 
-lint: build/verilator/kit.vlt $(ECO_SOURCE)/applied
-	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(ECO_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
+lint: build/verilator/kit.vlt $(METAL_SOURCE)/applied
+	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(METAL_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
 
-build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(ECO_SOURCE)/applied $(MACRO_MODELS)
+build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(METAL_SOURCE)/applied $(MACRO_MODELS)
 	verilator --binary --timing -j 4 -Wno-fatal $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir build/bench \
-		$(ECO_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(ECO_BENCH_FILES)
+		$(METAL_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(METAL_BENCH_FILES)
 
 # every run from design.json, each must end with BENCH PASS ahead of the simulator's own closing lines
 bench: build/bench/V$(BENCH_TOP)
-	$(eco_design) 'd["bench"]["plusargs"]' | while read -r args; do \
+	$(metal_design) 'd["bench"]["plusargs"]' | while read -r args; do \
 		log=build/bench/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
 		if build/bench/V$(BENCH_TOP) $$args +period_ns=1 > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 		then echo "pass $$args"; else echo "FAIL $$args ($$log)"; exit 1; fi; \
 	done
 
-model-test: $(ECO_SOURCE)/applied
-	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests
+model-test: $(METAL_SOURCE)/applied
+	cd $(METAL_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests
 
 # lint, bench, coverage and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
-ci-signoff: $(ECO_SOURCE)/applied
+ci-signoff: $(METAL_SOURCE)/applied
 	mkdir -p build
 	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
 		| tee build/signoff-ci.log
@@ -60,8 +61,8 @@ ci-signoff: $(ECO_SOURCE)/applied
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
-CHECK_STEPS = model-test place floorplan-check equiv early eco-equiv
-PLACED_STEPS = floorplan-check equiv early eco-equiv
+CHECK_STEPS = model-test place floorplan-check equiv early eco-equiv metal-equiv
+PLACED_STEPS = floorplan-check equiv early eco-equiv metal-equiv
 SIDE_STEP = ci-signoff
 
 define check_line
@@ -69,7 +70,7 @@ printf '%-16s %-15s %5d s\n' $(1) "$(2)" $$(( $$(date +%s) - $(3) ))
 endef
 
 # The patched sources of the release are written once, ahead of the steps that run side by side and read them.
-check: $(ECO_SOURCE)/applied
+check: $(METAL_SOURCE)/applied
 	@mkdir -p build; : > build/check.txt; \
 	( start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $(SIDE_STEP) > build/$(SIDE_STEP).out 2>&1; then result=pass; else result=FAIL; fi; \
@@ -99,7 +100,7 @@ check: $(ECO_SOURCE)/applied
 # The whole sign-off: the layout to GDS from the committed sources, the sign-off command, then the project's own
 # checks on the final database and the hand-off views. Only SIGNOFF PASS with every own check passing signs the
 # design off. Each part runs after a failure of another, so that one run shows every miss.
-signoff: final release
+signoff: final release release-1.2
 	signoff run signoff/tbf.toml -j 4 --out build/signoff | tee build/signoff.log
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -109,8 +110,8 @@ signoff: final release
 
 # the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
 # or the hand-off's where sign-off has not run
-worst-paths: $(RELEASE_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
-	FINAL_DIR=$(RELEASE_FINAL_DIR) openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
+worst-paths: $(METAL_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
+	FINAL_DIR=$(METAL_FINAL_DIR) openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 

@@ -1,4 +1,5 @@
 include = "signoff/tbf.limits.toml"
+name = "tbf"
 
 # release 1.1, the link test pattern as a functional ECO on the routed database of release 1.0
 design = "eco/design.json"
@@ -180,34 +181,34 @@ says = "(target 54% within 1 point): miss"
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/faults/slvt_swap.py build/tbf/eco/layout/11_final.def"
-command = "make vt-mix"
+command = "make CHECK_DB=build/tbf/eco/layout/11_final.odb vt-mix"
 says = "(at most 28%): miss"
 release = true
 
 [[fault]]
 name = "unscan_flop"
-build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/unscan_flop.py build/checks/11_final.v"
-command = "make -o build/tbf/eco/layout/11_final.odb scan-shift"
+build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 build/checks_1_1/11_final.v && python3 tests/faults/unscan_flop.py build/checks_1_1/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 scan-shift"
 says = "0 scan inputs after"
 release = true
 
 [[fault]]
 name = "tie_core_reset"
-build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
-command = "make -o build/tbf/eco/layout/11_final.odb reset-x"
+build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 build/checks_1_1/11_final.v && python3 tests/faults/tie_core_reset.py build/checks_1_1/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 reset-x"
 says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
 release = true
 
 [[fault]]
 name = "exchange_scan_flops"
-build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks/11_final.v"
-command = "make -o build/tbf/eco/layout/11_final.odb scan-shift"
+build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 build/checks_1_1/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks_1_1/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 scan-shift"
 says = "holds the bits of chain 9 position 100: miss"
 release = true
 
 [[fault]]
 name = "untie_port_reset"
-build = "make -o build/tbf/eco/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/untie_port_reset.py build/checks/11_final.v"
-command = "make -o build/tbf/eco/layout/11_final.odb reset-x"
+build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 build/checks_1_1/11_final.v && python3 tests/faults/untie_port_reset.py build/checks_1_1/11_final.v"
+command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 reset-x"
 says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true

@@ -1,0 +1,216 @@
+include = "signoff/tbf.limits.toml"
+name = "tbf"
+
+# release 1.2, saturating error counters and ID 0x54424603 as a metal-only ECO on the spares of release 1.1
+design = "eco/design_1_2.json"
+
+[files]
+synth = "build/tbf/metal/synth/tbf.v"
+def = "build/tbf/metal/final/tbf.def"
+gds = "build/tbf/metal/final/tbf.gds"
+
+# The change rewires four spare cells of release 1.1 and adds, removes, moves or resizes nothing, fill included.
+[frozen]
+start = "build/tbf/eco/final/tbf.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal-only change on release 1.1's spares: only wires, vias and the spares' connections may differ"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ports that the specification gives no budget, and every port in shift
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+load_ff = 4.0
+
+[[timing.port]]
+name = "carrier_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# the kit ships no model of fakeram7_64x256 and fakeregfile models with other ports
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+reason = "asynchronous reset pins, each cleared into its own domain through two clearing stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_slope_cdc.request", "u_status_cdc.request"]
+reason = "handshake request level, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge", "u_slope_cdc.acknowledge", "u_status_cdc.acknowledge"]
+reason = "handshake acknowledge level, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_status.in_reset"]
+reason = "core reset flag for the APB status register, a level that changes at most once per core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.request_data", "u_slope_cdc.request_data", "u_status_cdc.request_data"]
+reason = "request data held by the sender from before the request until after the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slope_cdc.answer.answer_data"]
+reason = "answer held by the receiver while the acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave takes a transfer on psel alone, ignores the protection type, and reads word addresses only"
+
+# branches that no input reaches
+[[coverage.exclude]]
+module = "tbf_fft_minus_j"
+text = ["assign negated = (in_re == MOST_NEGATIVE) ? ~in_re : -in_re;"]
+reason = "only the most negative value of a stream saturates on negation, and a 12-bit carrier reaches at most about 4,100, 11,600 and 46,300 in magnitude at the -j rotations before stages 2, 5 and 8, against 65,536, 32,768 and 65,536"
+
+[[coverage.exclude]]
+module = "tbf_fft_eighth_turn"
+text = ["assign negated = (in_re == MOST_NEGATIVE) ? ~in_re : -in_re;"]
+reason = "only the most negative value of a stream saturates on negation, and a 12-bit carrier reaches at most about 4,100 and 21,400 in magnitude at the eighth-turn rotations before stages 3 and 6, against 32,768 and 65,536"
+
+[[coverage.exclude]]
+module = "tbf_slope_table"
+text = ["default: begin"]
+reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
+
+# faults for the project's own checks
+[[fault]]
+name = "apb_pins_west"
+patch = "tests/faults/apb_pins_west.patch"
+build = "make -o build/tbf/synth/tbf.v place"
+command = "make -o build/tbf/layout/06_detail_place.odb floorplan-check"
+says = "on the west side, not south"
+
+[[fault]]
+name = "wide_outline"
+patch = "tests/faults/wide_outline.patch"
+build = "make -o build/tbf/synth/tbf.v place"
+command = "make utilization"
+says = "(target 54% within 1 point): miss"
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/tbf/metal/layout/11_final.def"
+command = "make vt-mix"
+says = "(at most 28%): miss"
+release = true
+
+[[fault]]
+name = "unscan_flop"
+build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/unscan_flop.py build/checks/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
+says = "0 scan inputs after"
+release = true
+
+[[fault]]
+name = "tie_core_reset"
+build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
+says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
+release = true
+
+[[fault]]
+name = "exchange_scan_flops"
+build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
+says = "holds the bits of chain 9 position 100: miss"
+release = true
+
+[[fault]]
+name = "untie_port_reset"
+build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/untie_port_reset.py build/checks/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
+says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
+release = true
