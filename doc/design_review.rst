@@ -7,10 +7,14 @@ that review. Cases C1 to C6 came from a second review of the changed architectur
 and the specification and the interface document state the result. Row V1 is a fault that the top-level testbench
 found in the RTL against a rule of the interface. It is kept here because its fix changed how a unit meets that rule.
 Cases L1 to L6 came from a review of the release 1.1 change (the link test pattern and its ECO on the routed
-database of release 1.0), held before its RTL was written.
+database of release 1.0), held before its RTL was written. Cases M1 to M5 came from a review of the release 1.2
+change (saturating error counters and the new ID as a metal-only ECO on release 1.1's spares), which read the
+requirements, the specification change and the spare plan net by net before the RTL was committed, and evaluated
+the planned gates against the release 1.1 netlist.
 
-Testbench runs are named as the testbench names them (``test=NAME``), and all twelve pass on the release 1.1 RTL at
-``LANES`` = 10.
+Testbench runs are named as the testbench names them (``test=NAME``), and all thirteen pass on the release 1.2 RTL
+at ``LANES`` = 10. ``test=framing`` is no longer in the sign-off's list of runs, because ``test=error_counts`` runs
+its case whole before its own program, so every check that names ``test=framing`` also runs there.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +205,42 @@ Testbench runs are named as the testbench names them (``test=NAME``), and all tw
      - low
      - The counter reads 0 in the boundary cycle itself and counts from 1 after it.
      - ``test=link_test``: every bin of every pattern frame at every port against the model
+   * - M1
+     - The release 1.2 sources at first changed the RTL alone, so the testbench and the model still expected ID
+       0x54424602 and compared ERRORS with counts cut to 8 bits, and no run brought a counter past 4 errors. A
+       mutant that drops the limit would have survived.
+     - medium
+     - The model's counters stop at 255 and its ID is 0x54424603, and a directed run drives each error kind past
+       255.
+     - ``test=error_counts``, which also fails on release 1.1's RTL
+   * - M2
+     - The specification said that each counter spare's output crosses the 55 um from the counters to the event
+       flops once more than before and that the paths hold no other logic. The loop runs north from bit 0 through
+       the carry chain and the spare to the hold gate and back south, and a placement-based estimate lowered its
+       setup slack at SS by 54 to 92 ps.
+     - low
+     - The specification states the loop as it runs, and the routed layout is timed at SS and FF with the spares'
+       paths listed apart.
+     - Sign-off ``slack`` in run r10, and the worst-paths report's spare table (setup 266.2 to 339.4 ps at SS,
+       hold 70.3 to 108.0 ps at FF)
+   * - M3
+     - The ID spare's B1 term, taken from release 1.1's bit 1 logic, is not an ID or CONFIG read select. It is set
+       in any transfer with ``paddr[4:3]`` at 0, writes and slope accesses included, and the function is right
+       only because the load gate of ``prdata[0]`` takes read data on local reads without error. CONFIG is left
+       out by ``paddr[2]``, not by its bit 0.
+     - low
+     - The specification says so and forbids the term's reuse as an ID select.
+     - Sign-off ``equiv`` and ``rtl`` against the patched RTL in run r10, and the review's evaluation of
+       ``prdata[0]`` over every combination of its 19 control inputs against the patched RTL
+   * - M4
+     - The interface described a counter at 254 that sees events in consecutive cycles, which no input can cause:
+       rate and cadence errors come at most every other cycle and missing strobes at most once in 128 samples.
+     - low
+     - The interface gives the case that inputs can reach: 254, then one event, then 255 held.
+     - ``test=error_counts``
+   * - M5
+     - The integration notes and README still described release 1.1, while software must learn the new ID, that
+       255 means 255 or more, and that only a core reset clears a count, so differences modulo 256 no longer work.
+     - low
+     - The integration notes gain a release 1.2 section with these points, the spares left and the masks changed.
+     - *alresford-tbf integration notes*, section *Release 1.2*
