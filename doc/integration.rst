@@ -2,13 +2,35 @@ alresford-tbf integration notes
 ===============================
 
 alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed
-standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. This is release 1.1. The outline,
+standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. This is release 1.2. The outline,
 pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633), which the
-release 1.1 ECO left in place. The clock, scan and timing figures that the ECO changed come from run r08 on release
-1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), whose sign-off and own checks the *Status and
-estimates* section gives. Coordinates are in um from the lower-left corner of the die, with the block placed N. The
-function, ports and registers are given in *alresford-tbf specification* and *alresford-tbf interface*.
+release 1.1 and 1.2 ECOs left in place. The clock, scan and timing figures that the release 1.1 ECO changed come
+from run r08 on release 1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own figures
+from run r10, whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in um from the
+lower-left corner of the die, with the block placed N. The function, ports and registers are given in
+*alresford-tbf specification* and *alresford-tbf interface*.
 
+
+Release 1.2
+-----------
+
+Release 1.2 makes the three error counters of ERRORS stop at 255 and raises ID to 0x54424603, as a metal-only change
+on the spare cells of release 1.1. For the chip the following holds:
+
+* Every cell of release 1.1, spares and fill included, keeps its master, place and orientation, and the outline,
+  pins, supply straps and clock trees are unchanged. Only wires and vias of the signal layers differ: the masks of
+  M2 to M7 and V1 to V6. M1 gains only shapes inside existing M1, so its mask stays the same, and V7, M8, M9 and
+  every base layer are unchanged (``build/tbf/metal/layers.rpt``, run r10).
+* Four ``AO22x1`` spares are in use: one for each error counter and one for ID bit 0. 68 ``AO22x1`` and all 72
+  ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2`` and ``DFFHQNx1`` spares remain on the grid of the specification's
+  *Spare cells* section. The used ones are the ``AO22x1`` of kits 01 (22.2, 8.0), 23 (21.7, 34.4), 33 (9.2, 46.8)
+  and 34 (21.9, 47.4), all in the southwest beside the APB logic and the status counters, so a later change there
+  has to take its mux from a kit further off.
+* Software must not read an error count modulo 256 any more. A count of 255 means 255 events or more, and only a
+  core reset clears it, which also stops the element ports until the next snapshot. FRAMES still wraps modulo
+  2^16. Drivers can tell the releases apart by ID.
+* Every hand-off view below is rebuilt from the release 1.2 database. The only port paths that pass a rewired net
+  run from ``apb_paddr[4:2]`` into ``prdata[0]``, inside the block, with more than 2.2 ns of setup slack at SS.
 
 Release 1.1
 -----------
