@@ -66,9 +66,13 @@ $(METAL_DIR)/layers.rpt: scripts/layer_changes.py $(RELEASE_FINAL_DIR)/tbf.gds $
 	mv $@.part $@
 	cat $@
 
+# the changed wires of every signal layer over the cells around them
+$(METAL_DIR)/changes.png: scripts/change_picture.py $(RELEASE_FINAL_DIR)/tbf.gds $(METAL_FINAL_DIR)/tbf.gds
+	QT_QPA_PLATFORM=offscreen python3 scripts/change_picture.py $(RELEASE_FINAL_DIR)/tbf.gds $(METAL_FINAL_DIR)/tbf.gds $@
+
 metal: $(METAL_LAYOUT_DIR)/11_final.odb
 
-release-1.2: $(METAL_FINAL_DIR)/tbf.gds $(METAL_LAYOUT_DIR)/routed.png $(METAL_DIR)/layers.rpt
+release-1.2: $(METAL_FINAL_DIR)/tbf.gds $(METAL_LAYOUT_DIR)/routed.png $(METAL_DIR)/layers.rpt $(METAL_DIR)/changes.png
 
 METAL_EQUIV_NETLIST = $(METAL_LAYOUT_DIR)/11_final.equiv.v
 
