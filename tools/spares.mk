@@ -72,7 +72,7 @@ $(METAL_DIR)/changes.png: scripts/change_picture.py $(RELEASE_FINAL_DIR)/tbf.gds
 
 metal: $(METAL_LAYOUT_DIR)/11_final.odb
 
-release-1.2: $(METAL_FINAL_DIR)/tbf.gds $(METAL_LAYOUT_DIR)/routed.png $(METAL_DIR)/layers.rpt $(METAL_DIR)/changes.png
+release-1.2: $(METAL_SYNTH_DIR)/tbf.v $(METAL_FINAL_DIR)/tbf.gds $(METAL_LAYOUT_DIR)/routed.png $(METAL_DIR)/layers.rpt $(METAL_DIR)/changes.png
 
 METAL_EQUIV_NETLIST = $(METAL_LAYOUT_DIR)/11_final.equiv.v
 
