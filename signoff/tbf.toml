@@ -166,12 +166,15 @@ text = ["default: begin"]
 reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
 
 # faults for the project's own checks
+# The project is over 3 GB, so the copies that a fault is planted in take the large built files only as needs lists.
 [[fault]]
 name = "apb_pins_west"
 patch = "tests/faults/apb_pins_west.patch"
 build = "make -o build/tbf/synth/tbf.v place"
 command = "make -o build/tbf/layout/06_detail_place.odb floorplan-check"
 says = "on the west side, not south"
+needs = ["build/tbf/synth/tbf.v", "build/tbf/layout/03_scan_insert.def", "build/tbf/layout/06_detail_place.def",
+  "build/tbf/layout/06_detail_place.odb"]
 
 [[fault]]
 name = "wide_outline"
@@ -179,6 +182,8 @@ patch = "tests/faults/wide_outline.patch"
 build = "make -o build/tbf/synth/tbf.v place"
 command = "make utilization"
 says = "(target 54% within 1 point): miss"
+needs = ["build/tbf/synth/tbf.v", "build/tbf/layout/03_scan_insert.def", "build/tbf/layout/06_detail_place.def",
+  "build/tbf/layout/06_detail_place.odb"]
 
 [[fault]]
 name = "slvt_swap"
@@ -186,6 +191,7 @@ build = "python3 tests/faults/slvt_swap.py build/tbf/metal/layout/11_final.def"
 command = "make vt-mix"
 says = "(at most 28%): miss"
 release = true
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
 [[fault]]
 name = "unscan_flop"
@@ -193,6 +199,7 @@ build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && 
 command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
 says = "0 scan inputs after"
 release = true
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
 [[fault]]
 name = "tie_core_reset"
@@ -200,6 +207,7 @@ build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && 
 command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
 says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
 release = true
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
 [[fault]]
 name = "exchange_scan_flops"
@@ -207,6 +215,7 @@ build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && 
 command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
 says = "holds the bits of chain 9 position 100: miss"
 release = true
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
 [[fault]]
 name = "untie_port_reset"
@@ -214,3 +223,4 @@ build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && 
 command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
 says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]

@@ -164,12 +164,15 @@ text = ["default: begin"]
 reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
 
 # faults for the project's own checks
+# The project is over 3 GB, so the copies that a fault is planted in take the large built files only as needs lists.
 [[fault]]
 name = "apb_pins_west"
 patch = "tests/faults/apb_pins_west.patch"
 build = "make -o build/tbf/synth/tbf.v place"
 command = "make -o build/tbf/layout/06_detail_place.odb floorplan-check"
 says = "on the west side, not south"
+needs = ["build/tbf/synth/tbf.v", "build/tbf/layout/03_scan_insert.def", "build/tbf/layout/06_detail_place.def",
+  "build/tbf/layout/06_detail_place.odb"]
 
 [[fault]]
 name = "wide_outline"
@@ -177,6 +180,8 @@ patch = "tests/faults/wide_outline.patch"
 build = "make -o build/tbf/synth/tbf.v place"
 command = "make utilization"
 says = "(target 54% within 1 point): miss"
+needs = ["build/tbf/synth/tbf.v", "build/tbf/layout/03_scan_insert.def", "build/tbf/layout/06_detail_place.def",
+  "build/tbf/layout/06_detail_place.odb"]
 
 [[fault]]
 name = "slvt_swap"
@@ -184,6 +189,7 @@ build = "python3 tests/faults/slvt_swap.py build/tbf/eco/layout/11_final.def"
 command = "make CHECK_DB=build/tbf/eco/layout/11_final.odb vt-mix"
 says = "(at most 28%): miss"
 release = true
+needs = ["build/tbf/eco/layout/11_final.odb", "build/tbf/eco/layout/11_final.def"]
 
 [[fault]]
 name = "unscan_flop"
@@ -191,6 +197,7 @@ build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout
 command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 scan-shift"
 says = "0 scan inputs after"
 release = true
+needs = ["build/tbf/eco/layout/11_final.odb", "build/tbf/eco/layout/11_final.def"]
 
 [[fault]]
 name = "tie_core_reset"
@@ -198,6 +205,7 @@ build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout
 command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 reset-x"
 says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
 release = true
+needs = ["build/tbf/eco/layout/11_final.odb", "build/tbf/eco/layout/11_final.def"]
 
 [[fault]]
 name = "exchange_scan_flops"
@@ -205,6 +213,7 @@ build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout
 command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 scan-shift"
 says = "holds the bits of chain 9 position 100: miss"
 release = true
+needs = ["build/tbf/eco/layout/11_final.odb", "build/tbf/eco/layout/11_final.def"]
 
 [[fault]]
 name = "untie_port_reset"
@@ -212,3 +221,4 @@ build = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout
 command = "make -o build/tbf/eco/layout/11_final.odb CHECK_DB=build/tbf/eco/layout/11_final.odb CHECK_DIR=build/checks_1_1 reset-x"
 says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true
+needs = ["build/tbf/eco/layout/11_final.odb", "build/tbf/eco/layout/11_final.def"]
