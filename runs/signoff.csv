@@ -15,4 +15,4 @@ tbf,power_mw,74.9457
 tbf,setup_slack_ns,0.049064
 tbf,synth_cells,44104
 tbf,timed_endpoints,33624
-tbf,wire_length_um,210105
+tbf,wire_length_um,214376
