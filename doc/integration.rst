@@ -140,7 +140,7 @@ Clocks
 Each clock has its own tree from its pin on the south edge. ``clk_core`` drives every core flop, the core's clock
 gates and the clock pins of the seven macros, and ``clk_apb`` drives the APB domain. The figures below are the
 project's clock report on the final netlist of release 1.1 with sign-off's parasitics (``make worst-paths``, run
-r08). An arrival is the midpoint of its early and late times.
+r08), which release 1.2 leaves as they are (r11). An arrival is the midpoint of its early and late times.
 
 ============ ====== ============= ================= ========= =========
 Clock        Corner Register pins Insertion, ps     Mean, ps  Skew, ps
@@ -212,7 +212,7 @@ Scan
 The flow stitches 16 chains after the first global placement, each within one clock. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Every scan flop has only an inverted output, and the chain passes from each
 flop's QN to the next flop's scan input, so a chain of odd length inverts. The lengths and polarities below are
-those of release 1.1 (r08), confirmed flop by flop by the project's scan shift simulation through every chain of
+those of release 1.1 (r08) and of release 1.2 (r11), confirmed flop by flop by the project's scan shift simulation through every chain of
 the final netlist. The ECO put each of its 12 new flops into one of the shortest chains of its clock, between two
 flops, so the ``clk_core`` chains hold 512 or 513 flops. The scan shift check writes the order of every chain as traced in the final
 database to ``build/checks/11_final.scan_order.txt``, the scan description for test: one line per flop with its
@@ -262,8 +262,8 @@ static in each mode.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/tbf/eco/handoff/`` from the final database of release 1.1, and ``make signoff`` builds
-them too. They are not committed. Each view is read back once by the tool that would use it, and ``make handoff``
+``make handoff`` builds the views into ``build/tbf/metal/handoff/`` from the final database of release 1.2, and ``make
+signoff`` builds them too. They are not committed. Each view is read back once by the tool that would use it, and ``make handoff``
 fails when a read-back fails. ``readback.txt`` keeps their lines.
 
 ================= ================================================ =============================================
@@ -308,7 +308,10 @@ Status and estimates
 Release 1.0 (run r07, commit 33275e7) gave SIGNOFF PASS under ``--release`` with 30 checks passed and the same
 figures as r06. Release 1.1 (run r09, design commit 73bf71e, with the layout of run r08) gave SIGNOFF PASS under
 ``--release`` with 31 checks passed, the frozen check against release 1.0's final layout among them, and all seven
-planted faults of the own checks caught. Not applicable were the antenna check (the kit has no antenna rules) and
+planted faults of the own checks caught. Release 1.2 (run r11, design commit 325ccf7) gave SIGNOFF PASS under
+``--release`` with 31 checks passed, the frozen check with base layers kept against release 1.1's final layout and
+its four goals of no cell added, removed, moved or resized among them, and all seven faults caught. Not applicable
+were the antenna check (the kit has no antenna rules) and
 the rebuilt and levels checks, which list nothing for this block. These results rest on estimates or were checked
 only in part:
 

@@ -18,7 +18,14 @@ r07   release sign-off, PASS         10           +49.1   0       +9.7      0   
 r08   ECO trial, whole cones         10           n/a     n/a     n/a       51       10,004 see r08    n/a
 r08   release 1.1 sign-off           10           +49.1   0       +9.7      0        0      51,073     cells 7,550
 r09   release 1.1, final testbench   10           +49.1   0       +9.7      0        0      51,073     cells 7,550
+r10   release 1.2, FAIL (faults,     10           +49.1   0       +9.7      0        0      51,073     cells 7,550
+      record)
+r11   release 1.2 sign-off           10           +49.1   0       +9.7      0        0      51,073     cells 7,550
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
 first routed run on. Routed slacks are sign-off's, on extracted parasitics.
+
+``r11_spares.txt``, ``r11_layers.txt`` and ``r11_changes.png`` are copies of what ``make release-1.2`` wrote in the
+build of r11: the spares that release 1.2 uses and those left, the GDS compared with release 1.1's layer by layer,
+and the changed wires.
