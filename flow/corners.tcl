@@ -42,6 +42,20 @@ proc load_routed_stage {name} {
   read_tree_constraints
 }
 
+# After a change on a routed database the router lays the nets left without wires and keeps the rest.
+proc route_changed_nets {start stage} {
+  global layout_dir signal_layers platform
+  load_routed_stage $start
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  set reports $layout_dir/$stage
+  detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -skip_antennas -verbose 1
+  check_routed_wiring
+  save_stage $stage
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  report_stage $reports
+}
+
 # scan_mode is held at 0 by case analysis, so the timer gives its nets no slew and repair_design passes them by,
 # while sign-off judges their slew all the same. The case is lifted for the repair.
 proc repair_design_with_scan_mode {args} {

@@ -1,15 +1,3 @@
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_routed_stage 12_eco_patch
-
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set reports $layout_dir/13_eco_route
-
-# The router wires the nets that the patch changed and keeps the rest.
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -skip_antennas -verbose 1
-check_routed_wiring
-save_stage 13_eco_route
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage $reports
+route_changed_nets 12_eco_patch 13_eco_route

@@ -13,11 +13,14 @@ set final_dir [file join [file dirname $layout_dir] final]
 file mkdir $final_dir
 
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, so that the wells and implants run
-# through. Decap cells are left out, because their metal would meet the routed wires.
-filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+# through. Decap cells are left out, because their metal would meet the routed wires. A metal-only change sets
+# KEEP_FILL, since it adds no cell and must keep its start's fill as it is.
+if {![info exists ::env(KEEP_FILL)]} {
+  filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
 check_placement -verbose
 detailed_route -check_only -output_drc $layout_dir/11_final.drc.rpt
 check_routed_wiring

@@ -343,14 +343,18 @@ foreach pin [get_pins -quiet spare_*/Y] {
 puts "\nspares in use: [llength $used_spares], worst slack through each output, func, ps"
 puts [format "%-24s %9s %9s %9s %9s  %s" spare "setup SS" "setup FF" "hold SS" "hold FF" "worst setup path at SS"]
 foreach pin $used_spares {
+  # The timer frees its paths at every search, so the worst setup path's ends are read at once.
   set row {}
+  set ends_named ""
   foreach {delay corner} {max SS max FF min SS min FF} {
     set ends [find_timing_paths -path_delay $delay -scenes $corner -through $pin -group_path_count 1]
     lappend row [expr {[llength $ends] ? [format "%.1f" [get_property [lindex $ends 0] slack]] : "-"}]
+    if {$delay eq "max" && $corner eq "SS" && [llength $ends]} {
+      set end [lindex $ends 0]
+      set ends_named "[get_full_name [get_property $end startpoint]] to [endpoint_name $end]"
+    }
   }
-  set end [lindex [find_timing_paths -path_delay max -scenes SS -through $pin -group_path_count 1] 0]
-  puts [format "%-24s %9s %9s %9s %9s  %s to %s" [get_full_name [$pin instance]] {*}$row \
-    [get_full_name [get_property $end startpoint]] [endpoint_name $end]]
+  puts [format "%-24s %9s %9s %9s %9s  %s" [get_full_name [$pin instance]] {*}$row $ends_named]
 }
 
 # clock arrival at the port registers and macros
