@@ -26,20 +26,20 @@ $(ECO_SOURCE)/applied: $(ECO_PATCH) $(shell git ls-files $(ECO_COPIED) 2> /dev/n
 eco-source: $(ECO_SOURCE)/applied
 
 $(ECO_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc $(ECO_DESIGN) $(ECO_SOURCE)/applied
-	mkdir -p $(ECO_SYNTH_DIR)
-	gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synthesis.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) \
-		> $(ECO_SYNTH_DIR)/synthesis.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synthesis.log; exit 1; }
-	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synthesis.log
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 eco-synth: $(ECO_SYNTH_DIR)/tbf.v
 
-define eco_stage
-	mkdir -p $(RELEASE_LAYOUT_DIR)
+# a stage of a release built on another's database: the script $(1) in the layout folder $(2), with the environment $(3)
+define release_stage
+	mkdir -p $(2)
 	start=$$(date +%s); \
-	$(ECO_ENV) $(2) $(PNR) flow/$(1).tcl > $(RELEASE_LAYOUT_DIR)/$(1).log 2>&1 \
-		|| { tail -n 30 $(RELEASE_LAYOUT_DIR)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_LAYOUT_DIR)/times.txt
+	$(3) $(PNR) flow/$(1).tcl > $(2)/$(1).log 2>&1 \
+		|| { tail -n 30 $(2)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
 endef
+
+eco_stage = $(call release_stage,$(1),$(RELEASE_LAYOUT_DIR),$(ECO_ENV) $(2))
 
 ECO_SCRIPTS = flow/eco_settings.tcl $(ROUTED_SCRIPTS)
 

@@ -54,9 +54,10 @@ equiv: $(EQUIV_DIR)/inputs/ref.v $(EQUIV_DIR)/inputs/netlist.v $(EQUIV_DIR)/job.
 # Release 1.1: the final netlist of the ECO against the patched RTL, with the ECO's synthesis stages as hints.
 ECO_EQUIV_NETLIST = $(RELEASE_LAYOUT_DIR)/11_final.equiv.v
 
-$(ECO_EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(RELEASE_LAYOUT_DIR)/11_final.odb
-	NETLIST_DB=$(RELEASE_LAYOUT_DIR)/11_final.odb NETLIST_OUT=$(basename $(basename $@)) $(PNR) flow/netlist.tcl \
-		> $(RELEASE_LAYOUT_DIR)/netlist.log 2>&1 || { tail -n 30 $(RELEASE_LAYOUT_DIR)/netlist.log; exit 1; }
+# the final netlist of a release built on another's database, in its own layout folder
+build/tbf/%/layout/11_final.equiv.v: flow/netlist.tcl $(LAYOUT_SCRIPTS) build/tbf/%/layout/11_final.odb
+	NETLIST_DB=$(@D)/11_final.odb NETLIST_OUT=$(@D)/11_final $(PNR) flow/netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -n 30 $(@D)/netlist.log; exit 1; }
 
 .PHONY: eco-equiv
 

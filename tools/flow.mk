@@ -1,7 +1,12 @@
 SYNTH_DIR = build/tbf/synth
 
+# synthesis of the files $(2) into the folder $(1), for every release
+define synthesize
+	mkdir -p $(1)
+	gatesyn --run-record $(1)/run.json tools/synthesis.tcl $(1) $(2) \
+		> $(1)/synthesis.log 2>&1 || { tail -n 30 $(1)/synthesis.log; exit 1; }
+	grep -h "FLOW-040" $(1)/synthesis.log
+endef
+
 $(SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(RTL_FILES)
-	mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synthesis.tcl $(SYNTH_DIR) $(RTL_FILES) \
-		> $(SYNTH_DIR)/synthesis.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synthesis.log; exit 1; }
-	grep -h "FLOW-040" $(SYNTH_DIR)/synthesis.log
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))

@@ -25,20 +25,11 @@ $(METAL_SOURCE)/applied: $(METAL_PATCH) $(ECO_SOURCE)/applied
 metal-source: $(METAL_SOURCE)/applied
 
 $(METAL_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc $(METAL_DESIGN) $(METAL_SOURCE)/applied
-	mkdir -p $(METAL_SYNTH_DIR)
-	gatesyn --run-record $(METAL_SYNTH_DIR)/run.json tools/synthesis.tcl $(METAL_SYNTH_DIR) $(METAL_RTL_FILES) \
-		> $(METAL_SYNTH_DIR)/synthesis.log 2>&1 || { tail -n 30 $(METAL_SYNTH_DIR)/synthesis.log; exit 1; }
-	grep -h "FLOW-040" $(METAL_SYNTH_DIR)/synthesis.log
+	$(call synthesize,$(METAL_SYNTH_DIR),$(METAL_RTL_FILES))
 
 metal-synth: $(METAL_SYNTH_DIR)/tbf.v
 
-define metal_stage
-	mkdir -p $(METAL_LAYOUT_DIR)
-	start=$$(date +%s); \
-	$(METAL_ENV) $(PNR) flow/$(1).tcl > $(METAL_LAYOUT_DIR)/$(1).log 2>&1 \
-		|| { tail -n 30 $(METAL_LAYOUT_DIR)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(METAL_LAYOUT_DIR)/times.txt
-endef
+metal_stage = $(call release_stage,$(1),$(METAL_LAYOUT_DIR),$(METAL_ENV) $(2))
 
 METAL_SCRIPTS = flow/spare_settings.tcl $(ROUTED_SCRIPTS)
 
@@ -50,8 +41,9 @@ $(METAL_LAYOUT_DIR)/12_spare_wire.odb: flow/spare_wire.tcl $(METAL_SCRIPTS) eco/
 $(METAL_LAYOUT_DIR)/13_spare_route.odb: flow/spare_route.tcl $(METAL_SCRIPTS) $(METAL_LAYOUT_DIR)/12_spare_wire.odb
 	$(call metal_stage,spare_route)
 
-$(METAL_LAYOUT_DIR)/11_final.odb: flow/spare_final.tcl $(METAL_SCRIPTS) $(METAL_LAYOUT_DIR)/13_spare_route.odb
-	$(call metal_stage,spare_final)
+# the release's own final stage, on its layout folder, with release 1.1's fill kept
+$(METAL_LAYOUT_DIR)/11_final.odb: flow/final.tcl $(ROUTED_SCRIPTS) $(METAL_LAYOUT_DIR)/13_spare_route.odb
+	$(call metal_stage,final,LAYOUT_DIR=$(METAL_LAYOUT_DIR) FINAL_INPUT=13_spare_route KEEP_FILL=1)
 
 $(METAL_FINAL_DIR)/tbf.gds: scripts/stream_gds.py $(METAL_LAYOUT_DIR)/11_final.odb
 	$(call stream_gds,$(METAL_FINAL_DIR),$(METAL_LAYOUT_DIR))
@@ -75,10 +67,6 @@ metal: $(METAL_LAYOUT_DIR)/11_final.odb
 release-1.2: $(METAL_SYNTH_DIR)/tbf.v $(METAL_FINAL_DIR)/tbf.gds $(METAL_LAYOUT_DIR)/routed.png $(METAL_DIR)/layers.rpt $(METAL_DIR)/changes.png
 
 METAL_EQUIV_NETLIST = $(METAL_LAYOUT_DIR)/11_final.equiv.v
-
-$(METAL_EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(METAL_LAYOUT_DIR)/11_final.odb
-	NETLIST_DB=$(METAL_LAYOUT_DIR)/11_final.odb NETLIST_OUT=$(basename $(basename $@)) $(PNR) flow/netlist.tcl \
-		> $(METAL_LAYOUT_DIR)/netlist.log 2>&1 || { tail -n 30 $(METAL_LAYOUT_DIR)/netlist.log; exit 1; }
 
 metal-equiv: $(METAL_EQUIV_NETLIST) $(METAL_SYNTH_DIR)/tbf.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(METAL_DIR)/equiv EQUIV_NETLIST=$(METAL_EQUIV_NETLIST) \
