@@ -7,11 +7,37 @@ BENCH_FILES := $(shell $(design) 'd["bench"]["files"]')
 BENCH_TOP := $(shell $(design) '[d["bench"]["top"]]')
 MACRO_MODELS := $(wildcard models/*.v)
 
+# release sources
+# The head holds release 1.2. Release 1.1's sources are these with eco/error_counters.patch taken back, and release
+# 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/.
+RELEASE_COPIED = rtl tb model tests
+BASE_SOURCE = build/tbf/src
+ECO_SOURCE = build/tbf/eco/src
+ECO_PATCH = eco/link_test.patch
+METAL_PATCH = eco/error_counters.patch
+BASE_RTL_FILES = $(addprefix $(BASE_SOURCE)/,$(RTL_FILES))
+
+define take_back
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(addprefix $(1)/,$(RELEASE_COPIED)) $(2)/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(2) < $(3)
+	touch $(2)/applied
+endef
+
+$(ECO_SOURCE)/applied: $(METAL_PATCH) $(shell git ls-files $(RELEASE_COPIED) 2> /dev/null)
+	$(call take_back,.,$(ECO_SOURCE),$(METAL_PATCH))
+
+$(BASE_SOURCE)/applied: $(ECO_PATCH) $(ECO_SOURCE)/applied
+	$(call take_back,$(ECO_SOURCE),$(BASE_SOURCE),$(ECO_PATCH))
+
+$(BASE_RTL_FILES): $(BASE_SOURCE)/applied ;
+
 KIT = $(FLOW_HOME)/platforms/asap7
 KIT_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
 
-.PHONY: all synth lint bench clean check model-test ci-signoff signoff handoff worst-paths
+.PHONY: all synth lint bench clean check model-test ci-signoff signoff handoff worst-paths release-sources
 
 all: lint synth
 
@@ -30,29 +56,28 @@ build/verilator/kit.vlt:
 	mkdir -p $(@D)
 	printf '`verilator_config\nlint_off -file "%s/*"\n' $(KIT) > $@
 
-# lint and the testbench take the RTL of the current release, release 1.2
-METAL_BENCH_FILES = $(shell $(metal_design) 'd["bench"]["files"]')
+release-sources: $(BASE_SOURCE)/applied
 
-lint: build/verilator/kit.vlt $(METAL_SOURCE)/applied
-	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(METAL_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
+lint: build/verilator/kit.vlt
+	verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module tbf $(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
 
-build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(METAL_SOURCE)/applied $(MACRO_MODELS)
+build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
 	verilator --binary --timing -j 4 -Wno-fatal $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir build/bench \
-		$(METAL_RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(METAL_BENCH_FILES)
+		$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(BENCH_FILES)
 
 # every run from design.json, each must end with BENCH PASS ahead of the simulator's own closing lines
 bench: build/bench/V$(BENCH_TOP)
-	$(metal_design) 'd["bench"]["plusargs"]' | while read -r args; do \
+	$(design) 'd["bench"]["plusargs"]' | while read -r args; do \
 		log=build/bench/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
 		if build/bench/V$(BENCH_TOP) $$args +period_ns=1 > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 		then echo "pass $$args"; else echo "FAIL $$args ($$log)"; exit 1; fi; \
 	done
 
-model-test: $(METAL_SOURCE)/applied
-	cd $(METAL_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests
 
 # lint, bench, coverage and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
-ci-signoff: $(METAL_SOURCE)/applied
+ci-signoff:
 	mkdir -p build
 	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
 		| tee build/signoff-ci.log
@@ -69,8 +94,7 @@ define check_line
 printf '%-16s %-15s %5d s\n' $(1) "$(2)" $$(( $$(date +%s) - $(3) ))
 endef
 
-# The patched sources of the release are written once, ahead of the steps that run side by side and read them.
-check: $(METAL_SOURCE)/applied
+check:
 	@mkdir -p build; : > build/check.txt; \
 	( start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $(SIDE_STEP) > build/$(SIDE_STEP).out 2>&1; then result=pass; else result=FAIL; fi; \

@@ -71,11 +71,12 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=slope_abort",
-      "+test=framing",
+      "+test=error_counts",
       "+test=gap",
       "+test=remap",
       "+test=apb_errors",
-      "+test=resets"
+      "+test=resets",
+      "+test=link_test"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,6 +6,7 @@ POINTS = 256
 GROUP_BINS = 16
 GROUPS = POINTS // GROUP_BINS
 MODEL_LANES = 10
+PORTS = 8
 BANKS = 2
 
 TWIDDLE_ONE = 8192
@@ -36,6 +37,15 @@ RESTART_CYCLES = 8
 # requirement
 LATENCY_MIN = READ_START + 255 + 227
 LATENCY_MAX = 560
+
+# registers
+ID_VALUE = 0x54424603
+CONTROL_BITS = 10
+CONTROL_LINK_TEST = 1 << 9
+
+# status counters: the error counters stop at their top value, the frame counters wrap
+ERROR_COUNT_MAX = 255
+FRAME_COUNT_MODULUS = 1 << 16
 
 
 # integer helpers
@@ -308,6 +318,21 @@ class CarrierResult:
     rate_errors: int = 0
     dropped_frames: int = 0
     frames_started: int = 0
+    snapshots: list = field(default_factory=list)
+
+    def frames_register(self):
+        return (self.dropped_frames << 16) | self.frames_started
+
+    def errors_register(self):
+        return (self.rate_errors << 16) | (self.missing_strobes << 8) | self.cadence_errors
+
+
+def count_error(count):
+    return count + 1 if count < ERROR_COUNT_MAX else count
+
+
+def count_frame(count):
+    return (count + 1) % FRAME_COUNT_MODULUS
 
 
 def carrier_word(valid, frame, i, q):
@@ -348,7 +373,9 @@ def _read_half(region, later_regions, first_read):
     return values, unspecified
 
 
-def run_carrier(cycles, tables, lanes=MODEL_LANES, core_reset_cycle=0):
+# Each checkpoint cycle records the FRAMES and ERRORS words as they stand before that cycle. Without spectra the
+# frames are listed with their samples alone.
+def run_carrier(cycles, tables, lanes=MODEL_LANES, core_reset_cycle=0, checkpoints=(), spectra=True):
     reset_end = None
     if core_reset_cycle:
         reset_end = core_reset_cycle + RESET_PULSE_CYCLES + RESTART_CYCLES
@@ -361,8 +388,12 @@ def run_carrier(cycles, tables, lanes=MODEL_LANES, core_reset_cycle=0):
     last_accepted = None
     previous_start = None
     pending = []
+    checks = sorted(checkpoints)
+    snapshots = []
 
     for cycle, entry in enumerate(cycles):
+        while len(snapshots) < len(checks) and checks[len(snapshots)] <= cycle:
+            snapshots.append((result.frames_register(), result.errors_register()))
         valid, strobe, sample_i, sample_q = _decode(entry)
 
         if reset_end is not None and core_reset_cycle <= cycle < reset_end:
@@ -390,13 +421,13 @@ def run_carrier(cycles, tables, lanes=MODEL_LANES, core_reset_cycle=0):
             continue
 
         if last_accepted == cycle - 1:
-            result.rate_errors += 1
+            result.rate_errors = count_error(result.rate_errors)
             continue
         last_accepted = cycle
 
         if strobe:
             if seen_strobe and len(current.samples) < REGION_SAMPLES:
-                result.cadence_errors += 1
+                result.cadence_errors = count_error(result.cadence_errors)
             if current is not None:
                 current.closed = cycle
             number = current.number + 1 if current is not None else 0
@@ -405,16 +436,16 @@ def run_carrier(cycles, tables, lanes=MODEL_LANES, core_reset_cycle=0):
 
             start = cycle + READ_START
             if previous_start is not None and start < previous_start + POINTS:
-                result.dropped_frames += 1
+                result.dropped_frames = count_frame(result.dropped_frames)
             else:
                 previous_start = start
-                result.frames_started += 1
+                result.frames_started = count_frame(result.frames_started)
                 pending.append((cycle, number, regions))
             seen_strobe = True
         elif not seen_strobe:
             continue
         elif len(current.samples) == REGION_SAMPLES:
-            result.missing_strobes += 1
+            result.missing_strobes = count_error(result.missing_strobes)
             current.closed = cycle
             current = Region(current.number + 1, cycle)
             regions[current.number] = current
@@ -422,16 +453,51 @@ def run_carrier(cycles, tables, lanes=MODEL_LANES, core_reset_cycle=0):
         current.samples.append((sample_i, sample_q))
         current.arrivals.append(cycle)
 
+    while len(snapshots) < len(checks):
+        snapshots.append((result.frames_register(), result.errors_register()))
+
     frames = []
     for strobe_cycle, number, frame_regions in kept + pending:
         first_read = strobe_cycle + READ_START
         old, old_late = _read_half(frame_regions.get(number - 1), frame_regions, first_read)
         new, new_late = _read_half(frame_regions[number], frame_regions, first_read + REGION_SAMPLES)
         samples = old + new
+        if not spectra:
+            frames.append(Frame(strobe_cycle, old_late or new_late, samples, None))
+            continue
         bins = fft_bins(samples)
         outputs = [[lane_frame(bins, tables[bank], lane) for lane in range(lanes)]
                    for bank in range(BANKS)]
         frames.append(Frame(strobe_cycle, old_late or new_late, samples, bins, outputs))
 
     result.frames = frames
+    result.snapshots = snapshots
     return result
+
+
+# registers
+
+def control_value(written):
+    return written & ((1 << CONTROL_BITS) - 1)
+
+
+def map_lane(map_value, port):
+    return (map_value >> (4 * port)) & 15
+
+
+# element ports
+
+def link_test_frame(port, lane):
+    if not (0 <= port < PORTS and 0 <= lane < MODEL_LANES):
+        raise ValueError(f"no port {port} or lane {lane}")
+    return [(index, 16 * port + lane) for index in range(POINTS)]
+
+
+def port_frame(frame, bank, control, map_value, port):
+    # a disabled port stays low, so it shows no frame
+    if not (control >> port) & 1:
+        return None
+    lane = map_lane(map_value, port)
+    if control & CONTROL_LINK_TEST:
+        return link_test_frame(port, lane)
+    return frame.outputs[bank][lane]

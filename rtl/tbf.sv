@@ -90,7 +90,7 @@ module tbf #(
   logic [2:0]                  register_index;
   logic                        register_error;
   logic [31:0]                 register_data;
-  logic [8:0]                  control;
+  logic [9:0]                  control;
   logic [31:0]                 map;
   logic                        snapshot_ready;
   logic                        snapshot_start;
@@ -98,7 +98,7 @@ module tbf #(
   logic                        snapshot_pending;
   logic                        snapshot_arrived;
   logic                        snapshot_valid;
-  logic [8:0]                  core_control;
+  logic [9:0]                  core_control;
   logic [31:0]                 core_map;
   logic [PORTS-1:0][3:0]       config_map;
 
@@ -261,6 +261,7 @@ module tbf #(
     .lane_q         (rotated_q),
     .config_map     (config_map),
     .config_enable  (core_control[7:0]),
+    .config_link_test (core_control[9]),
     .snapshot_valid (snapshot_valid),
     .elem_valid     (elem_valid),
     .elem_frame     (elem_frame),
@@ -340,7 +341,7 @@ module tbf #(
   );
 
   tbf_cdc_handshake #(
-    .REQUEST_WIDTH (41)
+    .REQUEST_WIDTH (42)
   ) u_config_cdc (
     .clk_send       (clk_apb),
     .rst_send_n     (apb_rst_n),

@@ -23,7 +23,7 @@ module tbf_core_status (
   logic [7:0]  rate_errors;
   logic [4:0]  release_count;
 
-  // frame and error counters
+  // frame counters wrap, error counters stop at 255
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frames_started <= '0;
@@ -38,13 +38,13 @@ module tbf_core_status (
       if (frame_dropped) begin
         frames_dropped <= frames_dropped + 16'd1;
       end
-      if (err_cadence) begin
+      if (err_cadence && cadence_errors != 8'hFF) begin
         cadence_errors <= cadence_errors + 8'd1;
       end
-      if (err_missing) begin
+      if (err_missing && missing_strobes != 8'hFF) begin
         missing_strobes <= missing_strobes + 8'd1;
       end
-      if (err_rate) begin
+      if (err_rate && rate_errors != 8'hFF) begin
         rate_errors <= rate_errors + 8'd1;
       end
     end

@@ -16,7 +16,7 @@ module tbf_regs #(
   input  logic        snapshot_done,
   output logic        snapshot_start,
   output logic        snapshot_pending,
-  output logic [8:0]  control,
+  output logic [9:0]  control,
   output logic [31:0] map
 );
 
@@ -82,7 +82,7 @@ module tbf_regs #(
       map <= '0;
     end else begin
       if (write_control) begin
-        control <= write_data[8:0];
+        control <= write_data[9:0];
       end
       if (write_map) begin
         map <= write_data;
@@ -127,9 +127,9 @@ module tbf_regs #(
   // read data
   always_comb begin
     case (index)
-      ID: read_data = 32'h5442_4601;
+      ID: read_data = 32'h5442_4603;
       CONFIG: read_data = {24'd0, 4'(PORTS), 4'(LANES)};
-      CONTROL: read_data = {23'd0, control};
+      CONTROL: read_data = {22'd0, control};
       MAP: read_data = map;
       STATUS: read_data = {27'd0, core_reset_seen, snapshot_pending, core_in_reset, status[1:0]};
       FRAMES: read_data = status[33:2];

@@ -2,7 +2,7 @@ include = "signoff/tbf.limits.toml"
 name = "tbf"
 
 # release 1.2, saturating error counters and ID 0x54424603 as a metal-only ECO on the spares of release 1.1
-design = "eco/design_1_2.json"
+design = "design.json"
 
 [files]
 synth = "build/tbf/metal/synth/tbf.v"

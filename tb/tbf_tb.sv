@@ -11,9 +11,10 @@ module tbf_tb;
   localparam int CARRIER_DEPTH = 1 << 16;
   localparam int META_DEPTH = 16 + MAX_FRAMES;
   localparam int SLOPE_DEPTH = 2 * 16 * MODEL_LANES;
+  localparam int PATTERN_DEPTH = PORTS * MODEL_LANES * POINTS;
   localparam int MAX_EVENTS = 128;
 
-  localparam logic [31:0] ID_VALUE = 32'h5442_4601;
+  localparam logic [31:0] ID_VALUE = 32'h5442_4603;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
   localparam logic [11:0] ADDR_CONTROL = 12'h008;
@@ -21,6 +22,7 @@ module tbf_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h010;
   localparam logic [11:0] ADDR_FRAMES = 12'h014;
   localparam logic [11:0] ADDR_ERRORS = 12'h018;
+  localparam int LINK_TEST = 9;
 
   // the fft and the reorder alone take longer than this, so a frame mark
   // belongs to the latest strobe at least this far back
@@ -35,6 +37,7 @@ module tbf_tb;
 
   localparam int APB_TIMEOUT = 400;
   localparam real WATCHDOG_NS = 300000.0;
+  localparam real LONG_WATCHDOG_NS = 600000.0;
 
   // dut ports
   logic        clk_core = 1'b0;
@@ -127,7 +130,8 @@ module tbf_tb;
   endfunction
 
   initial begin
-    #(WATCHDOG_NS);
+    #0.001;
+    #(test_name == "error_counts" ? LONG_WATCHDOG_NS : WATCHDOG_NS);
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -200,6 +204,28 @@ module tbf_tb;
     end
   endtask
 
+  // link test pattern of each port and lane, from the model
+  logic [24:0] pattern_mem [0:PATTERN_DEPTH-1];
+  bit pattern_loaded = 1'b0;
+
+  task automatic load_pattern();
+    string path;
+
+    for (int i = 0; i < PATTERN_DEPTH; i++)
+      pattern_mem[i] = 25'h100_0000;
+    path = $sformatf("%s/link_test/pattern.hex", vector_dir);
+    $readmemh(path, pattern_mem);
+    if (pattern_mem[PATTERN_DEPTH - 1][24] !== 1'b0) begin
+      fail($sformatf("%s holds fewer than %0d lines", path, PATTERN_DEPTH));
+      finish_run();
+    end
+    pattern_loaded = 1'b1;
+  endtask
+
+  function automatic logic [23:0] pattern_word(input int port, input int lane, input int index);
+    return pattern_mem[(port * MODEL_LANES + lane) * POINTS + index][23:0];
+  endfunction
+
   function automatic logic [23:0] expected_word(input int frame, input int bank, input int lane, input int index);
     return expected_mem[((frame * 2 + bank) * MODEL_LANES + lane) * POINTS + index][23:0];
   endfunction
@@ -233,9 +259,19 @@ module tbf_tb;
 
   realtime apb_rise_time = 0.0;
 
+  // the apb domain's synchronized reset acts from the second rising clk_apb edge after rst_apb_n falls
+  longint apb_edges = 0;
+  longint apb_reset_edge = -1;
+
+  always @(posedge clk_apb)
+    apb_edges <= apb_edges + 1;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [3:0] strobe, input logic [2:0] protection);
+    longint setup_edge;
+
     @(negedge clk_apb);
+    setup_edge = apb_edges;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -250,7 +286,7 @@ module tbf_tb;
     apb_waits = 0;
     apb_abandoned = 1'b0;
     while (apb_pready !== 1'b1) begin
-      if (!rst_apb_n) begin
+      if (!rst_apb_n || (apb_reset_edge > setup_edge && apb_edges >= apb_reset_edge)) begin
         apb_abandoned = 1'b1;
         break;
       end
@@ -387,7 +423,7 @@ module tbf_tb;
   task automatic write_control(input logic [31:0] data);
     expect_write(ADDR_CONTROL, data, 1'b0, "CONTROL");
     if (!apb_error) begin
-      control_shadow = data & 32'h1FF;
+      control_shadow = data & 32'h3FF;
       record_config(apb_done_cycle);
     end
   endtask
@@ -435,6 +471,14 @@ module tbf_tb;
   int core_resets = 0;
   bit checks_on = 1'b0;
 
+  // The ports close at the third rising edge after rst_core_n falls. They can open again no earlier than the
+  // release at the fourth edge after it rises, plus 15 cycles to a boundary and the crossbar's 2 cycles.
+  localparam int CLOSE_EDGES = 3;
+  localparam int OPEN_EDGES = 4 + 15 + 2;
+
+  longint closed_from = -1;
+  longint open_from = -1;
+
   task automatic core_reset_pulse(input real width_ns);
     int quiet;
     int excused;
@@ -442,9 +486,12 @@ module tbf_tb;
     void'(open_window(CUT, cycle, cycle + 8));
     quiet = open_window(QUIET, cycle + 9, cycle + 1_000_000);
     excused = open_window(EXCUSED, cycle, cycle + 1_000_000);
+    closed_from = cycle + CLOSE_EDGES;
+    open_from = -1;
     rst_core_n = 1'b0;
     #(width_ns);
     rst_core_n = 1'b1;
+    open_from = cycle + OPEN_EDGES;
     window_to[quiet] = cycle + 300;
     window_to[excused] = cycle + MAX_LATENCY + 2 * POINTS;
     core_resets++;
@@ -454,6 +501,7 @@ module tbf_tb;
     longint fall;
 
     fall = cycle;
+    apb_reset_edge = apb_edges + 2;
     rst_apb_n = 1'b0;
     #(width_ns);
     rst_apb_n = 1'b1;
@@ -505,11 +553,13 @@ module tbf_tb;
   int frame_latency = -1;
   bit frame_seen [PORTS][MAX_FRAMES];
   logic [19:0] frame_match [PORTS][MAX_FRAMES];
+  logic [MODEL_LANES-1:0] frame_pattern [PORTS][MAX_FRAMES];
   longint frame_mark [PORTS][MAX_FRAMES];
   bit in_frame [PORTS];
   int frame_bin [PORTS];
   int frame_index [PORTS];
   logic [19:0] match [PORTS];
+  logic [MODEL_LANES-1:0] pattern_hit [PORTS];
   longint last_mark [PORTS];
   longint longest_interval = 0;
   longint first_mark = -1;
@@ -594,6 +644,7 @@ module tbf_tb;
       frame_bin[p] = 0;
       frame_index[p] = f;
       match[p] = '1;
+      pattern_hit[p] = pattern_loaded ? '1 : '0;
       frame_mark[p][f] = cycle;
     end else if (!in_frame[p]) begin
       fail($sformatf("port %0d: valid bin outside a frame", p));
@@ -612,21 +663,39 @@ module tbf_tb;
         for (int lane = 0; lane < MODEL_LANES; lane++)
           if (lane >= lanes || sample !== expected_word(f, bank, lane, frame_bin[p]))
             match[p][bank * MODEL_LANES + lane] = 1'b0;
+    for (int lane = 0; lane < MODEL_LANES; lane++)
+      if (lane >= lanes || sample !== pattern_word(p, lane, frame_bin[p]))
+        pattern_hit[p][lane] = 1'b0;
 
     frame_bin[p]++;
     if (frame_bin[p] == POINTS) begin
       in_frame[p] = 1'b0;
       frame_seen[p][f] = 1'b1;
       frame_match[p][f] = match[p];
+      frame_pattern[p][f] = pattern_hit[p];
       if (figure_ports[p] && cycle > last_frame_end)
         last_frame_end = cycle;
     end
+  endfunction
+
+  // every port low after a core reset until a frame mark opens the ports
+  function automatic void watch_closed();
+    if (closed_from < 0 || cycle < closed_from)
+      return;
+    if (open_from >= 0 && cycle >= open_from && (elem_valid & elem_frame) != '0) begin
+      closed_from = -1;
+      return;
+    end
+    if (elem_valid !== '0 || elem_frame !== '0 || elem_i !== '0 || elem_q !== '0)
+      fail($sformatf("ports drive valid %b frame %b i %h q %h %0d cycles after the core reset acted, before they may open",
+                     elem_valid, elem_frame, elem_i, elem_q, cycle - closed_from));
   endfunction
 
   always @(negedge clk_core) begin
     if (checks_on) begin
       if ($isunknown(elem_valid) || $isunknown(elem_frame))
         fail($sformatf("unknown element control: valid %b frame %b", elem_valid, elem_frame));
+      watch_closed();
       for (int p = 0; p < PORTS; p++)
         watch_port(p);
       if (first_mark >= 0 && figure_ports != 0 && (elem_valid & figure_ports) == figure_ports)
@@ -682,6 +751,10 @@ module tbf_tb;
     logic [1:0] common;
     bit any_present;
     logic [1:0] shown_bank;
+    int lane;
+    bit port_pattern;
+    logic [PORTS-1:0] pattern_ports;
+    logic [PORTS-1:0] steered_ports;
 
     shown_bank = 2'b00;
     if (frame_latency < 0) begin
@@ -700,6 +773,8 @@ module tbf_tb;
         banks[config_control[i][8]] = 1'b1;
       common = banks;
       any_present = 1'b0;
+      pattern_ports = '0;
+      steered_ports = '0;
       for (int p = 0; p < PORTS; p++) begin
         may_on = 1'b0;
         must_on = 1'b1;
@@ -719,24 +794,42 @@ module tbf_tb;
             continue;
           matched = 1'b0;
           port_banks = '0;
+          port_pattern = 1'b0;
           for (int i = low; i <= high; i++)
-            if (config_control[i][p])
-              for (int bank = 0; bank < 2; bank++)
-                if (banks[bank] && frame_match[p][f][bank * MODEL_LANES + int'(config_map[i][4 * p +: 4])]) begin
+            if (config_control[i][p]) begin
+              lane = int'(config_map[i][4 * p +: 4]);
+              if (config_control[i][LINK_TEST]) begin
+                if (frame_pattern[p][f][lane]) begin
                   matched = 1'b1;
-                  port_banks[bank] = 1'b1;
+                  port_pattern = 1'b1;
                 end
+              end else begin
+                for (int bank = 0; bank < 2; bank++)
+                  if (banks[bank] && frame_match[p][f][bank * MODEL_LANES + lane]) begin
+                    matched = 1'b1;
+                    port_banks[bank] = 1'b1;
+                  end
+              end
+            end
           if (!matched) begin
-            fail($sformatf("frame %0d at port %0d matches no allowed lane and bank (banks %b, lane matches %b)", f, p,
-                           banks, frame_match[p][f]));
+            fail($sformatf("frame %0d at port %0d matches no allowed lane and bank (banks %b, lane matches %b, pattern %b)",
+                           f, p, banks, frame_match[p][f], frame_pattern[p][f]));
             continue;
           end
+          if (port_pattern) begin
+            pattern_ports[p] = 1'b1;
+            continue;
+          end
+          steered_ports[p] = 1'b1;
           any_present = 1'b1;
           common &= port_banks;
         end else if (must_on && !in_window(EXCUSED, at)) begin
           fail($sformatf("frame %0d (strobe at cycle %0d) missing at port %0d", f, strobe_cycle[f], p));
         end
       end
+      if (pattern_ports != 0 && steered_ports != 0)
+        fail($sformatf("frame %0d is a pattern frame at ports %b and steered at ports %b", f, pattern_ports,
+                       steered_ports));
       if (any_present && common == 2'b00)
         fail($sformatf("frame %0d is steered from different banks at different ports", f));
       if (any_present && common != 2'b11 && common != 2'b00 && common != shown_bank) begin
@@ -1091,6 +1184,52 @@ module tbf_tb;
       fail("the slope read was not outstanding when the apb reset came");
     slope_check(1, 3, 2, third_value, "first slope read after the abandoned one");
     slope_check(1, 6, 4, fourth_value, "second slope read after the abandoned one");
+    short_reset_sweep(third_value, fourth_value);
+  endtask
+
+  // An apb reset pulse shorter than a clk_apb period gives two cycles of synchronized reset. When it drops the request
+  // of a slope read whose acknowledge is already on its way back, that acknowledge is still high as the APB side leaves
+  // reset, and the read of another entry taken in the first cycle after the release must still get its own answer. The
+  // pulse moves one clk_apb period a step across the end of the first read and touches no falling edge, so the master
+  // holds that read until the synchronized reset acts.
+  localparam real SHORT_APB_RESET_NS = 1.5;
+
+  task automatic short_reset_sweep(input logic [23:0] first_value, input logic [23:0] second_value);
+    int steps;
+    int abandoned;
+    int completed;
+
+    slope_check(1, 3, 2, first_value, "slope read before the short apb resets");
+    steps = apb_waits + 3;
+    abandoned = 0;
+    completed = 0;
+    for (int step = 1; step <= steps; step++) begin
+      fork
+        apb_read(slope_address(1, 3, 2));
+        begin
+          wait (apb_in_access);
+          repeat (step) @(posedge clk_apb);
+          #0.5;
+          apb_reset_pulse(SHORT_APB_RESET_NS);
+        end
+      join
+      if (apb_abandoned) begin
+        abandoned++;
+      end else begin
+        completed++;
+        if (apb_error || apb_rdata !== {8'h00, first_value})
+          fail($sformatf("short apb reset %0d cycles into a slope read: the read ended with %h (pslverr %b)", step,
+                         apb_rdata, apb_error));
+      end
+      while (apb_edges < apb_reset_edge)
+        @(negedge clk_apb);
+      slope_check(1, 6, 4, second_value, $sformatf("slope read after a short apb reset %0d cycles into a slope read",
+                                                   step));
+    end
+    $display("short apb resets 1 to %0d cycles into a slope read: %0d reads abandoned, %0d completed", steps, abandoned,
+             completed);
+    if (abandoned == 0 || completed == 0)
+      fail("the short apb resets never fall on both sides of the end of a slope read");
   endtask
 
   // an apb reset that spans a core reset sends no snapshot, so the first frame boundary after the core
@@ -1142,15 +1281,15 @@ module tbf_tb;
     snapshot_sweep();
   endtask
 
-  // replays frames 0 and 1 of the case, since frame 0 starts from a zero old half like the first frame after any
+  // replays the first frames of the case, since frame 0 starts from a zero old half like the first frame after any
   // core reset
-  task automatic restart_carrier();
+  task automatic restart_carrier(input int frames);
     for (int p = 0; p < PORTS; p++) begin
       in_frame[p] = 1'b0;
       for (int f = 0; f < MAX_FRAMES; f++)
         frame_seen[p][f] = 1'b0;
     end
-    carrier_end = int'(meta[18][30:0]);
+    carrier_end = int'(meta[16 + frames][30:0]);
     start_carrier();
   endtask
 
@@ -1176,7 +1315,7 @@ module tbf_tb;
         #20.7;
         core_reset_pulse(4.0);
         wait_core(SWEEP_RESTART + step);
-        restart_carrier();
+        restart_carrier(2);
       end
     join
     write_control(32'h1FF);
@@ -1247,6 +1386,157 @@ module tbf_tb;
     wait_frames_out();
     check_counters();
     check_frames(cycle);
+  endtask
+
+  // Error counts. The program in tests/cases/error_counts/steps.hex is expanded here cycle by cycle, because it
+  // runs for about 270,000 cycles. Each line holds a step:
+  //   run    [63:60] 0, [59:56] period, [55:32] repeats, [25:0] carrier word in the first cycle of each period
+  //   check  [63:60] 1, [56] after a core reset, [55:32] ERRORS and [31:0] FRAMES from the model
+  //   reset  [63:60] 2, rst_core_n low for 4 ns from the next carrier cycle
+  //   loop   [63:60] 3, [59:56] steps back, [55:32] passes in all
+  //   end    [63:60] 4
+  localparam int MAX_STEPS = 64;
+  localparam int STEP_RUN = 0;
+  localparam int STEP_CHECK = 1;
+  localparam int STEP_RESET = 2;
+  localparam int STEP_LOOP = 3;
+  localparam int STEP_END = 4;
+
+  // The counters reach ERRORS through a status copy that is a few clk_apb cycles old, so a check reads them only
+  // after the carrier has been idle this long. The model idles the carrier for CHECK_IDLE cycles at a check.
+  localparam int SETTLE_APB_CYCLES = 20;
+  localparam int CHECK_IDLE = 300;
+
+  logic [63:0] step_mem [0:MAX_STEPS-1];
+  bit core_reset_due = 1'b0;
+  int resets_issued = 0;
+  logic [31:0] held_errors;
+
+  task automatic load_steps(input string name);
+    string path;
+    bit ended;
+
+    for (int i = 0; i < MAX_STEPS; i++)
+      step_mem[i] = '1;
+    path = $sformatf("%s/%s/steps.hex", vector_dir, name);
+    $readmemh(path, step_mem);
+    ended = 1'b0;
+    for (int i = 0; i < MAX_STEPS; i++)
+      if (step_mem[i][63:60] == 4'(STEP_END))
+        ended = 1'b1;
+    if (!ended) begin
+      fail($sformatf("%s holds no end step", path));
+      finish_run();
+    end
+  endtask
+
+  task automatic drive_carrier(input logic [25:0] word);
+    @(negedge clk_core);
+    if (core_reset_due) begin
+      core_reset_due = 1'b0;
+      fork
+        core_reset_pulse(4.0);
+      join_none
+    end
+    {carrier_valid, carrier_frame, carrier_i, carrier_q} = word;
+  endtask
+
+  task automatic counts_check(input int number, input logic [63:0] step);
+    logic [31:0] frames_word;
+    logic [31:0] errors_word;
+    longint idle_from;
+
+    frames_word = step[31:0];
+    errors_word = {8'h00, step[55:32]};
+    drive_carrier('0);
+    idle_from = cycle;
+
+    // read in the first clk_apb cycle after rst_core_n rises: no wait state, and the copy from before the reset
+    // or the cleared one
+    if (step[56]) begin
+      wait (core_resets >= resets_issued);
+      apb_read(ADDR_ERRORS);
+      if (apb_error || apb_waits != 0 || (apb_rdata !== held_errors && apb_rdata !== errors_word))
+        fail($sformatf("check %0d: ERRORS read after the core reset gave %h (pslverr %b, %0d wait cycles), expected %h or %h",
+                       number, apb_rdata, apb_error, apb_waits, held_errors, errors_word));
+      else if (apb_rdata === errors_word)
+        $display("check %0d: ERRORS reads %h, the cleared copy, in the first clk_apb cycle after the core reset", number,
+                 apb_rdata);
+      else
+        $display("check %0d: ERRORS reads %h, the older copy, in the first clk_apb cycle after the core reset", number,
+                 apb_rdata);
+      poll(ADDR_STATUS, 32'h0, 32'h04, 40, "core out of reset before the counts are read");
+    end
+
+    wait_apb(SETTLE_APB_CYCLES);
+    expect_read(ADDR_FRAMES, frames_word, 32'hFFFF_FFFF, $sformatf("FRAMES at check %0d", number));
+    expect_read(ADDR_ERRORS, errors_word, 32'hFFFF_FFFF, $sformatf("ERRORS at check %0d", number));
+    $display("check %0d at cycle %0d: FRAMES %h ERRORS %h", number, idle_from, frames_word, errors_word);
+    held_errors = errors_word;
+    wait_until(idle_from + CHECK_IDLE);
+  endtask
+
+  task automatic run_program();
+    logic [63:0] step;
+    int index;
+    int loop_left;
+    int checks;
+    int period;
+    longint start;
+
+    index = 0;
+    loop_left = -1;
+    checks = 0;
+    start = cycle;
+    while (index < MAX_STEPS) begin
+      step = step_mem[index];
+      period = int'(step[59:56]);
+      case (int'(step[63:60]))
+        STEP_RUN:
+          repeat (int'(step[55:32])) begin
+            drive_carrier(step[25:0]);
+            repeat (period - 1)
+              drive_carrier('0);
+          end
+        STEP_CHECK: begin
+          counts_check(checks, step);
+          checks++;
+        end
+        STEP_RESET: begin
+          core_reset_due = 1'b1;
+          resets_issued++;
+        end
+        STEP_LOOP: begin
+          loop_left = loop_left < 0 ? int'(step[55:32]) - 1 : loop_left - 1;
+          if (loop_left > 0) begin
+            index -= period;
+            continue;
+          end
+          loop_left = -1;
+        end
+        STEP_END: break;
+        default: begin
+          fail($sformatf("step %0d is %h", index, step));
+          break;
+        end
+      endcase
+      index++;
+    end
+    $display("error counts: %0d checks over %0d cycles", checks, cycle - start);
+  endtask
+
+  // The framing case runs first, as in the framing run. A core reset then clears its counts, and the program takes
+  // every counter past 255.
+  task automatic run_error_counts();
+    run_framing();
+    held_errors = {8'h00, meta[4][7:0], meta[3][7:0], meta[2][7:0]};
+
+    // the ports stay disabled, so the program's frames never leave
+    write_control(32'h100);
+    carrier_on = 1'b0;
+    core_reset_due = 1'b1;
+    resets_issued = core_resets + 1;
+    run_program();
   endtask
 
   task automatic run_remap();
@@ -1372,6 +1662,208 @@ module tbf_tb;
     check_frames(cycle);
   endtask
 
+  // Port 5 stays disabled. Port 6 is enabled by the same CONTROL writes that set the link test and disabled by
+  // those that clear it, so the frame at which port 6 changes is the first frame whose boundary took the snapshot.
+  localparam int LATENCY = 528;
+  localparam int DISABLED_PORT = 5;
+  localparam int TOGGLED_PORT = 6;
+  localparam logic [7:0] LINK_ENABLES = 8'h9F;
+  localparam int LINK_STEPS = 6;
+  localparam int REPLAY_FRAMES = 8;
+
+  int link_lead [LINK_STEPS] = '{60, 48, 40, 32, 24, 16};
+  int link_frame [LINK_STEPS];
+  int link_write [LINK_STEPS];
+  int link_taken [LINK_STEPS];
+
+  // lane 3 on three ports, then lanes 1 and 4 on two each, and no port on its own lane
+  function automatic logic [31:0] link_map(input bit second);
+    int first_lanes [PORTS];
+    int second_lanes [PORTS];
+    logic [31:0] value;
+
+    first_lanes = '{3, 3, lanes - 1, 0, 3, 1, 5, 2};
+    second_lanes = '{5, 4, 4, 1, 2, 0, 3, 1};
+    value = '0;
+    for (int p = 0; p < PORTS; p++)
+      value[4 * p +: 4] = 4'(second ? second_lanes[p] : first_lanes[p]);
+    return value;
+  endfunction
+
+  // 1 for a pattern frame, 0 for a steered frame, -1 for none
+  function automatic int frame_kind(input int p, input int f);
+    if (!frame_seen[p][f])
+      return -1;
+    if (frame_pattern[p][f] != '0)
+      return 1;
+    if (frame_match[p][f] != '0)
+      return 0;
+    return -1;
+  endfunction
+
+  task automatic link_step(input int step, input int frame);
+    bit on;
+
+    on = step % 2 == 0;
+    wait_until(frame_out(frame) - CROSSBAR_CYCLES - link_lead[step]);
+    write_control({22'h0, on, 1'b1, LINK_ENABLES | (on ? 8'h40 : 8'h00)});
+    link_frame[step] = frame;
+    link_write[step] = int'(frame_out(frame) - CROSSBAR_CYCLES - apb_done_cycle);
+  endtask
+
+  function automatic void judge_link_step(input int step);
+    int frame;
+    int taken;
+    int kind;
+    bit on;
+    bit shown;
+
+    frame = link_frame[step];
+    on = step % 2 == 0;
+    taken = -1;
+    for (int f = frame; f <= frame + 1; f++)
+      if (taken < 0 && frame_seen[TOGGLED_PORT][f] == on)
+        taken = f;
+    link_taken[step] = taken;
+    if (taken < 0) begin
+      fail($sformatf("link step %0d: port %0d unchanged at frames %0d and %0d", step, TOGGLED_PORT, frame, frame + 1));
+      return;
+    end
+    for (int f = frame - 1; f <= frame + 1; f++) begin
+      shown = f >= taken ? on : !on;
+      kind = shown ? 1 : 0;
+      if (frame_seen[TOGGLED_PORT][f] != shown)
+        fail($sformatf("link step %0d: port %0d %s frame %0d after changing at frame %0d", step, TOGGLED_PORT,
+                       shown ? "misses" : "shows", f, taken));
+      for (int p = 0; p < PORTS; p++)
+        if (frame_seen[p][f] && frame_kind(p, f) != kind)
+          fail($sformatf("link step %0d: frame %0d at port %0d is %s, but the snapshot %s it took force at frame %0d",
+                         step, f, p, kind ? "not a pattern frame" : "not steered", on ? "setting" : "clearing",
+                         taken));
+    end
+  endfunction
+
+  task automatic run_link_test();
+    int first;
+    int last;
+    logic [1:0] taken_late;
+    string action;
+    string kind;
+
+    start_resets();
+    read_identity();
+
+    // bits 9 to 0 are kept, bit 9 reads back and resets to 0
+    expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after reset");
+    write_control(32'hFFFF_FE00);
+    expect_read(ADDR_CONTROL, 32'h200, 32'hFFFF_FFFF, "CONTROL with bits 31 to 9 written");
+    write_control(32'hFFFF_FDFF);
+    expect_read(ADDR_CONTROL, 32'h1FF, 32'hFFFF_FFFF, "CONTROL with bit 9 clear");
+    write_control(32'h0);
+    bring_up(LINK_ENABLES, link_map(1'b0));
+    expect_read(ADDR_CONTROL, {23'h0, 1'b1, LINK_ENABLES}, 32'hFFFF_FFFF, "CONTROL after bring-up");
+
+    start_carrier();
+    wait_latency();
+    if (frame_latency != LATENCY)
+      fail($sformatf("frames leave after %0d cycles, not %0d", frame_latency, LATENCY));
+    first = next_frame(100);
+    last = first + 2 * LINK_STEPS;
+    if (last + 9 >= frame_count) begin
+      fail($sformatf("case %s is too short for the link test steps", case_name));
+      finish_run();
+    end
+
+    // set and cleared across boundaries, with a map change while it is set
+    for (int step = 0; step < LINK_STEPS; step++) begin
+      link_step(step, first + 1 + 2 * step);
+      if (step == LINK_STEPS - 2) begin
+        wait_until(frame_out(first + 2 + 2 * step) - 100);
+        write_map(link_map(1'b1));
+      end
+    end
+    expect_read(ADDR_CONTROL, {23'h0, 1'b1, LINK_ENABLES}, 32'hFFFF_FFFF, "CONTROL after the steps");
+
+    // APB reset in mid-traffic with the link test set, and a read in the first cycle after it
+    wait_until(frame_out(last) + 100);
+    write_control({22'h0, 2'b11, LINK_ENABLES});
+    wait_until(frame_out(last + 2) - 117);
+    apb_reset_pulse(23.3);
+    @(posedge clk_apb);
+    expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL in the first cycle after the apb reset");
+    if (apb_waits < 1)
+      fail("CONTROL read in the first cycle after the apb reset did not wait for the synchronized reset");
+
+    // steered again, from bank 1
+    wait_until(frame_out(last + 4) + 10);
+    write_control(32'h100);
+    write_map(link_map(1'b0));
+    wait_until(frame_out(last + 6) + 10);
+    write_control({23'h0, 1'b1, LINK_ENABLES});
+
+    wait_frames_out();
+    check_counters();
+    check_frames(cycle);
+    taken_late = '0;
+    for (int step = 0; step < LINK_STEPS; step++) begin
+      judge_link_step(step);
+      action = step % 2 == 0 ? "set" : "cleared";
+      kind = step % 2 == 0 ? "pattern" : "steered";
+      $display("link test %s %0d cycles before the boundary of frame %0d, first %s frame %0d", action,
+               link_write[step], link_frame[step], kind, link_taken[step]);
+      if (link_taken[step] >= 0)
+        taken_late[link_taken[step] - link_frame[step]] = 1'b1;
+    end
+    if (taken_late != 2'b11)
+      fail("the steps never place the snapshot on both sides of a boundary");
+    for (int p = 0; p < PORTS; p++)
+      for (int f = first; f <= last + 1; f++)
+        if (frame_seen[p][f] && frame_seen[p][f - 1] && frame_mark[p][f] - frame_mark[p][f - 1] != POINTS)
+          fail($sformatf("port %0d: frames %0d and %0d marked %0d cycles apart", p, f - 1, f,
+                         frame_mark[p][f] - frame_mark[p][f - 1]));
+    for (int f = 0; f < frame_count; f++)
+      if (frame_seen[DISABLED_PORT][f])
+        fail($sformatf("frame %0d reached the disabled port %0d", f, DISABLED_PORT));
+
+    // core reset in mid-traffic with the link test set: the snapshot is sent again and carries it
+    write_control({22'h0, 2'b11, LINK_ENABLES | 8'h40});
+    restart_carrier(REPLAY_FRAMES);
+    wait_until(frame_out(2) + 100);
+    core_reset_pulse(4.0);
+    @(posedge clk_apb);
+    expect_read(ADDR_CONTROL, control_shadow, 32'hFFFF_FFFF, "CONTROL in the first cycle after the core reset");
+    if (apb_waits != 0)
+      fail($sformatf("CONTROL read after the core reset took %0d wait cycles", apb_waits));
+    wait_until(frame_out(REPLAY_FRAMES - 1) + POINTS + 4);
+    judge_replay("core reset with the link test");
+
+    // A pulse shorter than a clk_core period gives two cycles of synchronized reset, fewer than the unreset valid
+    // stages ahead of the crossbar hold, so stale lane valids reach it after the release.
+    write_map(spread_map(0, 1));
+    restart_carrier(REPLAY_FRAMES);
+    wait_until(frame_out(2) + 100);
+    @(posedge clk_core);
+    #(0.2 * period_ns);
+    core_reset_pulse(0.4 * period_ns);
+    wait_until(frame_out(REPLAY_FRAMES - 1) + POINTS + 4);
+    judge_replay("short core reset with the link test");
+  endtask
+
+  // frames 3 and 4 are lost to a core reset 100 cycles into frame 2, and frame 5 is the first after it
+  function automatic void judge_replay(input string what);
+    int lane;
+    bit shown;
+
+    for (int f = 0; f < REPLAY_FRAMES; f++)
+      for (int p = 0; p < PORTS; p++) begin
+        shown = control_shadow[p] && (f < 2 || f >= 5);
+        lane = int'(map_shadow[4 * p +: 4]);
+        if (frame_seen[p][f] != shown)
+          fail($sformatf("%s: port %0d %s replayed frame %0d", what, p, shown ? "misses" : "shows", f));
+        else if (shown && !frame_pattern[p][f][lane])
+          fail($sformatf("%s: replayed frame %0d at port %0d is not the pattern of lane %0d", what, f, p, lane));
+      end
+  endfunction
 
   // figures of the sustained window
   task automatic report_figures();
@@ -1432,7 +1924,15 @@ module tbf_tb;
 
     case (test_name)
       "workload", "swap", "apb_reset", "slope_abort", "remap", "apb_errors", "resets": load_vectors("nominal");
+      "link_test": begin
+        load_vectors("nominal");
+        load_pattern();
+      end
       "phases": load_vectors("phases");
+      "error_counts": begin
+        load_vectors("framing");
+        load_steps("error_counts");
+      end
       "core_reset": load_vectors("core_reset");
       "framing": load_vectors("framing");
       "gap": load_vectors("gap");
@@ -1451,8 +1951,10 @@ module tbf_tb;
       "slope_abort": run_slope_abort();
       "resets": run_resets();
       "framing", "gap": run_framing();
+      "error_counts": run_error_counts();
       "remap": run_remap();
       "apb_errors": run_apb_errors();
+      "link_test": run_link_test();
       default: ;
     endcase
     finish_run();

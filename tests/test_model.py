@@ -351,6 +351,121 @@ def test_carrier_core_reset():
         model.run_carrier(cycles, zero_tables(), lanes=1, core_reset_cycle=reset - 160)
 
 
+# status counters
+
+SAMPLE = (1, 0, 5, -5)
+STROBE = (1, 1, 5, -5)
+IDLE = (0, 0, 0, 0)
+
+
+def counts(result):
+    return result.cadence_errors, result.missing_strobes, result.rate_errors
+
+
+def run_counts(cycles, **options):
+    return model.run_carrier(cycles, zero_tables(), lanes=1, spectra=False, **options)
+
+
+def test_rate_errors_stop_at_255():
+    # valid in every cycle after the strobe: every second transfer is a rate error
+    for pairs, expected in ((254, 254), (255, 255), (256, 255), (400, 255)):
+        result = run_counts([IDLE] * 4 + [STROBE, IDLE] + [SAMPLE] * (2 * pairs) + [IDLE] * 4)
+        assert result.rate_errors == expected
+        assert result.errors_register() >> 16 == expected
+
+
+def test_cadence_errors_stop_at_255():
+    for strobes, expected in ((255, 254), (256, 255), (300, 255)):
+        result = run_counts([IDLE] * 4 + [STROBE, IDLE] * strobes + [IDLE] * 4)
+        assert result.cadence_errors == expected
+        assert result.dropped_frames == strobes - (strobes + 127) // 128
+        assert result.errors_register() & 0xFF == expected
+
+
+def test_missing_strobes_stop_at_255():
+    # the strobe's region takes 128 samples, and every 128th sample after them opens a region alone
+    for regions, expected in ((254, 254), (255, 255), (258, 255)):
+        result = run_counts([IDLE] * 4 + [STROBE, IDLE] + [SAMPLE, IDLE] * (127 + 128 * (regions - 1) + 1))
+        assert result.missing_strobes == expected
+        assert (result.errors_register() >> 8) & 0xFF == expected
+
+
+def test_consecutive_events_at_254():
+    # each block opens a region with a strobe, breaks the rate in the next cycle and ends on the 129th sample
+    block = [STROBE, SAMPLE] + [SAMPLE, IDLE] * 128
+    cycles = [IDLE] * 4 + block * 254 + [STROBE, IDLE] + [SAMPLE, IDLE] * 127
+    at_254 = len(cycles)
+
+    # a missing strobe, a rate error and a cadence error in consecutive cycles, then alternating
+    cycles += [SAMPLE] + [STROBE] * 6 + [IDLE] * 4
+    result = run_counts(cycles, checkpoints=[at_254, at_254 + 1, at_254 + 2, at_254 + 3, at_254 + 5])
+    errors = [word for _, word in result.snapshots]
+    assert errors == [0xFEFEFE, 0xFEFFFE, 0xFFFFFE, 0xFFFFFF, 0xFFFFFF]
+    assert counts(result) == (255, 255, 255)
+
+
+def test_core_reset_clears_saturated_counters():
+    cycles = [IDLE] * 4 + [STROBE, IDLE] * 300 + [SAMPLE] * 600 + [IDLE] * 900
+    reset = len(cycles) - 40
+    saturated = run_counts(cycles)
+    assert counts(saturated) == (255, 2, 255)
+    cycles += [STROBE, IDLE] * 3 + [IDLE] * 4
+    result = run_counts(cycles, core_reset_cycle=reset, checkpoints=[reset, reset + 20])
+    assert result.snapshots[0] == (saturated.frames_register(), saturated.errors_register())
+    assert result.snapshots[1] == (0, 0)
+    assert counts(result) == (2, 0, 0)
+    assert (result.frames_started, result.dropped_frames) == (1, 2)
+
+
+def test_frame_counters_wrap():
+    strobes = 65536 + 600
+    result = run_counts([IDLE] * 4 + [STROBE, IDLE] * strobes + [IDLE] * 4)
+    started = (strobes + 127) // 128
+    assert result.frames_started == started
+    assert result.dropped_frames == strobes - started - 65536
+    assert result.frames_register() == ((strobes - started - 65536) << 16) | started
+    assert result.cadence_errors == 255
+
+
+# registers and link test
+
+def test_identity_and_control():
+    assert model.ID_VALUE == 0x54424603
+    assert model.control_value(0xFFFF_FFFF) == 0x3FF
+    assert model.control_value(0xFFFF_FC00) == 0
+    assert model.control_value(0x200) == model.CONTROL_LINK_TEST
+
+
+@pytest.mark.parametrize("port, lane", [(0, 0), (0, 9), (3, 7), (5, 1), (7, 9)])
+def test_link_test_frame(port, lane):
+    frame = model.link_test_frame(port, lane)
+    assert len(frame) == model.POINTS
+    for index, (i, q) in enumerate(frame):
+        assert i == index and i >> 8 == 0
+        assert q & 15 == lane
+        assert (q >> 4) & 7 == port
+        assert q >> 7 == 0
+
+
+def test_link_test_frame_range():
+    with pytest.raises(ValueError):
+        model.link_test_frame(8, 0)
+    with pytest.raises(ValueError):
+        model.link_test_frame(0, 10)
+
+
+def test_port_frame_follows_control_and_map():
+    frame = model.Frame(0, False, [], [], [[[(bank, lane)] * 256 for lane in range(10)] for bank in range(2)])
+    map_value = 0x1234_5679
+    assert model.map_lane(map_value, 0) == 9
+    assert model.map_lane(map_value, 7) == 1
+    assert model.port_frame(frame, 1, 0x1FE, map_value, 0) is None
+    assert model.port_frame(frame, 1, 0x1FF, map_value, 2) == [(1, 6)] * 256
+    assert model.port_frame(frame, 0, 0x3FF, map_value, 2) == model.link_test_frame(2, 6)
+    assert model.port_frame(frame, 0, 0x37F, map_value, 7) is None
+    assert model.port_frame(frame, 0, 0x380, map_value, 7)[200] == (200, 113)
+
+
 # committed vectors
 
 def test_cases_are_current(tmp_path, monkeypatch):
@@ -363,3 +478,26 @@ def test_cases_are_current(tmp_path, monkeypatch):
         for path in sorted((tmp_path / name).iterdir()):
             committed = ROOT / "tests" / "cases" / name / path.name
             assert committed.read_bytes() == path.read_bytes(), f"{name}/{path.name}"
+
+    name = generate.PATTERN_FOLDER
+    generate.write_pattern(tmp_path / name)
+    committed = ROOT / "tests" / "cases" / name / "pattern.hex"
+    assert committed.read_bytes() == (tmp_path / name / "pattern.hex").read_bytes()
+
+    name = generate.STEPS_FOLDER
+    generate.write_steps(tmp_path / name)
+    committed = ROOT / "tests" / "cases" / name / "steps.hex"
+    assert committed.read_bytes() == (tmp_path / name / "steps.hex").read_bytes()
+
+
+def test_error_counts_program_takes_any_check_idle():
+    # the testbench idles longer than the model at a check while its reads take
+    sys.path.insert(0, str(ROOT / "tests" / "cases"))
+    import generate
+
+    program = generate.error_counts_program()
+    readings, at_reset, _ = generate.run_program(program)
+    assert generate.run_program(program, generate.CHECK_IDLE + 1000)[:2] == (readings, at_reset)
+    errors = [word for _, word in readings]
+    assert errors.count(0xFFFFFF) == 4
+    assert 0xFEFEFE in errors

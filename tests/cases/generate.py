@@ -327,9 +327,222 @@ def write_case(name, directory):
     return result
 
 
+# link test pattern, port 0 to 7, lane 0 to 9, bin 0 to 255
+PATTERN_FOLDER = "link_test"
+
+
+def write_pattern(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    write_lines(directory / "pattern.hex",
+                [f"{((re & 0xfff) << 12) | (im & 0xfff):06x}"
+                 for port in range(model.PORTS) for lane in range(LANES)
+                 for re, im in model.link_test_frame(port, lane)])
+
+
+# error counts: a program of steps that the testbench expands, since it runs for about 270,000 cycles
+
+STEPS_FOLDER = "error_counts"
+
+RUN = 0
+CHECK = 1
+RESET = 2
+LOOP = 3
+END = 4
+
+# The testbench idles the carrier for at least this long at a check, and longer while its reads take. Any idle
+# of 256 cycles or more gives the same counts, because the next strobe then always starts a frame.
+CHECK_IDLE = 300
+
+SAMPLE = (300, -300)
+
+
+class Program:
+    def __init__(self):
+        self.steps = []
+        self.targets = []
+
+    def run(self, word, period, repeats):
+        self.steps.append((RUN, period, repeats, word))
+
+    def samples(self, count, period=2):
+        self.run(model.carrier_word(1, 0, *SAMPLE), period, count)
+
+    def strobes(self, count, period=2):
+        self.run(model.carrier_word(1, 1, *SAMPLE), period, count)
+
+    def idle(self, count):
+        self.run(0, 1, count)
+
+    def loop(self, steps, count):
+        self.steps.append((LOOP, steps, count, 0))
+
+    def core_reset(self):
+        self.steps.append((RESET, 0, 0, 0))
+
+    # A check may name counts that the program aims at (started, dropped, cadence, missing, rate), and the
+    # generator fails when the model gives others.
+    def check(self, after_reset=False, **target):
+        self.steps.append((CHECK, int(after_reset), len(self.targets), 0))
+        self.targets.append(target)
+
+    def expand(self, check_idle=CHECK_IDLE):
+        cycles = []
+        checks = []
+        reset_cycle = 0
+        index = 0
+        loop_left = None
+        while index < len(self.steps):
+            kind, period, repeats, word = self.steps[index]
+            if kind == RUN:
+                for _ in range(repeats):
+                    cycles.append(word)
+                    cycles.extend([(0, 0, 0, 0)] * (period - 1))
+            elif kind == CHECK:
+                checks.append(len(cycles))
+                cycles.extend([(0, 0, 0, 0)] * check_idle)
+            elif kind == RESET:
+                if reset_cycle:
+                    raise ValueError("the model takes one core reset")
+                reset_cycle = len(cycles)
+            elif kind == LOOP:
+                loop_left = repeats - 1 if loop_left is None else loop_left - 1
+                if loop_left > 0:
+                    index -= period
+                    continue
+                loop_left = None
+            index += 1
+        return cycles, checks, reset_cycle
+
+
+# strobes every second cycle after a long idle start one frame in 128 and drop the rest
+def strobes_for_dropped(dropped):
+    count = dropped
+    while count - (count + 127) // 128 < dropped:
+        count += 1
+    return count
+
+
+def error_counts_program():
+    program = Program()
+
+    # zero after the testbench's core reset, then the first strobe opens framing without an error
+    program.check(after_reset=True, started=0, dropped=0, cadence=0, missing=0, rate=0)
+    program.idle(LEAD_IN)
+    program.strobes(1)
+
+    # rate errors alone: valid in every cycle takes every second transfer
+    program.samples(2 * 254, period=1)
+    program.check(rate=254)
+    program.samples(2, period=1)
+    program.check(rate=255)
+    program.samples(2 * 40, period=1)
+    program.check(rate=255, missing=2)
+
+    # cadence errors alone: the 40 samples of the open region are short of 128
+    program.strobes(254)
+    program.check(cadence=254, started=3, dropped=252)
+    program.strobes(1)
+    program.check(cadence=255, started=4)
+
+    # dropped frames wrap past 2^16 while cadence errors hold at 255
+    program.strobes(strobes_for_dropped(65535 - 252))
+    program.check(cadence=255, dropped=65535)
+    program.strobes(4)
+    program.check(dropped=2)
+
+    # missing strobes alone: the last strobe's region holds one sample
+    program.samples(127 + 128 * 252)
+    program.check(missing=254)
+    program.samples(128)
+    program.check(missing=255)
+    program.samples(3 * 128)
+    program.check(cadence=255, missing=255, rate=255)
+
+    # core reset in a burst of rate errors with all three counters at 255, the burst ending as rst_core_n rises
+    program.samples(100, period=1)
+    program.core_reset()
+    program.samples(model.RESET_PULSE_CYCLES, period=1)
+    program.check(after_reset=True, started=0, dropped=0, cadence=0, missing=0, rate=0)
+
+    # each block: a strobe (a cadence error, except for the first after the reset), a rate error in the next cycle,
+    # and 128 samples, the last of which is the region's 129th
+    program.idle(LEAD_IN)
+    program.strobes(1, period=1)
+    program.samples(1, period=1)
+    program.samples(128)
+    program.loop(3, 254)
+    program.strobes(1)
+    program.samples(127)
+    program.check(cadence=254, missing=254, rate=254)
+
+    # from 254, a missing strobe, a rate error and a cadence error in consecutive cycles, then rate and cadence
+    # errors alternating in every cycle
+    program.samples(1)
+    program.strobes(2 * 16, period=1)
+    program.check(cadence=255, missing=255, rate=255)
+    program.strobes(1, period=1)
+    program.samples(1, period=1)
+    program.samples(128)
+    program.loop(3, 3)
+    program.check(cadence=255, missing=255, rate=255)
+    return program
+
+
+def run_program(program, check_idle=CHECK_IDLE):
+    cycles, checks, reset_cycle = program.expand(check_idle)
+    checkpoints = list(checks)
+    if reset_cycle:
+        checkpoints.append(reset_cycle)
+    result = model.run_carrier(cycles, None, core_reset_cycle=reset_cycle, checkpoints=checkpoints, spectra=False)
+    snapshots = dict(zip(sorted(checkpoints), result.snapshots))
+    return [snapshots[cycle] for cycle in checks], snapshots.get(reset_cycle), len(cycles)
+
+
+def counts_of(frames_word, errors_word):
+    return {"started": frames_word & 0xFFFF, "dropped": frames_word >> 16, "cadence": errors_word & 0xFF,
+            "missing": (errors_word >> 8) & 0xFF, "rate": errors_word >> 16}
+
+
+def write_steps(directory):
+    program = error_counts_program()
+    readings, at_reset, cycles = run_program(program)
+
+    for number, (target, reading) in enumerate(zip(program.targets, readings)):
+        counts = counts_of(*reading)
+        for name, value in target.items():
+            if counts[name] != value:
+                raise ValueError(f"check {number}: {name} is {counts[name]}, the program expects {value}")
+
+    # the read just after the reset may still show the copy taken before it, which is the last check's
+    reset_check = [step[2] for step in program.steps if step[0] == CHECK and step[1]][-1]
+    if at_reset != readings[reset_check - 1]:
+        raise ValueError("the counts change between the last check and the core reset")
+
+    lines = []
+    for kind, period, repeats, word in program.steps:
+        if kind == CHECK:
+            frames_word, errors_word = readings[repeats]
+            lines.append((kind << 60) | (period << 56) | (errors_word << 32) | frames_word)
+        else:
+            lines.append((kind << 60) | (period << 56) | (repeats << 32) | word)
+    lines.append(END << 60)
+
+    directory.mkdir(parents=True, exist_ok=True)
+    write_lines(directory / "steps.hex", [f"{line:016x}" for line in lines])
+    return readings, cycles
+
+
 def main():
-    names = sys.argv[1:] or list(CASES)
+    names = sys.argv[1:] or list(CASES) + [PATTERN_FOLDER, STEPS_FOLDER]
     for name in names:
+        if name == PATTERN_FOLDER:
+            write_pattern(HERE / name)
+            print(f"{name}: pattern of {model.PORTS} ports and {LANES} lanes")
+            continue
+        if name == STEPS_FOLDER:
+            readings, cycles = write_steps(HERE / name)
+            print(f"{name}: {cycles} cycles, {len(readings)} checks")
+            continue
         result = write_case(name, HERE / name)
         unspecified = sum(frame.unspecified for frame in result.frames)
         print(f"{name}: {len(result.frames)} frames ({unspecified} unspecified), "
