@@ -1,31 +1,22 @@
-# Release 1.1: the link test pattern, as a functional ECO on the routed database of release 1.0. The new RTL and
-# testbench are release 1.0's sources with eco/link_test.patch applied, in a copy under the release's build folder.
+# Release 1.1: the link test pattern, as a functional ECO on the routed database of release 1.0. Its sources are the
+# head's with eco/error_counters.patch taken back, in a copy under the release's build folder.
 RELEASE_DIR = build/tbf/eco
 RELEASE_LAYOUT_DIR = $(RELEASE_DIR)/layout
 RELEASE_FINAL_DIR = $(RELEASE_DIR)/final
-ECO_SOURCE = $(RELEASE_DIR)/src
-ECO_PATCH = eco/link_test.patch
 ECO_DESIGN = eco/design.json
 ECO_SYNTH_DIR = $(RELEASE_DIR)/synth
 ECO_ENV = ECO_DIR=$(RELEASE_LAYOUT_DIR)
 
 eco_design = python3 -c 'import json, sys; d = json.load(open("$(ECO_DESIGN)")); print(*eval(sys.argv[1]), sep="\n")'
 ECO_RTL_FILES := $(shell $(eco_design) 'd["files"]')
-ECO_COPIED = rtl tb model tests
 
 .PHONY: eco-source eco-synth eco release
 
-$(ECO_SOURCE)/applied: $(ECO_PATCH) $(shell git ls-files $(ECO_COPIED) 2> /dev/null)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
-	cd $(ECO_SOURCE) && python3 tests/cases/generate.py link_test > /dev/null
-	touch $@
+$(ECO_RTL_FILES): $(ECO_SOURCE)/applied ;
 
 eco-source: $(ECO_SOURCE)/applied
 
-$(ECO_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc $(ECO_DESIGN) $(ECO_SOURCE)/applied
+$(ECO_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc $(ECO_DESIGN) $(ECO_RTL_FILES)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 eco-synth: $(ECO_SYNTH_DIR)/tbf.v

@@ -1,6 +1,7 @@
 EQUIV_DIR = build/tbf/equiv
 PLACED_EQUIV_NETLIST = $(LAYOUT_DIR)/06_detail_place.equiv.v
 EQUIV_NETLIST = $(PLACED_EQUIV_NETLIST)
+EQUIV_RTL_FILES = $(BASE_RTL_FILES)
 EQUIV_MACROS := $(shell $(design) 'd["macros"]')
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -14,10 +15,10 @@ $(PLACED_EQUIV_NETLIST): flow/netlist.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/06_det
 	$(PNR) flow/netlist.tcl > $(LAYOUT_DIR)/netlist.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/netlist.log; exit 1; }
 
 # The reference leaves out the scan outputs, which the RTL ties low and only the stitched netlist drives.
-$(EQUIV_DIR)/inputs/ref.v: design.json $(RTL_FILES) tools/equiv.mk
+$(EQUIV_DIR)/inputs/ref.v: design.json $(EQUIV_RTL_FILES) tools/equiv.mk
 	mkdir -p $(@D)
 	gatesyn ref --top tbf $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --findings $(@D)/ref.findings \
-		-o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
+		-o $@ $(EQUIV_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
 
 $(EQUIV_DIR)/inputs/netlist.v: $(EQUIV_NETLIST)
 	mkdir -p $(@D)
@@ -63,4 +64,4 @@ build/tbf/%/layout/11_final.equiv.v: flow/netlist.tcl $(LAYOUT_SCRIPTS) build/tb
 
 eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_DIR)/tbf.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(RELEASE_DIR)/equiv EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) \
-		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+		EQUIV_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)

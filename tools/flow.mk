@@ -8,5 +8,6 @@ define synthesize
 	grep -h "FLOW-040" $(1)/synthesis.log
 endef
 
-$(SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(RTL_FILES)
-	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+# release 1.0, from its sources taken back from the head's
+$(SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(BASE_RTL_FILES)
+	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))

@@ -1,31 +1,15 @@
-# Release 1.2: saturating error counters and ID 0x54424603, as a metal-only ECO on the spares of release 1.1. The RTL
-# and testbench are release 1.1's sources with eco/error_counters.patch applied, in a copy under the release's build
-# folder.
+# Release 1.2: saturating error counters and ID 0x54424603, as a metal-only ECO on the spares of release 1.1. Its
+# sources are the head's.
 METAL_DIR = build/tbf/metal
 METAL_LAYOUT_DIR = $(METAL_DIR)/layout
 METAL_FINAL_DIR = $(METAL_DIR)/final
-METAL_SOURCE = $(METAL_DIR)/src
-METAL_PATCH = eco/error_counters.patch
-METAL_DESIGN = eco/design_1_2.json
 METAL_SYNTH_DIR = $(METAL_DIR)/synth
 METAL_ENV = METAL_DIR=$(METAL_LAYOUT_DIR)
 
-metal_design = python3 -c 'import json, sys; d = json.load(open("$(METAL_DESIGN)")); print(*eval(sys.argv[1]), sep="\n")'
-METAL_RTL_FILES := $(shell $(metal_design) 'd["files"]')
+.PHONY: metal-synth metal release-1.2 metal-equiv
 
-.PHONY: metal-source metal-synth metal release-1.2 metal-equiv
-
-$(METAL_SOURCE)/applied: $(METAL_PATCH) $(ECO_SOURCE)/applied
-	rm -rf $(METAL_SOURCE)
-	mkdir -p $(METAL_SOURCE)
-	cp -r $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)) $(METAL_SOURCE)/
-	patch -p1 -s --no-backup-if-mismatch -d $(METAL_SOURCE) < $(METAL_PATCH)
-	touch $@
-
-metal-source: $(METAL_SOURCE)/applied
-
-$(METAL_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc $(METAL_DESIGN) $(METAL_SOURCE)/applied
-	$(call synthesize,$(METAL_SYNTH_DIR),$(METAL_RTL_FILES))
+$(METAL_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(RTL_FILES)
+	$(call synthesize,$(METAL_SYNTH_DIR),$(RTL_FILES))
 
 metal-synth: $(METAL_SYNTH_DIR)/tbf.v
 
@@ -70,4 +54,4 @@ METAL_EQUIV_NETLIST = $(METAL_LAYOUT_DIR)/11_final.equiv.v
 
 metal-equiv: $(METAL_EQUIV_NETLIST) $(METAL_SYNTH_DIR)/tbf.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(METAL_DIR)/equiv EQUIV_NETLIST=$(METAL_EQUIV_NETLIST) \
-		RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_SYNTH_DIR)
+		EQUIV_RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(METAL_SYNTH_DIR)
