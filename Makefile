@@ -9,7 +9,8 @@ MACRO_MODELS := $(wildcard models/*.v)
 
 # release sources
 # The head holds release 1.2. Release 1.1's sources are these with eco/error_counters.patch taken back, and release
-# 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/.
+# 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/. The patches'
+# hunks on documents are skipped, because the head's documents have moved on since.
 RELEASE_COPIED = rtl tb model tests
 BASE_SOURCE = build/tbf/src
 ECO_SOURCE = build/tbf/eco/src
@@ -21,7 +22,7 @@ define take_back
 	rm -rf $(2)
 	mkdir -p $(2)
 	cp -r $(addprefix $(1)/,$(RELEASE_COPIED)) $(2)/
-	patch -R -p1 -s --no-backup-if-mismatch -d $(2) < $(3)
+	awk '/^diff /{keep = ($$NF !~ /\.rst$$/)} keep' $(3) | patch -R -p1 -s --no-backup-if-mismatch -d $(2)
 	touch $(2)/applied
 endef
 
