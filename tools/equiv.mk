@@ -2,6 +2,7 @@ EQUIV_DIR = build/tbf/equiv
 PLACED_EQUIV_NETLIST = $(LAYOUT_DIR)/06_detail_place.equiv.v
 EQUIV_NETLIST = $(PLACED_EQUIV_NETLIST)
 EQUIV_RTL_FILES = $(BASE_RTL_FILES)
+EQUIV_SYNTH_DIR = $(SYNTH_DIR)
 EQUIV_MACROS := $(shell $(design) 'd["macros"]')
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -26,7 +27,7 @@ $(EQUIV_DIR)/inputs/netlist.v: $(EQUIV_NETLIST)
 
 # Both clocks are listed and control_rule is off, so glitches on clocks and resets and the crossings between the two
 # clocks are not judged here. scan_en is held low, the functional mode.
-$(EQUIV_DIR)/job.yaml: tools/equiv.mk $(SYNTH_DIR)/tbf.v
+$(EQUIV_DIR)/job.yaml: tools/equiv.mk $(EQUIV_SYNTH_DIR)/tbf.v
 	mkdir -p $(@D)
 	printf '%s\n' \
 		"input_paths:" \
@@ -41,7 +42,7 @@ $(EQUIV_DIR)/job.yaml: tools/equiv.mk $(SYNTH_DIR)/tbf.v
 		"clock: [clk_core, clk_apb]" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
-		"hints: ['$(realpath $(SYNTH_DIR)/stages)']" \
+		"hints: ['$(realpath $(EQUIV_SYNTH_DIR)/stages)']" \
 		"threads: 4" \
 		"budget_wall_s: 1200" \
 		"report_json: report.json" \
@@ -64,4 +65,4 @@ build/tbf/%/layout/11_final.equiv.v: flow/netlist.tcl $(LAYOUT_SCRIPTS) build/tb
 
 eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_DIR)/tbf.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(RELEASE_DIR)/equiv EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) \
-		EQUIV_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+		EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR)
