@@ -5,6 +5,7 @@ design = python3 -c 'import json, sys; d = json.load(open("design.json")); print
 RTL_FILES := $(shell $(design) 'd["files"]')
 BENCH_FILES := $(shell $(design) 'd["bench"]["files"]')
 BENCH_TOP := $(shell $(design) '[d["bench"]["top"]]')
+CORE_PERIOD_NS := $(shell $(design) '[d["clocks"][0]["period_ns"]]')
 MACRO_MODELS := $(wildcard models/*.v)
 
 # release sources
@@ -66,11 +67,12 @@ build/bench/V$(BENCH_TOP): build/verilator/kit.vlt $(RTL_FILES) $(BENCH_FILES) $
 	verilator --binary --timing -j 4 -Wno-fatal $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir build/bench \
 		$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS) $(BENCH_FILES)
 
-# every run from design.json, each must end with BENCH PASS ahead of the simulator's own closing lines
+# every run from design.json at its core period, each must end with BENCH PASS ahead of the simulator's own closing
+# lines
 bench: build/bench/V$(BENCH_TOP)
 	$(design) 'd["bench"]["plusargs"]' | while read -r args; do \
 		log=build/bench/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
-		if build/bench/V$(BENCH_TOP) $$args +period_ns=1 > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
+		if build/bench/V$(BENCH_TOP) $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
 		then echo "pass $$args"; else echo "FAIL $$args ($$log)"; exit 1; fi; \
 	done
 

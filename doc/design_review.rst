@@ -47,7 +47,7 @@ its case whole before its own program, so every check that names ``test=framing`
      - high
      - The APB registers are the only copy, their snapshot is sent continuously, the ports stay disabled after a core
        reset until a snapshot and a frame boundary, and a sticky flag records each core reset.
-     - ``test=core_reset`` (4 ns core reset in mid-traffic, registers, sticky flag and frames afterwards) and
+     - ``test=core_reset`` (4-cycle core reset in mid-traffic, registers, sticky flag and frames afterwards) and
        ``test=apb_reset`` (APB reset in mid-traffic, defaults, ports disabled and enabled again)
    * - R4
      - A write in the two cycles after ``rst_apb_n`` rose completed with ``apb_pready`` high and was lost, and the
@@ -65,7 +65,7 @@ its case whole before its own program, so every check that names ``test=framing`
      - After its reset the core acts on a request only after seeing it low, the APB side waits for the acknowledge to
        fall, the core holds its in-reset flag 16 cycles past its release, and a write ended by a core reset may have
        been applied.
-     - ``test=slope_abort``: a 4 ns core reset during a slope write, then a read-back that accepts either value and a
+     - ``test=slope_abort``: a 4-cycle core reset during a slope write, then a read-back that accepts either value and a
        further write that must complete
    * - R6
      - Re-anchoring the slot schedule at a late strobe put a write on a read slot and lost a pair, and an early strobe

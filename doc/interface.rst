@@ -478,7 +478,7 @@ at the fourth rising edge after the pin rises. A pulse of any width that clears 
 flops is a complete reset of its domain, because it gives at least two cycles of synchronized reset, and because the
 core holds its in-reset flag 16 core cycles past its release, so that the APB side sees every core reset. Neither
 pin therefore has a minimum width in clock cycles. The only limit is the minimum clear pulse width of the
-synchronizer's flops. The testbench pulses ``rst_core_n`` for 4 ns in mid-traffic and during a SLOPE write.
+synchronizer's flops. The testbench pulses ``rst_core_n`` for 4 core cycles in mid-traffic and during a SLOPE write.
 
 A frame's bank is committed 10 cycles before its bin 0 enters the crossbar. After a core reset the ports are
 therefore enabled only at the first frame boundary at least 15 cycles after the first snapshot is valid in the core,

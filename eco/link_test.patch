@@ -485,7 +485,7 @@ index 154faf9..3dfd655 100644
 +  localparam int LINK_STEPS = 6;
 +  localparam int REPLAY_FRAMES = 8;
 +
-+  int link_lead [LINK_STEPS] = '{60, 48, 40, 32, 24, 16};
++  int link_lead [LINK_STEPS] = '{72, 56, 40, 28, 16, 4};
 +  int link_frame [LINK_STEPS];
 +  int link_write [LINK_STEPS];
 +  int link_taken [LINK_STEPS];

@@ -30,7 +30,7 @@ module tbf_tb;
   localparam int MAX_LATENCY = 560;
 
   // cycles from a configuration write to the last frame that must still show the old setting, and a bound
-  // on the snapshot handshake (two four-phase rounds take well under 100 core cycles)
+  // on the snapshot handshake (two four-phase rounds take under 16 cycles of each clock, 116 core cycles at 0.8 ns)
   localparam int BANK_MARGIN = 12;
   localparam int MAP_MARGIN = 2;
   localparam int CROSSING_CYCLES = 256;
@@ -104,6 +104,8 @@ module tbf_tb;
   real apb_phase_ns;
 
   // clocks, started once the plusargs are read
+  localparam real APB_PERIOD_NS = 5.0;
+
   initial begin
     #0.001;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
@@ -112,13 +114,22 @@ module tbf_tb;
   initial begin
     #0.001;
     #(apb_phase_ns);
-    forever #2.5 clk_apb = ~clk_apb;
+    forever #(APB_PERIOD_NS / 2.0) clk_apb = ~clk_apb;
   end
 
   longint cycle = 0;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
+
+  // latest rising clk_core edge and the period between the last two
+  realtime core_rise_time = 0.0;
+  realtime core_period_time = 0.0;
+
+  always @(posedge clk_core) begin
+    core_period_time = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
 
   // failures
   int errors = 0;
@@ -308,7 +319,7 @@ module tbf_tb;
       return;
     end
     apb_done_cycle = cycle;
-    if (!address[11] && apb_waits != 0 && $realtime - apb_rise_time > 50.0)
+    if (!address[11] && apb_waits != 0 && $realtime - apb_rise_time > 10 * APB_PERIOD_NS)
       fail($sformatf("local register 0x%03h took %0d wait cycles", address, apb_waits));
     apb_rdata = apb_prdata;
     apb_error = apb_pslverr;
@@ -532,6 +543,9 @@ module tbf_tb;
     end
   end
 
+  // the model's core reset holds the pin low for 4 cycles
+  localparam int RESET_PULSE_CYCLES = 4;
+
   task automatic start_carrier();
     @(negedge clk_core);
     carrier_start = cycle + 1;
@@ -544,7 +558,7 @@ module tbf_tb;
       fork
         begin
           wait_until(carrier_start + core_reset_at);
-          core_reset_pulse(4.0);
+          core_reset_pulse(RESET_PULSE_CYCLES * period_ns);
         end
       join_none
   endtask
@@ -1142,7 +1156,7 @@ module tbf_tb;
         wait (apb_in_access);
         @(posedge clk_apb);
         #1.3;
-        core_reset_pulse(4.0);
+        core_reset_pulse(RESET_PULSE_CYCLES * period_ns);
       end
     join
     poll(ADDR_STATUS, 32'h00, 32'h04, 20, "core out of reset after the pulse");
@@ -1152,9 +1166,11 @@ module tbf_tb;
     slope_write(1, 3, 2, third_value, 1'b0, "slope write after the cut write");
     slope_check(1, 3, 2, third_value, "slope write after the cut write");
 
-    // a local register in the first cycle after a core reset answers at once
+    // A local register in the first cycle after a core reset answers at once. The in-reset flag rises within three
+    // core periods of the fall and crosses at the second rising clk_apb edge after that, so STATUS bit 2 reads 1 in
+    // that cycle only after a pulse longer than three core periods and one clk_apb period.
     fork
-      core_reset_pulse(4.0);
+      core_reset_pulse(RESET_PULSE_CYCLES * period_ns + APB_PERIOD_NS);
     join
     @(posedge clk_apb);
     apb_read(ADDR_STATUS);
@@ -1233,7 +1249,10 @@ module tbf_tb;
   endtask
 
   // an apb reset that spans a core reset sends no snapshot, so the first frame boundary after the core
-  // reset must pass with every port disabled
+  // reset must pass with every port disabled. Here that boundary comes about 670 core cycles after the apb reset
+  // falls, so the apb reset is held for a count of core periods.
+  localparam real OVERLAP_CYCLES = 900.3;
+
   task automatic run_resets();
     int first;
 
@@ -1252,10 +1271,11 @@ module tbf_tb;
     wait_until(frame_out(first) + 100);
     void'(open_window(EXCUSED, frame_out(first), frame_out(first)));
     fork
-      apb_reset_pulse(900.3);
+      apb_reset_pulse(OVERLAP_CYCLES * period_ns);
       begin
         #20.7;
-        core_reset_pulse(6.0);
+        @(negedge clk_core);
+        core_reset_pulse(6 * period_ns);
       end
     join
 
@@ -1301,17 +1321,63 @@ module tbf_tb;
   localparam int SWEEP_STEPS = 22;
   localparam int CROSSBAR_CYCLES = 2;
 
+  // The write's snapshot leaves the APB side 5.5 clk_apb periods after rst_apb_n rises (the release at the fourth
+  // rising edge, the write in the next cycle, the snapshot at the rising edge after it), SWEEP_LEAD_NS after
+  // rst_core_n rises, and frame 0's boundary is counted in core cycles from that rise. The counts above put the
+  // snapshot from 4 cycles after to 17 before the boundary at 1 ns. At a shorter period the core reset is delayed
+  // so that the lead spans as many core cycles as it does there.
+  localparam real SWEEP_LAYOUT_PERIOD_NS = 1.0;
+  localparam real SWEEP_LEAD_NS = SWEEP_HOLD_NS + 5.5 * APB_PERIOD_NS - (20.7 + 4.0);
+
+  // Every step starts at a falling clk_apb edge with the same phase against clk_core as the first step, so that
+  // the crossings take the same count of core cycles in every step and only the carrier restart moves. Both
+  // periods are whole picoseconds, so the phase recurs within 500 clk_apb periods.
+  localparam int PHASE_SEARCH_CYCLES = 1000;
+  localparam real PHASE_TOLERANCE_NS = 0.0005;
+
   int sweep_write [SWEEP_STEPS];
   int sweep_opened [SWEEP_STEPS];
+  real sweep_delay_ns;
+  realtime sweep_phase;
+
+  function automatic realtime core_phase();
+    realtime phase;
+
+    phase = $realtime - core_rise_time;
+    if (phase > core_period_time - PHASE_TOLERANCE_NS)
+      phase -= core_period_time;
+    return phase;
+  endfunction
+
+  task automatic sweep_start(input int step);
+    int searched;
+
+    @(negedge clk_apb);
+    if (step == 0) begin
+      sweep_phase = core_phase();
+      return;
+    end
+    searched = 0;
+    while (core_phase() > sweep_phase + PHASE_TOLERANCE_NS || core_phase() < sweep_phase - PHASE_TOLERANCE_NS) begin
+      searched++;
+      if (searched > PHASE_SEARCH_CYCLES) begin
+        fail($sformatf("sweep step %0d: no clk_apb edge in %0d cycles has the phase of the first step", step,
+                       PHASE_SEARCH_CYCLES));
+        return;
+      end
+      @(negedge clk_apb);
+    end
+  endtask
 
   task automatic snapshot_step(input int step);
     logic [3:0] lane;
     int write;
 
-    @(negedge clk_apb);
+    sweep_start(step);
     fork
       apb_reset_pulse(SWEEP_HOLD_NS);
       begin
+        #(sweep_delay_ns);
         #20.7;
         core_reset_pulse(4.0);
         wait_core(SWEEP_RESTART + step);
@@ -1347,6 +1413,11 @@ module tbf_tb;
     int boundary_write;
 
     errors_before = errors;
+    sweep_delay_ns = SWEEP_LEAD_NS * (1.0 - period_ns / SWEEP_LAYOUT_PERIOD_NS);
+    if (sweep_delay_ns < 0.0) begin
+      fail($sformatf("the snapshot sweep needs a core period of at most %0.1f ns", SWEEP_LAYOUT_PERIOD_NS));
+      return;
+    end
     for (int step = 0; step < SWEEP_STEPS; step++)
       snapshot_step(step);
 
@@ -1671,7 +1742,7 @@ module tbf_tb;
   localparam int LINK_STEPS = 6;
   localparam int REPLAY_FRAMES = 8;
 
-  int link_lead [LINK_STEPS] = '{60, 48, 40, 32, 24, 16};
+  int link_lead [LINK_STEPS] = '{72, 56, 40, 28, 16, 4};
   int link_frame [LINK_STEPS];
   int link_write [LINK_STEPS];
   int link_taken [LINK_STEPS];
@@ -1920,7 +1991,7 @@ module tbf_tb;
       vector_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    apb_phase_ns = 0.137 + 0.311 * (test_name.len() % 11);
+    apb_phase_ns = period_ns * (0.137 + 0.311 * (test_name.len() % 11));
 
     case (test_name)
       "workload", "swap", "apb_reset", "slope_abort", "remap", "apb_errors", "resets": load_vectors("nominal");
