@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import argparse
 import subprocess
 import sys
+from pathlib import Path
 
 CORE_GROUPS = ["elem_valid", "elem_frame", "elem_data"]
 APB_GROUPS = ["apb_pready", "apb_pslverr", "apb_prdata"]
@@ -14,22 +16,35 @@ PHASES = {
     "after_core_reset": ("after a core reset", CORE_GROUPS + APB_GROUPS),
     "apb_reset": ("in an APB reset", CORE_GROUPS + APB_GROUPS),
     "after_apb_reset": ("after an APB reset", CORE_GROUPS + APB_GROUPS),
+    "both_resets_running": ("with both resets while running", CORE_GROUPS + APB_GROUPS),
+    "after_both_resets_running": ("after both resets while running", CORE_GROUPS + APB_GROUPS),
 }
+# phases in which the enabled ports must show frames, so that their judgement is not an idle one
+FRAME_PHASES = ["after_both_resets", "running", "after_core_reset", "after_apb_reset", "after_both_resets_running"]
 STARTS = ["core", "apb"]
 TIME_LIMIT_S = 1200
 
 
 def main():
-    command = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else []
+    split = sys.argv.index("--") if "--" in sys.argv else len(sys.argv)
+    parser = argparse.ArgumentParser(description="The command after -- runs the reset bench on the netlist and is "
+                                     "given +first=core or +first=apb and +carrier=FILE.")
+    parser.add_argument("--carrier", required=True, help="carrier vectors, one word a core cycle")
+    arguments = parser.parse_args(sys.argv[1:split])
+    command = sys.argv[split + 1:]
     if not command:
-        sys.exit("usage: reset_x.py -- SIMULATION COMMAND")
+        sys.exit("usage: reset_x.py --carrier FILE -- SIMULATION COMMAND")
+    if not Path(arguments.carrier).is_file():
+        sys.exit(f"reset check: no carrier vectors in {arguments.carrier}")
 
     # one run for each reset that starts alone from X, the counts of the later phases added up
     counts = {}
+    frames = {}
     misses = 0
     for start in STARTS:
         try:
-            run = subprocess.run(command + [f"+first={start}"], capture_output=True, text=True, timeout=TIME_LIMIT_S)
+            run = subprocess.run(command + [f"+first={start}", f"+carrier={arguments.carrier}"], capture_output=True,
+                                 text=True, timeout=TIME_LIMIT_S)
             output = run.stdout + run.stderr
             status = run.returncode
         except (OSError, subprocess.TimeoutExpired) as error:
@@ -41,6 +56,11 @@ def main():
             fields = line.split()
             if fields[:2] == ["CONTROL", "DONE"]:
                 done = True
+            elif fields[:2] == ["CONTROL", "MISS"]:
+                print(f"reset simulation from the {start} reset: {' '.join(fields[2:])}: miss")
+                misses += 1
+            elif len(fields) == 4 and fields[0] == "CONTROL" and fields[2] == "frames" and fields[3].isdigit():
+                frames[fields[1]] = frames.get(fields[1], 0) + int(fields[3])
             elif len(fields) == 6 and fields[0] == "CONTROL" and all(field.isdigit() for field in fields[3:]):
                 previous = counts.get((fields[1], fields[2]), (0, 0, 0))
                 counts[fields[1], fields[2]] = tuple(old + int(new) for old, new in zip(previous, fields[3:]))
@@ -60,6 +80,12 @@ def main():
             verdict = "pass" if unknown == 0 and wrong == 0 and samples > 0 else "miss"
             misses += verdict == "miss"
             print(f"{group} {text}: unknown in {unknown}, wrong in {wrong} of {samples} cycles: {verdict}")
+
+    for phase in FRAME_PHASES:
+        shown = frames.get(phase, 0)
+        verdict = "pass" if shown > 0 else "miss"
+        misses += verdict == "miss"
+        print(f"frames at the enabled ports {PHASES[phase][0]}: {shown}: {verdict}")
     return 1 if misses else 0
 
 

@@ -2,13 +2,36 @@
 
 module reset_x_tb;
 
+  localparam int PORTS = 8;
+  localparam int BINS = 256;
+  localparam int LATENCY = 528;
+  localparam int CARRIER_DEPTH = 1 << 16;
+
+  // Port 4 stays disabled, so that a disabled port is judged in traffic too.
+  localparam logic [7:0]  ENABLES = 8'hEF;
+  localparam logic [31:0] LANE_MAP = 32'h7654_3210;
+  localparam logic [11:0] ADDR_CONTROL = 12'h008;
+  localparam logic [11:0] ADDR_MAP = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+
+  // The snapshot handshake takes well under 100 core cycles, so a configuration is in force at every frame
+  // boundary that comes this many core cycles after its write, or the first transfer after an APB reset, completed.
+  localparam int CROSSING = 256;
+
   logic        clk_core = 1'b0;
   logic        clk_apb = 1'b0;
   logic        rst_core_n;
   logic        rst_apb_n;
+  logic        carrier_valid = 1'b0;
+  logic        carrier_frame = 1'b0;
+  logic [11:0] carrier_i = 12'd0;
+  logic [11:0] carrier_q = 12'd0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
   logic [11:0] apb_paddr = 12'd0;
+  logic [3:0]  apb_pstrb = 4'd0;
+  logic [31:0] apb_pwdata = 32'd0;
   logic [15:0] scan_out;
   logic [7:0]  elem_valid;
   logic [7:0]  elem_frame;
@@ -26,21 +49,21 @@ module reset_x_tb;
     .rst_core_n    (rst_core_n),
     .clk_apb       (clk_apb),
     .rst_apb_n     (rst_apb_n),
-    .carrier_valid (1'b0),
-    .carrier_frame (1'b0),
-    .carrier_i     (12'd0),
-    .carrier_q     (12'd0),
+    .carrier_valid (carrier_valid),
+    .carrier_frame (carrier_frame),
+    .carrier_i     (carrier_i),
+    .carrier_q     (carrier_q),
     .elem_valid    (elem_valid),
     .elem_frame    (elem_frame),
     .elem_i        (elem_i),
     .elem_q        (elem_q),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
-    .apb_pwrite    (1'b0),
+    .apb_pwrite    (apb_pwrite),
     .apb_paddr     (apb_paddr),
     .apb_pprot     (3'd0),
-    .apb_pstrb     (4'd0),
-    .apb_pwdata    (32'd0),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pwdata    (apb_pwdata),
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
@@ -50,31 +73,140 @@ module reset_x_tb;
     .scan_out      (scan_out)
   );
 
-  localparam int PHASES = 9;
+  localparam int PHASES = 11;
   localparam int GROUPS = 6;
   string phase_names [PHASES] = '{"core_alone_from_x", "apb_alone_from_x", "both_resets", "after_both_resets",
-                                  "running", "core_reset", "after_core_reset", "apb_reset", "after_apb_reset"};
+                                  "running", "core_reset", "after_core_reset", "apb_reset", "after_apb_reset",
+                                  "both_resets_running", "after_both_resets_running"};
   string group_names [GROUPS] = '{"elem_valid", "elem_frame", "elem_data", "apb_pready", "apb_pslverr",
                                   "apb_prdata"};
   int phase;
   int samples [PHASES][GROUPS];
   int unknown [PHASES][GROUPS];
   int wrong [PHASES][GROUPS];
+  int frames_shown [PHASES];
+  string misses [$];
 
-  // A domain's synchronized reset acts at the third rising edge of its clock after the pin falls.
+  // carrier
+  // The nominal vectors from their first strobe on, a whole number of frames, are played over and over from time 0,
+  // so the strobes keep their cadence of 256 cycles through every reset.
+  logic [25:0] carrier_words [CARRIER_DEPTH];
+  int carrier_first;
+  int carrier_period;
+  int carrier_index;
+
+  function automatic bit load_carrier();
+    string path;
+    int frames;
+    if (!$value$plusargs("carrier=%s", path)) begin
+      return 1'b0;
+    end
+    for (int line = 0; line < CARRIER_DEPTH; line++) begin
+      carrier_words[line] = 'x;
+    end
+    $readmemh(path, carrier_words);
+    carrier_first = -1;
+    for (int line = 0; line < CARRIER_DEPTH && carrier_first < 0; line++) begin
+      if (carrier_words[line][25:24] === 2'b11) begin
+        carrier_first = line;
+      end
+    end
+    frames = 0;
+    while (carrier_first >= 0 && carrier_first + (frames + 1) * BINS <= CARRIER_DEPTH
+           && !$isunknown(carrier_words[carrier_first + (frames + 1) * BINS - 1])
+           && carrier_words[carrier_first + frames * BINS][25:24] === 2'b11) begin
+      frames++;
+    end
+    carrier_period = frames * BINS;
+    for (int line = carrier_first + 1; line < carrier_first + carrier_period; line++) begin
+      if (carrier_words[line][24] && line % BINS != carrier_first % BINS) begin
+        return 1'b0;
+      end
+    end
+    return frames > 0;
+  endfunction
+
+  always @(negedge clk_core) begin
+    #0.2;
+    {carrier_valid, carrier_frame, carrier_i, carrier_q} = carrier_words[carrier_first + carrier_index];
+    carrier_index = (carrier_index + 1) % carrier_period;
+  end
+
+  // A domain's synchronized reset acts at the third rising edge of its clock after the pin falls. After the pin
+  // rises the core takes carrier transfers from the fifth rising edge on.
+  longint core_cycle;
   int  core_edges;
+  int  core_free_edges;
   int  apb_edges;
   bit  core_cleared;
   bit  apb_cleared;
 
-  always @(posedge clk_core) begin
-    core_edges = rst_core_n === 1'b0 ? core_edges + 1 : 0;
-    core_cleared |= core_edges >= 3;
-  end
-
   always @(posedge clk_apb) begin
     apb_edges = rst_apb_n === 1'b0 ? apb_edges + 1 : 0;
     apb_cleared |= apb_edges >= 3;
+  end
+
+  // configuration history
+  // Each change of the enables in CONTROL may reach the ports from the cycle in which it is made, and must have
+  // reached them CROSSING cycles after it completed.
+  typedef struct {
+    longint first;
+    longint last;
+    logic [7:0] enables;
+  } change_t;
+  change_t changes [$];
+  logic [31:0] control_value;
+
+  function automatic void begin_change(logic [7:0] enables);
+    changes.push_back('{first: core_cycle, last: 64'h7FFF_FFFF_FFFF_FFFF, enables: enables});
+  endfunction
+
+  function automatic void end_change();
+    changes[changes.size() - 1].last = core_cycle + CROSSING;
+  endfunction
+
+  // the ports that may show a frame whose bin 0 is due in cycle mark, the observed set if it is one of them
+  function automatic logic [7:0] ports_at(longint mark, logic [7:0] observed);
+    logic [7:0] settled;
+    logic [7:0] allowed [$];
+    settled = 8'h00;
+    foreach (changes[index]) begin
+      if (changes[index].last <= mark) begin
+        settled = changes[index].enables;
+      end else if (changes[index].first <= mark) begin
+        allowed.push_back(changes[index].enables);
+      end
+    end
+    allowed.push_back(settled);
+    foreach (allowed[index]) begin
+      if (observed === allowed[index]) begin
+        return observed;
+      end
+    end
+    return settled;
+  endfunction
+
+  // frames
+  // Every strobe that the core takes starts a frame, because the vectors keep the cadence, and its bin 0 reaches
+  // the ports LATENCY cycles after the cycle that presents the strobe, unless a core reset acts first. A strobe
+  // taken at rising edge n was presented in the cycle before it, so bin 0 is due after edge n - 1 + LATENCY. The
+  // first frame after a core reset comes long after the snapshot of CONTROL has returned to the core, so the reset
+  // needs no entry in the history.
+  longint frame_marks [$];
+  longint frame_start = -1;
+  logic [7:0] frame_ports;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_edges = rst_core_n === 1'b0 ? core_edges + 1 : 0;
+    core_free_edges = rst_core_n === 1'b1 ? core_free_edges + 1 : 0;
+    core_cleared |= core_edges >= 3;
+    if (core_edges >= 3) begin
+      frame_marks.delete();
+      frame_start = -1;
+    end else if (core_cleared && core_free_edges >= 5 && carrier_valid && carrier_frame) begin
+      frame_marks.push_back(core_cycle - 1 + LATENCY);
+    end
   end
 
   function automatic void count(int group, logic unknown_value, logic wrong_value);
@@ -83,47 +215,117 @@ module reset_x_tb;
     wrong[phase][group] += !unknown_value && wrong_value;
   endfunction
 
-  // No port is ever enabled and only CONTROL is read, so the element ports and the read data stay low throughout.
+  // A port without a valid bin drives valid, frame and data low. The data of a valid bin is not judged, because
+  // the slope tables are not loaded.
   always @(negedge clk_core) begin
     if (core_cleared) begin
-      count(0, $isunknown(elem_valid), elem_valid != '0);
-      count(1, $isunknown(elem_frame), elem_frame != '0);
-      count(2, $isunknown({elem_i, elem_q}), {elem_i, elem_q} != '0);
+      logic [7:0] expected_valid;
+      logic [7:0] expected_frame;
+      logic [95:0] quiet_i;
+      logic [95:0] quiet_q;
+      if (frame_marks.size() > 0 && frame_marks[0] == core_cycle) begin
+        void'(frame_marks.pop_front());
+        frame_start = core_cycle;
+        frame_ports = ports_at(core_cycle, elem_frame);
+        frames_shown[phase] += frame_ports != 8'h00;
+      end
+      if (frame_start >= 0 && core_cycle - frame_start >= BINS) begin
+        frame_start = -1;
+      end
+      expected_valid = frame_start >= 0 ? frame_ports : 8'h00;
+      expected_frame = frame_start == core_cycle ? frame_ports : 8'h00;
+      for (int port = 0; port < PORTS; port++) begin
+        quiet_i[port * 12 +: 12] = expected_valid[port] ? 12'd0 : elem_i[port * 12 +: 12];
+        quiet_q[port * 12 +: 12] = expected_valid[port] ? 12'd0 : elem_q[port * 12 +: 12];
+      end
+      count(0, $isunknown(elem_valid), elem_valid != expected_valid);
+      count(1, $isunknown(elem_frame), elem_frame != expected_frame);
+      count(2, $isunknown({quiet_i, quiet_q}), {quiet_i, quiet_q} != '0);
     end
   end
 
+  // Read data is judged in the access cycle of a CONTROL read, and must be low in every other cycle.
   always @(negedge clk_apb) begin
     if (apb_cleared) begin
+      bit reading;
+      reading = apb_pready === 1'b1 && apb_psel && !apb_pwrite;
       count(3, $isunknown(apb_pready), apb_edges >= 3 && apb_pready);
       count(4, $isunknown(apb_pslverr), apb_pready === 1'b1 && apb_pslverr);
-      count(5, $isunknown(apb_prdata), apb_prdata != '0);
+      if (reading && apb_paddr == ADDR_CONTROL) begin
+        count(5, $isunknown(apb_prdata), apb_prdata != control_value);
+      end else begin
+        count(5, $isunknown(apb_prdata), !reading && apb_prdata != '0);
+      end
     end
   end
 
-  // a CONTROL read whose setup cycle is the first clk_apb cycle after a pin rises
-  task automatic read_control();
+  // APB transfers, each with its setup cycle at the next falling edge of clk_apb
+  task automatic transfer(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    int waited;
     @(negedge clk_apb);
     apb_psel = 1'b1;
-    apb_paddr = 12'h008;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'd0;
+    apb_pstrb = write ? 4'hF : 4'h0;
     @(negedge clk_apb);
     apb_penable = 1'b1;
-    for (int waited = 0; waited < 64 && apb_pready !== 1'b1; waited++) begin
+    for (waited = 0; waited < 64 && apb_pready !== 1'b1; waited++) begin
       @(negedge clk_apb);
     end
+    if (waited == 64) begin
+      misses.push_back($sformatf("transfer to 0x%03h without apb_pready", address));
+    end
+    read_data = apb_prdata;
     @(negedge clk_apb);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_control();
+    logic [31:0] ignored;
+    transfer(1'b0, ADDR_CONTROL, 32'd0, ignored);
+  endtask
+
+  // bring-up: the core out of reset and its reset flag cleared, then the map and the enables
+  task automatic enable_ports();
+    logic [31:0] status;
+    int reads;
+    status = 32'hFFFF_FFFF;
+    for (reads = 0; reads < 64 && status[2] !== 1'b0; reads++) begin
+      transfer(1'b0, ADDR_STATUS, 32'd0, status);
+    end
+    if (status[2] !== 1'b0) begin
+      misses.push_back("STATUS bit 2 did not clear");
+    end
+    write_register(ADDR_STATUS, 32'h0000_0010);
+    write_register(ADDR_MAP, LANE_MAP);
+    begin_change(ENABLES);
+    write_register(ADDR_CONTROL, {24'd0, ENABLES});
+    control_value = {24'd0, ENABLES};
+    end_change();
   endtask
 
   // Pins change 0.2 ns after a falling edge of clk_core, away from every rising edge of both clocks.
   initial begin
     string first;
+    realtime released;
     if (!$value$plusargs("first=%s", first) || (first != "core" && first != "apb")) begin
       $display("CONTROL NO START");
       $finish;
     end
+    if (!load_carrier()) begin
+      $display("CONTROL NO CARRIER");
+      $finish;
+    end
 
-    // one reset alone from X, then both
+    // one reset alone from X, then both, with the carrier running from the start
     phase = first == "core" ? 0 : 1;
     rst_core_n = first != "core";
     rst_apb_n = first != "apb";
@@ -131,44 +333,68 @@ module reset_x_tb;
     phase = 2;
     rst_core_n = 1'b0;
     rst_apb_n = 1'b0;
+    control_value = 32'd0;
     #30;
     phase = 3;
     rst_core_n = 1'b1;
     rst_apb_n = 1'b1;
-    fork
-      read_control();
-    join_none
-    #100;
+    released = $realtime;
+    read_control();
+    enable_ports();
+    #(released + 1100 - $realtime);
     phase = 4;
     #1000;
 
-    // core reset alone
+    // core reset alone in mid-frame
     phase = 5;
     rst_core_n = 1'b0;
     #20;
     phase = 6;
     rst_core_n = 1'b1;
-    fork
-      read_control();
-    join_none
-    #100;
+    released = $realtime;
+    read_control();
+    #(released + 1300 - $realtime);
 
-    // APB reset alone
+    // APB reset alone, the ports left disabled for some frames before they are enabled again
     phase = 7;
+    begin_change(8'h00);
     rst_apb_n = 1'b0;
+    control_value = 32'd0;
     #50;
     phase = 8;
     rst_apb_n = 1'b1;
-    fork
-      read_control();
-    join_none
-    #200;
+    released = $realtime;
+    read_control();
+    end_change();
+    #(released + 600 - $realtime);
+    enable_ports();
+    #(released + 1700 - $realtime);
+
+    // both resets in mid-frame
+    phase = 9;
+    begin_change(8'h00);
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    control_value = 32'd0;
+    #30;
+    phase = 10;
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
+    released = $realtime;
+    read_control();
+    end_change();
+    enable_ports();
+    #(released + 1300 - $realtime);
 
     for (int p = 0; p < PHASES; p++) begin
       for (int g = 0; g < GROUPS; g++) begin
         $display("CONTROL %s %s %0d %0d %0d", phase_names[p], group_names[g], unknown[p][g], wrong[p][g],
                  samples[p][g]);
       end
+      $display("CONTROL %s frames %0d", phase_names[p], frames_shown[p]);
+    end
+    foreach (misses[index]) begin
+      $display("CONTROL MISS %s", misses[index]);
     end
     $display("CONTROL DONE");
     $finish;

@@ -144,6 +144,8 @@ def trace_chains(cells, aliases):
 
 def read_order(path):
     order = {chain: {"flops": [], "out": None} for chain in range(CHAINS)}
+    if not Path(path).is_file():
+        sys.exit(f"scan shift: no chain order in {path}")
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split() != ["chain", "position", "instance", "polarity"]:
         sys.exit(f"scan shift: {path} has no chain order header")
@@ -182,6 +184,7 @@ def main():
                                      "given +pattern=FILE +cycles=N +first_read=N and the flop probe.")
     parser.add_argument("netlist")
     parser.add_argument("--order", required=True, help="chain order traced from the layout database")
+    parser.add_argument("--record", required=True, help="chain order as the stitching stage recorded it")
     parser.add_argument("--work", default="build/checks/scan_shift")
     split = sys.argv.index("--") if "--" in sys.argv else len(sys.argv)
     arguments = parser.parse_args(sys.argv[1:split])
@@ -192,9 +195,12 @@ def main():
     cells, aliases = read_netlist(arguments.netlist)
     chains = trace_chains(cells, aliases)
     order = read_order(arguments.order)
+    record = read_order(arguments.record)
 
     # stimulus
-    longest = max(max(len(chain["flops"]) for chain in chains), max(len(entry["flops"]) for entry in order.values()))
+    lengths = [len(chain["flops"]) for chain in chains]
+    lengths += [len(entry["flops"]) for source in (order, record) for entry in source.values()]
+    longest = max(lengths)
     cycles = longest + CHECKED_BITS + 2
     reads = range(longest, cycles)
     generator = random.Random(20261222)
@@ -213,14 +219,14 @@ def main():
         return "".join(str(pattern[chain][cycle - 1 - position] ^ inverted) for cycle in reads)
 
     positions = {}
-    for chain, entry in order.items():
+    for chain, entry in record.items():
         for position in range(len(entry["flops"])):
             positions[held(chain, position, 0)] = (chain, position)
-    signatures_distinct = len(positions) == sum(len(entry["flops"]) for entry in order.values()) and not any(
+    signatures_distinct = len(positions) == sum(len(entry["flops"]) for entry in record.values()) and not any(
         held_bits.translate(str.maketrans("01", "10")) in positions for held_bits in positions)
 
     probe_file = work / "scan_probe.sv"
-    write_probe(probe_file, order, cells)
+    write_probe(probe_file, record, cells)
     try:
         run = subprocess.run(command + [str(probe_file), f"+pattern={pattern_file}", f"+cycles={cycles}",
                                         f"+first_read={longest}"], capture_output=True, text=True,
@@ -253,9 +259,11 @@ def main():
         print("scan shift pattern: two positions hold the same bits: miss")
         misses += 1
 
+    # The record is the reference, and the layout and the netlist drawn from it must both follow it.
     misplaced = []
     for index, chain in enumerate(chains):
-        reference = order[index]
+        reference = record[index]
+        layout = order[index]
         length = len(reference["flops"])
         clocks = ",".join(chain["clocks"]) or "none"
         notes = []
@@ -265,14 +273,18 @@ def main():
             notes.append("more than one clock")
         if reference["flops"] and FIRST_STAGE.search(reference["flops"][-1][0]):
             notes.append(f"ends on the synchronizer stage {reference['flops'][-1][0]}")
-        netlist_names = chain["flops"]
-        layout_names = [name for name, _polarity in reference["flops"]]
-        if netlist_names != layout_names:
-            differs = next((position for position, pair in enumerate(zip(netlist_names, layout_names))
-                            if pair[0] != pair[1]), min(len(netlist_names), len(layout_names)))
-            notes.append(f"netlist has {len(netlist_names)} flops and leaves the layout's order at position {differs}")
+        recorded_names = [name for name, _polarity in reference["flops"]]
+        layout_names = [name for name, _polarity in layout["flops"]]
+        for view, names in (("layout", layout_names), ("netlist", chain["flops"])):
+            if names != recorded_names:
+                differs = next((position for position, pair in enumerate(zip(names, recorded_names))
+                                if pair[0] != pair[1]), min(len(names), len(recorded_names)))
+                notes.append(f"{view} has {len(names)} flops and leaves the record at position {differs}")
+        polarities_differ = layout["flops"] != reference["flops"] or layout["out"] != reference["out"]
+        if layout_names == recorded_names and polarities_differ:
+            notes.append("layout polarity differs from the record")
 
-        # each flop against the bits of its layout position
+        # each flop against the bits of its recorded position
         in_place = 0
         for position, (name, inverted) in enumerate(reference["flops"]):
             expected = held(index, position, 1 - inverted)
@@ -288,7 +300,7 @@ def main():
                 found = "no chain position"
             else:
                 found = f"unknown values in {sum(bit not in '01' for bit in got)} of {len(got)} reads"
-            misplaced.append(f"scan flop {name} (chain {index} position {position} in the layout) holds the bits "
+            misplaced.append(f"scan flop {name} (chain {index} position {position} in the record) holds the bits "
                              f"of {found}: miss")
         if in_place != length:
             notes.append(f"{length - in_place} flops out of place")
@@ -321,10 +333,12 @@ def main():
 
     flops = sum(len(chain["flops"]) for chain in chains)
     layout_flops = sum(len(entry["flops"]) for entry in order.values())
+    recorded_flops = sum(len(entry["flops"]) for entry in record.values())
     scan_cells = sum(1 for master, _pins in cells.values() if kind(master) == "scan")
-    verdict = "pass" if flops == scan_cells == layout_flops else "miss"
+    verdict = "pass" if flops == scan_cells == layout_flops == recorded_flops else "miss"
     misses += verdict == "miss"
-    print(f"scan flops on chains: {flops} of {scan_cells} in the netlist, {layout_flops} in the layout: {verdict}")
+    print(f"scan flops on chains: {flops} of {scan_cells} in the netlist, {layout_flops} in the layout, "
+          f"{recorded_flops} in the record: {verdict}")
     return 1 if misses else 0
 
 

@@ -199,7 +199,8 @@ build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && 
 command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
 says = "0 scan inputs after"
 release = true
-needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def",
+  "build/tbf/eco/layout/scan_record.txt"]
 
 [[fault]]
 name = "tie_core_reset"
@@ -215,7 +216,8 @@ build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && 
 command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
 says = "holds the bits of chain 9 position 100: miss"
 release = true
-needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def",
+  "build/tbf/eco/layout/scan_record.txt"]
 
 [[fault]]
 name = "untie_port_reset"
@@ -224,3 +226,19 @@ command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
 says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
+
+# Only frames at an enabled port show a frame that outlives a core reset.
+[[fault]]
+name = "keep_reorder_wait"
+build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
+says = "elem_valid after a core reset: unknown in 0, wrong in 512 of 2600 cycles: miss"
+needs = ["build/tbf/metal/layout/11_final.odb"]
+
+# The netlist is drawn from the changed database, so only the chain record shows the exchange.
+[[fault]]
+name = "exchange_stitched_flops"
+build = "make FAULT_SCRIPT=tests/faults/exchange_stitched_flops.tcl plant-database-fault"
+command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
+says = "layout has 513 flops and leaves the record at position 100"
+needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/eco/layout/scan_record.txt"]
