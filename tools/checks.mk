@@ -16,7 +16,7 @@ SIMULATE = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
 
 OWN_CHECKS = scan-shift reset-x vt-mix utilization
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks plant-database-fault $(OWN_CHECKS)
 
 $(CHECK_NETLIST): $(CHECK_DB) flow/netlist.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
@@ -33,12 +33,17 @@ $(SCAN_ORDER): $(CHECK_DB) scripts/scan_order.tcl
 	SCAN_DB=$(CHECK_DB) SCAN_ORDER=$@ $(PNR) scripts/scan_order.tcl > $(basename $@).log 2>&1 \
 		|| { tail -n 20 $(basename $@).log; exit 1; }
 
+# The chains are held to the record that the stage which stitched them wrote beside its database. Release 1.2
+# changes no chain, so its database is held to release 1.1's record.
+SCAN_RECORD = $(patsubst $(METAL_LAYOUT_DIR)/%,$(RELEASE_LAYOUT_DIR)/%,$(dir $(CHECK_DB)))scan_record.txt
+
 scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --work $(CHECK_DIR)/scan_shift -- \
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --record $(SCAN_RECORD) \
+		--work $(CHECK_DIR)/scan_shift -- \
 		$(SIMULATE) --top scan_shift_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/scan_shift_tb.sv
 
 reset-x: $(SIM_NETLIST)
-	python3 scripts/reset_x.py -- \
+	python3 scripts/reset_x.py --carrier tests/cases/nominal/carrier.hex -- \
 		$(SIMULATE) --top reset_x_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/reset_x_tb.sv
 
 vt-mix:
@@ -46,6 +51,15 @@ vt-mix:
 
 utilization:
 	python3 scripts/utilization.py --lef $(CHECK_LEFS) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+# A planted fault changes the database under the checks in place by a layout script of its own (FAULT_SCRIPT), and
+# the files drawn from the database go with it.
+plant-database-fault:
+	mkdir -p $(CHECK_DIR)
+	FAULT_DB=$(CHECK_DB) $(PNR) $(FAULT_SCRIPT) > $(CHECK_DIR)/fault.log 2>&1 \
+		|| { tail -n 20 $(CHECK_DIR)/fault.log; exit 1; }
+	tail -n 1 $(CHECK_DIR)/fault.log
+	rm -f $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
