@@ -43,6 +43,15 @@ VERILATOR_FLAGS = -Wno-SPECIFYIGN --timescale 1ns/1ps build/verilator/kit.vlt
 
 all: lint synth
 
+# Make's failed recipes leave no target behind, so that a later run never takes a half-written or stale file.
+.DELETE_ON_ERROR:
+
+# The constraints take the core period from CORE_PERIOD_PS for a trial alone. Only a value given on make's command
+# line reaches the tools, so a variable left in the shell cannot change a release.
+ifneq ($(origin CORE_PERIOD_PS),command line)
+unexport CORE_PERIOD_PS
+endif
+
 include tools/flow.mk
 include tools/layout.mk
 include tools/eco.mk
@@ -50,6 +59,7 @@ include tools/spares.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/trial.mk
 
 synth: $(SYNTH_DIR)/tbf.v
 

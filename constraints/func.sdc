@@ -1,7 +1,16 @@
 source /opt/signoff/sdc.tcl
 
 # clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# CORE_PERIOD_PS from the environment times a trial at another core period. Every release and sign-off run
+# leaves it unset, so the clock and the bounds derived from it below keep 1000 ps.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  if {![string is integer -strict $::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) <= 0} {
+    error "CORE_PERIOD_PS is '$::env(CORE_PERIOD_PS)', not a whole number of ps"
+  }
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -75,7 +84,7 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set reset_inputs [get_ports {rst_core_n rst_apb_n}]
 # The reset pins are asynchronous and reach only the clearing stages of the reset synchronizers, so their delay is
 # bounded by one core period instead of a recovery check against either clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # The clearing stages release only on their own clock, two edges later, so removal at the pins is not checked.
 set_false_path -hold -from $reset_inputs
 
@@ -83,7 +92,7 @@ set_false_path -hold -from $reset_inputs
 set sync_inputs [get_pins -of_objects [get_cells -hierarchical *_sync.meta*] -filter {name == D}]
 # The first stage of every synchronizer samples a level from the other clock. Its path is bounded by one core
 # period without clock latency, so the level arrives within a period of either side.
-set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -to $sync_inputs
 # A change at the first stage resolves in the second, so hold there is not checked.
 set_false_path -hold -to $sync_inputs
 
@@ -93,7 +102,7 @@ foreach handshake {u_config_cdc u_slope_cdc u_status_cdc} {
   set request_taken [get_cells -hierarchical $handshake.receive_data*]
   # Handshake data are held by the sender from before the request until after the acknowledge, which takes at
   # least two receiving edges, so the path is bounded by one core period without clock latency.
-  set_max_delay 1000 -ignore_clock_latency -from $request_held -to $request_taken
+  set_max_delay $core_period -ignore_clock_latency -from $request_held -to $request_taken
   # The held data do not change while the receiver takes them, so hold is not checked.
   set_false_path -hold -from $request_held -to $request_taken
 }
@@ -101,6 +110,6 @@ set answer_held [get_cells -hierarchical u_slope_cdc.answer.answer_data*]
 set answer_taken [get_cells -hierarchical u_slope_cdc.send_answer*]
 # The answer is held by the receiver while the acknowledge is high, and the sender takes it after two of its own
 # edges, so the path is bounded by one core period without clock latency.
-set_max_delay 1000 -ignore_clock_latency -from $answer_held -to $answer_taken
+set_max_delay $core_period -ignore_clock_latency -from $answer_held -to $answer_taken
 # The held answer does not change while the sender takes it, so hold is not checked.
 set_false_path -hold -from $answer_held -to $answer_taken
