@@ -1,4 +1,6 @@
-SYNTH_DIR = build/tbf/synth
+BASE_SYNTH_DIR = build/tbf/synth
+# the netlist that the layout stages start from, release 1.0's unless a trial gives its own
+SYNTH_DIR = $(BASE_SYNTH_DIR)
 
 # synthesis of the files $(2) into the folder $(1), for every release
 define synthesize
@@ -9,5 +11,5 @@ define synthesize
 endef
 
 # release 1.0, from its sources taken back from the head's
-$(SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(BASE_RTL_FILES)
-	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
+$(BASE_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(BASE_RTL_FILES)
+	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES))
