@@ -21,6 +21,8 @@ r09   release 1.1, final testbench   10           +49.1   0       +9.7      0   
 r10   release 1.2, FAIL (faults,     10           +49.1   0       +9.7      0        0      51,073     cells 7,550
       record)
 r11   release 1.2 sign-off           10           +49.1   0       +9.7      0        0      51,073     cells 7,550
+r12   trial at 0.833 ns, routed, no  10           +33.9   0       +9.0      0        n/a    50,953     cells 7,607
+      release (slack check alone)
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
