@@ -16,3 +16,20 @@ tbf,setup_slack_ns,0.049064
 tbf,synth_cells,44104
 tbf,timed_endpoints,33624
 tbf,wire_length_um,214376
+tbf_1_0,bench_frame_cycles,256
+tbf_1_0,bench_latency_cycles,528
+tbf_1_0,bench_latency_spread_cycles,0
+tbf_1_0,bench_valid_pct,100
+tbf_1_0,cell_area_um2,7465.28
+tbf_1_0,core_area_um2,21141.1
+tbf_1_0,die_area_um2,21786.5
+tbf_1_0,excepted_endpoints,676
+tbf_1_0,exceptions,20
+tbf_1_0,hold_slack_ns,0.009713
+tbf_1_0,max_delays_ns,1
+tbf_1_0,period_ns,1
+tbf_1_0,power_mw,74.8996
+tbf_1_0,setup_slack_ns,0.049062
+tbf_1_0,synth_cells,45409
+tbf_1_0,timed_endpoints,33576
+tbf_1_0,wire_length_um,210105
