@@ -180,9 +180,10 @@ its case whole before its own program, so every check that names ``test=framing`
        the ``clk_core`` chains 512 or 513, and two of the new flops are on ``clk_apb``.
      - low
      - Each new flop joins one of the shortest chains of its own clock, between two flops and never at an end, so
-       the core chains hold 512 or 513 flops and the ``clk_apb`` chain 258. The scan check reads the chain order
-       from the database rather than the first stitch report.
-     - Own scan shift check on release 1.1, flop by flop against the traced order
+       the core chains hold 512 or 513 flops and the ``clk_apb`` chain 258. The ECO's patch stage writes its own
+       record of the chains as it leaves them, and the scan check holds the database and the netlist to that
+       record rather than to the first stitch report.
+     - Own scan shift check on release 1.1, flop by flop against the patch stage's record
    * - L4
      - The cones of the 192 port data registers take in the boundary, map and lane select logic, which still feeds
        unchanged registers, so a copy of whole cones duplicates it beside the crossbar, the most crowded part of the
