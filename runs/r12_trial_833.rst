@@ -26,6 +26,9 @@ Reading                  Database and parasitics                      Reports
                          extraction
 ======================== ============================================ ===============================================
 
+``r12_trial_routed.png`` shows the routed trial as ``flow/routed_picture.tcl`` draws it from the final database,
+on the same floorplan as the releases, with the northeast keep-out empty.
+
 Constraints
 -----------
 
