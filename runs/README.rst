@@ -23,6 +23,8 @@ r10   release 1.2, FAIL (faults,     10           +49.1   0       +9.7      0   
 r11   release 1.2 sign-off           10           +49.1   0       +9.7      0        0      51,073     cells 7,550
 r12   trial at 0.833 ns, routed, no  10           +33.9   0       +9.0      0        n/a    50,953     cells 7,607
       release (slack check alone)
+r13   releases 1.2, 1.1, 1.0 from    10           +49.1   0       +9.7      0        0      51,073     cells 7,550
+      the head's sources, each PASS
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
