@@ -326,23 +326,8 @@ foreach chain [read_chains $block] {
 }
 puts "eco scan: chain lengths $lengths"
 
-# chain record
-# The scan shift check holds every later database to the chains as the patch leaves them. They were read through
-# buffers and inverter pairs alone, so the polarity at a scan input follows its position.
-set handle [open $layout_dir/scan_record.txt w]
-puts $handle "chain position instance polarity"
-set index 0
-foreach chain $chains {
-  set position 0
-  foreach flop $chain {
-    set name [regsub -all {\\(.)} [$flop getName] {\1}]
-    puts $handle "$index $position $name [expr {$position % 2 ? "inverted" : "true"}]"
-    incr position
-  }
-  puts $handle "$index $position scan_out\[$index\] [expr {$position % 2 ? "inverted" : "true"}]"
-  incr index
-}
-close $handle
+# chain record, as the patch leaves the chains
+write_scan_record $layout_dir/scan_record.txt $chains
 
 # clocks of the new flops
 # Each new flop hangs on the leaf net of its clock's tree, behind the same gate, whose driver lies nearest to it.

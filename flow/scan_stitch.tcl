@@ -107,23 +107,15 @@ proc port_net {name} {
 }
 set report [open $layout_dir/scan_chains.txt w]
 puts $report "chain clock flops first last"
-
-# Each QN drives the next scan input directly, so the polarity at a scan input follows its position.
-set record {}
 set index 0
 foreach chain $ordered {
   set previous [port_net "scan_in\[$index\]"]
-  set position 0
   foreach flop $chain {
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
-    set name [regsub -all {\\(.)} [$flop getName] {\1}]
-    lappend record "$index $position $name [expr {$position % 2 ? "inverted" : "true"}]"
-    incr position
   }
-  lappend record "$index $position scan_out\[$index\] [expr {$position % 2 ? "inverted" : "true"}]"
 
   # The scan output leaves the tie-off of the netlist for the last flop's QN, and the tie-off goes once unused.
   set port [$block findBTerm "scan_out\[$index\]"]
@@ -184,11 +176,6 @@ odb::dbNet_destroy $tie_net
 
 puts "scan: $core_count clk_core flops in $core_chains chains, $apb_count clk_apb flops in $apb_chains chains"
 
-# chain record
-# The scan shift check holds every later database of this release to the chains as stitched here.
-set handle [open $layout_dir/scan_record.txt w]
-puts $handle "chain position instance polarity"
-puts $handle [join $record "\n"]
-close $handle
+write_scan_record $layout_dir/scan_record.txt $ordered
 
 save_stage 05_scan_stitch

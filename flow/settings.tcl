@@ -95,6 +95,25 @@ proc load_stage {name} {
   read_constraints
 }
 
+# The scan shift check holds every later database to the chains as the stage that stitched them leaves them. Each
+# scan input is reached directly or through inverter pairs, so its polarity follows its position.
+proc write_scan_record {path chains} {
+  set handle [open $path w]
+  puts $handle "chain position instance polarity"
+  set index 0
+  foreach chain $chains {
+    set position 0
+    foreach flop $chain {
+      set name [regsub -all {\\(.)} [$flop getName] {\1}]
+      puts $handle "$index $position $name [expr {$position % 2 ? "inverted" : "true"}]"
+      incr position
+    }
+    puts $handle "$index $position scan_out\[$index\] [expr {$position % 2 ? "inverted" : "true"}]"
+    incr index
+  }
+  close $handle
+}
+
 proc save_stage {name} {
   global layout_dir
   write_db $layout_dir/$name.odb
