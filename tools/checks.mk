@@ -1,7 +1,7 @@
 CHECK_DIR = build/checks
 
 # the design under the checks, the current release
-CHECK_DB = $(METAL_LAYOUT_DIR)/11_final.odb
+CHECK_DB = $(R20_LAYOUT_DIR)/11_final.odb
 CHECK_DEF = $(basename $(CHECK_DB)).def
 CHECK_NETLIST = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).v
 SIM_NETLIST = $(basename $(CHECK_NETLIST)).sim.v
@@ -14,7 +14,7 @@ CHECK_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p
 	$(patsubst %,$(KIT)/lef/%.lef,$(shell $(design) 'd["macros"]'))
 SIMULATE = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
 
-OWN_CHECKS = scan-shift reset-x vt-mix utilization
+OWN_CHECKS = scan-shift reset-x vt-mix utilization-2.0
 
 .PHONY: own-checks plant-database-fault $(OWN_CHECKS)
 

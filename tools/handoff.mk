@@ -1,6 +1,9 @@
-# the views of the current release
-HANDOFF_DIR = $(METAL_DIR)/handoff
-HANDOFF_ENV = LAYOUT_DIR=$(METAL_LAYOUT_DIR)
+# the views of the current release, 2.0
+HANDOFF_LAYOUT_DIR = $(R20_LAYOUT_DIR)
+HANDOFF_FINAL_DIR = $(R20_FINAL_DIR)
+HANDOFF_DIR = $(R20_DIR)/handoff
+HANDOFF_SDC_NAME = $(basename $(notdir $(R20_SDC)))
+HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) RELEASE_SETTINGS=$(R20_SETTINGS) HANDOFF_SDC=$(HANDOFF_SDC_NAME)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 OPENROAD = openroad -no_splash -exit
 STA = sta -no_splash -exit
@@ -20,20 +23,20 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/tbf.gds $(HANDOFF_DIR)/tbf.lef $(HANDOFF_DIR)/tbf
 handoff: $(HANDOFF_DIR)/readback.txt
 
 # the merged layout that sign-off reads
-$(HANDOFF_DIR)/tbf.gds: $(METAL_FINAL_DIR)/tbf.gds
+$(HANDOFF_DIR)/tbf.gds: $(HANDOFF_FINAL_DIR)/tbf.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # abstract and netlists from the final database
 $(HANDOFF_DIR)/tbf.lef $(HANDOFF_DIR)/tbf.v $(HANDOFF_DIR)/tbf.lvs.v &: flow/handoff.tcl $(LAYOUT_SCRIPTS) \
-		$(METAL_LAYOUT_DIR)/11_final.odb
+		$(HANDOFF_LAYOUT_DIR)/11_final.odb
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/handoff.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/handoff.log; exit 1; }
 
 # Parasitics come from OpenROAD's own extraction, the one that sign-off runs, since the router's extraction reads
 # about 13% more capacitance on the same layout.
 $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef) &: flow/handoff_spef.tcl $(LAYOUT_SCRIPTS) \
-		$(METAL_LAYOUT_DIR)/11_final.odb
+		$(HANDOFF_LAYOUT_DIR)/11_final.odb
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/spef.log; exit 1; }
 
@@ -43,20 +46,25 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# write_timing_model would count the clock port's driving cell into every arc.
+# write_timing_model would count the clock port's driving cell into every arc. The release's own constraints read
+# func.sdc, so their views copy reads the views copy of it.
 $(HANDOFF_DIR)/sdc/func.views.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/tbf.%.lib: flow/handoff_liberty.tcl $(ROUTED_SCRIPTS) $(METAL_LAYOUT_DIR)/11_final.odb \
-		$(HANDOFF_DIR)/tbf.%.spef $(HANDOFF_DIR)/sdc/func.views.sdc
+$(HANDOFF_DIR)/sdc/$(HANDOFF_SDC_NAME).views.sdc: $(R20_SDC) $(HANDOFF_DIR)/sdc/func.views.sdc
+	sed 's/func\.sdc\]/func.views.sdc]/' $< > $@
+	grep -q "func.views.sdc\]" $@
+
+$(HANDOFF_DIR)/tbf.%.lib: flow/handoff_liberty.tcl $(ROUTED_SCRIPTS) $(HANDOFF_LAYOUT_DIR)/11_final.odb \
+		$(HANDOFF_DIR)/tbf.%.spef $(HANDOFF_DIR)/sdc/$(HANDOFF_SDC_NAME).views.sdc
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/liberty_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/vt_mix.rpt: scripts/vt_report.py $(METAL_LAYOUT_DIR)/11_final.odb
+$(HANDOFF_DIR)/vt_mix.rpt: scripts/vt_report.py $(HANDOFF_LAYOUT_DIR)/11_final.odb
 	mkdir -p $(@D)
-	python3 scripts/vt_report.py $(METAL_FINAL_DIR)/tbf.def --lef $(KIT_LEFS) > $@.part
+	python3 scripts/vt_report.py $(HANDOFF_FINAL_DIR)/tbf.def --lef $(KIT_LEFS) > $@.part
 	mv $@.part $@
 
 # Every read-back runs, and the summary is kept only when all of them pass.

@@ -1,5 +1,9 @@
 LAYOUT_DIR = build/tbf/layout
-LAYOUT_SCRIPTS = flow/settings.tcl tools/layout_hooks.tcl
+# A release laid out anew names its own settings and constraints on make's command line.
+RELEASE_SETTINGS =
+FUNC_SDC = constraints/func.sdc
+PIN_LAYOUT =
+LAYOUT_SCRIPTS = flow/settings.tcl tools/layout_hooks.tcl $(RELEASE_SETTINGS)
 PNR = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
@@ -13,7 +17,8 @@ define layout_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/times.txt
 endef
 
-$(LAYOUT_DIR)/01_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_DIR)/tbf.v constraints/func.sdc
+$(LAYOUT_DIR)/01_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_DIR)/tbf.v constraints/func.sdc $(FUNC_SDC) \
+		$(PIN_LAYOUT)
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/02_power_grid.odb: flow/power_grid.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/01_floorplan.odb

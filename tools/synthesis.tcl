@@ -1,5 +1,7 @@
 set out_dir [lindex $argv 0]
-set sources [lrange $argv 1 end]
+set sdc [lindex $argv 1]
+set tries [lindex $argv 2]
+set sources [lrange $argv 3 end]
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macros {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
@@ -41,14 +43,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top tbf $sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # instantiated clock gates
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # Synthesis aims 5% beyond the derate of the constraints, to leave room for what placement and wiring lose.
 set_layout_estimate -figures {derate 0.05}
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -tries $tries -stages $out_dir/stages
 
 # asynchronous flops only in the reset synchronizers
 foreach cell [get_cells -filter {ref_name =~ DFFASRHQN*}] {
