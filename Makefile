@@ -9,7 +9,7 @@ CORE_PERIOD_NS := $(shell $(design) '[d["clocks"][0]["period_ns"]]')
 MACRO_MODELS := $(wildcard models/*.v)
 
 # release sources
-# The head holds release 1.2. Release 1.1's sources are these with eco/error_counters.patch taken back, and release
+# The head holds release 1.2's sources, which release 2.0 lays out anew. Release 1.1's sources are these with eco/error_counters.patch taken back, and release
 # 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/. The patches'
 # hunks on documents are skipped, because the head's documents have moved on since.
 RELEASE_COPIED = rtl tb model tests
@@ -46,20 +46,20 @@ all: lint synth
 # Make's failed recipes leave no target behind, so that a later run never takes a half-written or stale file.
 .DELETE_ON_ERROR:
 
-# The constraints take the core period from CORE_PERIOD_PS for a trial alone. Only a value given on make's command
-# line reaches the tools, so a variable left in the shell cannot change a release.
-ifneq ($(origin CORE_PERIOD_PS),command line)
-unexport CORE_PERIOD_PS
+# A release laid out anew names its settings on make's command line alone, so that a variable left in the shell
+# cannot reach another release's build.
+ifneq ($(origin RELEASE_SETTINGS),command line)
+unexport RELEASE_SETTINGS
 endif
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/release_2_0.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
-include tools/trial.mk
 
 synth: $(SYNTH_DIR)/tbf.v
 
@@ -92,15 +92,15 @@ model-test:
 # lint, bench, coverage and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
 ci-signoff:
 	mkdir -p build
-	set -o pipefail; signoff run signoff/tbf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
+	set -o pipefail; signoff run signoff/tbf_2_0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
 		| tee build/signoff-ci.log
 	grep "^SIGNOFF" build/signoff-ci.log | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) "
 
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
-CHECK_STEPS = model-test place floorplan-check equiv early eco-equiv metal-equiv
-PLACED_STEPS = floorplan-check equiv early eco-equiv metal-equiv
+CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv
+PLACED_STEPS = floorplan-check-2.0 equiv-2.0 early-2.0
 SIDE_STEP = ci-signoff
 
 define check_line
@@ -121,7 +121,7 @@ check:
 			result=pass; \
 		else \
 			result=FAIL; \
-			[ $$step = place ] && placed=no; \
+			[ $$step = place-2.0 ] && placed=no; \
 		fi; \
 		$(call check_line,$$step,$$result,$$start) >> build/check.txt; \
 	done; \
@@ -134,11 +134,11 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole sign-off: the layout to GDS from the committed sources, the sign-off command, then the project's own
-# checks on the final database and the hand-off views. Only SIGNOFF PASS with every own check passing signs the
-# design off. Each part runs after a failure of another, so that one run shows every miss.
-signoff: final release release-1.2
-	signoff run signoff/tbf.toml -j 4 --out build/signoff | tee build/signoff.log
+# The whole sign-off: every release's layout to GDS from the committed sources, the sign-off command on release 2.0,
+# then the project's own checks on its final database and its hand-off views. Only SIGNOFF PASS with every own check
+# passing signs the design off. Each part runs after a failure of another, so that one run shows every miss.
+signoff: final release release-1.2 release-2.0
+	signoff run signoff/tbf_2_0.toml -j 4 --out build/signoff | tee build/signoff.log
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -147,8 +147,8 @@ signoff: final release release-1.2
 
 # the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
 # or the hand-off's where sign-off has not run
-worst-paths: $(METAL_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
-	FINAL_DIR=$(METAL_FINAL_DIR) openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
+worst-paths: $(HANDOFF_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/tbf.$(corner).spef)
+	FINAL_DIR=$(HANDOFF_FINAL_DIR) RELEASE_SETTINGS=$(R20_SETTINGS) openroad -no_splash -no_init -exit scripts/worst_paths.tcl > build/tbf/worst_paths.log 2>&1 \
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 

@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1,
-      "target_ns": 1
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_apb",
@@ -93,7 +93,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_2_0.sdc"
     ]
   },
   "goal": null,

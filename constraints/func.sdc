@@ -1,14 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 # clk_core
-# CORE_PERIOD_PS from the environment times a trial at another core period. Every release and sign-off run
-# leaves it unset, so the clock and the bounds derived from it below keep 1000 ps.
-set core_period 1000
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-  if {![string is integer -strict $::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) <= 0} {
-    error "CORE_PERIOD_PS is '$::env(CORE_PERIOD_PS)', not a whole number of ps"
-  }
-  set core_period $::env(CORE_PERIOD_PS)
+# 1000 ps for releases 1.0 to 1.2. Release 2.0's constraints, func_2_0.sdc, set 833 ps and then read this file; a
+# period that is not a whole number of ps stops the read.
+if {![info exists core_period]} {
+  set core_period 1000
+}
+if {![string is integer -strict $core_period] || $core_period <= 0} {
+  error "core_period is '$core_period', not a whole number of ps"
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]

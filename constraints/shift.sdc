@@ -70,16 +70,17 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
 set reset_inputs [get_ports {rst_core_n rst_apb_n}]
-# The reset pins are asynchronous and reach only the clearing stages of the reset synchronizers, so their delay is
-# bounded by one core period instead of a recovery check against either clock.
+# The reset pins are asynchronous and reach only the clearing stages of the reset synchronizers, whose outputs
+# scan_mode holds released while the chains shift. Their delay is bounded by 1 ns, the specification's longest
+# bound, a tenth of the shift period of either clock, instead of a recovery check.
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # The clearing stages release only on their own clock, two edges later, so removal at the pins is not checked.
 set_false_path -hold -from $reset_inputs
 
 # synchronizers
 set sync_inputs [get_pins -of_objects [get_cells -hierarchical *_sync.meta*] -filter {name == D}]
-# The first stage of every synchronizer samples a level from the other clock. Its path is bounded by one core
-# period without clock latency, so the level arrives within a period of either side.
+# The first stage of every synchronizer samples a level from the other clock. Its path is bounded by 1 ns without
+# clock latency, the specification's longest bound, so the level arrives within a tenth of a 10 ns shift period.
 set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
 # A change at the first stage resolves in the second, so hold there is not checked.
 set_false_path -hold -to $sync_inputs
@@ -89,7 +90,7 @@ foreach handshake {u_config_cdc u_slope_cdc u_status_cdc} {
   set request_held [get_cells -hierarchical $handshake.request_data*]
   set request_taken [get_cells -hierarchical $handshake.receive_data*]
   # Handshake data are held by the sender from before the request until after the acknowledge, which takes at
-  # least two receiving edges, so the path is bounded by one core period without clock latency.
+  # least two receiving edges, 20 ns in shift, so the path is bounded by the specification's longest bound of 1 ns.
   set_max_delay 1000 -ignore_clock_latency -from $request_held -to $request_taken
   # The held data do not change while the receiver takes them, so hold is not checked.
   set_false_path -hold -from $request_held -to $request_taken
@@ -97,7 +98,7 @@ foreach handshake {u_config_cdc u_slope_cdc u_status_cdc} {
 set answer_held [get_cells -hierarchical u_slope_cdc.answer.answer_data*]
 set answer_taken [get_cells -hierarchical u_slope_cdc.send_answer*]
 # The answer is held by the receiver while the acknowledge is high, and the sender takes it after two of its own
-# edges, so the path is bounded by one core period without clock latency.
+# edges, 20 ns in shift, so the path is bounded by the specification's longest bound of 1 ns.
 set_max_delay 1000 -ignore_clock_latency -from $answer_held -to $answer_taken
 # The held answer does not change while the sender takes it, so hold is not checked.
 set_false_path -hold -from $answer_held -to $answer_taken

@@ -43,8 +43,29 @@ report_wns
 report_tns
 
 # constraint gaps
+# The spare flops' clock pins are tied low with the rest of their kit, so they alone may be listed as unclocked.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $reports.check_setup.rpt
-if {[file size $reports.check_setup.rpt] > 0} {
+set gaps {}
+set listed [open $reports.check_setup.rpt]
+foreach line [split [read $listed] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp [format {^\s+%sdffhqnx1_\d+/CLK$} $spare_prefix] $line]} {
+    continue
+  }
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set header $line
+    continue
+  }
+  if {[info exists header]} {
+    lappend gaps $header
+    unset header
+  }
+  lappend gaps $line
+}
+close $listed
+if {[llength $gaps] > 0} {
   error "the constraints leave gaps, listed in $reports.check_setup.rpt"
 }
 

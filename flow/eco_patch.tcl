@@ -101,10 +101,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # spare cells
-# A kit of spare gates and a flop at each point of an even grid over the rows, outside the macros and the keep-out,
-# so that a later metal-only change finds one nearby. The kit has no two-input mux cell, so AO22 with the spare
-# inverter on its select serves as one. Every input is tied low by the kit's own tie cell and every output is open.
-set spare_kit {NAND2x1 NOR2x1 INVx1 BUFx2 AO22x1 DFFHQNx1}
+# a kit at each point of an even grid over the rows, outside the macros and the keep-out
 set spare_share 0.01
 set standard_cells 0
 foreach inst [$block getInsts] {
@@ -166,31 +163,8 @@ set spares {}
 set kit_index 0
 foreach point $chosen {
   lassign $point x y
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] [format "%stielo_%02d" $spare_prefix $kit_index]]
-  set tie_net [odb::dbNet_create $block [format "%stie_%02d" $spare_prefix $kit_index]]
-  [$tie findITerm L] connect $tie_net
-  $tie setLocation $x $y
-  $tie setPlacementStatus PLACED
-  lappend spares $tie
-  set offset 0
-  foreach kind $spare_kit {
-    set master [$db findMaster ${kind}_ASAP7_75t_R]
-    set inst [odb::dbInst_create $block $master [format "%s%s_%02d" $spare_prefix [string tolower $kind] $kit_index]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
-      }
-    }
-    incr offset [$master getWidth]
-    $inst setLocation [expr {$x + $offset}] $y
-    $inst setPlacementStatus PLACED
-    lappend spares $inst
-  }
-  $tie_net setDoNotTouch 1
+  lappend spares {*}[add_spare_kit $kit_index $x $y]
   incr kit_index
-}
-foreach inst $spares {
-  $inst setDoNotTouch 1
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -12,7 +12,6 @@ set eco_netlist [file join [file dirname $layout_dir] synth tbf.v]
 set chain_file $layout_dir/start_chains.txt
 set target_netlist $layout_dir/target.v
 set eco_prefix eco_
-set spare_prefix spare_
 
 # the scan flop after a scan input or a flop's output, through the buffers and inverter pairs that repair put on
 # the shift path

@@ -305,8 +305,33 @@ set placed_pins [llength [concat $carrier_pins $element_pins $apb_pins $scan_pin
 if {$placed_pins != [llength [$block getBTerms]]} {
   error "$placed_pins of [llength [$block getBTerms]] ports have a side"
 }
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:$element_top-$die_y2 -min_distance 2 \
-  -min_distance_in_tracks
+# A release laid out anew on the frozen outline takes every signal pin from the given layout, shape for shape.
+if {$pin_layout eq {}} {
+  place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:$element_top-$die_y2 -min_distance 2 \
+    -min_distance_in_tracks
+} else {
+  set layout_file [open $pin_layout]
+  set text [read $layout_file]
+  close $layout_file
+  regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text
+  set taken 0
+  foreach pin [regexp -all -inline {\n\s+- [^;]+;} $pins_text] {
+    if {[string match "*USE SIGNAL*" $pin]} {
+      if {![regexp {^\s+- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+          [string trim $pin "\n"] -> name layer x1 y1 x2 y2 x y]} {
+        error "pin not read from $pin_layout: [string trim $pin]"
+      }
+      place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
+        -pin_size [list [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]] -force_to_die_boundary
+      incr taken
+    }
+  }
+  if {$taken != [llength [$block getBTerms]]} {
+    error "$taken of [llength [$block getBTerms]] pins taken from $pin_layout"
+  }
+}
 
 # figures
 set tap_area 0.0

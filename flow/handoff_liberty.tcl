@@ -13,7 +13,7 @@ read_db $layout_dir/11_final.odb
 # parasitics first, then the constraints, in the order that sign-off times them
 read_spef $handoff_dir/tbf.$corner.spef
 set ::clock_tree_built 1
-read_sdc $handoff_dir/sdc/func.views.sdc
+read_sdc $handoff_dir/sdc/$::env(HANDOFF_SDC).views.sdc
 
 report_worst_slack -max
 report_worst_slack -min

@@ -75,11 +75,11 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found (\d+) partially unanno
 
 # the functional constraints as signed off, on the annotated netlist
 set ::clock_tree_built 1
-read_sdc $handoff_dir/sdc/func.sdc
+read_sdc $handoff_dir/sdc/$::env(HANDOFF_SDC).sdc
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "readback: sdc func %s: read, worst setup slack %.1f ps, hold %.1f ps" $corner $setup $hold]
-write_sdc -no_timestamp $handoff_dir/sdc/func.$corner.resolved.sdc
+write_sdc -no_timestamp $handoff_dir/sdc/$::env(HANDOFF_SDC).$corner.resolved.sdc
 
 if {$failed} {
   error "read-back of the parasitics failed"

@@ -54,4 +54,15 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for SDFH, $left DFFHQN left in the reset synchronizers"
 
+# spare kits
+# A release that places its kits with the design adds them here, so that utilization counts them. The first global
+# placement puts them anywhere, and the placement stage then moves them by logic density.
+for {set index 0} {$index < $spare_kits} {incr index} {
+  add_spare_kit $index
+}
+if {$spare_kits > 0} {
+  global_connect
+  puts "spares: $spare_kits kits of [llength $spare_kit] cells and a tie"
+}
+
 save_stage 03_scan_insert

@@ -28,6 +28,8 @@ set pin_edge_rows 5.0
 set channel_margin 2.0
 set tap_distance 25
 set tap_rule 30.0
+# a layout whose signal pins a release laid out anew keeps, none for the frozen outline's first layout
+set pin_layout {}
 
 # placement
 set placement_density 0.65
@@ -40,6 +42,15 @@ set all_metals {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
 # scan
 set scan_chains 16
+
+# spares
+# A kit of spare gates and a flop, so that a later metal-only change finds one nearby. The kit has no two-input mux
+# cell, so AO22 with the spare inverter on its select serves as one. Every input is tied low by the kit's own tie
+# cell and every output is open. Release 1.0 has none, release 1.1 adds them in its ECO, and a release laid out anew
+# sets spare_kits to place them with the design.
+set spare_kit {NAND2x1 NOR2x1 INVx1 BUFx2 AO22x1 DFFHQNx1}
+set spare_prefix spare_
+set spare_kits 0
 
 set_thread_count 4
 
@@ -114,6 +125,47 @@ proc write_scan_record {path chains} {
   close $handle
 }
 
+# the kit of the given index, its cells side by side from the point x y, or unplaced where no point is given
+proc add_spare_kit {index {x {}} {y {}}} {
+  global spare_kit spare_prefix
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] [format "%stielo_%02d" $spare_prefix $index]]
+  set tie_net [odb::dbNet_create $block [format "%stie_%02d" $spare_prefix $index]]
+  [$tie findITerm L] connect $tie_net
+  set kit [list $tie]
+  foreach kind $spare_kit {
+    set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_R] \
+      [format "%s%s_%02d" $spare_prefix [string tolower $kind] $index]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend kit $inst
+  }
+  if {$x ne {}} {
+    place_spare_kit $kit $x $y
+  }
+  $tie_net setDoNotTouch 1
+  foreach inst $kit {
+    $inst setDoNotTouch 1
+  }
+  return $kit
+}
+
+# The tie cell stands at the point, and each gate one own width beyond the one before.
+proc place_spare_kit {kit x y} {
+  set offset 0
+  foreach inst $kit {
+    if {$inst ne [lindex $kit 0]} {
+      incr offset [[$inst getMaster] getWidth]
+    }
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc save_stage {name} {
   global layout_dir
   write_db $layout_dir/$name.odb
@@ -126,4 +178,10 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A release laid out anew from these stages names its own settings file, which is read last so that its values
+# stand over the ones above.
+if {[info exists ::env(RELEASE_SETTINGS)]} {
+  source $::env(RELEASE_SETTINGS)
 }

@@ -8,5 +8,4 @@ if {[info exists ::env(METAL_DIR)]} {
   set layout_dir $::env(METAL_DIR)
 }
 set final_dir [file join [file dirname $layout_dir] final]
-set spare_prefix spare_
 set spare_file eco/error_counters.spares

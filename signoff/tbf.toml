@@ -2,7 +2,7 @@ include = "signoff/tbf.limits.toml"
 name = "tbf"
 
 # release 1.2, saturating error counters and ID 0x54424603 as a metal-only ECO on the spares of release 1.1
-design = "design.json"
+design = "eco/design_1_2.json"
 
 [files]
 synth = "build/tbf/metal/synth/tbf.v"
@@ -188,15 +188,15 @@ needs = ["build/tbf/synth/tbf.v", "build/tbf/layout/03_scan_insert.def", "build/
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/faults/slvt_swap.py build/tbf/metal/layout/11_final.def"
-command = "make vt-mix"
+command = "make CHECK_DB=build/tbf/metal/layout/11_final.odb vt-mix"
 says = "(at most 28%): miss"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
 [[fault]]
 name = "unscan_flop"
-build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/unscan_flop.py build/checks/11_final.v"
-command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
+build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/unscan_flop.py build/checks_1_2/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 scan-shift"
 says = "0 scan inputs after"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def",
@@ -204,16 +204,16 @@ needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final
 
 [[fault]]
 name = "tie_core_reset"
-build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/tie_core_reset.py build/checks/11_final.v"
-command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
+build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/tie_core_reset.py build/checks_1_2/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 reset-x"
 says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
 [[fault]]
 name = "exchange_scan_flops"
-build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks/11_final.v"
-command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
+build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks_1_2/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 scan-shift"
 says = "holds the bits of chain 9 position 100: miss"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def",
@@ -221,8 +221,8 @@ needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final
 
 [[fault]]
 name = "untie_port_reset"
-build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/untie_port_reset.py build/checks/11_final.v"
-command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
+build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/untie_port_reset.py build/checks_1_2/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 reset-x"
 says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
@@ -230,15 +230,15 @@ needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final
 # Only frames at an enabled port show a frame that outlives a core reset.
 [[fault]]
 name = "keep_reorder_wait"
-build = "make -o build/tbf/metal/layout/11_final.odb build/checks/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks/11_final.v"
-command = "make -o build/tbf/metal/layout/11_final.odb reset-x"
+build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks_1_2/11_final.v"
+command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 reset-x"
 says = "elem_valid after a core reset: unknown in 0, wrong in 512 of 2600 cycles: miss"
 needs = ["build/tbf/metal/layout/11_final.odb"]
 
 # The netlist is drawn from the changed database, so only the chain record shows the exchange.
 [[fault]]
 name = "exchange_stitched_flops"
-build = "make FAULT_SCRIPT=tests/faults/exchange_stitched_flops.tcl plant-database-fault"
-command = "make -o build/tbf/metal/layout/11_final.odb scan-shift"
+build = "make CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 FAULT_SCRIPT=tests/faults/exchange_stitched_flops.tcl plant-database-fault"
+command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 scan-shift"
 says = "layout has 513 flops and leaves the record at position 100"
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/eco/layout/scan_record.txt"]

@@ -61,7 +61,28 @@ def main():
     if len(flops) != 1:
         sys.exit(f"keep_reorder_wait: {len(flops)} waiting flags, not 1")
     first = drivers[cells[flops[0]][2]["D"]]
-    gates = [first] + [drivers[net] for pin, net in cells[first][2].items() if pin not in OUTPUTS and net in drivers]
+    inputs = [net for pin, net in cells[first][2].items() if pin not in OUTPUTS and net in drivers]
+    tied = tie_reset_pins([first] + [drivers[net] for net in inputs], cells, statements, running_level)
+
+    # Repair may put buffers and inverters between the gates, so the search goes on through them where the gates
+    # next to the flag take no reset term.
+    if not tied:
+        gates = []
+        for net in inputs:
+            while net in drivers and re.match(r"(BUF|HB|INV)", cells[drivers[net]][1]):
+                pins = cells[drivers[net]][2]
+                net = pins.get("A")
+            if net in drivers:
+                gates.append(drivers[net])
+        tied = tie_reset_pins(gates, cells, statements, running_level)
+    if not tied:
+        sys.exit(f"keep_reorder_wait: no reset pin in front of {flops[0]}")
+    netlist.write_text(";".join(statements))
+    netlist.with_suffix(".sim.v").unlink(missing_ok=True)
+    print(f"keep_reorder_wait: {', '.join(tied)} tied to the running level in front of {flops[0]} in {netlist}")
+
+
+def tie_reset_pins(gates, cells, statements, running_level):
     tied = []
     for name in dict.fromkeys(gates):
         index, master, pins = cells[name]
@@ -74,11 +95,7 @@ def main():
                 if count != 1:
                     sys.exit(f"keep_reorder_wait: pin {pin} of {name} not found")
                 tied.append(f"{name}/{pin}")
-    if not tied:
-        sys.exit(f"keep_reorder_wait: no reset pin in front of {flops[0]}")
-    netlist.write_text(";".join(statements))
-    netlist.with_suffix(".sim.v").unlink(missing_ok=True)
-    print(f"keep_reorder_wait: {', '.join(tied)} tied to the running level in front of {flops[0]} in {netlist}")
+    return tied
 
 
 if __name__ == "__main__":

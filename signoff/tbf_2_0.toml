@@ -1,0 +1,235 @@
+include = "signoff/tbf.limits.toml"
+name = "tbf_2_0"
+
+# release 2.0, the 1.2 GHz speed grade: release 1.2's RTL laid out anew at a core period of 833 ps
+design = "design.json"
+
+[files]
+synth = "build/tbf/release_2_0/synth/tbf.v"
+def = "build/tbf/release_2_0/final/tbf.def"
+gds = "build/tbf/release_2_0/final/tbf.gds"
+
+# A drop-in for the 1.0 GHz part: the new layout keeps release 1.2's outline and every pin where it was.
+[frozen]
+start = "build/tbf/metal/final/tbf.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout of the same block at a shorter period, which the chip places where the 1.0 GHz part stood"
+
+# The limits bound the core period at 1.0 ns, so this goal keeps a layout timed at 1.0 ns from passing as 2.0.
+[[goal]]
+figure = "period_ns"
+max = 0.8333
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_2_0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ports that the specification gives no budget, and every port in shift
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+load_ff = 4.0
+
+[[timing.port]]
+name = "carrier_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# the kit ships no model of fakeram7_64x256 and fakeregfile models with other ports
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+reason = "asynchronous reset pins, each cleared into its own domain through two clearing stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_slope_cdc.request", "u_status_cdc.request"]
+reason = "handshake request level, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge", "u_slope_cdc.acknowledge", "u_status_cdc.acknowledge"]
+reason = "handshake acknowledge level, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_status.in_reset"]
+reason = "core reset flag for the APB status register, a level that changes at most once per core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.request_data", "u_slope_cdc.request_data", "u_status_cdc.request_data"]
+reason = "request data held by the sender from before the request until after the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slope_cdc.answer.answer_data"]
+reason = "answer held by the receiver while the acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave takes a transfer on psel alone, ignores the protection type, and reads word addresses only"
+
+# branches that no input reaches
+[[coverage.exclude]]
+module = "tbf_fft_minus_j"
+text = ["assign negated = (in_re == MOST_NEGATIVE) ? ~in_re : -in_re;"]
+reason = "only the most negative value of a stream saturates on negation, and a 12-bit carrier reaches at most about 4,100, 11,600 and 46,300 in magnitude at the -j rotations before stages 2, 5 and 8, against 65,536, 32,768 and 65,536"
+
+[[coverage.exclude]]
+module = "tbf_fft_eighth_turn"
+text = ["assign negated = (in_re == MOST_NEGATIVE) ? ~in_re : -in_re;"]
+reason = "only the most negative value of a stream saturates on negation, and a 12-bit carrier reaches at most about 4,100 and 21,400 in magnitude at the eighth-turn rotations before stages 3 and 6, against 32,768 and 65,536"
+
+[[coverage.exclude]]
+module = "tbf_slope_table"
+text = ["default: begin"]
+reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
+
+# faults for the project's own checks
+# The project is over 3 GB, so the copies that a fault is planted in take the large built files only as needs lists.
+# Release 2.0 takes its pins from release 1.2's layout, and the frozen check holds them there, so the floorplan
+# check is shown to catch pins on the wrong side in the base layout, whose stage places them.
+[[fault]]
+name = "apb_pins_west"
+patch = "tests/faults/apb_pins_west.patch"
+build = "make -o build/tbf/synth/tbf.v place"
+command = "make -o build/tbf/layout/06_detail_place.odb floorplan-check"
+says = "on the west side, not south"
+needs = ["build/tbf/synth/tbf.v", "build/tbf/layout/03_scan_insert.def", "build/tbf/layout/06_detail_place.def",
+  "build/tbf/layout/06_detail_place.odb"]
+
+[[fault]]
+name = "wide_outline"
+patch = "tests/faults/wide_outline.patch"
+build = "make -o build/tbf/release_2_0/synth/tbf.v -o build/tbf/metal/layout/11_final.odb place-2.0"
+command = "make -o build/tbf/release_2_0/synth/tbf.v -o build/tbf/metal/layout/11_final.odb utilization-2.0"
+says = "(target 54% within 1 point): miss"
+needs = ["build/tbf/release_2_0/synth/tbf.v", "build/tbf/release_2_0/layout/03_scan_insert.def", "build/tbf/release_2_0/layout/06_detail_place.def",
+  "build/tbf/release_2_0/layout/06_detail_place.odb", "build/tbf/metal/final/tbf.def"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/tbf/release_2_0/layout/11_final.def"
+command = "make CHECK_DB=build/tbf/release_2_0/layout/11_final.odb vt-mix"
+says = "(at most 28%): miss"
+release = true
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def"]
+
+[[fault]]
+name = "unscan_flop"
+build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/unscan_flop.py build/checks_2_0/11_final.v"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 scan-shift"
+says = "0 scan inputs after"
+release = true
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def",
+  "build/tbf/release_2_0/layout/scan_record.txt"]
+
+[[fault]]
+name = "tie_core_reset"
+build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/tie_core_reset.py build/checks_2_0/11_final.v"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 reset-x"
+says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
+release = true
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def"]
+
+[[fault]]
+name = "exchange_scan_flops"
+build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/exchange_scan_flops.py build/checks_2_0/11_final.v"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 scan-shift"
+says = "holds the bits of chain 9 position 100: miss"
+release = true
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def",
+  "build/tbf/release_2_0/layout/scan_record.txt"]
+
+[[fault]]
+name = "untie_port_reset"
+build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/untie_port_reset.py build/checks_2_0/11_final.v"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 reset-x"
+says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of 38 cycles: miss"
+release = true
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def"]
+
+# Only frames at an enabled port show a frame that outlives a core reset.
+[[fault]]
+name = "keep_reorder_wait"
+build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks_2_0/11_final.v"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 reset-x"
+says = "elem_valid after a core reset: unknown in 0, wrong in 512 of 2600 cycles: miss"
+needs = ["build/tbf/release_2_0/layout/11_final.odb"]
+
+# The netlist is drawn from the changed database, so only the chain record shows the exchange.
+[[fault]]
+name = "exchange_stitched_flops"
+build = "make CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 FAULT_SCRIPT=tests/faults/exchange_stitched_flops.tcl plant-database-fault"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 scan-shift"
+says = "layout has 513 flops and leaves the record at position 100"
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/scan_record.txt"]
