@@ -59,6 +59,7 @@ include tools/eco.mk
 include tools/spares.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/ir.mk
 include tools/handoff.mk
 
 synth: $(SYNTH_DIR)/tbf.v

@@ -34,6 +34,89 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch
 
 pdngen -failed_via_report $layout_dir/02_power_grid.failed_vias.rpt
 
+# more V5 cuts in the macro stacks
+# The kit's M5 to M6 via rule gives one cut where both wires are at their minimum width, so every stack that pdngen
+# draws holds a single V5 cut, the largest resistance between a macro pin and its M9 strap. Further cuts are set
+# into the same M5 and M6 pads beside it at the cut pitch, where both pads enclose them, which leaves the metal of
+# the stack as it is.
+if {$macro_v5_cuts < 1 || $macro_v5_cuts > 3} {
+  error "macro_v5_cuts is $macro_v5_cuts, not 1 to 3"
+}
+if {$macro_v5_cuts > 1} {
+  set v5_side [dbu 0.011]
+  set v5_end [dbu 0.025]
+  set v5_offsets [lrange [list [dbu $cut_pitch] [dbu -$cut_pitch]] 0 [expr {$macro_v5_cuts - 2}]]
+  set added_cuts 0
+  set single_stacks 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro_box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        set pads {}
+        set cuts {}
+        foreach sbox [$swire getWires] {
+          if {[$sbox xMin] < [$macro_box xMin] || [$sbox xMax] > [$macro_box xMax] ||
+              [$sbox yMin] < [$macro_box yMin] || [$sbox yMax] > [$macro_box yMax]} {
+            continue
+          }
+          if {![$sbox isVia]} {
+            set layer_name [[$sbox getTechLayer] getName]
+            if {$layer_name in {M5 M6}} {
+              dict lappend pads "$layer_name [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" \
+                [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+          } elseif {[$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M5"} {
+            lappend cuts $sbox
+          }
+        }
+        foreach cut $cuts {
+          set via [$cut getBlockVia]
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq "V5"} {
+              set cut_x1 [$box xMin]
+              set cut_y1 [$box yMin]
+              set cut_x2 [$box xMax]
+              set cut_y2 [$box yMax]
+            }
+          }
+          set x [expr {([$cut xMin] + [$cut xMax]) / 2}]
+          set y [expr {([$cut yMin] + [$cut yMax]) / 2}]
+          set added 0
+          foreach offset $v5_offsets {
+            set x1 [expr {$x + $offset + $cut_x1 - $v5_end}]
+            set x2 [expr {$x + $offset + $cut_x2 + $v5_end}]
+            set y1 [expr {$y + $cut_y1 - $v5_side}]
+            set y2 [expr {$y + $cut_y2 + $v5_side}]
+            set enclosed 1
+            foreach layer_name {M5 M6} {
+              set inside 0
+              foreach pad [expr {[dict exists $pads "$layer_name $y"] ? [dict get $pads "$layer_name $y"] : {}}] {
+                lassign $pad pad_x1 pad_y1 pad_x2 pad_y2
+                if {$x1 >= $pad_x1 && $x2 <= $pad_x2 && $y1 >= $pad_y1 && $y2 <= $pad_y2} {
+                  set inside 1
+                }
+              }
+              set enclosed [expr {$enclosed && $inside}]
+            }
+            if {$enclosed} {
+              odb::dbSBox_create $swire $via [expr {$x + $offset}] $y [$cut getWireShapeType]
+              incr added_cuts
+              incr added
+            }
+          }
+          if {$added == 0} {
+            incr single_stacks
+          }
+        }
+      }
+    }
+  }
+  puts "power grid: $added_cuts V5 cuts added to the macro stacks, $single_stacks stacks too narrow for more"
+}
+
 # M8 mesh
 # pdngen takes an M8 strap as a blockage for every rail stack under it, which leaves those rails unconnected, so the
 # M8 straps are drawn here instead. Each lies centred on a rail of its own net (VSS on the even row boundaries, VDD

@@ -31,6 +31,10 @@ set tap_rule 30.0
 # a layout whose signal pins a release laid out anew keeps, none for the frozen outline's first layout
 set pin_layout {}
 
+# power grid
+# V5 cuts in each macro supply stack, 1 to 3
+set macro_v5_cuts 1
+
 # placement
 set placement_density 0.65
 
@@ -182,6 +186,6 @@ proc dbu {microns} {
 
 # A release laid out anew from these stages names its own settings file, which is read last so that its values
 # stand over the ones above.
-if {[info exists ::env(RELEASE_SETTINGS)]} {
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
   source $::env(RELEASE_SETTINGS)
 }
