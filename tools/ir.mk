@@ -18,4 +18,4 @@ $(IR_VCD): $(SIM_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) scripts/workload_vcd_tb
 ir-drop: $(IR_VCD) flow/ir_drop.tcl $(ROUTED_SCRIPTS)
 	RELEASE_SETTINGS=$(IR_SETTINGS) IR_DB=$(CHECK_DB) IR_VCD=$(IR_VCD) IR_PERIOD_NS=$(IR_PERIOD_NS) IR_MACRO_MW=$(IR_MACRO_MW) IR_DIR=$(CHECK_DIR) \
 		$(PNR) flow/ir_drop.tcl > $(IR_LOG) 2>&1 || { tail -n 20 $(IR_LOG); exit 1; }
-	grep -E "^(activity|power|ir drop)" $(IR_LOG)
+	grep -E "^(activity|power|leakage|ir drop)" $(IR_LOG)
