@@ -33,3 +33,20 @@ tbf_1_0,setup_slack_ns,0.049062
 tbf_1_0,synth_cells,45409
 tbf_1_0,timed_endpoints,33576
 tbf_1_0,wire_length_um,210105
+tbf_2_0,bench_frame_cycles,256
+tbf_2_0,bench_latency_cycles,528
+tbf_2_0,bench_latency_spread_cycles,0
+tbf_2_0,bench_valid_pct,100
+tbf_2_0,cell_area_um2,7575.46
+tbf_2_0,core_area_um2,21141.1
+tbf_2_0,die_area_um2,21786.5
+tbf_2_0,excepted_endpoints,680
+tbf_2_0,exceptions,20
+tbf_2_0,hold_slack_ns,0.008661
+tbf_2_0,max_delays_ns,1.833
+tbf_2_0,period_ns,0.833
+tbf_2_0,power_mw,85.2672
+tbf_2_0,setup_slack_ns,0.031619
+tbf_2_0,synth_cells,45789
+tbf_2_0,timed_endpoints,33624
+tbf_2_0,wire_length_um,217469

@@ -218,12 +218,13 @@ says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of
 release = true
 needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def"]
 
-# Only frames at an enabled port show a frame that outlives a core reset.
+# Only frames at an enabled port show a frame that outlives a core reset. In this netlist the reset reaches the
+# flag only through a gate that repair shares with other logic, so the tied pin holds more than the flag in reset.
 [[fault]]
 name = "keep_reorder_wait"
 build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks_2_0/11_final.v"
 command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 reset-x"
-says = "elem_valid after a core reset: unknown in 0, wrong in 512 of 2600 cycles: miss"
+says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
 needs = ["build/tbf/release_2_0/layout/11_final.odb"]
 
 # The netlist is drawn from the changed database, so only the chain record shows the exchange.
