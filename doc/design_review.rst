@@ -10,7 +10,9 @@ Cases L1 to L6 came from a review of the release 1.1 change (the link test patte
 database of release 1.0), held before its RTL was written. Cases M1 to M5 came from a review of the release 1.2
 change (saturating error counters and the new ID as a metal-only ECO on release 1.1's spares), which read the
 requirements, the specification change and the spare plan net by net before the RTL was committed, and evaluated
-the planned gates against the release 1.1 netlist.
+the planned gates against the release 1.1 netlist. Cases G1 to G4 came from a review of the plan for release 2.0, the
+1.2 GHz speed grade, which read the requirements, the locked limits, the trial layout at 0.833 ns and the
+specification.
 
 Testbench runs are named as the testbench names them (``test=NAME``), and all thirteen pass on the release 1.2 RTL
 at ``LANES`` = 10. ``test=framing`` is no longer in the sign-off's list of runs, because ``test=error_counts`` runs
@@ -245,3 +247,38 @@ its case whole before its own program, so every check that names ``test=framing`
      - low
      - The integration notes gain a release 1.2 section with these points, the spares left and the masks changed.
      - *alresford-tbf integration notes*, section *Release 1.2*
+   * - G1
+     - Release 2.0 could be signed off at 1.0 ns. The constraints took the core period from an environment setting
+       that ``make signoff`` cleared, and the limits bound the period at 1.0 ns only, so a 1.0 ns layout with a
+       1.0 ns design description would pass as release 2.0.
+     - high
+     - Committed files fix the period: ``design.json`` gives ``clk_core`` 0.833 ns, ``constraints/func_2_0.sdc``
+       sets 833 ps, and ``constraints/func.sdc`` no longer reads the environment. ``signoff/tbf_2_0.toml`` has a
+       goal of ``period_ns`` at most 0.8333.
+     - The release 2.0 sign-off reads ``period_ns=0.833`` (run r15). The same configuration with release 1.2's
+       layout, design description and constraints fails its ``period_ns`` goal at 1.0 (run r14,
+       ``runs/r14_release_2_0.rst``)
+   * - G2
+     - The drop grows with the 1.2 GHz currents while sign-off judges it with the 1.0 GHz figure of 3 mW a
+       macro, so the block's worst rail could pass sign-off and still take more than its 2.1% share of the 3%.
+     - medium
+     - The flow's own drop analysis (``make ir-drop``) runs at 3.6 mW a macro and the workload's activity at
+       0.833 ns beside sign-off's figure. The worst rail was VSS at the 32x46 register file's stacks, each with
+       one V5 cut, so release 2.0 sets a second V5 cut in every macro stack, with the M9 straps and pitch kept.
+     - Sign-off ``ir`` read 2.34% with one cut (run r14) and 1.81% with two (run r15), and ``make ir-drop`` on
+       release 2.0's final database reads 0.69% at 3.6 mW a macro (run r15)
+   * - G3
+     - The 72 spare kits in the base placement add about 55 um2, and the trial's netlist at 833 ps already read
+       54.73%, so utilization would leave the band of 54% plus or minus one point.
+     - medium
+     - Synthesis keeps the best of four builds, 47 um2 smaller at 833 ps, and the scan stage adds the kits before
+       utilization is taken: 54.78% with them.
+     - The floorplan check and ``make utilization-2.0`` on release 2.0's placed design, kits included (run r15)
+   * - G4
+     - An RTL remedy written into the head would change release 1.2's sources and break the rebuild of the earlier
+       releases.
+     - medium
+     - No RTL remedy was needed: release 2.0 met timing with release 1.2's RTL, so the head keeps one set of
+       sources. A remedy would be a patch taken back to derive release 1.2, as the earlier releases are derived.
+     - Releases 1.0, 1.1 and 1.2 rebuilt byte for byte from the head after the change, each with SIGNOFF PASS under
+       ``--release`` (run r16)

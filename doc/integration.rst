@@ -2,13 +2,104 @@ alresford-tbf integration notes
 ===============================
 
 alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed
-standard cells, clocked by ``clk_core`` at 1.0 GHz and ``clk_apb`` at 200 MHz. This is release 1.2. The outline,
-pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633), which the
+standard cells, clocked by ``clk_core`` at 1.0 GHz, or 1.2 GHz in release 2.0, and ``clk_apb`` at 200 MHz. These
+notes describe release 1.2, and the *Release 2.0* section gives what differs in the 1.2 GHz part. The outline, pins,
+supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633), which the
 release 1.1 and 1.2 ECOs left in place. The clock, scan and timing figures that the release 1.1 ECO changed come
 from run r08 on release 1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own figures
 from run r10, whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in um from the
 lower-left corner of the die, with the block placed N. The function, ports and registers are given in
 *alresford-tbf specification* and *alresford-tbf interface*.
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz part. It is release 1.2's block at a core period of 0.833 ns, with the same RTL,
+registers and reset values, ID 0x54424603, ``LANES`` = 10, seven macros and latency of 528 cycles at every port.
+``clk_apb`` stays at 200 MHz, asynchronous to ``clk_core``. It is laid out anew from the RTL on release 1.2's
+outline, and its sign-off holds the outline, ports, pins and pin order to release 1.2's final layout. In cycles it is
+a drop-in for the 1.0 GHz part.
+
+============================================ ========================== ==============================================
+Item                                         Release 1.2                Release 2.0
+============================================ ========================== ==============================================
+``clk_core``                                 1.0 GHz (1.0 ns)           1.2 GHz (0.833 ns, 833 ps in the constraints)
+``clk_apb`` period over ``clk_core`` period  5.0                        6.0
+Carrier, one sample every second cycle       500 MS/s                   600 MS/s
+Frame time, 256 cycles                       256 ns                     213.3 ns
+Latency, strobe to bin 0, 528 cycles         528 ns                     440.0 ns
+Functional constraints                       ``constraints/func.sdc``   ``constraints/func_2_0.sdc``
+Crossing and reset pin bounds                1.0 ns                     0.833 ns
+============================================ ========================== ==============================================
+
+The chip team changes the following between the two parts:
+
+* Clock. ``clk_core`` runs at 1.2 GHz. Its tree and insertion delay are release 2.0's own (below), and the port
+  budgets count from its mean arrival at the registers, as under *Port budgets*.
+* Constraints. The functional mode takes ``constraints/func_2_0.sdc``, which sets the period to 833 ps and reads
+  ``constraints/func.sdc`` for the rest. The crossing bounds and the reset pins' bounds therefore become 833 ps, and
+  they must stay in force at chip level, as under *Clocks*. The port budgets stay in ps and leave less of the period
+  inside the block (the specification's *Timing* section). The shift constraints are release 1.2's.
+* Hand-off views. Every view of *Hand-off views* is built again from release 2.0's final database, in
+  ``build/tbf/release_2_0/handoff/`` by ``make handoff``. The LEF keeps release 1.2's outline,
+  pins and supply pins. The Liberty views, netlist, parasitics and Vt-mix report are new, and so is the scan
+  description, because the chains are stitched again.
+* Timing figures. The figures that depend on the core period are given for any period from 0.8 to 1.0 ns in the
+  specification (*Clocks, resets and scan*, *Crossings*, *Timing*) and in the interface (*APB*, *Resets*). Software
+  sees no change, because the release window after a core reset, the wait of a SLOPE access and the rounds of the
+  handshakes keep their counts of ``clk_apb`` cycles at both periods. ID is release 1.2's, and no register tells the
+  parts apart.
+* Power supply. The supply current grows with the clock, by about a fifth, and the share of the drop left to the
+  chip's grid is taken at 3.6 mW a macro (below).
+* Modem. The carrier keeps one sample every second ``clk_core`` cycle and a strobe every 128 samples, at the rate in
+  the table. Its 400 ps input delay is now about half the period.
+* Return link. The latency is 528 cycles in both parts, so a return link that counts ``clk_core`` cycles needs no
+  change, and one that counts time takes 440.0 ns in place of 528 ns.
+
+The later sections give release 1.2's figures. Release 2.0 keeps the outline, keep-out, pins and supply pins, and its
+own measured figures are below. Release 1.2 draws 74.9 mW at the workload (sign-off at TT, run r11), and release
+2.0 draws 85.27 mW (run r15).
+
+========================== ========================================================================
+Power at the workload      Release 2.0
+========================== ========================================================================
+Total                      85.27 mW (sign-off at TT, run r15)
+Macros                     60.63 mW (their Liberty power at the workload and 3 mW each)
+Clock                      4.94 mW
+Logic                      19.70 mW (12.35 mW sequential, 7.34 mW combinational)
+Leakage                    0.96 mW, of which the standard cells take 0.055 mW (SLVT 0.036, LVT 0.015, RVT 0.004, flow analysis)
+Supply current             122 mA at 0.7 V
+========================== ========================================================================
+
+========================================== ====================================================
+Worst static drop                          Release 2.0
+========================================== ====================================================
+VDD, 3 mW a macro, sign-off                1.46% (10.2 mV)
+VSS, 3 mW a macro, sign-off                1.81% (12.7 mV)
+VDD, 3.6 mW a macro, the flow's analysis   0.45% (3.13 mV)
+VSS, 3.6 mW a macro, the flow's analysis   0.69% (4.84 mV)
+========================================== ====================================================
+
+Each drop is the block's worst on that rail, at the supply stacks of the 32x46 register file. By its reported macro
+power, sign-off adds the specification's 3 mW to each macro's own Liberty power at the workload. The flow's analysis
+(``make ir-drop``) gives each macro the stated power in place of its Liberty power, with the workload's activity
+at 0.833 ns, and so reads lower. The larger figure, sign-off's 1.81%, is the one held against the block's share of
+2.1%, so the chip's grid may drop at most 1.19% between its supply and the block's M9 pins. Release 2.0 has a second
+V5 cut in every macro supply stack, which took sign-off's figure from 2.34% with one cut (run r14) to 1.81%.
+
+========================================== ==========================================================================
+Clock and port figure                      Release 2.0
+========================================== ==========================================================================
+``clk_core`` mean arrival at the registers 225.8 ps at SS, 122.2 ps at FF
+``clk_apb`` mean arrival at the registers  133.2 ps at SS, 71.0 ps at FF
+Worst setup slack, carrier and element     +180.1 ps carrier, +113.1 ps element (run r15)
+========================================== ==========================================================================
+
+Release 2.0 places the 72 spare kits of the specification's *Spare cells* section in its base placement, spread by
+logic density with a share beside the APB and status logic. None is in use, and all 504 spare cells are free. Their
+places are listed in ``runs/r15_spare_kits.txt`` as the placement stage set them, before legalization moved each by a
+few sites. 64 kits follow the logic density and 8 lie beside the APB and status registers along the south edge.
 
 
 Release 1.2
@@ -173,9 +264,9 @@ Resets and bring-up
 synchronizer. The synchronized reset is asserted at the second rising edge of the domain's clock after the pin falls
 and released at the fourth after it rises, so each clock must run while its reset is asserted. Neither pin has a
 minimum width in cycles. The only limit on a pulse is the minimum clear pulse width of the synchronizer's flops, and
-neither pin needs a timing relation to any clock. The constraints bound each pin's path to its synchronizer by
-1.0 ns. Each reset may be applied alone at any time, and the two may be released in either order. The exact edges
-are given in *alresford-tbf interface*, section *Resets*.
+neither pin needs a timing relation to any clock. The constraints bound each pin's path to its synchronizer by one
+core period. Each reset may be applied alone at any time, and the two may be released in either order. The exact
+edges are given in *alresford-tbf interface*, section *Resets*.
 
 ============= ===================================================== ==================================================
 Ports         ``rst_core_n`` alone                                  ``rst_apb_n`` alone
@@ -197,8 +288,8 @@ The bring-up from power-on is:
 
 1. Hold both resets low, with ``scan_mode`` and ``scan_en`` low, and start both clocks.
 2. Release both resets, in either order.
-3. Wait until STATUS bit 2 reads 0, which happens 6 to 7 ``clk_apb`` cycles after ``rst_core_n`` rises, and
-   clear STATUS bit 4 by writing 1 to it.
+3. Wait until STATUS bit 2 reads 0 (*alresford-tbf interface*, section *Resets*, gives the edge), and clear STATUS
+   bit 4 by writing 1 to it.
 4. Load slope table bank 1, which is neither committed nor requested after the reset, write MAP, and then write
    CONTROL with the port enables and bank request 1.
 5. Start the carrier. Its first strobe should come at least 8 ``clk_core`` cycles after ``rst_core_n`` rises, as
@@ -214,7 +305,8 @@ The flow stitches 16 chains after the first global placement, each within one cl
 flop's QN to the next flop's scan input, so a chain of odd length inverts. The lengths and polarities below are
 those of release 1.1 (r08) and of release 1.2 (r11), confirmed flop by flop by the project's scan shift simulation through every chain of
 the final netlist. The ECO put each of its 12 new flops into one of the shortest chains of its clock, between two
-flops, so the ``clk_core`` chains hold 512 or 513 flops. The scan shift check writes the order of every chain as traced in the final
+flops, so the ``clk_core`` chains hold 512 or 513 flops. The scan shift check writes the order of every chain as
+traced in the final
 database to ``build/checks/11_final.scan_order.txt``, the scan description for test: one line per flop with its
 chain, position, instance name and the polarity at its scan input (``true`` when it captures the ``scan_in`` bit
 itself), and a last line per chain with ``scan_out`` and its polarity. Position 0 is the flop next to ``scan_in``.
@@ -263,7 +355,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/tbf/metal/handoff/`` from the final database of release 1.2, and ``make
-signoff`` builds them too. They are not committed. Each view is read back once by the tool that would use it, and ``make handoff``
+signoff`` builds them too. They are not committed. Each view is read back once by the tool that would use it, and
+``make handoff``
 fails when a read-back fails. ``readback.txt`` keeps their lines.
 
 ================= ================================================ =============================================

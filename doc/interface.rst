@@ -27,13 +27,13 @@ largest external delay (the smallest is 0).
      - in
      - 1
      -
-     - 1.0 ns (func), 10 ns (shift)
+     - 1.0 ns, 0.833 ns in release 2.0 (func), 10 ns (shift)
      - south
    * - ``rst_core_n``
      - in
      - 1
      - none
-     - asynchronous, 1.0 ns to its synchronizer, pulse width under *Resets*
+     - asynchronous, one core period to its synchronizer, pulse width under *Resets*
      - south
    * - ``clk_apb``
      - in
@@ -45,7 +45,7 @@ largest external delay (the smallest is 0).
      - in
      - 1
      - none
-     - asynchronous, 1.0 ns to its synchronizer, pulse width under *Resets*
+     - asynchronous, one core period to its synchronizer, pulse width under *Resets*
      - south
    * - ``carrier_valid``
      - in
@@ -169,10 +169,10 @@ chip's supplies reach the block on its M9 straps (VDD and VSS).
 Carrier
 -------
 
-The modem sends one carrier as 12-bit two's complement I/Q samples at 500 MS/s, one sample in every second cycle of
-``clk_core``. A cycle with ``carrier_valid`` high presents a sample. ``carrier_frame`` is asserted with the first new
-sample of each frame, every 128 samples, and is read only when ``carrier_valid`` is high. The first strobe after a
-core reset starts framing, and every 256 cycles after it the next strobe is expected.
+The modem sends one carrier as 12-bit two's complement I/Q samples at half the rate of ``clk_core``, one sample in
+every second cycle. A cycle with ``carrier_valid`` high presents a sample. ``carrier_frame`` is asserted with the
+first new sample of each frame, every 128 samples, and is read only when ``carrier_valid`` is high. The first strobe
+after a core reset starts framing, and every 256 cycles after it the next strobe is expected.
 
 The rules that turn the stream into frames are the *Framing* rules of the specification. Their outcome at the ports
 is as follows.
@@ -282,7 +282,10 @@ The rules of the register space are:
 * A write with ``apb_pstrb`` other than 4'hF ends with an error and has no effect, at every offset. ``apb_pstrb`` is
   not checked on a read.
 * Registers local to the APB domain end the transfer in the first access cycle (no wait state).
-* A SLOPE access holds ``apb_pready`` low until the core answers, normally within a few tens of ``clk_apb`` cycles.
+* A SLOPE access holds ``apb_pready`` low until the core answers. Once a fresh snapshot has been acknowledged, a read
+  or a write waits 6 cycles at every core period from 0.8 to 1.0 ns (7 when it slips behind a group read at a period
+  near 1.0 ns), and an access to a lane of ``LANES`` or more waits 5 or 6. Each synchronizer flop that resolves late
+  can add a cycle. An access after a CONTROL or MAP write first waits for STATUS bit 3 to clear.
 * Any offset not listed below (0x01C and 0x020 to 0x7FC) ends with an error, and a read there returns 0.
 
 Register map
@@ -362,7 +365,9 @@ and STATUS bits 1 and 0, FRAMES and ERRORS read 0 until the first status from th
        set
 
 Bits 0 and 1 and the counters are sent from the core through the status handshake and read from a copy in the APB
-domain that is a few ``clk_apb`` cycles old. Each copy is taken in one core cycle, but FRAMES and ERRORS are read in
+domain. A read returns the core's status of at most 10 ``clk_apb`` periods before the edge that takes it, at every
+core period from 0.8 to 1.0 ns, because a copy is taken every 7 periods. A synchronizer flop that resolves late can
+add a period (specification, *Crossings*). Each copy is taken in one core cycle, but FRAMES and ERRORS are read in
 separate transfers and can come from different copies. Bits 2 to 4 are held in the APB domain and read as they are.
 
 Each error counter of ERRORS counts up to 255 and then holds 255 until a core reset, so a value of 255 means 255
@@ -426,8 +431,8 @@ Colliding requests
    * - Slope access against a core reset: during
      - The access ends with an error when the APB side sees the reset. A write may already have been applied.
    * - Slope access against a core reset: release window
-     - An access that starts while STATUS bit 2 still reads 1, until 6 to 7 ``clk_apb`` cycles after ``rst_core_n``
-       rises, ends with an error. A later access waits for a fresh snapshot and then completes normally.
+     - An access taken while STATUS bit 2 still reads 1, up to the edge at which it returns to 0 (section *Resets*),
+       ends with an error. A later access waits for a fresh snapshot and then completes normally.
    * - STATUS bit 4 clear against a core reset
      - The flag stays set.
    * - Framing errors
@@ -479,6 +484,12 @@ flops is a complete reset of its domain, because it gives at least two cycles of
 core holds its in-reset flag 16 core cycles past its release, so that the APB side sees every core reset. Neither
 pin therefore has a minimum width in clock cycles. The only limit is the minimum clear pulse width of the
 synchronizer's flops. The testbench pulses ``rst_core_n`` for 4 core cycles in mid-traffic and during a SLOPE write.
+
+STATUS bit 2 rises at the second rising ``clk_apb`` edge after the core's in-reset flag, which rises at the third
+rising ``clk_core`` edge after ``rst_core_n`` falls. It returns to 0 at the fifth or sixth rising ``clk_apb`` edge
+after ``rst_core_n`` rises, at every core period from 0.8 to 1.0 ns, and one edge later when a synchronizer flop
+resolves late or the pin rises within the first flop's recovery window. A transfer taken at that edge still reads
+bit 2 as 1. The specification derives these edges in its *Clocks, resets and scan* section.
 
 A frame's bank is committed 10 cycles before its bin 0 enters the crossbar. After a core reset the ports are
 therefore enabled only at the first frame boundary at least 15 cycles after the first snapshot is valid in the core,

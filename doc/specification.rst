@@ -3,8 +3,9 @@ alresford-tbf specification
 
 alresford-tbf is the transmit beam steerer of the flat-panel satcom terminal chip. It takes one carrier from the
 modem, cuts it into 256-sample overlap-save frames, transforms each frame into 256 bins, multiplies every bin by a
-complex weight for each element lane and drives eight subarray ports. It runs at 1.0 GHz on ASAP7 and is hardened flat
-with seven SRAM macros and, at ten lanes, about 44,100 standard cells after synthesis.
+complex weight for each element lane and drives eight subarray ports. It runs at 1.0 GHz on ASAP7, or at 1.2 GHz
+in release 2.0, and is hardened flat with seven SRAM macros and, at ten lanes, about 44,100 standard cells after
+synthesis.
 
 Each port receives one 256-bin frame every 256 cycles, one bin per cycle, in natural bin order. The weights steer
 the beam with a phase that is linear in frequency across each group of 16 bins, so every lane applies its own true
@@ -625,11 +626,14 @@ Clocks, resets and scan
      - Frequency
      - Tree
    * - ``clk_core``
-     - 1.0 GHz
+     - 1.0 GHz, 1.2 GHz in release 2.0
      - one tree from the south pin for the flops, the clock gates and the seven macros, skew target 30 ps
    * - ``clk_apb``
      - 200 MHz
      - its own tree, asynchronous to ``clk_core``
+
+The RTL is the same at both core clocks. Figures that depend on the core period are given below for any period T
+from 0.8 to 1.0 ns (1.0 ns in releases 1.0 to 1.2, 0.833 ns in release 2.0), with ``clk_apb`` at 5 ns.
 
 Clock gates are the kit's integrated clock gate behind ``tbf_clock_gate``, with its test enable on ``scan_en``. They
 gate the per-lane weight registers, the slope table's word register and the APB register file.
@@ -646,14 +650,26 @@ No other flop has an asynchronous reset.
 A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the
 pipeline's control flops, the framing state, the counters, the committed bank (to 0) and the received snapshot (to
 bank request 0 with every port disabled and the link test off), so the element ports stay disabled until the core has received a snapshot
-and a frame boundary has passed. ``tbf_core_status`` raises the core's in-reset flag while the synchronized reset is
-asserted and holds it for 16 core cycles after the release. The flag therefore lasts at least 17 core cycles, longer
-than three ``clk_apb`` periods, and the APB side sees every core reset, however short the pulse on ``rst_core_n``.
-The APB side reads the flag through a two-flop synchronizer and sees the core in reset until 6 to 7 ``clk_apb``
-cycles after ``rst_core_n`` rises (about 20 core cycles to the end of the flag, then two ``clk_apb`` edges). An APB
-reset returns the registers to their defaults (every port disabled, bank request 0, link test off, map 0), and the core applies
-them at its next frame boundary. The outcome at the ports, and the rule for the width of a reset pulse, are given in
-*alresford-tbf interface*, section *Resets*.
+and a frame boundary has passed.
+
+``tbf_core_status`` raises the core's in-reset flag while the synchronized reset is asserted and holds it for 16 core
+cycles after the release. The flag therefore rises at the third rising ``clk_core`` edge after ``rst_core_n`` falls
+and falls at the twentieth after it rises, and it lasts at least 17T, which is 17 ns at 1.0 ns, 14.2 ns at 0.833 ns
+and 13.6 ns at 0.8 ns. That is more than two ``clk_apb`` periods at every core period from 0.8 to 1.0 ns, so at least
+two rising ``clk_apb`` edges sample the flag and the APB side sees every core reset, however short the pulse on
+``rst_core_n``. Note that the flag spans three ``clk_apb`` periods only above 0.882 ns, which the design does not
+need.
+
+The APB side reads the flag through a two-flop synchronizer, whose output changes at the second rising ``clk_apb``
+edge after the flag does, and STATUS bit 2 shows that output. Bit 2 therefore returns to 0 between 19T + 5 ns
+and 20T + 10 ns after ``rst_core_n`` rises, which is 24 to 30 ns at 1.0 ns and 20.8 to 26.7 ns at 0.833 ns. Over 0.8
+to 1.0 ns it is never earlier than 20.2 ns nor later than 30 ns, which makes it the fifth or sixth rising ``clk_apb``
+edge after the pin rises at every such period. A first synchronizer flop that resolves late, and a pin that rises
+within the recovery window of the reset synchronizer, can each make it one edge later.
+
+An APB reset returns the registers to their defaults (every port disabled, bank request 0, link test off, map 0),
+and the core applies them at its next frame boundary. The outcome at the ports, and the rule for the width of a
+reset pulse, are given in *alresford-tbf interface*, section *Resets*.
 
 In shift mode both clocks run at 100 MHz on the same trees. ``scan_mode`` holds every reset synchronizer's output
 released, ``scan_en`` selects the shift path and opens the clock gates, and the scan flops, which have no asynchronous
@@ -690,9 +706,29 @@ Crossings
 Each handshake synchronizes its request and acknowledge through ``tbf_sync`` (two plain flops a bit), and the sender
 holds the data stable from before the request rises until the acknowledge returns. The receiver samples the data only
 after the synchronized request, at least two of its own cycles after the request flop changed. The constraints bound
-every crossing path by ``set_max_delay -ignore_clock_latency`` of one core period (1.0 ns) and cut hold on it with
-``set_false_path -hold``. The bound keeps every data bit ahead of the request by construction, and the hold cut is
-safe because the data do not change while the receiver may sample them.
+every crossing path by ``set_max_delay -ignore_clock_latency`` of one core period T and cut hold on it with
+``set_false_path -hold``. A ``clk_core`` receiver takes the data at least 2T after the sender's edge and a
+``clk_apb`` receiver at least 10 ns after it, so the bound brings every data bit in at least one core period before
+the receiver takes it, at any T. The hold cut is safe because the data do not change while the receiver may sample
+them. The reset pins' paths to their synchronizers are bounded by one core period as well.
+
+A handshake that is sent continuously runs in rounds of exactly 7 ``clk_apb`` periods at every core period from 0.8
+to 1.0 ns. In the configuration handshake the request rises at a ``clk_apb`` edge, and the core takes the snapshot at
+its third rising edge after it, 2T to 3T later, and raises the acknowledge at the next edge, at most 4T after the
+request. The APB side sees the acknowledge at its second edge and drops the request at its third, the core's
+acknowledge falls within 3T, and the request rises again at the seventh ``clk_apb`` edge after it last rose. The
+status handshake has the same round with the sides swapped, and the APB side takes each status copy at the third
+``clk_apb`` edge after the core's request rises. Both rounds rely on 4T being shorter than a ``clk_apb`` period,
+which leaves at least 1 ns at T = 1.0 ns. Each synchronizer flop that resolves late can add one ``clk_apb`` period
+to its round.
+
+A write to CONTROL or MAP is carried by the first snapshot that starts at a later ``clk_apb`` edge, 1 to 7 periods
+after the write, and the core takes it 2T to 3T after that start. The write therefore reaches the core 7 to 38 ns
+after its edge at 1.0 ns, and 6.7 to 37.5 ns after it at 0.833 ns. STATUS bit 3 clears at the fourth ``clk_apb`` edge
+after that start, at most 11 periods after the write. After an APB reset the first snapshot starts at the second
+rising edge after the synchronized reset is released, or later while the acknowledge of an earlier one is still
+falling, and it carries a write taken at the first edge. After a core reset the first snapshot starts at the edge
+after STATUS bit 2 returns to 0.
 
 After its own reset a receiver takes a request only once it has seen the request low, because a request still high
 may be stale while its data change. The status receiver in the APB domain acknowledges such a stale request without
@@ -791,7 +827,8 @@ pitch over the rows, left out within 5 um of a macro and in the keep-out. A kit 
 ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` and ``DFFHQNx1``, named ``spare_nand2x1_NN`` and so on, with NN from 00
 to 71. Their outputs are open, and every spare cell and tie net is marked untouchable, so that repair leaves them.
 The 504 cells are 1% of the standard cells. The kit has no two-input mux cell, so ``AO22x1`` with the kit's
-inverter on the select serves as one.
+inverter on the select serves as one. Release 2.0 places the same 72 kits in its base placement, where they count in
+the utilization, and the integration notes give their places.
 
 A metal-only change takes the kit nearest to the logic it mends. It disconnects the inputs that it needs from the
 tie net, wires them and the output on the signal layers, and leaves every cell, fill and base layer in place. A spare
@@ -902,33 +939,70 @@ wide-metal spacing step at 0.5 um. The M8 straps are 0.288 um wide, because a wi
 generator as a blockage for the rail stacks beneath it, which then stay unconnected. Over the register files the
 current is concentrated on a few strap pairs, so the chip's feed points belong above the FFT band.
 
+The figures above are for 1.0 GHz. At 1.2 GHz (release 2.0) the switching currents grow by a fifth, so a macro at
+full rate is taken at 3.6 mW (5.71 mA). The block's share of the 3% is 2.1%, so that the chip's grid keeps its 0.9%.
+The worst node is the VSS stack of the 32x46 register file, whose single V5 cut is the largest resistance between
+the macro pin and its M9 strap, because the kit's M5 to M6 via rule gives one cut on minimum-width wire. Release 2.0
+therefore sets a second V5 cut beside the first in every macro stack whose M5 and M6 pads enclose it (3,496 cuts,
+109 narrow stacks keep one), with the M9 straps and their pitch unchanged. Sign-off then reads 1.81% on VSS with
+3 mW a macro (2.34% with one cut), and the flow's analysis reads 0.69% with 3.6 mW a macro (run r15).
+
 
 Timing
 ------
 
-Every register-to-register stage is planned for at most 600 ps of logic at SS in RVT cells. The rest of the 1.0 ns
-period is kept as follows (planning figures).
+Every register-to-register stage of the RTL is planned for at most 600 ps of logic at SS in RVT cells, the share
+that a 1.0 ns period leaves. The period is kept as follows (planning figures, in ps). The OCV item is 5% of the
+logic, wires and scan multiplexer, rounded up to 5 ps, and the logic takes the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 40 24 12 12 12
 
    * - Item
-     - ps
+     - At period T
+     - 1.0 ns
+     - 0.833 ns
+     - 0.8 ns
    * - Setup uncertainty
+     - 30
+     - 30
+     - 30
      - 30
    * - Clock skew target
      - 30
+     - 30
+     - 30
+     - 30
    * - Flop clock to output and setup (SS, RVT)
      - 130
+     - 130
+     - 130
+     - 130
    * - 5% OCV on the data path
+     - 0.05 (logic + 170)
      - 40
+     - 35
+     - 30
    * - Scan multiplexer
+     - 20
+     - 20
+     - 20
      - 20
    * - Wires and buffering
      - 150
+     - 150
+     - 150
+     - 150
    * - Logic
+     - T - 360 - OCV
      - 600
+     - 438
+     - 410
+
+Release 2.0 keeps the RTL's stages, and at 0.833 ns the logic planned for 600 ps in RVT cells must fit 438 ps. Faster
+thresholds within the Vt-mix limits close that gap, and the wires took far less than planned in the trial layout at
+0.833 ns (25 ps or less on the worst path of every class, run r12).
 
 Hold uncertainty is 10 ps, and hold must be met at SS and FF. The macros' typical-only views are derated by 10%. The
 rotators, the twiddle multipliers and the broadcast are the first long paths, and their stages are set in the RTL.
@@ -944,11 +1018,12 @@ rotators, the twiddle multipliers and the broadcast are the first long paths, an
    * - ``carrier_*`` input
      - ``clk_core``
      - 400 ps
-     - 570 ps to the input registers at the west edge
+     - T - 430 ps to the input registers at the west edge (570 ps at 1.0 ns, 403 ps at 0.833 ns)
    * - ``elem_*`` output
      - ``clk_core``
      - 500 ps
-     - 470 ps from the clock pin through the output registers at the east edge
+     - T - 530 ps from the clock pin through the output registers at the east edge (470 ps at 1.0 ns, 303 ps at
+       0.833 ns)
    * - ``apb_*`` input
      - ``clk_apb``
      - 2.0 ns
@@ -957,6 +1032,10 @@ rotators, the twiddle multipliers and the broadcast are the first long paths, an
      - ``clk_apb``
      - 2.5 ns
      - 2.3 ns, every output straight from a flop
+
+What is left inside the block is the period less the external delay and the setup uncertainty. The external delays
+stay in ps at every core period and take a larger share of a shorter one. At 0.833 ns the carrier inputs leave
+433 ps of the period and the element outputs 333 ps, before the uncertainty.
 
 Synthesis and closure use RVT, LVT and SLVT cells, with RVT first so that flops and clock buffers are RVT. A recovery
 stage on the routed database then swaps cells to a higher threshold in slack order until SLVT is at most 28% and RVT

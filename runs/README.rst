@@ -25,6 +25,10 @@ r12   trial at 0.833 ns, routed, no  10           +33.9   0       +9.0      0   
       release (slack check alone)
 r13   releases 1.2, 1.1, 1.0 from    10           +49.1   0       +9.7      0        0      51,073     cells 7,550
       the head's sources, each PASS
+r14   release 2.0, whole sign-off,   10           +37.2   0       +11.9     0        0      51,544     cells 7,650
+      FAIL (pins, faults, record)
+r15   release 2.0, record            10           +31.6   0       +8.7      0        0      50,863     cells 7,575
+r16   release 2.0, clean clone, PASS 10           +31.6   0       +8.7      0        0      50,863     cells 7,575
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -33,3 +37,7 @@ first routed run on. Routed slacks are sign-off's, on extracted parasitics.
 ``r11_spares.txt``, ``r11_layers.txt`` and ``r11_changes.png`` are copies of what ``make release-1.2`` wrote in the
 build of r11: the spares that release 1.2 uses and those left, the GDS compared with release 1.1's layer by layer,
 and the changed wires.
+
+``r15_spare_kits.txt`` is a copy of ``spare_kits.txt``, which the placement stage of release 2.0 wrote in the build of
+r15 (and r16 byte for byte): each kit's share and bin and the point that it was placed at before legalization.
+``r15_routed_2_0.png`` is the picture that ``make release-2.0`` drew of release 2.0's final database.
