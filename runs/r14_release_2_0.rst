@@ -62,6 +62,17 @@ logic, so the planted fault holds more than the flag in reset, and the reset che
 first run on. ``says`` now names that line, and ``--only faults`` passed 4 of 4. The release-only faults were
 planted by hand on the same database and each was caught with its configured message.
 
+r16: clean clone
+----------------
+
+From a clean clone of ea199c3 beside the locked limits, ``make signoff`` rebuilt the four layouts in 33.4 minutes.
+The final DEFs of releases 1.0, 1.1 and 1.2 are byte for byte those of r13 (b9362644..., 217489e8...,
+b2552321...), and release 2.0's equals r15's (96ba977c...). Sign-off gave SIGNOFF PASS with 31 checks, every own
+check passed (101 pass lines) and every hand-off read-back passed. ``signoff run signoff/tbf_2_0.toml --release``
+then gave SIGNOFF PASS on the same build, with all nine faults caught and the record within 2%
+(``r16_release_excerpt.txt``). CI on a clean clone of ea199c3 with an empty ``HOME`` passed ten of ten steps in
+6 minutes 36 seconds. The ``--release`` runs of releases 1.0, 1.1 and 1.2 were not repeated on r16's build.
+
 Before and after
 ----------------
 
