@@ -67,12 +67,15 @@ $(HANDOFF_DIR)/vt_mix.rpt: scripts/vt_report.py $(HANDOFF_LAYOUT_DIR)/11_final.o
 	python3 scripts/vt_report.py $(HANDOFF_FINAL_DIR)/tbf.def --lef $(KIT_LEFS) > $@.part
 	mv $@.part $@
 
-# Every read-back runs, and the summary is kept only when all of them pass.
+# Every read-back runs, and the summary is kept only when all of them pass. The timing views are read back with each
+# clock of design.json at its period.
+HANDOFF_CLOCKS = $(shell $(design) '[c["port"] + " " + str(c["period_ns"]) for c in d["clocks"]]')
 HANDOFF_READBACKS = flow/handoff_readback.tcl flow/handoff_netlist_readback.tcl flow/handoff_spef_readback.tcl
-$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS)
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS) design.json
 	rm -f $@
 	status=0; \
-	$(HANDOFF_ENV) $(OPENROAD) flow/handoff_readback.tcl > $(HANDOFF_LOGS)/readback_lef.log 2>&1 || status=1; \
+	$(HANDOFF_ENV) HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" $(OPENROAD) flow/handoff_readback.tcl > $(HANDOFF_LOGS)/readback_lef.log 2>&1 \
+		|| status=1; \
 	$(HANDOFF_ENV) $(OPENROAD) flow/handoff_netlist_readback.tcl > $(HANDOFF_LOGS)/readback_netlist.log 2>&1 || status=1; \
 	for corner in $(SPEF_CORNERS); do \
 		$(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MACROS="$(shell $(design) 'd["macros"]')" \
