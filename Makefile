@@ -153,5 +153,16 @@ worst-paths: $(HANDOFF_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS)
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 
+# The spare kits' places in the integration notes, read from release 2.0's final layout. The table is committed, so
+# it is written again only on request.
+SPARE_TABLE = doc/spare_kits.rst
+
+.PHONY: spare-kits
+
+spare-kits: $(R20_FINAL_DIR)/tbf.gds
+	mkdir -p build
+	python3 scripts/spare_kits.py $(R20_FINAL_DIR)/tbf.def flow/settings.tcl $(R20_SETTINGS) > build/spare_kits.rst
+	mv build/spare_kits.rst $(SPARE_TABLE)
+
 clean:
 	rm -rf build/tbf build/bench build/verilator build/checks

@@ -97,9 +97,18 @@ Worst setup slack, carrier and element     +180.1 ps carrier, +113.1 ps element 
 ========================================== ==========================================================================
 
 Release 2.0 places the 72 spare kits of the specification's *Spare cells* section in its base placement, spread by
-logic density with a share beside the APB and status logic. None is in use, and all 504 spare cells are free. Their
-places are listed in ``runs/r15_spare_kits.txt`` as the placement stage set them, before legalization moved each by a
-few sites. 64 kits follow the logic density and 8 lie beside the APB and status registers along the south edge.
+logic density with a share beside the APB and status logic. None is in use, and all 504 spare cells are free. Kits 00
+to 63 follow the logic density, and kits 64 to 71 lie beside the APB and status registers along the south edge.
+Legalization moves the cells of a kit apart, often over several rows, so each kit is given below by the
+lower-left corner of its cells' placed origins and by the rows that they stand in. Row 0 is the southmost row of
+the core, at y = 1.080 um, and the rows are 0.270 um apart.
+
+The tables are generated from release 2.0's final layout, ``build/tbf/release_2_0/final/tbf.def``, by
+``scripts/spare_kits.py``, which ``make spare-kits`` runs to write ``doc/spare_kits.rst``. The script takes the kit's
+cells and the number of kits from the flow's settings, and it stops without writing when a kit or one of its cells
+is missing from the layout or has another master.
+
+.. include:: spare_kits.rst
 
 
 Release 1.2
@@ -369,7 +378,9 @@ File              Contents                                         Read back
                   VDD and VSS pins on the M9 straps
 ``tbf.SS.lib``,   timing model of the functional mode at SS and    with the LEF: pins, clock to output faster at
 ``tbf.FF.lib``    FF, from the routed database and its             FF than at SS, a setup and hold arc on each
-                  parasitics, written one corner a session         input
+                  parasitics, written one corner a session         input, and every output and input within one
+                                                                   period at the clock periods of
+                                                                   ``design.json``, with no external delay
 ``tbf.v``         the final netlist                                by the SPEF read-back
 ``tbf.lvs.v``     the netlist with supplies and the physical-only  instance count against the layout's
                   cells (taps, fill, decap), for chip-level LVS    components

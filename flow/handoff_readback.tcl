@@ -214,9 +214,14 @@ foreach corner {SS FF} {
     "[llength $signal_pins] LEF pins in tbf_$corner[expr {[llength $faults] ? ": [lrange $faults 0 9]" : ""}]"
 }
 
-# timing through the model
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_apb -period 5000 [get_ports clk_apb]
+# timing through the model, at the design's clock periods
+if {![info exists ::env(HANDOFF_CLOCKS)]} {
+  error "HANDOFF_CLOCKS must list every clock port with its period in ns"
+}
+foreach {port period_ns} $::env(HANDOFF_CLOCKS) {
+  set period($port) [expr {round($period_ns * 1000)}]
+  create_clock -name $port -period $period($port) [get_ports $port]
+}
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk_core [get_ports carrier_*]
 set_output_delay 0 -clock clk_core [get_ports elem_*]
@@ -277,11 +282,25 @@ foreach corner {SS FF} {
     verdict "liberty $corner arcs" 0 "an arc of elem_q\[10\] or carrier_i\[0\] is missing"
     continue
   }
-  set setup [expr {1000 - $setup_slack}]
+  set setup [expr {$period(clk_core) - $setup_slack}]
   set hold [expr {-$hold_slack}]
   verdict "liberty $corner arcs" [expr {$early > 0 && $early <= $late && $checked > 0}] \
     [format "clk_core to elem_q\[10\] %.1f to %.1f ps at 4 fF, carrier_i\[0\] setup %.1f ps and hold %.1f ps,\
  %d inputs with a setup check" $early $late $setup $hold $checked]
+}
+
+# With no external delay, every output must change and every input be taken within one period of its clock.
+set periods [join [lmap port [lsort [array names period]] {format "%s %d ps" $port $period($port)}] {, }]
+foreach corner {SS FF} {
+  set worst [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
+  if {$worst eq ""} {
+    verdict "liberty $corner period" 0 "no timed path at $periods"
+    continue
+  }
+  set slack [get_property $worst slack]
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  verdict "liberty $corner period" [expr {$slack >= 0}] \
+    [format "%s, worst setup slack %.1f ps at %s with no external delay" $periods $slack $endpoint]
 }
 
 puts "readback lef and liberty: $passed passed, $failed failed"
