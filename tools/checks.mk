@@ -28,7 +28,7 @@ $(SIM_NETLIST): $(CHECK_NETLIST)
 	sed -E 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' $< > $@
 
 # chain order traced in the database, also the scan description for test
-$(SCAN_ORDER): $(CHECK_DB) scripts/scan_order.tcl
+$(SCAN_ORDER): $(CHECK_DB) scripts/scan_order.tcl flow/scan_chains.tcl
 	mkdir -p $(@D)
 	SCAN_DB=$(CHECK_DB) SCAN_ORDER=$@ $(PNR) scripts/scan_order.tcl > $(basename $@).log 2>&1 \
 		|| { tail -n 20 $(basename $@).log; exit 1; }
@@ -37,9 +37,18 @@ $(SCAN_ORDER): $(CHECK_DB) scripts/scan_order.tcl
 # changes no chain, so its database is held to release 1.1's record.
 SCAN_RECORD = $(patsubst $(METAL_LAYOUT_DIR)/%,$(RELEASE_LAYOUT_DIR)/%,$(dir $(CHECK_DB)))scan_record.txt
 
+# The specification gives no shift time, so the longest chain is held to the smallest bound that 16 chains, each of
+# one clock, can meet with the scan flops of releases 1.1 to 2.0. The 7,691 clk_core flops in 15 chains need 513, a
+# load of 5.13 us at 100 MHz, and the 258 clk_apb flops fit in the last chain.
+SCAN_LONGEST = 513
+
+# A base layout's stitch cuts each clock's flops into chains of equal count, so they differ by one flop at most. An
+# ECO puts its flops where it can and is held to the longest chain alone.
+SCAN_SPREAD = $(if $(filter $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/,$(dir $(CHECK_DB))),--spread 1)
+
 scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --record $(SCAN_RECORD) \
-		--work $(CHECK_DIR)/scan_shift -- \
+		--longest $(SCAN_LONGEST) $(SCAN_SPREAD) --work $(CHECK_DIR)/scan_shift -- \
 		$(SIMULATE) --top scan_shift_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/scan_shift_tb.sv
 
 reset-x: $(SIM_NETLIST)

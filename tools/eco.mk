@@ -32,7 +32,7 @@ endef
 
 eco_stage = $(call release_stage,$(1),$(RELEASE_LAYOUT_DIR),$(ECO_ENV) $(2))
 
-ECO_SCRIPTS = flow/eco_settings.tcl $(ROUTED_SCRIPTS)
+ECO_SCRIPTS = flow/eco_settings.tcl flow/scan_chains.tcl $(ROUTED_SCRIPTS)
 
 $(RELEASE_LAYOUT_DIR)/start_chains.txt: flow/eco_chains.tcl $(ECO_SCRIPTS) $(LAYOUT_DIR)/11_final.odb
 	$(call eco_stage,eco_chains)
