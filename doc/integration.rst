@@ -329,7 +329,7 @@ Chains   Clock        Flops each Polarity
 ======== ============ ========== ========
 
 The chains hold 7,949 flops, every flop of the block except the four of each reset synchronizer and the 72 spare
-flops. In shift,
+flops. A load through the longest chain takes 513 shift cycles, which is 5.13 us at 100 MHz. In shift,
 ``scan_mode`` high holds both synchronizers released, ``scan_en`` high selects the scan inputs and opens every clock
 gate, and both clocks run at 100 MHz. In functional mode both pins are held low. The shift-mode constraints give
 ``scan_in`` and ``scan_out`` 2.0 ns of external delay, and the functional ones 200 ps.

@@ -186,6 +186,8 @@ def main():
     parser.add_argument("--order", required=True, help="chain order traced from the layout database")
     parser.add_argument("--record", required=True, help="chain order as the stitching stage recorded it")
     parser.add_argument("--work", default="build/checks/scan_shift")
+    parser.add_argument("--longest", type=int, required=True, help="flops in the longest chain allowed")
+    parser.add_argument("--spread", type=int, help="flops by which the chains of one clock may differ in length")
     split = sys.argv.index("--") if "--" in sys.argv else len(sys.argv)
     arguments = parser.parse_args(sys.argv[1:split])
     command = sys.argv[split + 1:]
@@ -261,6 +263,7 @@ def main():
 
     # The record is the reference, and the layout and the netlist drawn from it must both follow it.
     misplaced = []
+    lengths_by_clock = defaultdict(list)
     for index, chain in enumerate(chains):
         reference = record[index]
         layout = order[index]
@@ -280,6 +283,10 @@ def main():
                 differs = next((position for position, pair in enumerate(zip(names, recorded_names))
                                 if pair[0] != pair[1]), min(len(names), len(recorded_names)))
                 notes.append(f"{view} has {len(names)} flops and leaves the record at position {differs}")
+        longest_view = max(len(recorded_names), len(layout_names), len(chain["flops"]))
+        lengths_by_clock[clocks].append(longest_view)
+        if longest_view > arguments.longest:
+            notes.append(f"longer than {arguments.longest} flops")
         polarities_differ = layout["flops"] != reference["flops"] or layout["out"] != reference["out"]
         if layout_names == recorded_names and polarities_differ:
             notes.append("layout polarity differs from the record")
@@ -321,9 +328,19 @@ def main():
         verdict = "miss" if notes or length == 0 else "pass"
         misses += verdict == "miss"
         polarity = "inverted" if reference["out"] else "true"
-        print(f"scan chain {index} {clocks}: {length} flops, {polarity}, known after {first_known} shifts, "
-              f"{matched} of {CHECKED_BITS} bits, {in_place} of {length} flops in place"
-              f"{' (' + '; '.join(notes) + ')' if notes else ''}: {verdict}")
+        print(f"scan chain {index} {clocks}: {length} flops (at most {arguments.longest}), {polarity}, "
+              f"known after {first_known} shifts, {matched} of {CHECKED_BITS} bits, "
+              f"{in_place} of {length} flops in place{' (' + '; '.join(notes) + ')' if notes else ''}: {verdict}")
+
+    # Only a base layout is held to the spread, since an ECO puts its new flops where it can.
+    if arguments.spread is not None:
+        for clocks, lengths in sorted(lengths_by_clock.items()):
+            spread = max(lengths) - min(lengths)
+            verdict = "pass" if spread <= arguments.spread else "miss"
+            misses += verdict == "miss"
+            chains_named = f"{len(lengths)} chains" if len(lengths) > 1 else "one chain"
+            print(f"scan chains of {clocks}: shortest {min(lengths)}, longest {max(lengths)} flops in {chains_named}, "
+                  f"spread {spread} (at most {arguments.spread}): {verdict}")
 
     for line in misplaced[:MISPLACED_SHOWN]:
         print(line)

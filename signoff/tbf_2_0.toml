@@ -234,3 +234,12 @@ build = "make CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build
 command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 scan-shift"
 says = "layout has 513 flops and leaves the record at position 100"
 needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/scan_record.txt"]
+
+# The fault writes the chain record anew from the changed database, so only the bound on the longest chain and the
+# spread of a base layout catch it.
+[[fault]]
+name = "lengthen_scan_chain"
+build = "make CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 FAULT_SCRIPT=tests/faults/lengthen_scan_chain.tcl plant-database-fault"
+command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 scan-shift"
+says = "(longer than 513 flops): miss"
+needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/scan_record.txt"]
