@@ -1131,6 +1131,136 @@ module tbf_tb;
     check_frames(cycle);
   endtask
 
+  // While frames flow, the slope table's group read takes one core cycle in every 16 and can hold a SLOPE access back
+  // by a cycle. The sweep cuts a read and a write at each of the 16 offsets to the carrier's 16-cycle grid by an APB
+  // reset in their setup cycle. Such a request rises at the second rising clk_apb edge after the setup edge and falls
+  // one clk_apb period later, so it is placed where that edge comes early in a core period. The core then sees the
+  // request for at most six of its edges at any period from 0.8 ns, and a reply held back by a cycle comes after the
+  // fall.
+  localparam int GROUP_CYCLES = 16;
+  localparam real CUT_PHASE_LOW = 0.05;
+  localparam real CUT_PHASE_HIGH = 0.55;
+  localparam int CUT_SEARCH_PERIODS = 2000;
+
+  // returns at a falling clk_core edge ahead of the setup edge of an access that meets the above at an offset still
+  // missing, and restarts the carrier when its frames run out
+  task automatic cut_start(input logic [GROUP_CYCLES-1:0] missing, output int offset);
+    realtime request_rise;
+    real elapsed;
+    real edges;
+    real phase;
+    longint rise_cycle;
+
+    for (int searched = 0; searched < CUT_SEARCH_PERIODS; searched++) begin
+      @(posedge clk_apb);
+      request_rise = $realtime + 2 * APB_PERIOD_NS;
+      @(negedge clk_core);
+      elapsed = request_rise - core_rise_time;
+      edges = $floor(elapsed / core_period_time);
+      phase = (elapsed - edges * core_period_time) / core_period_time;
+      rise_cycle = cycle + longint'(edges);
+      if (rise_cycle > strobe_cycle[frame_count - 1] + MIN_LATENCY) begin
+        start_carrier();
+        continue;
+      end
+      if (rise_cycle < strobe_cycle[1] + MAX_LATENCY || phase < CUT_PHASE_LOW || phase > CUT_PHASE_HIGH)
+        continue;
+      offset = int'((rise_cycle - carrier_start) % GROUP_CYCLES);
+      if (missing[offset])
+        return;
+    end
+    fail($sformatf("no clk_apb edge in %0d periods places a cut access at a missing offset (%b)", CUT_SEARCH_PERIODS,
+                   missing));
+    offset = -1;
+  endtask
+
+  task automatic cut_access(input bit write, input int group, input int lane, input logic [23:0] data);
+    string kind;
+
+    kind = write ? "write" : "read";
+    fork
+      apb_access(write, slope_address(1, group, lane), {8'h00, data}, 4'hF, 3'b000);
+      begin
+        wait (apb_psel);
+        #1.1;
+        apb_reset_pulse(23.3);
+      end
+    join
+    if (!apb_abandoned)
+      fail($sformatf("the slope %s of group %0d lane %0d was not outstanding when the apb reset came", kind, group,
+                     lane));
+  endtask
+
+  // Bank 1 is neither committed nor requested here. Group g holds the cut write at lane g and the cut read at lane
+  // g + 1, both modulo LANES and loaded beforehand. A cut write may or may not have been applied, and the write
+  // after it must hold.
+  task automatic cut_sweep();
+    logic [GROUP_CYCLES-1:0] reads_missing;
+    logic [GROUP_CYCLES-1:0] writes_missing;
+    int offset;
+    int write_lane;
+    int read_lane;
+    int landed;
+    int stop;
+    logic [23:0] value;
+
+    start_carrier();
+    for (int group = 0; group < GROUP_CYCLES; group++) begin
+      write_lane = group % lanes;
+      read_lane = (group + 1) % lanes;
+      slope_write(1, group, write_lane, slope_word(1, group, write_lane), 1'b0, "slope load before the cut accesses");
+      slope_write(1, group, read_lane, slope_word(1, group, read_lane), 1'b0, "slope load before the cut accesses");
+    end
+
+    reads_missing = '1;
+    writes_missing = '1;
+    landed = 0;
+    while ((reads_missing | writes_missing) != '0) begin
+      cut_start(reads_missing | writes_missing, offset);
+      if (offset < 0)
+        return;
+      write_lane = offset % lanes;
+      read_lane = (offset + 1) % lanes;
+      value = slope_word(1, offset, write_lane);
+      if (reads_missing[offset]) begin
+        reads_missing[offset] = 1'b0;
+        cut_access(1'b0, offset, read_lane, 24'h0);
+        slope_check(1, offset, write_lane, value, $sformatf("slope read after a read cut at offset %0d", offset));
+      end else begin
+        writes_missing[offset] = 1'b0;
+        cut_access(1'b1, offset, write_lane, ~value);
+        apb_read(slope_address(1, offset, write_lane));
+        if (apb_error || (apb_rdata !== {8'h00, value} && apb_rdata !== {8'h00, ~value}))
+          fail($sformatf("slope entry after a write cut at offset %0d reads %h (pslverr %b)", offset, apb_rdata,
+                         apb_error));
+        else if (apb_rdata === {8'h00, ~value})
+          landed++;
+        slope_write(1, offset, write_lane, value, 1'b0, $sformatf("slope write after a write cut at offset %0d",
+                                                                  offset));
+        slope_check(1, offset, write_lane, value, $sformatf("slope write after a write cut at offset %0d", offset));
+      end
+    end
+
+    for (int group = 0; group < GROUP_CYCLES; group++) begin
+      slope_check(1, group, group % lanes, slope_word(1, group, group % lanes), "slope table after the cut accesses");
+      slope_check(1, group, (group + 1) % lanes, slope_word(1, group, (group + 1) % lanes),
+                  "slope table after the cut accesses");
+    end
+    $display("slope accesses cut at all %0d offsets to the group grid while frames flow, %0d of %0d cut writes applied",
+             GROUP_CYCLES, landed, GROUP_CYCLES);
+
+    // carrier stopped ahead of its next strobe, core idle once the last frame has left
+    stop = 0;
+    while (stop < frame_count && strobe_cycle[stop] <= cycle)
+      stop++;
+    if (stop < frame_count) begin
+      carrier_end = int'(meta[16 + stop][30:0]);
+      wait_until(strobe_cycle[stop] + MAX_LATENCY + POINTS);
+    end else begin
+      wait_until(carrier_start + carrier_cycles + MAX_LATENCY + POINTS);
+    end
+  endtask
+
   task automatic run_slope_abort();
     logic [23:0] first_value;
     logic [23:0] second_value;
@@ -1180,6 +1310,7 @@ module tbf_tb;
     expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the core reset");
     poll(ADDR_STATUS, 32'h10, 32'h14, 20, "core reset seen after the pulses");
     slope_check(1, 3, 2, third_value, "slope entry after the second pulse");
+    cut_sweep();
 
     // an apb reset that falls in the setup cycle of a slope read leaves its request high for one clk_apb
     // cycle, so the request falls while the core still works on it. The reads after it must get their own
