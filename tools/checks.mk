@@ -13,6 +13,8 @@ KIT_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 CHECK_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	$(patsubst %,$(KIT)/lef/%.lef,$(shell $(design) 'd["macros"]'))
 SIMULATE = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
+# the reset check runs two simulations side by side
+RESET_SIMULATE = poppy sim -nospecify --threads 2 --timescale 1ns/1ps
 
 OWN_CHECKS = scan-shift reset-x vt-mix utilization-2.0
 
@@ -53,7 +55,7 @@ scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 
 reset-x: $(SIM_NETLIST)
 	python3 scripts/reset_x.py --carrier tests/cases/nominal/carrier.hex -- \
-		$(SIMULATE) --top reset_x_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/reset_x_tb.sv
+		$(RESET_SIMULATE) --top reset_x_tb $(SIM_NETLIST) $(MACRO_MODELS) $(KIT_MODELS) scripts/reset_x_tb.sv
 
 vt-mix:
 	python3 scripts/vt_mix.py $(CHECK_DEF)
