@@ -9,10 +9,19 @@ module reset_x_tb;
 
   // Port 4 stays disabled, so that a disabled port is judged in traffic too.
   localparam logic [7:0]  ENABLES = 8'hEF;
-  localparam logic [31:0] LANE_MAP = 32'h7654_3210;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
   localparam logic [11:0] ADDR_CONTROL = 12'h008;
   localparam logic [11:0] ADDR_MAP = 12'h00C;
   localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_SLOPE = 12'h800;
+  localparam int GROUPS_PER_FRAME = 16;
+
+  // Reset points, as the edge at which the synchronized core reset acts, counted from the cycle that presents a
+  // frame's bin 0 at the ports. The slope table's macro takes the group read of group g at edge 16 g - 10, so edge
+  // 70 clears the core at the same edge as the read of group 5.
+  localparam int AT_BOUNDARY = 0;
+  localparam int AT_MID_FRAME = 128;
+  localparam int AT_GROUP_READ = 70;
 
   // The snapshot handshake takes well under 100 core cycles, so a configuration is in force at every frame
   // boundary that comes this many core cycles after its write, or the first transfer after an APB reset, completed.
@@ -73,19 +82,39 @@ module reset_x_tb;
     .scan_out      (scan_out)
   );
 
-  localparam int PHASES = 11;
-  localparam int GROUPS = 6;
-  string phase_names [PHASES] = '{"core_alone_from_x", "apb_alone_from_x", "both_resets", "after_both_resets",
-                                  "running", "core_reset", "after_core_reset", "apb_reset", "after_apb_reset",
-                                  "both_resets_running", "after_both_resets_running"};
-  string group_names [GROUPS] = '{"elem_valid", "elem_frame", "elem_data", "apb_pready", "apb_pslverr",
-                                  "apb_prdata"};
+  // Five phases up to the first run of frames, then a phase in and a phase after each reset from running: core,
+  // APB and both, each at a frame boundary, in mid-frame and at a group read.
+  localparam int KINDS = 3;
+  localparam int POINTS = 3;
+  localparam int PHASES = 5 + 2 * KINDS * POINTS;
+  localparam int GROUPS = 7;
+  string kind_names [KINDS] = '{"core_reset", "apb_reset", "both_resets"};
+  string point_names [POINTS] = '{"boundary", "mid_frame", "group_read"};
+  int point_offsets [POINTS] = '{AT_BOUNDARY, AT_MID_FRAME, AT_GROUP_READ};
+  string phase_names [PHASES];
+  string group_names [GROUPS] = '{"elem_valid", "elem_frame", "elem_data", "elem_data_valid", "apb_pready",
+                                  "apb_pslverr", "apb_prdata"};
   int phase;
   int samples [PHASES][GROUPS];
   int unknown [PHASES][GROUPS];
   int wrong [PHASES][GROUPS];
   int frames_shown [PHASES];
+  int early_frames [PHASES];
   string misses [$];
+
+  function automatic void name_phases();
+    phase_names[0] = "core_alone_from_x";
+    phase_names[1] = "apb_alone_from_x";
+    phase_names[2] = "both_resets";
+    phase_names[3] = "after_both_resets";
+    phase_names[4] = "running";
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int point = 0; point < POINTS; point++) begin
+        phase_names[5 + 2 * (POINTS * kind + point)] = {kind_names[kind], "_", point_names[point]};
+        phase_names[6 + 2 * (POINTS * kind + point)] = {"after_", kind_names[kind], "_", point_names[point]};
+      end
+    end
+  endfunction
 
   // carrier
   // The nominal vectors from their first strobe on, a whole number of frames, are played over and over from time 0,
@@ -195,6 +224,8 @@ module reset_x_tb;
   longint frame_marks [$];
   longint frame_start = -1;
   logic [7:0] frame_ports;
+  int frames_due;
+  bit after_core_reset;
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -204,6 +235,7 @@ module reset_x_tb;
     if (core_edges >= 3) begin
       frame_marks.delete();
       frame_start = -1;
+      after_core_reset = 1'b1;
     end else if (core_cleared && core_free_edges >= 5 && carrier_valid && carrier_frame) begin
       frame_marks.push_back(core_cycle - 1 + LATENCY);
     end
@@ -215,20 +247,26 @@ module reset_x_tb;
     wrong[phase][group] += !unknown_value && wrong_value;
   endfunction
 
-  // A port without a valid bin drives valid, frame and data low. The data of a valid bin is not judged, because
-  // the slope tables are not loaded.
+  // A port without a valid bin drives valid, frame and data low, and the data of a valid bin must be known. A
+  // frame mark at the ports after a core reset and ahead of the first frame due from a strobe taken after it
+  // belongs to a frame that the reset should have dropped.
   always @(negedge clk_core) begin
     if (core_cleared) begin
       logic [7:0] expected_valid;
       logic [7:0] expected_frame;
       logic [95:0] quiet_i;
       logic [95:0] quiet_q;
+      logic [95:0] shown_i;
+      logic [95:0] shown_q;
       if (frame_marks.size() > 0 && frame_marks[0] == core_cycle) begin
         void'(frame_marks.pop_front());
         frame_start = core_cycle;
         frame_ports = ports_at(core_cycle, elem_frame);
         frames_shown[phase] += frame_ports != 8'h00;
+        frames_due++;
+        after_core_reset = 1'b0;
       end
+      early_frames[phase] += after_core_reset && (|elem_frame) === 1'b1;
       if (frame_start >= 0 && core_cycle - frame_start >= BINS) begin
         frame_start = -1;
       end
@@ -237,10 +275,15 @@ module reset_x_tb;
       for (int port = 0; port < PORTS; port++) begin
         quiet_i[port * 12 +: 12] = expected_valid[port] ? 12'd0 : elem_i[port * 12 +: 12];
         quiet_q[port * 12 +: 12] = expected_valid[port] ? 12'd0 : elem_q[port * 12 +: 12];
+        shown_i[port * 12 +: 12] = expected_valid[port] ? elem_i[port * 12 +: 12] : 12'd0;
+        shown_q[port * 12 +: 12] = expected_valid[port] ? elem_q[port * 12 +: 12] : 12'd0;
       end
       count(0, $isunknown(elem_valid), elem_valid != expected_valid);
       count(1, $isunknown(elem_frame), elem_frame != expected_frame);
       count(2, $isunknown({quiet_i, quiet_q}), {quiet_i, quiet_q} != '0);
+      if (expected_valid != 8'h00) begin
+        count(3, $isunknown({shown_i, shown_q}), 1'b0);
+      end
     end
   end
 
@@ -249,12 +292,12 @@ module reset_x_tb;
     if (apb_cleared) begin
       bit reading;
       reading = apb_pready === 1'b1 && apb_psel && !apb_pwrite;
-      count(3, $isunknown(apb_pready), apb_edges >= 3 && apb_pready);
-      count(4, $isunknown(apb_pslverr), apb_pready === 1'b1 && apb_pslverr);
+      count(4, $isunknown(apb_pready), apb_edges >= 3 && apb_pready);
+      count(5, $isunknown(apb_pslverr), apb_pready === 1'b1 && apb_pslverr);
       if (reading && apb_paddr == ADDR_CONTROL) begin
-        count(5, $isunknown(apb_prdata), apb_prdata != control_value);
+        count(6, $isunknown(apb_prdata), apb_prdata != control_value);
       end else begin
-        count(5, $isunknown(apb_prdata), !reading && apb_prdata != '0);
+        count(6, $isunknown(apb_prdata), !reading && apb_prdata != '0);
       end
     end
   end
@@ -293,8 +336,8 @@ module reset_x_tb;
     transfer(1'b0, ADDR_CONTROL, 32'd0, ignored);
   endtask
 
-  // bring-up: the core out of reset and its reset flag cleared, then the map and the enables
-  task automatic enable_ports();
+  // the core out of reset and its reset flag cleared
+  task automatic await_core();
     logic [31:0] status;
     int reads;
     status = 32'hFFFF_FFFF;
@@ -305,17 +348,124 @@ module reset_x_tb;
       misses.push_back("STATUS bit 2 did not clear");
     end
     write_register(ADDR_STATUS, 32'h0000_0010);
-    write_register(ADDR_MAP, LANE_MAP);
+  endtask
+
+  // slope tables
+  // Every entry of a bank gets a defined value, so that every bin that a frame steers from it is defined. The
+  // number of lanes is read from CONFIG, and the bank that is neither committed nor requested is loaded first.
+  int lanes;
+  logic requested_bank;
+
+  // A write without apb_pready ends the load, so that a core that never answers costs one time-out.
+  task automatic load_bank(logic bank);
+    logic [31:0] ignored;
+    int missed;
+    missed = misses.size();
+    for (int group = 0; group < GROUPS_PER_FRAME && misses.size() == missed; group++) begin
+      for (int lane = 0; lane < lanes && misses.size() == missed; lane++) begin
+        logic [13:0] slope;
+        logic [9:0] offset;
+        slope = 14'(1237 * (GROUPS_PER_FRAME * lane + group) + 4099 * bank);
+        offset = 10'(331 * lane + 29 * group + 512 * bank);
+        transfer(1'b1, ADDR_SLOPE + 12'(1024 * bank + 64 * group + 4 * lane), {8'd0, slope, offset}, ignored);
+      end
+    end
+  endtask
+
+  task automatic load_tables();
+    logic [31:0] config_word;
+    logic [31:0] status;
+    int reads;
+    await_core();
+    transfer(1'b0, ADDR_CONFIG, 32'd0, config_word);
+    lanes = config_word[3:0];
+    if (lanes == 0 || $isunknown(config_word)) begin
+      misses.push_back($sformatf("CONFIG reads 0x%08h", config_word));
+      lanes = 1;
+    end
+    load_bank(1'b1);
+    requested_bank = 1'b1;
+    write_register(ADDR_CONTROL, {23'd0, requested_bank, 8'h00});
+    control_value = {23'd0, requested_bank, 8'h00};
+    status = 32'd0;
+    for (reads = 0; reads < 256 && status[1:0] !== 2'b01; reads++) begin
+      transfer(1'b0, ADDR_STATUS, 32'd0, status);
+    end
+    if (status[1:0] !== 2'b01) begin
+      misses.push_back("bank 1 did not become the active bank");
+    end
+    load_bank(1'b0);
+  endtask
+
+  // the map and the enables, after the core is seen out of reset
+  // The map gives port p lane LANES - 1 - p, so that the last lanes are shown as well.
+  task automatic enable_ports();
+    logic [31:0] lane_map;
+    await_core();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_map[4 * port +: 4] = 4'((lanes - 1 - port + PORTS * lanes) % lanes);
+    end
+    write_register(ADDR_MAP, lane_map);
     begin_change(ENABLES);
-    write_register(ADDR_CONTROL, {24'd0, ENABLES});
-    control_value = {24'd0, ENABLES};
+    write_register(ADDR_CONTROL, {23'd0, requested_bank, ENABLES});
+    control_value = {23'd0, requested_bank, ENABLES};
     end_change();
+  endtask
+
+  // The pin falls in the cycle that makes the synchronized core reset act at edge offset of the next frame due
+  // at the ports.
+  task automatic await_point(int offset);
+    longint fall;
+    fall = -1;
+    foreach (frame_marks[index]) begin
+      if (fall < 0 && frame_marks[index] + offset - 3 > core_cycle + 1) begin
+        fall = frame_marks[index] + offset - 3;
+      end
+    end
+    if (fall < 0) begin
+      misses.push_back($sformatf("no frame due for a reset at edge %0d of a frame", offset));
+      return;
+    end
+    while (core_cycle != fall) begin
+      @(negedge clk_core);
+    end
+    #0.2;
+  endtask
+
+  // After an APB reset the ports are left disabled for some frames before they are enabled again.
+  task automatic reset_from_running(int kind, int point);
+    realtime released;
+    await_point(point_offsets[point]);
+    phase = 5 + 2 * (POINTS * kind + point);
+    if (kind != 0) begin
+      begin_change(8'h00);
+      control_value = 32'd0;
+      requested_bank = 1'b0;
+    end
+    rst_core_n = kind == 1;
+    rst_apb_n = kind == 0;
+    #(kind == 0 ? 20 : kind == 1 ? 50 : 30);
+    phase++;
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
+    released = $realtime;
+    read_control();
+    if (kind != 0) begin
+      end_change();
+    end
+    if (kind == 1) begin
+      #(released + 600 - $realtime);
+    end
+    if (kind != 0) begin
+      enable_ports();
+    end
+    #(released + (kind == 1 ? 1700 : 1300) - $realtime);
   endtask
 
   // Pins change 0.2 ns after a falling edge of clk_core, away from every rising edge of both clocks.
   initial begin
     string first;
-    realtime released;
+    name_phases();
     if (!$value$plusargs("first=%s", first) || (first != "core" && first != "apb")) begin
       $display("CONTROL NO START");
       $finish;
@@ -334,57 +484,28 @@ module reset_x_tb;
     rst_core_n = 1'b0;
     rst_apb_n = 1'b0;
     control_value = 32'd0;
+    requested_bank = 1'b0;
     #30;
+
+    // bring-up: tables, map and enables, then a run of frames
+    // The tables are loaded once the first frame is due at the ports, so that the slope table sees its first
+    // access only after a frame has passed through every stage in front of it.
     phase = 3;
     rst_core_n = 1'b1;
     rst_apb_n = 1'b1;
-    released = $realtime;
     read_control();
+    wait (frames_due > 0);
+    load_tables();
     enable_ports();
-    #(released + 1100 - $realtime);
+    #1100;
     phase = 4;
     #1000;
 
-    // core reset alone in mid-frame
-    phase = 5;
-    rst_core_n = 1'b0;
-    #20;
-    phase = 6;
-    rst_core_n = 1'b1;
-    released = $realtime;
-    read_control();
-    #(released + 1300 - $realtime);
-
-    // APB reset alone, the ports left disabled for some frames before they are enabled again
-    phase = 7;
-    begin_change(8'h00);
-    rst_apb_n = 1'b0;
-    control_value = 32'd0;
-    #50;
-    phase = 8;
-    rst_apb_n = 1'b1;
-    released = $realtime;
-    read_control();
-    end_change();
-    #(released + 600 - $realtime);
-    enable_ports();
-    #(released + 1700 - $realtime);
-
-    // both resets in mid-frame
-    phase = 9;
-    begin_change(8'h00);
-    rst_core_n = 1'b0;
-    rst_apb_n = 1'b0;
-    control_value = 32'd0;
-    #30;
-    phase = 10;
-    rst_core_n = 1'b1;
-    rst_apb_n = 1'b1;
-    released = $realtime;
-    read_control();
-    end_change();
-    enable_ports();
-    #(released + 1300 - $realtime);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int point = 0; point < POINTS; point++) begin
+        reset_from_running(kind, point);
+      end
+    end
 
     for (int p = 0; p < PHASES; p++) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -392,6 +513,7 @@ module reset_x_tb;
                  samples[p][g]);
       end
       $display("CONTROL %s frames %0d", phase_names[p], frames_shown[p]);
+      $display("CONTROL %s early %0d", phase_names[p], early_frames[p]);
     end
     foreach (misses[index]) begin
       $display("CONTROL MISS %s", misses[index]);

@@ -206,7 +206,7 @@ needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final
 name = "tie_core_reset"
 build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/tie_core_reset.py build/checks_1_2/11_final.v"
 command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 reset-x"
-says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
+says = "elem_valid running: unknown in 2164, wrong in 0 of 2164 cycles: miss"
 release = true
 needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final.def"]
 
@@ -232,7 +232,7 @@ needs = ["build/tbf/metal/layout/11_final.odb", "build/tbf/metal/layout/11_final
 name = "keep_reorder_wait"
 build = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 build/checks_1_2/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks_1_2/11_final.v"
 command = "make -o build/tbf/metal/layout/11_final.odb CHECK_DB=build/tbf/metal/layout/11_final.odb CHECK_DIR=build/checks_1_2 reset-x"
-says = "elem_valid after a core reset: unknown in 0, wrong in 512 of 2600 cycles: miss"
+says = "frames read out after a core reset in mid-frame from strobes before it: 2: miss"
 needs = ["build/tbf/metal/layout/11_final.odb"]
 
 # The netlist is drawn from the changed database, so only the chain record shows the exchange.

@@ -197,7 +197,7 @@ needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/lay
 name = "tie_core_reset"
 build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/tie_core_reset.py build/checks_2_0/11_final.v"
 command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 reset-x"
-says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
+says = "elem_valid running: unknown in 2164, wrong in 0 of 2164 cycles: miss"
 release = true
 needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def"]
 
@@ -218,13 +218,13 @@ says = "elem_valid with the core reset alone from X: unknown in 1, wrong in 0 of
 release = true
 needs = ["build/tbf/release_2_0/layout/11_final.odb", "build/tbf/release_2_0/layout/11_final.def"]
 
-# Only frames at an enabled port show a frame that outlives a core reset. In this netlist the reset reaches the
-# flag only through a gate that repair shares with other logic, so the tied pin holds more than the flag in reset.
+# Only an enabled port shows a frame that outlives a core reset. In this netlist the flag's reset term comes
+# through an AND gate that repair shares with other logic, so the fault ties a copy of that gate of the flag's own.
 [[fault]]
 name = "keep_reorder_wait"
 build = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 build/checks_2_0/11_final.v && python3 tests/faults/keep_reorder_wait.py build/checks_2_0/11_final.v"
 command = "make -o build/tbf/release_2_0/layout/11_final.odb CHECK_DB=build/tbf/release_2_0/layout/11_final.odb CHECK_DIR=build/checks_2_0 reset-x"
-says = "elem_valid running: unknown in 2000, wrong in 0 of 2000 cycles: miss"
+says = "frames read out after a core reset in mid-frame from strobes before it: 2: miss"
 needs = ["build/tbf/release_2_0/layout/11_final.odb"]
 
 # The netlist is drawn from the changed database, so only the chain record shows the exchange.

@@ -1,101 +1,110 @@
 #!/usr/bin/env python3
 # deliberate test bug: the core reset terms in the next-state logic of the reorder's waiting flag are tied to their
-# inactive level in the routed netlist, so a frame that waits for its read start when a core reset comes is still
-# read out after it, and no port shows that while every port is disabled
+# inactive level in the routed netlist, on copies of the gates that the flag shares with other logic, so the flag
+# alone stays out of reset, a frame that waits for its read start when a core reset comes is still read out after
+# it, and no port shows that while every port is disabled
 import re
 import sys
-from collections import defaultdict
-from pathlib import Path
 
-STATEMENT = re.compile(r"\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-OUTPUTS = ("Y", "QN", "Q", "H", "L")
-WAITING = re.compile(r"\\u_reorder\.waiting\$")
-RESET_STAGE = re.compile(r"\\u_reset_core\.hold_stage\[1\]")
+from netlist import Netlist
+
+WAITING = r"\\u_reorder\.waiting\$"
+RESET_STAGE = r"\\u_reset_core\.hold_stage\[1\]"
+BUFFER = r"(BUF|HB|INV)"
+# the input level that decides a gate's output, and that output
+CONTROLLING = {"NAND": (0, 1), "AND": (0, 0), "NOR": (1, 0), "OR": (1, 1)}
 
 
 def main():
-    netlist = Path(sys.argv[1])
-    statements = netlist.read_text().split(";")
-    cells = {}
-    drivers = {}
-    loads = defaultdict(list)
-    for index, statement in enumerate(statements):
-        match = STATEMENT.match(statement)
-        if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
-            continue
-        master, name = match.group(1), match.group(2)
-        pins = dict(PIN.findall(match.group(3)))
-        cells[name] = (index, master, pins)
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                drivers[net] = name
-            else:
-                loads[net].append((name, pin))
+    netlist = Netlist(sys.argv[1])
 
     # Nets that carry the core's synchronized reset, with their level while the core runs. The synchronizer's last
-    # stage gives it inverted at QN, and a NAND with the scan mode term gives it back true.
-    stages = [name for name in cells if RESET_STAGE.match(name)]
+    # stage gives it at QN, and a gate follows it where its running level decides the gate's output, as in the
+    # gate with the scan mode term.
+    stages = netlist.matching(RESET_STAGE)
     if len(stages) != 1:
         sys.exit(f"keep_reorder_wait: {len(stages)} last stages of the core reset synchronizer, not 1")
-    running_level = {cells[stages[0]][2]["QN"]: 0}
+    running_level = {stages[0].pins["QN"]: 0}
     frontier = list(running_level)
     while frontier:
         net = frontier.pop()
-        for name, _pin in loads[net]:
-            master, pins = cells[name][1:]
-            output = pins.get("Y")
+        for name, _pin in netlist.loads[net]:
+            cell = netlist.cells[name]
+            output = cell.pins.get("Y")
             if output is None or output in running_level:
                 continue
-            if re.match(r"(BUF|HB)", master):
+            gate = re.match(r"(NAND|AND|NOR|OR)\d+x", cell.master)
+            if re.match(r"(BUF|HB)", cell.master):
                 running_level[output] = running_level[net]
-            elif re.match(r"INV", master) or (master.startswith("NAND2") and running_level[net] == 0):
+            elif re.match(r"INV", cell.master):
                 running_level[output] = 1 - running_level[net]
+            elif gate and CONTROLLING[gate.group(1)][0] == running_level[net]:
+                running_level[output] = CONTROLLING[gate.group(1)][1]
             else:
                 continue
             frontier.append(output)
 
     # every reset pin of the gate in front of the flag and of the gates in front of that one
-    flops = [name for name, (_index, master, _pins) in cells.items()
-             if WAITING.match(name) and master.startswith("SDF")]
+    flops = netlist.matching(WAITING, "SDF")
     if len(flops) != 1:
         sys.exit(f"keep_reorder_wait: {len(flops)} waiting flags, not 1")
-    first = drivers[cells[flops[0]][2]["D"]]
-    inputs = [net for pin, net in cells[first][2].items() if pin not in OUTPUTS and net in drivers]
-    tied = tie_reset_pins([first] + [drivers[net] for net in inputs], cells, statements, running_level)
+    flag = flops[0]
+    first = netlist.driver(flag.pins["D"])
+    inputs = [(pin, net) for pin, net in first.pins.items() if pin != "Y" and netlist.driver(net) is not None]
+    paths = [[first]] + [[netlist.driver(net), first] for _pin, net in inputs]
+    paths = [path for path in paths if gate_with_reset(path[0], running_level)]
 
     # Repair may put buffers and inverters between the gates, so the search goes on through them where the gates
     # next to the flag take no reset term.
-    if not tied:
-        gates = []
-        for net in inputs:
-            while net in drivers and re.match(r"(BUF|HB|INV)", cells[drivers[net]][1]):
-                pins = cells[drivers[net]][2]
-                net = pins.get("A")
-            if net in drivers:
-                gates.append(drivers[net])
-        tied = tie_reset_pins(gates, cells, statements, running_level)
-    if not tied:
-        sys.exit(f"keep_reorder_wait: no reset pin in front of {flops[0]}")
-    netlist.write_text(";".join(statements))
-    netlist.with_suffix(".sim.v").unlink(missing_ok=True)
-    print(f"keep_reorder_wait: {', '.join(tied)} tied to the running level in front of {flops[0]} in {netlist}")
+    if not paths:
+        for _pin, net in inputs:
+            path = [first]
+            while netlist.driver(net) is not None and net not in running_level:
+                path.insert(0, netlist.driver(net))
+                if not re.match(BUFFER, path[0].master):
+                    break
+                net = path[0].pins.get("A")
+            if gate_with_reset(path[0], running_level):
+                paths.append(path)
+    if not paths:
+        sys.exit(f"keep_reorder_wait: no reset pin in front of {flag.name}")
 
-
-def tie_reset_pins(gates, cells, statements, running_level):
+    # A cell on a path that drives other logic too is replaced on the path by a copy of its own, and only the
+    # path's cells are tied, so the flag alone leaves the reset.
+    first = private(netlist, first, flag, "D")
     tied = []
-    for name in dict.fromkeys(gates):
-        index, master, pins = cells[name]
-        if re.match(r"(BUF|HB|INV|SDF|DFF)", master):
-            continue
-        for pin, net in pins.items():
-            if pin not in OUTPUTS and net in running_level:
-                statements[index], count = re.subn(r"\." + pin + r"\(\s*" + re.escape(net) + r"\s*\)",
-                                                   f".{pin}(1'b{running_level[net]})", statements[index])
-                if count != 1:
-                    sys.exit(f"keep_reorder_wait: pin {pin} of {name} not found")
-                tied.append(f"{name}/{pin}")
-    return tied
+    copies = [first.name] if first.name.startswith("keep_reorder_wait") else []
+    for path in paths:
+        consumer = first
+        for cell in reversed(path[:-1]):
+            pin = next(pin for pin, net in consumer.pins.items() if pin != "Y" and net == cell.pins["Y"])
+            consumer = private(netlist, cell, consumer, pin)
+            copies += [consumer.name] if consumer is not cell else []
+        for pin, net in gate_with_reset(consumer, running_level):
+            netlist.connect(consumer, pin, f"1'b{running_level[net]}")
+            tied.append(f"{consumer.name}/{pin}")
+    netlist.write()
+    copied = f" (copies {', '.join(copies)})" if copies else ""
+    print(f"keep_reorder_wait: {', '.join(tied)}{copied} tied to the running level in front of {flag.name} "
+          f"in {netlist.path}")
+
+
+def gate_with_reset(cell, running_level):
+    if re.match(r"(BUF|HB|INV|SDF|DFF)", cell.master):
+        return []
+    return [(pin, net) for pin, net in cell.pins.items() if pin != "Y" and net in running_level]
+
+
+# the cell itself if it drives nothing but the consumer's pin, or else a copy that does
+def private(netlist, cell, consumer, pin):
+    output = cell.pins["Y"]
+    if netlist.loads[output] == [(consumer.name, pin)]:
+        return cell
+    name = "keep_reorder_wait_" + re.sub(r"\W", "", cell.name).strip("_")
+    net = f"{name}_y"
+    copy = netlist.add(cell.master, name, {**cell.pins, "Y": net}, [net])
+    netlist.connect(consumer, pin, net)
+    return copy
 
 
 if __name__ == "__main__":

@@ -3,30 +3,24 @@
 # as a cell swap without the scan pins would leave it, so its chain is cut there
 import re
 import sys
-from pathlib import Path
 
-FLOP = re.compile(r"^(\s*)(SDFHx(\d)_ASAP7_75t_\w+)\s+(\\u_crossbar\.elem_valid\[3\]\S*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+from netlist import Netlist
+
+FLOP = r"\\u_crossbar\.elem_valid\[3\]"
 
 
 def main():
-    netlist = Path(sys.argv[1])
-    statements = netlist.read_text().split(";")
-    swapped = []
-    for index, statement in enumerate(statements):
-        match = FLOP.match(statement)
-        if not match:
-            continue
-        indent, master, drive, name, pins = match.groups()
-        kept = [f".{pin}({net})" for pin, net in PIN.findall(pins) if pin not in ("SE", "SI")]
-        twin = master.replace(f"SDFHx{drive}", f"DFFHQNx{min(int(drive), 3)}")
-        statements[index] = f"{indent}{twin} {name} ({', '.join(kept)})"
-        swapped.append(f"{name} {master} -> {twin}")
-    if len(swapped) != 1:
-        sys.exit(f"unscan_flop: {len(swapped)} flops matched, not 1")
-    netlist.write_text(";".join(statements))
-    netlist.with_suffix(".sim.v").unlink(missing_ok=True)
-    print(f"unscan_flop: {swapped[0]} in {netlist}")
+    netlist = Netlist(sys.argv[1])
+    flops = [cell for cell in netlist.matching(FLOP) if re.match(r"SDFHx\d_ASAP7_75t_\w+$", cell.master)]
+    if len(flops) != 1:
+        sys.exit(f"unscan_flop: {len(flops)} flops matched, not 1")
+    flop = flops[0]
+    drive = int(flop.master[len("SDFHx")])
+    twin = flop.master.replace(f"SDFHx{drive}", f"DFFHQNx{min(drive, 3)}")
+    kept = {pin: net for pin, net in flop.pins.items() if pin not in ("SE", "SI")}
+    netlist.replace(flop, twin, kept)
+    netlist.write()
+    print(f"unscan_flop: {flop.name} {flop.master} -> {twin} in {netlist.path}")
 
 
 if __name__ == "__main__":
