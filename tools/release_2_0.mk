@@ -12,8 +12,12 @@ R20_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(R20_SYNTH_DIR) LAYOUT_DIR=$(
 	FINAL_DIR=$(R20_FINAL_DIR) NETLIST=$(R20_SYNTH_DIR)/tbf.v RELEASE_SETTINGS=$(R20_SETTINGS) FUNC_SDC=$(R20_SDC) \
 	PIN_LAYOUT=$(R20_PIN_LAYOUT)
 
-# The pins stay where release 1.2's final layout has them, so that release's database is made first.
-R20_PIN_LAYOUT = build/tbf/metal/final/tbf.def
+# The pins stay where release 1.2's final layout has them, so that release's database is made first. The release's
+# settings name that layout, and make reads it from there for the floorplan's prerequisites.
+R20_PIN_LAYOUT := $(shell sed -En 's/^set pin_layout ([^ {}"]+)$$/\1/p' $(R20_SETTINGS))
+ifeq ($(R20_PIN_LAYOUT),)
+$(error $(R20_SETTINGS) has no line "set pin_layout FILE" for release 2.0's pins)
+endif
 R20_INPUTS = $(R20_SYNTH_DIR)/tbf.v build/tbf/metal/layout/11_final.odb
 
 .PHONY: synth-2.0 place-2.0 global-route-2.0 paths-2.0 release-2.0
