@@ -109,13 +109,14 @@ puts [format "power: %.2f mW, macros %.2f mW (%d at %.2f mW), clock %.2f mW, log
   $logic_mw $leakage_mw]
 
 # leakage by threshold, tap, fill and decap cells aside
-set leakage_by_vt [dict create SL 0.0 L 0.0 R 0.0]
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-    dict set leakage_by_vt $flavour \
-      [expr {[dict get $leakage_by_vt $flavour] + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
+set logic_cells "ref_name !~ TAPCELL* && ref_name !~ FILLER* && ref_name !~ DECAP*"
+set leakage_by_vt {}
+foreach flavour {SL L R} {
+  set leakage 0.0
+  foreach cell [get_cells * -filter "ref_name =~ *_ASAP7_75t_$flavour && $logic_cells"] {
+    set leakage [expr {$leakage + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
   }
+  dict set leakage_by_vt $flavour $leakage
 }
 puts [format "leakage: SLVT %.4f mW, LVT %.4f mW, RVT %.4f mW" [expr {1000 * [dict get $leakage_by_vt SL]}] \
   [expr {1000 * [dict get $leakage_by_vt L]}] [expr {1000 * [dict get $leakage_by_vt R]}]]

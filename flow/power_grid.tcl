@@ -46,70 +46,105 @@ if {$macro_v5_cuts > 1} {
   set v5_side [dbu 0.011]
   set v5_end [dbu 0.025]
   set v5_offsets [lrange [list [dbu $cut_pitch] [dbu -$cut_pitch]] 0 [expr {$macro_v5_cuts - 2}]]
+
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # pads and vias inside each macro
+  set swires {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set wire_index [llength $swires]
+      lappend swires $swire
+      foreach sbox [$swire getWires] {
+        set x1 [$sbox xMin]
+        set y1 [$sbox yMin]
+        set x2 [$sbox xMax]
+        set y2 [$sbox yMax]
+        set key {}
+        set macro_index 0
+        foreach macro_box $macro_boxes {
+          lassign $macro_box macro_x1 macro_y1 macro_x2 macro_y2
+          if {$x1 >= $macro_x1 && $x2 <= $macro_x2 && $y1 >= $macro_y1 && $y2 <= $macro_y2} {
+            set key $macro_index,$wire_index
+            break
+          }
+          incr macro_index
+        }
+        if {$key eq {}} {
+          continue
+        }
+        if {![$sbox isVia]} {
+          set layer_name [[$sbox getTechLayer] getName]
+          if {$layer_name in {M5 M6}} {
+            dict lappend pads($key) "$layer_name [expr {($y1 + $y2) / 2}]" [list $x1 $y1 $x2 $y2]
+          }
+        } elseif {[$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M5"} {
+          lappend cuts($key) $sbox
+        }
+      }
+    }
+  }
+
   set added_cuts 0
   set single_stacks 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set macro_box [$inst getBBox]
-    foreach net_name {VDD VSS} {
-      foreach swire [[$block findNet $net_name] getSWires] {
-        set pads {}
-        set cuts {}
-        foreach sbox [$swire getWires] {
-          if {[$sbox xMin] < [$macro_box xMin] || [$sbox xMax] > [$macro_box xMax] ||
-              [$sbox yMin] < [$macro_box yMin] || [$sbox yMax] > [$macro_box yMax]} {
-            continue
-          }
-          if {![$sbox isVia]} {
-            set layer_name [[$sbox getTechLayer] getName]
-            if {$layer_name in {M5 M6}} {
-              dict lappend pads "$layer_name [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" \
-                [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-            }
-          } elseif {[$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M5"} {
-            lappend cuts $sbox
-          }
-        }
-        foreach cut $cuts {
-          set via [$cut getBlockVia]
+  set v5_boxes [dict create]
+  for {set macro_index 0} {$macro_index < [llength $macro_boxes]} {incr macro_index} {
+    for {set wire_index 0} {$wire_index < [llength $swires]} {incr wire_index} {
+      set key $macro_index,$wire_index
+      if {![info exists cuts($key)]} {
+        continue
+      }
+      set swire [lindex $swires $wire_index]
+      set wire_pads {}
+      if {[info exists pads($key)]} {
+        set wire_pads $pads($key)
+      }
+      foreach cut $cuts($key) {
+        set via [$cut getBlockVia]
+        if {![dict exists $v5_boxes $via]} {
           foreach box [$via getBoxes] {
             if {[[$box getTechLayer] getName] eq "V5"} {
-              set cut_x1 [$box xMin]
-              set cut_y1 [$box yMin]
-              set cut_x2 [$box xMax]
-              set cut_y2 [$box yMax]
+              dict set v5_boxes $via [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
           }
-          set x [expr {([$cut xMin] + [$cut xMax]) / 2}]
-          set y [expr {([$cut yMin] + [$cut yMax]) / 2}]
-          set added 0
-          foreach offset $v5_offsets {
-            set x1 [expr {$x + $offset + $cut_x1 - $v5_end}]
-            set x2 [expr {$x + $offset + $cut_x2 + $v5_end}]
-            set y1 [expr {$y + $cut_y1 - $v5_side}]
-            set y2 [expr {$y + $cut_y2 + $v5_side}]
-            set enclosed 1
-            foreach layer_name {M5 M6} {
-              set inside 0
-              foreach pad [expr {[dict exists $pads "$layer_name $y"] ? [dict get $pads "$layer_name $y"] : {}}] {
-                lassign $pad pad_x1 pad_y1 pad_x2 pad_y2
-                if {$x1 >= $pad_x1 && $x2 <= $pad_x2 && $y1 >= $pad_y1 && $y2 <= $pad_y2} {
-                  set inside 1
-                }
+          if {![dict exists $v5_boxes $via]} {
+            error "via [$via getName] has no V5 cut"
+          }
+        }
+        lassign [dict get $v5_boxes $via] cut_x1 cut_y1 cut_x2 cut_y2
+        set x [expr {([$cut xMin] + [$cut xMax]) / 2}]
+        set y [expr {([$cut yMin] + [$cut yMax]) / 2}]
+        set added 0
+        foreach offset $v5_offsets {
+          set x1 [expr {$x + $offset + $cut_x1 - $v5_end}]
+          set x2 [expr {$x + $offset + $cut_x2 + $v5_end}]
+          set y1 [expr {$y + $cut_y1 - $v5_side}]
+          set y2 [expr {$y + $cut_y2 + $v5_side}]
+          set enclosed 1
+          foreach layer_name {M5 M6} {
+            set inside 0
+            foreach pad [expr {[dict exists $wire_pads "$layer_name $y"] ? [dict get $wire_pads "$layer_name $y"] : {}}] {
+              lassign $pad pad_x1 pad_y1 pad_x2 pad_y2
+              if {$x1 >= $pad_x1 && $x2 <= $pad_x2 && $y1 >= $pad_y1 && $y2 <= $pad_y2} {
+                set inside 1
               }
-              set enclosed [expr {$enclosed && $inside}]
             }
-            if {$enclosed} {
-              odb::dbSBox_create $swire $via [expr {$x + $offset}] $y [$cut getWireShapeType]
-              incr added_cuts
-              incr added
-            }
+            set enclosed [expr {$enclosed && $inside}]
           }
-          if {$added == 0} {
-            incr single_stacks
+          if {$enclosed} {
+            odb::dbSBox_create $swire $via [expr {$x + $offset}] $y [$cut getWireShapeType]
+            incr added_cuts
+            incr added
           }
+        }
+        if {$added == 0} {
+          incr single_stacks
         }
       }
     }
