@@ -1466,10 +1466,32 @@ module tbf_tb;
   localparam int PHASE_SEARCH_CYCLES = 1000;
   localparam real PHASE_TOLERANCE_NS = 0.0005;
 
+  // The first snapshot after the apb reset starts at the sixth rising clk_apb edge after rst_apb_n rises, the edge
+  // at which the write ends, and the core takes it at a rising edge 2T to 3T later. It is valid two cycles after
+  // the take, and the ports open at a boundary 15 cycles or more after that.
+  localparam int REQUEST_EDGES = 6;
+  localparam int TAKE_FIRST_PERIODS = 2;
+  localparam int TAKE_LAST_PERIODS = 3;
+  localparam int OPEN_AFTER_TAKE = 2 + 15;
+
   int sweep_write [SWEEP_STEPS];
   int sweep_opened [SWEEP_STEPS];
+  int sweep_take_first [SWEEP_STEPS];
+  int sweep_take_last [SWEEP_STEPS];
   real sweep_delay_ns;
   realtime sweep_phase;
+  realtime sweep_request_phase;
+  realtime clk_apb_edge_time = 0.0;
+  longint clk_apb_edges = 0;
+  longint clk_apb_edges_at_rise = 0;
+
+  always @(posedge clk_apb) begin
+    clk_apb_edge_time = $realtime;
+    clk_apb_edges++;
+  end
+
+  always @(posedge rst_apb_n)
+    clk_apb_edges_at_rise = clk_apb_edges;
 
   function automatic realtime core_phase();
     realtime phase;
@@ -1500,9 +1522,33 @@ module tbf_tb;
     end
   endtask
 
+  // cycles that end at the first and last rising clk_core edges from 2T to 3T after the request
+  task automatic snapshot_take(input realtime request, output longint first, output longint last);
+    realtime edge_time;
+
+    while ($realtime < request + TAKE_LAST_PERIODS * period_ns + 1.0)
+      @(negedge clk_core);
+    first = -1;
+    last = -1;
+    for (int back = 0; back < 8; back++) begin
+      edge_time = core_rise_time - back * core_period_time;
+      if (edge_time <= request + PHASE_TOLERANCE_NS && edge_time > request - core_period_time + PHASE_TOLERANCE_NS)
+        sweep_request_phase = request - edge_time;
+      if (edge_time - request < TAKE_FIRST_PERIODS * core_period_time - PHASE_TOLERANCE_NS
+          || edge_time - request > TAKE_LAST_PERIODS * core_period_time + PHASE_TOLERANCE_NS)
+        continue;
+      if (last < 0)
+        last = cycle - 1 - back;
+      first = cycle - 1 - back;
+    end
+  endtask
+
   task automatic snapshot_step(input int step);
     logic [3:0] lane;
     int write;
+    realtime request;
+    longint take_first;
+    longint take_last;
 
     sweep_start(step);
     fork
@@ -1516,12 +1562,19 @@ module tbf_tb;
       end
     join
     write_control(32'h1FF);
+    request = clk_apb_edge_time;
+    if (clk_apb_edges - clk_apb_edges_at_rise != REQUEST_EDGES)
+      fail($sformatf("sweep step %0d: the write ends at clk_apb edge %0d after rst_apb_n rises, not %0d", step,
+                     clk_apb_edges - clk_apb_edges_at_rise, REQUEST_EDGES));
+    snapshot_take(request, take_first, take_last);
     wait_until(frame_out(1) + POINTS + 4);
 
     // every frame shown must be steered from bank 1, and frame 1 comes long after any snapshot
     write = int'(apb_done_cycle - (frame_out(0) - CROSSBAR_CYCLES));
     sweep_write[step] = write;
     sweep_opened[step] = frame_seen[0][0] ? 0 : 1;
+    sweep_take_first[step] = int'(take_first - (frame_out(0) - CROSSBAR_CYCLES));
+    sweep_take_last[step] = int'(take_last - (frame_out(0) - CROSSBAR_CYCLES));
     for (int f = 0; f < 2; f++)
       for (int p = 0; p < PORTS; p++) begin
         lane = map_shadow[4 * p +: 4];
@@ -1535,13 +1588,19 @@ module tbf_tb;
       end
   endtask
 
-  // The core cannot be seen taking the snapshot, so the sweep places it by the rule that opens the ports. At the
-  // latest write whose frame 0 still leaves, the snapshot reached the core 15 cycles before the boundary, and it
-  // moves one cycle with every step. A failed step voids that rule, and the sweep then prints the writes alone.
+  // The writes must move one cycle a step, and frame 0 may stop leaving only once. Each step is then held to the
+  // take that the crossing allows, which decides frame 0 unless the window holds two edges on either side of the
+  // opening rule. The last check places the snapshot by the opening rule alone, from the latest write whose
+  // frame 0 still leaves, and needs a clean sweep.
   task automatic snapshot_sweep();
     int errors_before;
     int latest;
     int boundary_write;
+    int must_leave;
+    int may_leave;
+    int shown;
+    string take;
+    string outcome;
 
     errors_before = errors;
     sweep_delay_ns = SWEEP_LEAD_NS * (1.0 - period_ns / SWEEP_LAYOUT_PERIOD_NS);
@@ -1565,16 +1624,42 @@ module tbf_tb;
     if (latest < 0)
       fail("frame 0 leaves for no write of the sweep");
 
-    if (errors != errors_before) begin
-      for (int step = 0; step < SWEEP_STEPS; step++)
-        $display("write at %0d cycles from frame 0's boundary, ports open at frame %0d", sweep_write[step],
-                 sweep_opened[step]);
-      return;
+    // frame 0 against the take
+    must_leave = 0;
+    may_leave = 0;
+    shown = 0;
+    $display("snapshot request %0d ps after a rising clk_core edge", $rtoi(sweep_request_phase * 1000.0 + 0.5));
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      take = sweep_take_first[step] == sweep_take_last[step] ? $sformatf("%0d", sweep_take_last[step])
+                                                              : $sformatf("%0d or %0d", sweep_take_first[step],
+                                                                          sweep_take_last[step]);
+      if (-sweep_take_last[step] >= OPEN_AFTER_TAKE) begin
+        must_leave++;
+        outcome = "must leave";
+      end else if (-sweep_take_first[step] >= OPEN_AFTER_TAKE) begin
+        may_leave++;
+        outcome = "may leave";
+      end else begin
+        outcome = "must not leave";
+      end
+      if (sweep_opened[step] == 0)
+        shown++;
+      $display("write at %0d and take at %s cycles from frame 0's boundary, frame 0 %s, ports open at frame %0d",
+               sweep_write[step], take, outcome, sweep_opened[step]);
+      if (outcome == "must leave" && sweep_opened[step] != 0 || outcome == "must not leave" && sweep_opened[step] == 0)
+        fail($sformatf("write at %0d: frame 0 %s with the take at %s cycles from its boundary",
+                       sweep_write[step], outcome, take));
     end
+    $display("frame 0 leaves in %0d of %0d steps, %0d to %0d by the take", shown, SWEEP_STEPS, must_leave,
+             must_leave + may_leave);
+    if (shown < must_leave || shown > must_leave + may_leave)
+      fail($sformatf("frame 0 leaves in %0d steps, %0d to %0d expected", shown, must_leave, must_leave + may_leave));
+    if (must_leave == 0 || must_leave + may_leave == SWEEP_STEPS)
+      fail("the take never falls on both sides of the opening rule");
+
+    if (errors != errors_before)
+      return;
     boundary_write = sweep_write[latest] + 15;
-    for (int step = 0; step < SWEEP_STEPS; step++)
-      $display("write at %0d and snapshot at %0d cycles from frame 0's boundary, ports open at frame %0d",
-               sweep_write[step], sweep_write[step] - boundary_write, sweep_opened[step]);
     if (sweep_write[0] < boundary_write)
       fail($sformatf("the sweep ends with the snapshot %0d cycles before the boundary",
                      boundary_write - sweep_write[0]));
