@@ -363,10 +363,9 @@ static in each mode.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/tbf/metal/handoff/`` from the final database of release 1.2, and ``make
-signoff`` builds them too. They are not committed. Each view is read back once by the tool that would use it, and
-``make handoff``
-fails when a read-back fails. ``readback.txt`` keeps their lines.
+``make handoff`` builds the views into ``build/tbf/release_2_0/handoff/`` from the final database of release 2.0, and
+``make signoff`` builds them too. They are not committed. Each view is read back once by the tool that would use it,
+and ``make handoff`` fails when a read-back fails. ``readback.txt`` keeps their lines.
 
 ================= ================================================ =============================================
 File              Contents                                         Read back

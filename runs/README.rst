@@ -29,6 +29,8 @@ r14   release 2.0, whole sign-off,   10           +37.2   0       +11.9     0   
       FAIL (pins, faults, record)
 r15   release 2.0, record            10           +31.6   0       +8.7      0        0      50,863     cells 7,575
 r16   release 2.0, clean clone, PASS 10           +31.6   0       +8.7      0        0      50,863     cells 7,575
+r17   releases 2.0, 1.2, 1.1, 1.0 on 10           +31.6   0       +8.7      0        0      50,863     cells 7,575
+      one build, new checks, PASS
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -41,3 +43,8 @@ and the changed wires.
 ``r15_spare_kits.txt`` is a copy of ``spare_kits.txt``, which the placement stage of release 2.0 wrote in the build of
 r15 (and r16 byte for byte): each kit's share and bin and the point that it was placed at before legalization.
 ``r15_routed_2_0.png`` is the picture that ``make release-2.0`` drew of release 2.0's final database.
+
+``r17_testbench_holes.rst`` records the checks added after release 2.0 (cut SLOPE accesses, the snapshot window,
+the reset check with slope tables and a map, the narrow reorder-wait fault, the scan chain bounds, the hand-off
+Liberty period) and the run that judged all four releases on one build, with ``r17_release_excerpt.txt``. Its
+figures are release 2.0's, whose layout is r16's byte for byte.
