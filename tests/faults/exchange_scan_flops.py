@@ -41,8 +41,7 @@ def main():
     for left, right in ((first, second), (first_next, second_next)):
         left_net, right_net = left.pins["SI"], right.pins["SI"]
         for cell, new in ((left, right_net), (right, left_net)):
-            if netlist.connect(cell, "SI", f"{new} ") != 1:
-                sys.exit(f"exchange_scan_flops: scan input of {cell.name} not found")
+            netlist.connect(cell, "SI", f"{new} ")
     netlist.write()
     print(f"exchange_scan_flops: {first.name} (chain {CHAINS[0]}) and {second.name} (chain {CHAINS[1]}) exchanged at "
           f"position {POSITION} in {netlist.path}")

@@ -1,4 +1,5 @@
 import re
+import sys
 from collections import defaultdict
 from pathlib import Path
 
@@ -55,18 +56,19 @@ class Netlist:
     def indent(self, cell):
         return re.match(r"\s*", self.statements[cell.index]).group(0)
 
-    # text in the parentheses of one pin, and the number of pins changed
+    # text in the parentheses of one pin, which the cell must have exactly once
     def connect(self, cell, pin, text):
         statement, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", lambda _match: f".{pin}({text})",
                                    self.statements[cell.index])
+        if count != 1:
+            sys.exit(f"{self.path}: pin {pin} of {cell.name} found {count} times, not once")
         self.statements[cell.index] = statement
-        if count == 1:
-            old = cell.pins.get(pin)
-            if old and (cell.name, pin) in self.loads[old]:
-                self.loads[old].remove((cell.name, pin))
-            cell.pins[pin] = text.strip()
-            if cell.pins[pin] and not text.startswith("1'b"):
-                self.loads[cell.pins[pin]].append((cell.name, pin))
+        old = cell.pins.get(pin)
+        if old and (cell.name, pin) in self.loads[old]:
+            self.loads[old].remove((cell.name, pin))
+        cell.pins[pin] = text.strip()
+        if cell.pins[pin] and not text.startswith("1'b"):
+            self.loads[cell.pins[pin]].append((cell.name, pin))
         return count
 
     # the cell written anew on one line
