@@ -173,3 +173,7 @@ Not checked
   test off.
 * The scan check's bound of 513 flops is derived from the chain count and the flops, because the specification gives
   no shift time.
+* Commit 5fcead3 came after r17. It makes the fault scripts' shared netlist reader stop on a pin that is not found
+  exactly once. The five netlist faults wrote byte-identical netlists and messages with it on the check netlists of
+  all four releases, and ``--only faults`` on release 2.0 caught all five, but the ``--release`` runs were not
+  repeated on it.
