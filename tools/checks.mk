@@ -46,7 +46,7 @@ SCAN_LONGEST = 513
 
 # A base layout's stitch cuts each clock's flops into chains of equal count, so they differ by one flop at most. An
 # ECO puts its flops where it can and is held to the longest chain alone.
-SCAN_SPREAD = $(if $(filter $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/,$(dir $(CHECK_DB))),--spread 1)
+SCAN_SPREAD = $(if $(filter $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/,$(dir $(CHECK_DB))),--spread 1)
 
 scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --record $(SCAN_RECORD) \
@@ -61,7 +61,8 @@ vt-mix:
 	python3 scripts/vt_mix.py $(CHECK_DEF)
 
 utilization:
-	python3 scripts/utilization.py --lef $(CHECK_LEFS) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+	python3 scripts/utilization.py --lef $(CHECK_LEFS) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+		--settings flow/settings.tcl $(RELEASE_SETTINGS)
 
 # A planted fault changes the database under the checks in place by a layout script of its own (FAULT_SCRIPT), and
 # the files drawn from the database go with it.

@@ -1,9 +1,12 @@
-# the views of the current release, 2.0
+# the views of release 2.0 by default, of release 3.0 by handoff-3.0
 HANDOFF_LAYOUT_DIR = $(R20_LAYOUT_DIR)
 HANDOFF_FINAL_DIR = $(R20_FINAL_DIR)
 HANDOFF_DIR = $(R20_DIR)/handoff
-HANDOFF_SDC_NAME = $(basename $(notdir $(R20_SDC)))
-HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) RELEASE_SETTINGS=$(R20_SETTINGS) HANDOFF_SDC=$(HANDOFF_SDC_NAME)
+HANDOFF_FUNC_SDC = $(R20_SDC)
+HANDOFF_SETTINGS = $(R20_SETTINGS)
+HANDOFF_DESIGN = design.json
+HANDOFF_SDC_NAME = $(basename $(notdir $(HANDOFF_FUNC_SDC)))
+HANDOFF_ENV = LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) RELEASE_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_SDC=$(HANDOFF_SDC_NAME)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 OPENROAD = openroad -no_splash -exit
 STA = sta -no_splash -exit
@@ -52,9 +55,11 @@ $(HANDOFF_DIR)/sdc/func.views.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/sdc/$(HANDOFF_SDC_NAME).views.sdc: $(R20_SDC) $(HANDOFF_DIR)/sdc/func.views.sdc
+ifneq ($(HANDOFF_SDC_NAME),func)
+$(HANDOFF_DIR)/sdc/$(HANDOFF_SDC_NAME).views.sdc: $(HANDOFF_FUNC_SDC) $(HANDOFF_DIR)/sdc/func.views.sdc
 	sed 's/func\.sdc\]/func.views.sdc]/' $< > $@
 	grep -q "func.views.sdc\]" $@
+endif
 
 $(HANDOFF_DIR)/tbf.%.lib: flow/handoff_liberty.tcl $(ROUTED_SCRIPTS) $(HANDOFF_LAYOUT_DIR)/11_final.odb \
 		$(HANDOFF_DIR)/tbf.%.spef $(HANDOFF_DIR)/sdc/$(HANDOFF_SDC_NAME).views.sdc
@@ -69,9 +74,9 @@ $(HANDOFF_DIR)/vt_mix.rpt: scripts/vt_report.py $(HANDOFF_LAYOUT_DIR)/11_final.o
 
 # Every read-back runs, and the summary is kept only when all of them pass. The timing views are read back with each
 # clock of design.json at its period.
-HANDOFF_CLOCKS = $(shell $(design) '[c["port"] + " " + str(c["period_ns"]) for c in d["clocks"]]')
+HANDOFF_CLOCKS = $(shell $(subst design.json,$(HANDOFF_DESIGN),$(design)) '[c["port"] + " " + str(c["period_ns"]) for c in d["clocks"]]')
 HANDOFF_READBACKS = flow/handoff_readback.tcl flow/handoff_netlist_readback.tcl flow/handoff_spef_readback.tcl
-$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS) design.json
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS) $(HANDOFF_DESIGN)
 	rm -f $@
 	status=0; \
 	$(HANDOFF_ENV) HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" $(OPENROAD) flow/handoff_readback.tcl > $(HANDOFF_LOGS)/readback_lef.log 2>&1 \
@@ -86,3 +91,10 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS) design.json
 	cat $@.part; \
 	if [ $$status -ne 0 ] || grep -q ": FAIL" $@.part; then echo "handoff: a read-back failed, see $(HANDOFF_LOGS)"; exit 1; fi; \
 	mv $@.part $@
+
+# release 3.0's views, at its period of 1.0 ns
+.PHONY: handoff-3.0
+
+handoff-3.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(R30_LAYOUT_DIR) HANDOFF_FINAL_DIR=$(R30_FINAL_DIR) \
+		HANDOFF_DIR=$(R30_DIR)/handoff HANDOFF_FUNC_SDC=$(R30_SDC) HANDOFF_SETTINGS=$(R30_SETTINGS) HANDOFF_DESIGN=$(R30_DESIGN)

@@ -7,7 +7,7 @@ LAYOUT_SCRIPTS = flow/settings.tcl tools/layout_hooks.tcl $(RELEASE_SETTINGS)
 PNR = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
-.PHONY: floorplan place floorplan-check picture early cts route vt-recovery final
+.PHONY: floorplan place floorplan-check picture early cts route vt-recovery final congestion
 
 # Each stage reads the database of the one before, so a stage reruns alone once its script changes.
 define layout_stage
@@ -55,6 +55,18 @@ $(LAYOUT_DIR)/10_vt_recovery.odb: flow/vt_recovery.tcl $(ROUTED_SCRIPTS) $(LAYOU
 
 $(LAYOUT_DIR)/11_final.odb: flow/final.tcl $(ROUTED_SCRIPTS) $(LAYOUT_DIR)/10_vt_recovery.odb
 	$(call layout_stage,final)
+
+# congestion map from the global route's guides
+$(LAYOUT_DIR)/08_global_route.guide: flow/route_guides.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/08_global_route.odb
+	$(PNR) flow/route_guides.tcl > $(LAYOUT_DIR)/route_guides.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/route_guides.log; exit 1; }
+
+$(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/congestion.txt &: scripts/congestion_map.py $(LAYOUT_DIR)/08_global_route.odb \
+		$(LAYOUT_DIR)/08_global_route.guide
+	python3 scripts/congestion_map.py --lef-directory $(KIT)/lef --csv $(LAYOUT_DIR)/congestion.csv \
+		--png $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/08_global_route.def $(LAYOUT_DIR)/08_global_route.guide \
+		> $(LAYOUT_DIR)/congestion.txt
+
+congestion: $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/congestion.txt
 
 # The final stage also writes the sign-off DEF and netlist, which the GDS is streamed from.
 FINAL_DIR = build/tbf/final
