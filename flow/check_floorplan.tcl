@@ -57,8 +57,20 @@ if {abs($aspect / $aspect_ratio - 1) > 0.02} {
 }
 
 # keep-out
-set keepout_x1 [expr {$core_x2 - $keepout_width_share * $core_width}]
-set keepout_y1 [expr {$core_y2 - $keepout_height_share * $core_height}]
+# The size given in the settings, or on the frozen outline its shares of the core. Either way it must cover the
+# northeast quarter of the width by a third of the height.
+if {$keepout_size eq {}} {
+  set keepout_x1 [expr {$core_x2 - $keepout_width_share * $core_width}]
+  set keepout_y1 [expr {$core_y2 - $keepout_height_share * $core_height}]
+} else {
+  lassign $keepout_size keepout_width keepout_height
+  set keepout_x1 [expr {$core_x2 - $keepout_width}]
+  set keepout_y1 [expr {$core_y2 - $keepout_height}]
+}
+if {$core_x2 - $keepout_x1 < $core_width / 4 - $tolerance || $core_y2 - $keepout_y1 < $core_height / 3 - $tolerance} {
+  miss [format "keep-out %.3f x %.3f um does not cover a quarter of the core width by a third of its height (%.3f x %.3f um)" \
+    [expr {$core_x2 - $keepout_x1}] [expr {$core_y2 - $keepout_y1}] [expr {$core_width / 4}] [expr {$core_height / 3}]]
+}
 set keepout [list $keepout_x1 $keepout_y1 $die_x2 $die_y2]
 set keepout_area [expr {($core_x2 - $keepout_x1) * ($core_y2 - $keepout_y1)}]
 
@@ -457,8 +469,8 @@ if {$power_layers ne {M8 M9}} {
   miss "power layers are $power_layers"
 }
 
-puts [format "core %.3f x %.3f um, aspect %.4f, utilization %.2f%% (scan netlist), %.2f%% placed" \
-  $core_width $core_height $aspect $utilization \
+puts [format "core %.3f x %.3f um, aspect %.4f, keep-out %.3f x %.3f um, utilization %.2f%% (scan netlist), %.2f%% placed" \
+  $core_width $core_height $aspect [expr {$core_x2 - $keepout_x1}] [expr {$core_y2 - $keepout_y1}] $utilization \
   [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]]
 puts "chains [join $chain_lengths { }], $scan_flops scan flops, $wire_segments signal wire segments"
 if {$misses > 0} {

@@ -38,9 +38,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare kits
+# A release that places its kits with the design counts them in the occupied area.
+set kit_area 0.0
+if {$spare_kits > 0} {
+  foreach kind [concat TIELO $spare_kit] {
+    set master [$db findMaster [expr {$kind eq "TIELO" ? "TIELOx1" : $kind}]_ASAP7_75t_R]
+    set kit_area [expr {$kit_area + $spare_kits * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $kit_area}]
+}
+
 # outline
-# The keep-out takes a twelfth of the core. Rows come in threes and sites in fours, so that the keep-out edges fall
-# on the row and site grid, and the width is then chosen for the utilization.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -49,14 +58,27 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set free_share [expr {1.0 - $keepout_width_share * $keepout_height_share}]
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization / $free_share}]
-set rows [expr {3 * round(sqrt($core_needed / $aspect_ratio) / $row_height / 3)}]
-set sites [expr {4 * round($core_needed / ($rows * $row_height) / $site_width / 4)}]
-puts [format "outline for %.0f%%: %d rows by %d sites" [expr {100 * $target_utilization}] $rows $sites]
+if {$keepout_size eq {}} {
+  # The keep-out takes a twelfth of the core. Rows come in threes and sites in fours, so that the keep-out edges
+  # fall on the row and site grid, and the width is then chosen for the utilization.
+  set free_share [expr {1.0 - $keepout_width_share * $keepout_height_share}]
+  set core_needed [expr {($cell_area + $macro_area) / $target_utilization / $free_share}]
+  set rows [expr {3 * round(sqrt($core_needed / $aspect_ratio) / $row_height / 3)}]
+  set sites [expr {4 * round($core_needed / ($rows * $row_height) / $site_width / 4)}]
+} else {
+  # The keep-out has a size of its own, so the core is the occupied area over the utilization plus the keep-out,
+  # snapped to rows and sites.
+  lassign $keepout_size keepout_width keepout_height
+  set core_needed [expr {($cell_area + $macro_area) / $target_utilization + $keepout_width * $keepout_height}]
+  set rows [expr {round(sqrt($core_needed / $aspect_ratio) / $row_height)}]
+  set sites [expr {round($core_needed / ($rows * $row_height) / $site_width)}]
+}
+puts [format "outline for %.0f%%: %d rows by %d sites, core %.3f x %.3f um, die %.1f um2" \
+  [expr {100 * $target_utilization}] $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  [expr {($sites * $site_width + 2 * $core_margin) * ($rows * $row_height + 2 * $core_margin)}]]
 
-# Since the RTL freeze the outline is the frozen one, whatever the netlist's area, and the utilization is only
-# reported against it.
+# Once fixed, the outline is the frozen one, whatever the netlist's area, and the utilization is only reported
+# against it.
 if {[info exists frozen_rows]} {
   set rows $frozen_rows
   set sites $frozen_sites
@@ -75,8 +97,12 @@ initialize_floorplan -die_area [list 0 0 $die_x2 $die_y2] -core_area [list $core
 source $platform/openRoad/make_tracks.tcl
 
 # keep-out in the northeast corner
-set keepout_x1 [expr {$core_x2 - $sites / 4 * $site_width}]
-set keepout_y1 [expr {$core_y2 - $rows / 3 * $row_height}]
+lassign [keepout_grid $sites $rows $site_width $row_height] keepout_sites keepout_rows
+if {4 * $keepout_sites < $sites || 3 * $keepout_rows < $rows} {
+  error "the keep-out of $keepout_sites sites by $keepout_rows rows does not cover a quarter of $sites sites by a third of $rows rows"
+}
+set keepout_x1 [expr {$core_x2 - $keepout_sites * $site_width}]
+set keepout_y1 [expr {$core_y2 - $keepout_rows * $row_height}]
 set keepout_area [expr {($core_x2 - $keepout_x1) * ($core_y2 - $keepout_y1)}]
 
 # Rows in the keep-out band are cut back to its west edge, since tapcell cuts rows only around macros. So is the row
@@ -267,13 +293,13 @@ proc bus_order {names} {
   }}} $names
 }
 
-# carrier on the west edge just south of the input buffer
+# Each group has an edge and a region on it: the carrier on the west edge just south of the input buffer, the element
+# ports on the east edge below the keep-out, port 0 southmost with each port's valid, frame, I and Q together, APB
+# and scan on the south edge, APB westmost, and the clocks and resets central on the south edge.
 set carrier_pins [ports carrier_*]
 set carrier_top [expr {$core_y2 - [lindex [macro_size $input_buffer] 1] - $macro_halo_y}]
 set carrier_bottom [expr {$carrier_top - 0.5 * [llength $carrier_pins]}]
-set_io_pin_constraint -pin_names $carrier_pins -region left:$carrier_bottom-$carrier_top
 
-# Element ports on the east edge below the keep-out, port 0 southmost, each port's valid, frame, I and Q together.
 set element_pins {}
 for {set port 0} {$port < 8} {incr port} {
   lappend element_pins "elem_valid\[$port\]" "elem_frame\[$port\]"
@@ -288,27 +314,122 @@ if {[llength $element_pins] != [llength [ports elem_*]]} {
   error "element ports: [llength [ports elem_*]] in the netlist, [llength $element_pins] expected"
 }
 set element_top [expr {$keepout_y1 - 1.0}]
-set_io_pin_constraint -pin_names $element_pins -region right:$core_y1-$element_top
-set_io_pin_constraint -pin_names $element_pins -group -order
 
-# APB and scan in the southwest, west of the slope table, APB westmost
 set apb_pins [bus_order [ports apb_*]]
 set scan_pins [bus_order [ports scan_*]]
-set_io_pin_constraint -pin_names [concat $apb_pins $scan_pins] -region bottom:$core_x1-[expr {$slope_x1 - 1.0}]
-set_io_pin_constraint -pin_names [concat $apb_pins $scan_pins] -group -order
-
-# clocks and resets central
 set clock_pins [concat [ports clk_*] [ports rst_*]]
-set_io_pin_constraint -pin_names $clock_pins -region bottom:[expr {$core_centre_x - 3.0}]-[expr {$core_centre_x + 3.0}]
+set clock_x1 [expr {$core_centre_x - 3.0}]
+set clock_x2 [expr {$core_centre_x + 3.0}]
 
 set placed_pins [llength [concat $carrier_pins $element_pins $apb_pins $scan_pins $clock_pins]]
 if {$placed_pins != [llength [$block getBTerms]]} {
   error "$placed_pins of [llength [$block getBTerms]] ports have a side"
 }
+
+# The side of a pin and its place along that side, in a DEF's units, from the DEF's text.
+proc pin_sides {text} {
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> x1 y1 x2 y2]} {
+    error "no die area read"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "no pins read"
+  }
+  set sides [dict create]
+  foreach pin [regexp -all -inline {\n\s+- [^;]+;} $pins_text] {
+    if {![string match "*USE SIGNAL*" $pin]} {
+      continue
+    }
+    if {![regexp {^\s+- (\S+) .*\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+        [string trim $pin "\n"] -> name px1 py1 px2 py2 x y]} {
+      error "pin not read: [string trim $pin]"
+    }
+    set centre_x [expr {$x + ($px1 + $px2) / 2}]
+    set centre_y [expr {$y + ($py1 + $py2) / 2}]
+    if {$x + $px1 <= $x1} {
+      dict set sides $name [list west $centre_y]
+    } elseif {$x + $px2 >= $x2} {
+      dict set sides $name [list east $centre_y]
+    } elseif {$y + $py1 <= $y1} {
+      dict set sides $name [list south $centre_x]
+    } elseif {$y + $py2 >= $y2} {
+      dict set sides $name [list north $centre_x]
+    } else {
+      error "pin $name at $x $y lies on no side"
+    }
+  }
+  return $sides
+}
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+# The pins of each side of a layout, from west to east or from south to north.
+proc side_orders {sides} {
+  set orders [dict create]
+  foreach side {west east south north} {
+    set along {}
+    dict for {name place} $sides {
+      if {[lindex $place 0] eq $side} {
+        lappend along [list $name [lindex $place 1]]
+      }
+    }
+    dict set orders $side [lmap pair [lsort -integer -index 1 $along] {lindex $pair 0}]
+  }
+  return $orders
+}
+
+if {$pin_order_layout eq {}} {
+  set_io_pin_constraint -pin_names $carrier_pins -region left:$carrier_bottom-$carrier_top
+  set_io_pin_constraint -pin_names $element_pins -region right:$core_y1-$element_top
+  set_io_pin_constraint -pin_names $element_pins -group -order
+  set_io_pin_constraint -pin_names [concat $apb_pins $scan_pins] -region bottom:$core_x1-[expr {$slope_x1 - 1.0}]
+  set_io_pin_constraint -pin_names [concat $apb_pins $scan_pins] -group -order
+  set_io_pin_constraint -pin_names $clock_pins -region bottom:$clock_x1-$clock_x2
+} else {
+  # A release on an outline of its own keeps the pins of every edge in the order that the given layout has them.
+  # Each group is placed as an ordered group in that order, which the pin placer lays out west to east on the south
+  # edge and south to north on the east and west edges. The APB and scan group may run east along the south edge up
+  # to the clock pins.
+  set earlier [side_orders [pin_sides [read_text $pin_order_layout]]]
+  set apb_x2 [expr {$apb_pins_to_clocks ? $clock_x1 - 1.0 : $slope_x1 - 1.0}]
+  foreach {group side region} [list \
+      $carrier_pins west left:$carrier_bottom-$carrier_top \
+      $element_pins east right:$core_y1-$element_top \
+      [concat $apb_pins $scan_pins] south bottom:$core_x1-$apb_x2 \
+      $clock_pins south bottom:$clock_x1-$clock_x2] {
+    set ordered {}
+    foreach name [dict get $earlier $side] {
+      if {$name in $group} {
+        lappend ordered $name
+      }
+    }
+    if {[llength $ordered] != [llength $group]} {
+      error "[llength $ordered] of [llength $group] pins of the group of [lindex $group 0] lie on the $side edge of $pin_order_layout"
+    }
+    set_io_pin_constraint -pin_names $ordered -region $region
+    set_io_pin_constraint -pin_names $ordered -group -order
+  }
+}
 # A release laid out anew on the frozen outline takes every signal pin from the given layout, shape for shape.
 if {$pin_layout eq {}} {
   place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:$element_top-$die_y2 -min_distance 2 \
     -min_distance_in_tracks
+  if {$pin_order_layout ne {}} {
+    set tmp_def $layout_dir/01_floorplan.pins.def
+    write_def $tmp_def
+    set placed [side_orders [pin_sides [read_text $tmp_def]]]
+    file delete $tmp_def
+    foreach side {west east south north} {
+      if {[dict get $placed $side] ne [dict get $earlier $side]} {
+        puts "placed: [dict get $placed $side]"
+        puts "earlier: [dict get $earlier $side]"
+        error "the pins of the $side edge are not in the order of $pin_order_layout"
+      }
+    }
+    puts "pins: every edge in the order of $pin_order_layout"
+  }
 } else {
   set layout_file [open $pin_layout]
   set text [read $layout_file]

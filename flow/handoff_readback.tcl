@@ -57,8 +57,10 @@ foreach lib [$db getLibs] {
 set margin [to_dbu $core_margin]
 set die_width [expr {2 * $margin + $frozen_sites * [$site getWidth]}]
 set die_height [expr {2 * $margin + $frozen_rows * [$site getHeight]}]
-set keepout [list [expr {$margin + ($frozen_sites - $frozen_sites / 4) * [$site getWidth]}] \
-  [expr {$margin + ($frozen_rows - $frozen_rows / 3) * [$site getHeight]}] $die_width $die_height]
+lassign [keepout_grid $frozen_sites $frozen_rows [to_microns [$site getWidth]] [to_microns [$site getHeight]]] \
+  keepout_sites keepout_rows
+set keepout [list [expr {$margin + ($frozen_sites - $keepout_sites) * [$site getWidth]}] \
+  [expr {$margin + ($frozen_rows - $keepout_rows) * [$site getHeight]}] $die_width $die_height]
 set die [list 0 0 $die_width $die_height]
 
 # LEF

@@ -2,19 +2,70 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage 03_scan_insert
 
 set_routing_layers -signal [join $signal_layers -]
+
+# Row fill: the movable cells against the rows left after the keep-out, the macros with their halos and the taps.
+# Global placement's target density stands above it, with room to spread.
+set block [ord::get_db_block]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set tap_area 0.0
+set movable_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set movable_area [expr {$movable_area + $area}]
+  }
+}
+set free_rows [expr {[microns [microns [expr {$row_area - $tap_area}]]]}]
+set movable_area [microns [microns $movable_area]]
+puts [format "row fill: %.1f um2 of movable cells in %.1f um2 of rows less taps, %.1f%%, target density %.2f" \
+  $movable_area $free_rows [expr {100 * $movable_area / $free_rows}] $placement_density]
+if {$movable_area / $free_rows > $placement_density} {
+  error "the target density $placement_density lies below the row fill"
+}
+
 global_placement -timing_driven -density $placement_density
 
 # spare kits by logic density
 # The core is cut into bins of about 12 um. A share of the kits goes to the bins that hold most of the APB and
 # status registers, and the rest to every bin in proportion to its logic area, each at the centre of that logic.
 if {$spare_kits > 0} {
-  set block [ord::get_db_block]
   set core [$block getCoreArea]
   set bin [dbu 12.0]
   set row_height [dbu 0.27]
-  set apb_kits [expr {$spare_kits / 9}]
+  set apb_kits [expr {$spare_apb_kits eq {} ? $spare_kits / 9 : $spare_apb_kits}]
   set logic_kits [expr {$spare_kits - $apb_kits}]
   set apb_pattern {^u_(apb|regs|core_status|config_cdc|slope_cdc|status_cdc|reset_apb)\.}
+
+  # A release may keep the kits out of the corner west of the slope table and below the input buffer, where the APB
+  # and scan pins meet the slope table, so that they go to less crowded rows.
+  set clear_box {}
+  if {$spare_clear_southwest} {
+    set slope_box {}
+    set buffer_box {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match u_weight_gen.*u_macro [$inst getName]]} {
+          set slope_box [$inst getBBox]
+        } elseif {[string match u_input_buffer.*u_macro [$inst getName]]} {
+          set buffer_box [$inst getBBox]
+        }
+      }
+    }
+    if {$slope_box eq {} || $buffer_box eq {}} {
+      error "the slope table or the input buffer macro is missing"
+    }
+    set clear_box [list [$core xMin] [$core yMin] [$slope_box xMin] [$buffer_box yMin]]
+  }
 
   array set logic {}
   array set logic_x {}
@@ -32,6 +83,14 @@ if {$spare_kits > 0} {
     set x [expr {$x + [$master getWidth] / 2}]
     set y [expr {$y + [$master getHeight] / 2}]
     set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+    if {$clear_box ne {}} {
+      lassign $clear_box clear_x1 clear_y1 clear_x2 clear_y2
+      set bin_x [expr {[$core xMin] + ([lindex $key 0] + 0.5) * $bin}]
+      set bin_y [expr {[$core yMin] + ([lindex $key 1] + 0.5) * $bin}]
+      if {$bin_x < $clear_x2 && $bin_y < $clear_y2} {
+        continue
+      }
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     foreach kind {logic apb} {
       if {$kind eq "apb" && ![regexp $apb_pattern [$inst getName]]} {

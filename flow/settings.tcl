@@ -21,6 +21,9 @@ set frozen_rows 441
 set frozen_sites 3288
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3}]
+# The keep-out as the chip's PLL needs it, width and height in um. Empty on the frozen outline, whose keep-out is
+# the shares above; a release on an outline of its own gives it here, and it must cover those shares.
+set keepout_size {}
 set core_margin 1.08
 set macro_halo_x 1.08
 set macro_halo_y 0.54
@@ -30,6 +33,10 @@ set tap_distance 25
 set tap_rule 30.0
 # a layout whose signal pins a release laid out anew keeps, none for the frozen outline's first layout
 set pin_layout {}
+# a layout whose order of pins along each edge a release on an outline of its own keeps, with new positions
+set pin_order_layout {}
+# whether, on such an outline, the APB and scan group may run east along the south edge up to the clock pins
+set apb_pins_to_clocks 0
 
 # power grid
 # V5 cuts in each macro supply stack, 1 to 3
@@ -55,6 +62,10 @@ set scan_chains 16
 set spare_kit {NAND2x1 NOR2x1 INVx1 BUFx2 AO22x1 DFFHQNx1}
 set spare_prefix spare_
 set spare_kits 0
+# Kits beside the APB and status registers, a ninth of them unless a release sets its own count, and whether the
+# corner west of the slope table and below the input buffer takes none.
+set spare_apb_kits {}
+set spare_clear_southwest 0
 
 set_thread_count 4
 
@@ -168,6 +179,22 @@ proc place_spare_kit {kit x y} {
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus PLACED
   }
+}
+
+# The keep-out's width and height in sites and rows on a core of the given sites and rows: the size given in um,
+# snapped to the grid, or on the frozen outline a quarter of the sites by a third of the rows.
+proc keepout_grid {sites rows site_width row_height} {
+  global keepout_size
+  if {$keepout_size eq {}} {
+    return [list [expr {$sites / 4}] [expr {$rows / 3}]]
+  }
+  lassign $keepout_size width height
+  set keepout_sites [expr {round($width / $site_width)}]
+  set keepout_rows [expr {round($height / $row_height)}]
+  if {abs($keepout_sites * $site_width - $width) > 0.001 || abs($keepout_rows * $row_height - $height) > 0.001} {
+    error "keep-out $width x $height um is not on the grid of $site_width um sites and $row_height um rows"
+  }
+  return [list $keepout_sites $keepout_rows]
 }
 
 proc save_stage {name} {

@@ -3,12 +3,35 @@ import argparse
 import re
 import sys
 
-TARGET_PCT = 54.0
 TOLERANCE_PCT = 1.0
-KEEPOUT_WIDTH_SHARE = 1 / 4
-KEEPOUT_HEIGHT_SHARE = 1 / 3
+SETTING = re.compile(r"^set (target_utilization|keepout_width_share|keepout_height_share|keepout_size) (.+)$", re.M)
 ASIDE = re.compile(r"(FILLER|DECAP)")
 TAP = re.compile(r"TAPCELL")
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for name, value in SETTING.findall(handle.read()):
+                settings[name] = value.strip()
+    missing = [name for name in ("target_utilization", "keepout_size") if name not in settings]
+    if missing:
+        sys.exit(f"utilization: {', '.join(missing)} not set in {' '.join(paths)}")
+    target = 100 * float(settings["target_utilization"])
+    size = settings["keepout_size"].strip("{}").split()
+    if size:
+        if len(size) != 2:
+            sys.exit(f"utilization: keep-out size {settings['keepout_size']} is not a width and a height")
+        return target, (float(size[0]), float(size[1])), None
+    # the frozen outline's keep-out, a quarter of the width by a third of the height
+    shares = {}
+    for name in ("keepout_width_share", "keepout_height_share"):
+        match = re.fullmatch(r"\[expr \{1\.0 / (\d+)\}\]|([0-9.]+)", settings.get(name, ""))
+        if not match:
+            sys.exit(f"utilization: {name} not read from {' '.join(paths)}")
+        shares[name] = 1 / int(match.group(1)) if match.group(1) else float(match.group(2))
+    return target, None, (shares["keepout_width_share"], shares["keepout_height_share"])
 
 
 def read_lefs(paths):
@@ -61,7 +84,7 @@ def read_def(path):
     return units, rows, masters
 
 
-def figures(path, sizes, blocks, sites):
+def figures(path, sizes, blocks, sites, keepout_size, keepout_shares):
     units, rows, masters = read_def(path)
 
     # the core is the bounding box of the rows, which the keep-out only notches
@@ -74,7 +97,10 @@ def figures(path, sizes, blocks, sites):
         x2 = max(x2, x / units + (across - 1) * step_x / units + width)
         y2 = max(y2, y / units + (up - 1) * step_y / units + height)
     core = (x2 - x1) * (y2 - y1)
-    keepout = KEEPOUT_WIDTH_SHARE * (x2 - x1) * KEEPOUT_HEIGHT_SHARE * (y2 - y1)
+    if keepout_size:
+        keepout = keepout_size[0] * keepout_size[1]
+    else:
+        keepout = keepout_shares[0] * (x2 - x1) * keepout_shares[1] * (y2 - y1)
 
     cells = taps = macros = 0.0
     missing = sorted({master for master in masters if master not in sizes})
@@ -98,16 +124,19 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the scan netlist before placement")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files over earlier ones")
     arguments = parser.parse_args()
+    target, keepout_size, keepout_shares = read_settings(arguments.settings)
     sizes, blocks, sites = read_lefs(arguments.lef)
 
     misses = 0
     for stage, path in (("floorplan", arguments.floorplan), ("placed", arguments.placed)):
-        core, keepout, cells, macros, taps, specified, signoff = figures(path, sizes, blocks, sites)
+        core, keepout, cells, macros, taps, specified, signoff = figures(path, sizes, blocks, sites, keepout_size,
+                                                                         keepout_shares)
         if stage == "floorplan":
-            met = abs(specified - TARGET_PCT) <= TOLERANCE_PCT
+            met = abs(specified - target) <= TOLERANCE_PCT
             misses += not met
-            verdict = f"(target {TARGET_PCT:.0f}% within {TOLERANCE_PCT:.0f} point): {'pass' if met else 'miss'}"
+            verdict = f"(target {target:.0f}% within {TOLERANCE_PCT:.0f} point): {'pass' if met else 'miss'}"
         else:
             verdict = "(no target)"
         print(f"utilization {stage} {specified:.2f}% of the core less the keep-out, {signoff:.2f}% over the whole "
