@@ -55,6 +55,7 @@ endif
 include tools/flow.mk
 include tools/layout.mk
 include tools/release_2_0.mk
+include tools/release_3_0.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/equiv.mk
@@ -100,8 +101,10 @@ ci-signoff:
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
-CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv
+CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv global-place-3.0 \
+	floorplan-check-3.0-global early-3.0
 PLACED_STEPS = floorplan-check-2.0 equiv-2.0 early-2.0
+GLOBAL_PLACED_STEPS = floorplan-check-3.0-global early-3.0
 SIDE_STEP = ci-signoff
 
 define check_line
@@ -113,16 +116,19 @@ check:
 	( start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $(SIDE_STEP) > build/$(SIDE_STEP).out 2>&1; then result=pass; else result=FAIL; fi; \
 	  $(call check_line,$(SIDE_STEP),$$result,$$start) > build/$(SIDE_STEP).txt ) & \
-	side=$$!; placed=yes; \
+	side=$$!; placed=yes; global_placed=yes; \
 	for step in $(CHECK_STEPS); do \
 		start=$$(date +%s); \
 		if [ $$placed = no ] && [[ " $(PLACED_STEPS) " == *" $$step "* ]]; then \
+			result="FAIL (not run)"; \
+		elif [ $$global_placed = no ] && [[ " $(GLOBAL_PLACED_STEPS) " == *" $$step "* ]]; then \
 			result="FAIL (not run)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
 			result=pass; \
 		else \
 			result=FAIL; \
 			[ $$step = place-2.0 ] && placed=no; \
+			[ $$step = global-place-3.0 ] && global_placed=no; \
 		fi; \
 		$(call check_line,$$step,$$result,$$start) >> build/check.txt; \
 	done; \
@@ -135,15 +141,20 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole sign-off: every release's layout to GDS from the committed sources, the sign-off command on release 2.0,
-# then the project's own checks on its final database and its hand-off views. Only SIGNOFF PASS with every own check
-# passing signs the design off. Each part runs after a failure of another, so that one run shows every miss.
-signoff: final release release-1.2 release-2.0
+# The whole sign-off: every release's layout to GDS from the committed sources, the sign-off command on releases 2.0
+# and 3.0, then the project's own checks on their final databases and their hand-off views. Only SIGNOFF PASS with
+# every own check passing signs the design off. Each part runs after a failure of another, so that one run shows
+# every miss.
+signoff: final release release-1.2 release-2.0 release-3.0
 	signoff run signoff/tbf_2_0.toml -j 4 --out build/signoff | tee build/signoff.log
+	signoff run signoff/tbf_3_0.toml -j 4 --out $(R30_SIGNOFF_DIR) | tee build/signoff-3.0.log
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory own-checks-3.0 || status=1; \
+	$(MAKE) --no-print-directory handoff-3.0 || status=1; \
 	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
+	grep "^SIGNOFF" build/signoff-3.0.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
 
 # the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
@@ -153,16 +164,19 @@ worst-paths: $(HANDOFF_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS)
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 
-# The spare kits' places in the integration notes, read from release 2.0's final layout. The table is committed, so
-# it is written again only on request.
+# The spare kits' places in the integration notes, read from the final layouts of releases 2.0 and 3.0. The tables
+# are committed, so they are written again only on request.
 SPARE_TABLE = doc/spare_kits.rst
+SPARE_TABLE_3_0 = doc/spare_kits_3_0.rst
 
 .PHONY: spare-kits
 
-spare-kits: $(R20_FINAL_DIR)/tbf.gds
+spare-kits: $(R20_FINAL_DIR)/tbf.gds $(R30_FINAL_DIR)/tbf.gds
 	mkdir -p build
 	python3 scripts/spare_kits.py $(R20_FINAL_DIR)/tbf.def flow/settings.tcl $(R20_SETTINGS) > build/spare_kits.rst
+	python3 scripts/spare_kits.py $(R30_FINAL_DIR)/tbf.def flow/settings.tcl $(R30_SETTINGS) > build/spare_kits_3_0.rst
 	mv build/spare_kits.rst $(SPARE_TABLE)
+	mv build/spare_kits_3_0.rst $(SPARE_TABLE_3_0)
 
 clean:
 	rm -rf build/tbf build/bench build/verilator build/checks
