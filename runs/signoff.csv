@@ -50,3 +50,20 @@ tbf_2_0,setup_slack_ns,0.031619
 tbf_2_0,synth_cells,45789
 tbf_2_0,timed_endpoints,33624
 tbf_2_0,wire_length_um,217469
+tbf_3_0,bench_frame_cycles,256
+tbf_3_0,bench_latency_cycles,528
+tbf_3_0,bench_latency_spread_cycles,0
+tbf_3_0,bench_valid_pct,100
+tbf_3_0,cell_area_um2,7457.86
+tbf_3_0,core_area_um2,16674.8
+tbf_3_0,die_area_um2,17248.7
+tbf_3_0,excepted_endpoints,680
+tbf_3_0,exceptions,20
+tbf_3_0,hold_slack_ns,0.009448
+tbf_3_0,max_delays_ns,1
+tbf_3_0,period_ns,1
+tbf_3_0,power_mw,75.3928
+tbf_3_0,setup_slack_ns,0.045625
+tbf_3_0,synth_cells,43989
+tbf_3_0,timed_endpoints,33624
+tbf_3_0,wire_length_um,204661

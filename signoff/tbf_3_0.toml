@@ -165,7 +165,8 @@ patch = "tests/faults/keepout_quarter.patch"
 build = "make -o build/tbf/release_3_0/synth/tbf.v -o build/tbf/metal/layout/11_final.odb place-3.0"
 command = "make -o build/tbf/release_3_0/synth/tbf.v -o build/tbf/metal/layout/11_final.odb floorplan-check-3.0"
 says = "no routing blockage over the keep-out on M1"
-needs = ["build/tbf/release_3_0/synth/tbf.v", "build/tbf/metal/final/tbf.def"]
+needs = ["build/tbf/release_3_0/synth/tbf.v", "build/tbf/release_3_0/layout/03_scan_insert.def", "build/tbf/release_3_0/layout/06_detail_place.def",
+  "build/tbf/release_3_0/layout/06_detail_place.odb", "build/tbf/metal/final/tbf.def"]
 
 [[fault]]
 name = "wide_outline_3_0"
@@ -173,7 +174,8 @@ patch = "tests/faults/wide_outline_3_0.patch"
 build = "make -o build/tbf/release_3_0/synth/tbf.v -o build/tbf/metal/layout/11_final.odb place-3.0"
 command = "make -o build/tbf/release_3_0/synth/tbf.v -o build/tbf/metal/layout/11_final.odb utilization-3.0"
 says = "(target 70% within 1 point): miss"
-needs = ["build/tbf/release_3_0/synth/tbf.v", "build/tbf/metal/final/tbf.def"]
+needs = ["build/tbf/release_3_0/synth/tbf.v", "build/tbf/release_3_0/layout/03_scan_insert.def", "build/tbf/release_3_0/layout/06_detail_place.def",
+  "build/tbf/release_3_0/layout/06_detail_place.odb", "build/tbf/metal/final/tbf.def"]
 
 [[fault]]
 name = "slvt_swap"
