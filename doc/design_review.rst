@@ -12,7 +12,8 @@ change (saturating error counters and the new ID as a metal-only ECO on release 
 requirements, the specification change and the spare plan net by net before the RTL was committed, and evaluated
 the planned gates against the release 1.1 netlist. Cases G1 to G4 came from a review of the plan for release 2.0, the
 1.2 GHz speed grade, which read the requirements, the locked limits, the trial layout at 0.833 ns and the
-specification.
+specification. The findings of the review of the compact-outline plan for release 3.0 are listed in a
+table of their own under *Compact outline*, because that review labelled them C1 to C6 as well.
 
 Testbench runs are named as the testbench names them (``test=NAME``), and all thirteen pass on the release 1.2 RTL
 at ``LANES`` = 10. ``test=framing`` is no longer in the sign-off's list of runs, because ``test=error_counts`` runs
@@ -282,3 +283,73 @@ its case whole before its own program, so every check that names ``test=framing`
        sources. A remedy would be a patch taken back to derive release 1.2, as the earlier releases are derived.
      - Releases 1.0, 1.1 and 1.2 rebuilt byte for byte from the head after the change, each with SIGNOFF PASS under
        ``--release`` (run r16)
+
+
+Compact outline
+---------------
+
+The plan for release 3.0, release 1.2's block laid out anew at 70% utilization on a smaller outline, was reviewed
+against the requirements, the locked limits, the floorplan script, the settings and release 2.0's sign-off
+configuration. The review ran nothing. Each finding changed the plan and needed the run named in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The pin placer orders the carrier pins and the clock and reset pins by the netlist, so a new netlist would
+       change the pin order against release 1.2. Copying release 1.2's pin shapes, as release 2.0 does, cannot
+       serve a die 19 um narrower.
+     - high
+     - The floorplan script reads the order of every edge from release 1.2's final DEF and places every group
+       (carrier, element, APB and scan, clocks and resets) as an ordered group in it, and stops when a placed edge
+       differs.
+     - The frozen check of ports and pin order against release 1.2 with 0 changes on the first floorplan (the
+       script's own check, run r18, after it stopped once on a reversed west edge) and at sign-off (run r18)
+   * - C2
+     - Global placement's stock target density of 0.65 lies below the fill of about 65% that the movable cells
+       take of the rows left at 70%, so placement would stop or leave no room to spread.
+     - high
+     - The placement stage reports the row fill with halos and taps counted and stops when the density lies
+       below it. Release 3.0 sets 0.78 against a fill of 64.6%, which reached 68.8% in the final layout.
+     - The first global placement and global route of release 3.0: overflow 0.0986 at the end of placement, no
+       global-route overflow, setup +34.7 ps (run r18, ``runs/r18_release_3_0.rst``)
+   * - C3
+     - The floorplan script and the floorplan check cut the keep-out as a quarter of the sites by a third of the
+       rows, so on the compact outline the core would be sized too dense and the check could not see the strips
+       between that keep-out and the PLL's.
+     - medium
+     - The keep-out is given once in um in the release's settings. The floorplan script sizes the core as the
+       occupied area over the utilization plus the keep-out, and the floorplan script, the floorplan check, the
+       utilization check and the hand-off read-back read the same keep-out, which must cover the quarter by the
+       third.
+     - The floorplan check on release 3.0's placed design (70.01%, keep-out 44.388 x 39.690 um), and the fault
+       ``keepout_quarter`` of ``signoff/tbf_3_0.toml``, a layout with the keep-out cut to the quarter by the
+       third, which the check fails with ``no routing blockage over the keep-out on M1`` (run r18)
+   * - C4
+     - The southwest corner, where the APB and scan pins meet the slope table, was the block's tightest routing
+       spot (94% in r02, 103% in r12), and at 70% it loses about 40% of its area.
+     - medium
+     - The APB and scan group may run east along the south edge to the clock pins, the corner's spare kits go to
+       other rows, and M5 to M7 route over the slope table.
+     - The first global route of release 3.0: the router's tightest area moved to the north band (101%), the
+       project's congestion map reads 69% at worst in the corner against 64% on release 1.2's outline, the pins
+       lie east of the slope table and no kit stands in the corner (run r18)
+   * - C5
+     - A die-area cap of 17,750 um2 corresponds to 68.3% at the estimated occupied area, outside the band of 70%
+       plus or minus one point.
+     - low
+     - ``signoff/tbf_3_0.toml`` holds ``die_area_um2`` to at most 17,600 um2, and the floorplan check holds the
+       band.
+     - Release 3.0's sign-off reads ``die_area_um2`` 17,249 within the goal (run r18)
+   * - C6
+     - The rail part of the drop was understated for the smaller row area.
+     - low
+     - The specification derives the rail part again from the measured rows of release 3.0 (0.98 mV).
+     - Sign-off's drop on release 3.0's final layout, 1.58% on VSS and 1.45% on VDD with 3 mW a macro (run
+       r18)

@@ -3,12 +3,13 @@ alresford-tbf integration notes
 
 alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed
 standard cells, clocked by ``clk_core`` at 1.0 GHz, or 1.2 GHz in release 2.0, and ``clk_apb`` at 200 MHz. These
-notes describe release 1.2, and the *Release 2.0* section gives what differs in the 1.2 GHz part. The outline, pins,
-supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633), which the
-release 1.1 and 1.2 ECOs left in place. The clock, scan and timing figures that the release 1.1 ECO changed come
-from run r08 on release 1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own figures
-from run r10, whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in um from the
-lower-left corner of the die, with the block placed N. The function, ports and registers are given in
+notes describe release 1.2, the *Release 2.0* section gives what differs in the 1.2 GHz part, and the *Release 3.0*
+section what differs in the compact outline of the 1.0 GHz part. The outline, pins, supplies and port budget slacks
+below were measured on release 1.0 in run r06 (commit 7b78633), which the release 1.1 and 1.2 ECOs left in place.
+The clock, scan and timing figures that the release 1.1 ECO changed come from run r08 on release 1.1 (commit
+803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own figures from run r10, whose sign-off and own
+checks the *Status and estimates* section gives. Coordinates are in um from the lower-left corner of the die, with
+the block placed N. The function, ports and registers are given in
 *alresford-tbf specification* and *alresford-tbf interface*.
 
 
@@ -109,6 +110,121 @@ cells and the number of kits from the flow's settings, and it stops without writ
 is missing from the layout or has another master.
 
 .. include:: spare_kits.rst
+
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact outline of the 1.0 GHz part. It is release 1.2's block at a core period of 1.0 ns, with
+the same RTL, registers and reset values, ID 0x54424603, ``LANES`` = 10, seven macros and latency of 528 cycles at
+every port. It is laid out anew from the RTL at 70% utilization on an outline of its own, about a fifth smaller than
+release 1.2's. The ports, the edge of every pin and the order of the pins along each edge are release 1.2's, and its
+sign-off holds the ports and the pin order to release 1.2's final layout. The outline, the keep-out's place and the
+pin positions are new. Software, the modem and the return link see no change, and no register tells the parts apart.
+The figures below are from run r18 (commit 15528d2), measured on its final layout.
+
+The chip team changes the following between release 1.2 and release 3.0:
+
+* Outline and pins. The die, the keep-out's corners and every pin position are given below. The keep-out keeps its
+  size of 44.388 x 39.690 um in the northeast corner of the core, so the same PLL fits.
+* Supplies. The block's supply pins are its M9 straps, 66 of each net in place of 74, on release 1.2's pitch and
+  width.
+* Hand-off views. Every view of *Hand-off views* is built again from release 3.0's final database, in
+  ``build/tbf/release_3_0/handoff/`` by ``make handoff-3.0``. The LEF has the new outline, pins and supply pins. The
+  Liberty views, netlist, parasitics and Vt-mix report are new, and so is the scan description, because the chains
+  are stitched again.
+* Clock. ``clk_core`` has a tree of its own (below), and the port budgets count from its mean arrival at the
+  registers, as under *Port budgets*. The constraints are release 1.2's, so the port budgets, crossing bounds and
+  reset pin bounds are unchanged.
+
+======================= ================================================ =========================================
+Item                    Size                                             Corners
+======================= ================================================ =========================================
+Die                     160.110 x 107.730 um (17,248.7 um2)              (0, 0) to (160.110, 107.730)
+Core                    157.950 x 105.570 um, 391 rows, 2,925 sites      (1.080, 1.080) to (159.030, 106.650)
+Keep-out, in the core   44.388 x 39.690 um                               (114.642, 66.960) to (159.030, 106.650)
+Keep-out, as blocked    45.468 x 40.770 um                               (114.642, 66.960) to (160.110, 107.730)
+======================= ================================================ =========================================
+
+The keep-out covers 28.1% of the width of the core and 37.6% of its height, more than the quarter by a third that it
+must cover. The blocked area runs out to the die edge, and the final layout has no cells, rows, pins, signal wires or
+supply straps in it on any layer. The M1 and M2 rails and the M8 straps of the keep-out band end on its west edge,
+and the M9 straps below it end 0.040 um short of its south edge. The PLL must keep the kit's spacing from both edges.
+
+Signal pins keep release 1.2's layers and shapes: M4 on the west and east edges and M5 on the south edge, 0.024 um
+wide and reaching 0.084 um into the die, 0.096 um apart within every group. Positions are pin centres. The north
+edge, and the east edge above y = 65.960, carry no pins.
+
+============ ====================== ===== ================== ================== ================================
+Edge, layer  Ports                  Pins  Span, um           Release 1.2 span   Order, as in release 1.2
+============ ====================== ===== ================== ================== ================================
+West, M4     ``carrier_*``          26    y 61.692 to 64.092 y 75.132 to 77.532 south to north, listed below
+East, M4     ``elem_*``             208   y 24.540 to 44.412 y 27.900 to 47.772 port 0 southmost, each port's
+                                                                                ``elem_valid``, ``elem_frame``,
+                                                                                then I and Q from its lowest
+                                                                                bit up
+South, M5    ``apb_*``, ``scan_*``  122   x 64.380 to 75.996 x 19.356 to 30.972 west to east as under *Pins*
+South, M5    ``clk_*``, ``rst_*``   4     x 77.148 to 77.436 x 86.940 to 87.228 west to east ``clk_apb``,
+                                                                                ``rst_apb_n``, ``rst_core_n``,
+                                                                                ``clk_core``
+============ ====================== ===== ================== ================== ================================
+
+Element port p takes 26 pins from y = 24.540 + 2.496 p. South to north the carrier pins are ``carrier_valid``,
+``carrier_q[9]`` down to ``carrier_q[1]``, ``carrier_q[10]``, ``carrier_i[9]``, ``carrier_i[8]``, ``carrier_i[6]``,
+``carrier_i[5]``, ``carrier_i[3]``, ``carrier_i[1]``, ``carrier_i[0]``, ``carrier_i[10]``, ``carrier_i[11]``,
+``carrier_i[4]``, ``carrier_i[2]``, ``carrier_q[11]``, ``carrier_q[0]``, ``carrier_i[7]`` and ``carrier_frame``. The
+APB and scan group lies east of the slope table, and its east end is 1.152 um west of ``clk_apb``. The floorplan
+script places every group in this order, so the order holds for every build of release 3.0, and the LEF of each build
+gives the positions.
+
+====== ========== ======== ========= ====================================================================
+Layer  Direction  Width    Pitch     Position and extent
+                           per net
+====== ========== ======== ========= ====================================================================
+M9     vertical   0.480 um 2.400 um  VDD centres at x = 1.680 to 157.680, VSS 1.200 um east of each
+                                     (2.880 to 158.880), the height of the core, except the 38 straps
+                                     from x = 114.480 east, which stop at y = 66.920
+M8     horizontal 0.288 um 10.800 um VDD centres at y = 3.510 to 100.710, VSS at 9.180 to 106.380, cut
+                                     0.3 um short of every macro and, in the keep-out band, at x = 114.642
+M1, M2 horizontal 0.018 um 0.540 um  followpin rails on every row boundary, cut around the macros and at
+                                     the keep-out's west edge
+====== ========== ======== ========= ====================================================================
+
+Of the 66 M9 straps of each net, 19 stop below the keep-out. The westmost of these, the VDD strap at x = 114.480,
+reaches 0.078 um past the keep-out's west edge and so stops with them. The M8 mesh has 10 straps of each net, in 58
+pieces once cut around the macros and the keep-out. Every macro supply stack has release 2.0's second V5 cut where
+its M5 and M6 pads enclose it (3,452 cuts, 74 narrow stacks keep one). The chip contacts the M9 straps as in
+release 1.2, with the densest contacts above the FFT band in the north.
+
+============ ====== ========== ========== =============================================
+``clk_core`` Corner Mean, ps   Skew, ps   Source
+============ ====== ========== ========== =============================================
+Release 1.2  SS     209.5      23.2       *Clocks* (run r08)
+Release 1.2  FF     114.0      10.9       *Clocks* (run r08)
+Release 3.0  SS     218.8      15.4       ``make worst-paths-3.0`` (run r18)
+Release 3.0  FF     117.7      10.7       ``make worst-paths-3.0`` (run r18)
+============ ====== ========== ========== =============================================
+
+Release 3.0's figures are the project's clock report on the final netlist. An arrival at the registers is the
+midpoint of its early and late times, and the release's own checks hold the skew to at most 30 ps at every corner.
+
+Release 3.0 signs off at 1.0 ns with +45.6 ps of setup in func and +736.8 ps in shift at SS, +36.9 ps of hold at SS
+and +9.4 ps at FF (run r18). The port budgets keep +292.8 ps at the element outputs, +378.5 ps at the carrier inputs
+and +1,946.4 and +2,071.8 ps at the APB inputs and outputs. It draws 75.39 mW at the workload (sign-off at TT):
+54.21 mW of macros, 4.38 mW of clock, 16.80 mW of logic and 0.95 mW of leakage. The block's own static drop at
+sign-off with 3 mW a macro is 1.45% (10.1 mV) on VDD and 1.58% (11.1 mV) on VSS, both at the 32x46 register file of
+FFT stage 3, and the flow's own analysis reads 0.42% and 0.62%. The chip's grid may therefore drop at most 1.55% on
+VDD and 1.42% on VSS between its supply and the block's M9 pins. The Vt mix is 6.78% SLVT, 20.02% LVT and 73.20%
+RVT of the cells.
+
+Release 3.0 places the 72 spare kits of the specification's *Spare cells* section in its base placement, 64 by logic
+density (kits 00 to 63) and 8 beside the APB and status registers (kits 64 to 71). None is in the corner west of the
+slope table and below the input buffer. None is in use, and all 504 spare cells are free. Each kit is given below as
+for release 2.0, by the lower-left corner of its cells' placed origins and by the rows that they stand in, with row 0
+at y = 1.080 um. The tables are generated from release 3.0's final layout, ``build/tbf/release_3_0/final/tbf.def``,
+by ``scripts/spare_kits.py``, which ``make spare-kits`` runs to write ``doc/spare_kits_3_0.rst``.
+
+.. include:: spare_kits_3_0.rst
 
 
 Release 1.2

@@ -865,6 +865,156 @@ counter's own loop now runs north from its carry chain through the spare to the 
 counter, and starts at bit 0 instead of at the reset flop. The ID term lies in the ``clk_apb`` domain. Repair, should
 it be needed, may take only unused spare buffers and inverter pairs.
 
+Compact outline (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is release 1.2's block at 1.0 GHz on a smaller outline, laid out anew from the RTL at 70% starting
+utilization in place of 54%. The RTL, registers, ports, pin edges, layers, clocks and timing targets are
+release 1.2's. The utilization, the keep-out, the frozen outline and the target density are set in the release's
+settings (``flow/release_3_0.tcl``), and the floorplan script and the floorplan check read the keep-out's size in um
+from there. The figures of release 3.0 below are from run r18 (commit 15528d2), and those of release 1.2's outline
+from run r05.
+
+.. list-table:: Outlines of releases 1.2 and 3.0
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.2
+     - Release 3.0
+   * - Die
+     - 179.712 x 121.230 um, 21,786.5 um2
+     - 160.110 x 107.730 um, 17,248.7 um2
+   * - Core
+     - 177.552 x 119.070 um (441 rows by 3,288 sites), 21,141 um2
+     - 157.950 x 105.570 um (391 rows by 2,925 sites), 16,674.8 um2
+   * - Keep-out
+     - 44.388 x 39.690 um from (134.244, 80.460) um, 1,762 um2
+     - 44.388 x 39.690 um from (114.642, 66.960) um, 1,761.8 um2
+   * - Keep-out share of the core's width and height
+     - 25.0% and 33.3%
+     - 28.1% and 37.6%
+   * - Utilization at the floorplan, by the definition above
+     - 54.02%
+     - 70.01%
+   * - Utilization at the floorplan, as sign-off reads it
+     - 49.96%
+     - 63.10%
+   * - Utilization of the placed design, by the definition and as sign-off reads it
+     - 54.76% and 50.64%
+     - 70.96% and 63.95%
+
+The outline is sized from the first synthesis at 1.0 ns, the best of four builds (43,996 cells, 9,712.2 um2 by
+synthesis's area). The occupied area is that of the scan netlist, with the 72 spare kits, and of the macros:
+7,003.5 um2 of standard cells and 3,437.3 um2 of macros, 10,440.8 um2 in all. Because the keep-out has a size of its
+own, the core is the occupied area over the utilization plus the keep-out:
+
+    core area = 10,440.8 um2 / 0.70 + 1,761.8 um2 = 14,915.4 um2 + 1,761.8 um2 = 16,677.2 um2
+
+At 3:2 this is about 158.2 x 105.4 um, which is snapped to 391 rows of 0.270 um and 2,925 sites of 0.054 um. The core
+is then 16,674.8 um2 and the die, with the 1.08 um margin, 17,248.7 um2. That is 20.8% less than release 1.2's die
+and within the goal of at most 17,600 um2 in the release's sign-off configuration. The floorplan check holds the
+utilization to 70% within one point on this outline.
+
+After the keep-out, the macros with their halos and the taps, 10,836.4 um2 of rows remain. The movable cells fill
+7,003.6 um2 of them (64.6%) at the start of global placement and 7,457.9 um2 (68.8%) in the final layout, after the
+clock trees, hold buffers and repair. Global placement's target density is therefore 0.78, about a fifth above the
+starting fill, so that the cells can still spread after that growth. Release 1.2 used 0.65 against a fill of about
+46%. The placement stage stops when the row fill exceeds the target density.
+
+Every pin keeps its edge and, on every edge, the order that release 1.2's final layout gives it. The floorplan script
+reads that order from the layout's DEF, places each group as an ordered group in it and stops when a placed edge
+differs. Only the positions are new, within these regions:
+
+.. list-table:: Pin regions of release 3.0
+   :header-rows: 1
+   :widths: 22 40 10 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Region
+   * - West
+     - ``carrier_*``, south of the input buffer
+     - 26
+     - y 51.11 to 64.11 um
+   * - East, below the keep-out
+     - ``elem_*``, in port order
+     - 208
+     - y 1.08 to 65.96 um
+   * - South
+     - ``apb_*`` and ``scan_*``
+     - 122
+     - x 1.08 to 76.06 um
+   * - South
+     - ``clk_*`` and ``rst_*``, central
+     - 4
+     - x 77.06 to 83.06 um
+   * - North, and east beside the keep-out
+     - none
+     - 0
+     -
+
+The corner west of the slope table and below the input buffer, where release 1.2's APB and scan pins meet the slope
+table at the block's tightest routing spot, shrinks from about 2,380 to 1,340 um2. The APB and scan group may
+therefore run east along the south edge up to 1 um short of the clock pins, and in run r18 it lies east of the slope
+table beside them. Release 3.0's sign-off configuration holds the ports and the pin order of every edge to
+release 1.2's final layout.
+
+The macros are placed by the same queries and rules as in release 1.2, against the new core and keep-out. The FFT
+band between the input buffer and the keep-out narrows from 116.4 to 96.8 um, and each delay macro still sits at the
+east end of its quarter. The reorder pair comes within 8.0 um of the stage-2 delay macro above it. The floorplan
+script stops when the 5 um of rows beyond the halo along a macro's pin edge would meet another macro, the keep-out or
+the core edge. Release 1.2's places below are those of its final layout.
+
+.. list-table:: Macro places, lower-left corners in um
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Wrapper
+     - Orientation
+     - Release 3.0
+     - Release 1.2
+   * - ``u_input_buffer.u_ram``
+     - FN
+     - (1.080, 64.560)
+     - (1.080, 78.048)
+   * - ``u_fft.u_stage1.u_delay``
+     - N
+     - (33.642, 72.912)
+     - (38.502, 86.400)
+   * - ``u_fft.u_stage2.u_delay``
+     - N
+     - (57.834, 78.576)
+     - (67.662, 92.112)
+   * - ``u_fft.u_stage3.u_delay``
+     - N
+     - (84.348, 89.664)
+     - (99.036, 103.152)
+   * - ``u_reorder.u_ram0``
+     - FN
+     - (64.584, 37.008)
+     - (74.412, 43.776)
+   * - ``u_reorder.u_ram1``
+     - N
+     - (87.102, 37.008)
+     - (96.930, 43.776)
+   * - ``u_weight_gen.u_slope_table.u_ram``
+     - FN
+     - (22.194, 1.104)
+     - (31.968, 1.104)
+
+The keep-out keeps the size of release 1.2's, 44.388 x 39.690 um (822 sites by 147 rows), because the chip places the
+same PLL in the northeast corner. It must cover a quarter of the core's width by a third of its height. The floorplan
+script stops, and the floorplan check reports a miss, when it covers less. As in release 1.2 it holds no rows, cells,
+pins, wires or straps on any layer. The placement blockage and the blockages on M1 to M9 run out to the die edge, the
+rows of the keep-out band and the row below it are cut back to its west edge, and every strap and rail stops at its
+edge.
+
+The 72 kits of the *Spare cells* section are placed in the base placement and count in the utilization, 64 by logic
+density and 8 beside the APB and status registers. None is placed in the corner west of the slope table and below the
+input buffer, so that the kits there go to less crowded rows. The integration notes give their places.
+
 
 Power grid
 ----------
@@ -946,6 +1096,45 @@ the macro pin and its M9 strap, because the kit's M5 to M6 via rule gives one cu
 therefore sets a second V5 cut beside the first in every macro stack whose M5 and M6 pads enclose it (3,496 cuts,
 109 narrow stacks keep one), with the M9 straps and their pitch unchanged. Sign-off then reads 1.81% on VSS with
 3 mW a macro (2.34% with one cut), and the flow's analysis reads 0.69% with 3.6 mW a macro (run r15).
+
+Release 3.0 keeps release 2.0's M9 and M8 widths and pitches, its via stacks and the second V5 cut (3,452 cuts added,
+74 narrow stacks keep one, run r18). Of the block's own drop only the rail part depends on the outline. The
+standard-cell current at 1.0 GHz is taken as release 1.2's, but it is drawn from fewer rows, so the current per um2
+of rows rises by a factor of 1.41. With the 46 mA above taken twice for crowding over the rows that remain after the
+keep-out, the macros with their halos and the taps, the rail part is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 3.0
+   * - Rows less taps
+     - 15,290 um2
+     - 10,836 um2
+   * - J = 2 x 46 mA / rows
+     - 6.0 uA/um2
+     - 8.5 uA/um2
+   * - i = 0.54 J
+     - 3.2 uA/um
+     - 4.6 uA/um
+   * - Rails between stacks, i r P^2 / 8
+     - 0.07 mV
+     - 0.09 mV
+   * - Rail via stack, i P R_stack
+     - 0.63 mV
+     - 0.89 mV
+   * - Rail part
+     - 0.70 mV
+     - 0.98 mV
+
+Release 1.2's rows are those of its final layout, which keeps the rows and taps of release 1.0 (run r06), and
+release 3.0's are those of run r18. Taken over rows in the same way, release 1.2's rail part is 0.70 mV, against the
+0.64 mV above, which spreads the current over 16,750 um2 of core. Release 3.0's rail part of 0.98 mV is about 5% of
+the 18.9 mV budget, and the worst drop is still set by the macro stacks, which do not depend on the outline. Sign-off
+reads 1.58% on VSS and 1.45% on VDD (11.1 and 10.1 mV) at the 32x46 register file of FFT stage 3 on release 3.0's
+final layout (run r18) with 3 mW a macro, against the limit of 3% per rail.
 
 
 Timing
