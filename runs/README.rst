@@ -31,6 +31,8 @@ r15   release 2.0, record            10           +31.6   0       +8.7      0   
 r16   release 2.0, clean clone, PASS 10           +31.6   0       +8.7      0        0      50,863     cells 7,575
 r17   releases 2.0, 1.2, 1.1, 1.0 on 10           +31.6   0       +8.7      0        0      50,863     cells 7,575
       one build, new checks, PASS
+r18   release 3.0, 70%, record;      10           +45.6   0       +9.4      0        0      49,466     cells 7,458, die 17,249
+      faults copy FAIL, mended
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -48,3 +50,9 @@ r15 (and r16 byte for byte): each kit's share and bin and the point that it was 
 the reset check with slope tables and a map, the narrow reorder-wait fault, the scan chain bounds, the hand-off
 Liberty period) and the run that judged all four releases on one build, with ``r17_release_excerpt.txt``. Its
 figures are release 2.0's, whose layout is r16's byte for byte.
+
+``r18_release_3_0.rst`` records release 3.0, the compact outline: its sizing, the first placement and global route
+with the congestion map, the record run and the comparison with release 1.2. ``r18_routed_3_0.png`` is the picture
+that ``make release-3.0`` drew of its final database, and ``r18_congestion_3_0.png`` the map that ``make
+congestion-3.0`` drew of its global route (usage of the tracks on M2 to M7 per gcell, macros and the keep-out
+outlined, the southwest corner and the crossbar dashed).
