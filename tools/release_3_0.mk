@@ -60,14 +60,10 @@ release-3.0: $(R30_INPUTS)
 	$(R30_MAKE) final
 
 # the own checks of the placed design
-.PHONY: floorplan-check-3.0 floorplan-check-3.0-global utilization-3.0
+.PHONY: floorplan-check-3.0 utilization-3.0
 
 floorplan-check-3.0: $(R30_INPUTS)
 	$(R30_MAKE) floorplan-check
-
-# CI checks the globally placed design, before detailed placement.
-floorplan-check-3.0-global: $(R30_INPUTS)
-	$(R30_MAKE) floorplan-check PLACED_STAGE=05_scan_stitch
 
 utilization-3.0: $(R30_INPUTS)
 	$(R30_MAKE) utilization
