@@ -101,10 +101,12 @@ ci-signoff:
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
+# Release 3.0's early sign-off reads its global placement. Its floorplan check waits for detailed placement, because
+# global placement leaves cells across the keep-out's edge that legalization moves out.
 CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv global-place-3.0 \
-	floorplan-check-3.0-global early-3.0
+	early-3.0 place-3.0 floorplan-check-3.0
 PLACED_STEPS = floorplan-check-2.0 equiv-2.0 early-2.0
-GLOBAL_PLACED_STEPS = floorplan-check-3.0-global early-3.0
+GLOBAL_PLACED_STEPS = early-3.0 place-3.0 floorplan-check-3.0
 SIDE_STEP = ci-signoff
 
 define check_line
@@ -128,7 +130,7 @@ check:
 		else \
 			result=FAIL; \
 			[ $$step = place-2.0 ] && placed=no; \
-			[ $$step = global-place-3.0 ] && global_placed=no; \
+			[ $$step = global-place-3.0 ] || [ $$step = place-3.0 ] && global_placed=no; \
 		fi; \
 		$(call check_line,$$step,$$result,$$start) >> build/check.txt; \
 	done; \
