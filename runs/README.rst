@@ -33,6 +33,9 @@ r17   releases 2.0, 1.2, 1.1, 1.0 on 10           +31.6   0       +8.7      0   
       one build, new checks, PASS
 r18   release 3.0, 70%, record;      10           +45.6   0       +9.4      0        0      49,466     cells 7,458, die 17,249
       faults copy FAIL, mended
+r19   releases 3.0 and 2.0 from a    10           +45.6   0       +9.4      0        0      49,466     cells 7,458, die 17,249
+      clean clone, all five
+      --release, PASS
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -56,3 +59,5 @@ with the congestion map, the record run and the comparison with release 1.2. ``r
 that ``make release-3.0`` drew of its final database, and ``r18_congestion_3_0.png`` the map that ``make
 congestion-3.0`` drew of its global route (usage of the tracks on M2 to M7 per gcell, macros and the keep-out
 outlined, the southwest corner and the crossbar dashed).
+The same record gives run r19, the clean-clone proof of releases 3.0 and 2.0 and the ``--release`` runs of all five
+releases on one build, with ``r19_release_excerpt.txt``.

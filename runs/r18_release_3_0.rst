@@ -1,10 +1,10 @@
-r18: release 3.0, the compact outline
-=====================================
+r18 and r19: release 3.0, the compact outline
+=============================================
 
 Release 3.0 is release 1.2's RTL laid out anew at 1.0 ns and 70% utilization on an outline of its own. Run r18 built
 it from commit 15528d2 (``make release-3.0`` after ``make final release release-1.2 release-2.0``, in the
 developer build), judged its placement and global route, and recorded it with ``signoff run signoff/tbf_3_0.toml
---record`` in a copy of that build.
+--record`` in a copy of that build. Run r19 is the proof from a clean clone of 1d5953e beside the locked limits.
 
 r18: outline
 ------------
@@ -111,6 +111,34 @@ the reset check, Vt mix 6.78% SLVT and 73.20% RVT, utilization 70.01%, and ``clk
 and on a line that it cannot read. The hand-off views read back at 1.0 ns (``make handoff-3.0``). The flow's own drop
 analysis (``make ir-drop-3.0``) read 0.62% on VSS and 0.42% on VDD with 3 mW a macro, at the 32x46 register file of
 FFT stage 3, and 2.76 mV at the worst cell rail.
+
+r19: clean clone
+----------------
+
+From a clean clone of 1d5953e (the last commit that changes a layout or a sign-off configuration) beside the locked
+limits, in an empty build folder, ``make signoff`` rebuilt all five layouts, the four earlier final DEFs byte for
+byte (1.0 b9362644..., 1.1 217489e8..., 1.2 b2552321..., 2.0 96ba977c...) and release 3.0's as r18's
+(81c2917d...). It gave SIGNOFF PASS for release 2.0 and for release 3.0, 31 checks each, with every own check
+(404 pass lines, no miss) and every hand-off read-back of both releases passing, in 77 minutes. Release 3.0's run
+caught its five placement and database faults and compared its record (19 of 19). On the same build, ``signoff run
+... --release`` gave, one run at a time:
+
+================ ================ ====== ============= ========
+Release          Configuration    Checks Faults        Minutes
+================ ================ ====== ============= ========
+3.0              tbf_3_0.toml     31     10 of 10      25
+2.0              tbf_2_0.toml     31     10 of 10      25
+1.2              tbf.toml         31     9 of 9        27
+1.1              tbf_1_1.toml     31     9 of 9        26
+1.0              tbf_1_0.toml     30     9 of 9        20
+================ ================ ====== ============= ========
+
+Each ended with SIGNOFF PASS and nothing pending (``runs/r19_release_excerpt.txt``). Mutants read 28 of 30 and 19
+of 20 in control logic in both whole runs and in the ``--release`` runs of 3.0 and 2.0, and coverage 851 of 851 lines
+and 359 of 359 branches. CI (``.ci/run`` on a clean clone, empty ``HOME``) failed one step on fc00e4b: the floorplan
+check of release 3.0's global placement found 23 cells across the keep-out's edge, which legalization moves out.
+The check now runs on the detailed placement (7a80dfd), and CI on 7a80dfd passed all 14 steps in 9 minutes 39
+seconds. The commits after 1d5953e change CI's steps, make's target list, documents and records, and no layout.
 
 Release 3.0 against release 1.2
 -------------------------------
