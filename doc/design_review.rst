@@ -310,7 +310,7 @@ configuration. The review ran nothing. Each finding changed the plan and needed 
        (carrier, element, APB and scan, clocks and resets) as an ordered group in it, and stops when a placed edge
        differs.
      - The frozen check of ports and pin order against release 1.2 with 0 changes on the first floorplan (the
-       script's own check, run r18, after it stopped once on a reversed west edge) and at sign-off (run r18)
+       script's own check, run r18, after it stopped once on a reversed west edge) and at sign-off (runs r18 and r19)
    * - C2
      - Global placement's stock target density of 0.65 lies below the fill of about 65% that the movable cells
        take of the rows left at 70%, so placement would stop or leave no room to spread.
@@ -346,10 +346,10 @@ configuration. The review ran nothing. Each finding changed the plan and needed 
      - low
      - ``signoff/tbf_3_0.toml`` holds ``die_area_um2`` to at most 17,600 um2, and the floorplan check holds the
        band.
-     - Release 3.0's sign-off reads ``die_area_um2`` 17,249 within the goal (run r18)
+     - Release 3.0's sign-off reads ``die_area_um2`` 17,249 within the goal (runs r18 and r19)
    * - C6
      - The rail part of the drop was understated for the smaller row area.
      - low
      - The specification derives the rail part again from the measured rows of release 3.0 (0.98 mV).
-     - Sign-off's drop on release 3.0's final layout, 1.58% on VSS and 1.45% on VDD with 3 mW a macro (run
-       r18)
+     - Sign-off's drop on release 3.0's final layout, 1.58% on VSS and 1.45% on VDD with 3 mW a macro (runs
+       r18 and r19)
