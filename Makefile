@@ -9,15 +9,20 @@ CORE_PERIOD_NS := $(shell $(design) '[d["clocks"][0]["period_ns"]]')
 MACRO_MODELS := $(wildcard models/*.v)
 
 # release sources
-# The head holds release 1.2's sources, which release 2.0 lays out anew. Release 1.1's sources are these with eco/error_counters.patch taken back, and release
-# 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/. The patches'
-# hunks on documents are skipped, because the head's documents have moved on since.
+# The head holds release 3.1's sources. Releases 1.2, 2.0 and 3.0 are laid out from these with
+# eco/macro_clock_gates.patch taken back, release 1.1's sources are those with eco/error_counters.patch taken back,
+# and release 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/. The
+# patches' hunks on documents are skipped, because the head's documents have moved on since.
 RELEASE_COPIED = rtl tb model tests
+UNGATED_SOURCE = build/tbf/ungated/src
 BASE_SOURCE = build/tbf/src
 ECO_SOURCE = build/tbf/eco/src
+GATES_PATCH = eco/macro_clock_gates.patch
 ECO_PATCH = eco/link_test.patch
 METAL_PATCH = eco/error_counters.patch
-BASE_RTL_FILES = $(addprefix $(BASE_SOURCE)/,$(RTL_FILES))
+# the sources of releases 1.2, 2.0 and 3.0, as their design descriptions name them, and those of release 1.0
+UNGATED_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("eco/design_1_2.json"))["files"])')
+BASE_RTL_FILES = $(patsubst $(UNGATED_SOURCE)/%,$(BASE_SOURCE)/%,$(UNGATED_RTL_FILES))
 
 define take_back
 	rm -rf $(2)
@@ -27,11 +32,16 @@ define take_back
 	touch $(2)/applied
 endef
 
-$(ECO_SOURCE)/applied: $(METAL_PATCH) $(shell git ls-files $(RELEASE_COPIED) 2> /dev/null)
-	$(call take_back,.,$(ECO_SOURCE),$(METAL_PATCH))
+$(UNGATED_SOURCE)/applied: $(GATES_PATCH) $(shell git ls-files $(RELEASE_COPIED) 2> /dev/null)
+	$(call take_back,.,$(UNGATED_SOURCE),$(GATES_PATCH))
+
+$(ECO_SOURCE)/applied: $(METAL_PATCH) $(UNGATED_SOURCE)/applied
+	$(call take_back,$(UNGATED_SOURCE),$(ECO_SOURCE),$(METAL_PATCH))
 
 $(BASE_SOURCE)/applied: $(ECO_PATCH) $(ECO_SOURCE)/applied
 	$(call take_back,$(ECO_SOURCE),$(BASE_SOURCE),$(ECO_PATCH))
+
+$(UNGATED_RTL_FILES): $(UNGATED_SOURCE)/applied ;
 
 $(BASE_RTL_FILES): $(BASE_SOURCE)/applied ;
 

@@ -10,7 +10,9 @@
     "rtl/tbf_fft_csa_tree.sv",
     "rtl/tbf_fft_eighth_turn.sv",
     "rtl/tbf_fft_minus_j.sv",
+    "rtl/tbf_macro_clock_gate.sv",
     "rtl/tbf_sram_tp_128x64.sv",
+    "rtl/tbf_sram_tp_128x64_gated.sv",
     "rtl/tbf_sram_tp_32x46.sv",
     "rtl/tbf_sram_tp_64x64.sv",
     "rtl/tbf_fft_stage.sv",
@@ -33,8 +35,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 1,
+      "target_ns": 1
     },
     {
       "port": "clk_apb",
@@ -93,7 +95,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func_2_0.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,

@@ -1,33 +1,33 @@
 {
   "top": "tbf",
   "files": [
-    "rtl/tbf_apb.sv",
-    "rtl/tbf_bin_broadcast.sv",
-    "rtl/tbf_sync.sv",
-    "rtl/tbf_cdc_handshake.sv",
-    "rtl/tbf_core_status.sv",
-    "rtl/tbf_crossbar.sv",
-    "rtl/tbf_fft_csa_tree.sv",
-    "rtl/tbf_fft_eighth_turn.sv",
-    "rtl/tbf_fft_minus_j.sv",
-    "rtl/tbf_sram_tp_128x64.sv",
-    "rtl/tbf_sram_tp_32x46.sv",
-    "rtl/tbf_sram_tp_64x64.sv",
-    "rtl/tbf_fft_stage.sv",
-    "rtl/tbf_fft_twiddle.sv",
-    "rtl/tbf_fft.sv",
-    "rtl/tbf_sram_sp_256x64.sv",
-    "rtl/tbf_input_buffer.sv",
-    "rtl/tbf_clock_gate.sv",
-    "rtl/tbf_regs.sv",
-    "rtl/tbf_reorder.sv",
-    "rtl/tbf_reset_sync.sv",
-    "rtl/tbf_rotator.sv",
-    "rtl/tbf_sram_sp_64x256.sv",
-    "rtl/tbf_slope_table.sv",
-    "rtl/tbf_weight_lane.sv",
-    "rtl/tbf_weight_gen.sv",
-    "rtl/tbf.sv"
+    "build/tbf/ungated/src/rtl/tbf_apb.sv",
+    "build/tbf/ungated/src/rtl/tbf_bin_broadcast.sv",
+    "build/tbf/ungated/src/rtl/tbf_sync.sv",
+    "build/tbf/ungated/src/rtl/tbf_cdc_handshake.sv",
+    "build/tbf/ungated/src/rtl/tbf_core_status.sv",
+    "build/tbf/ungated/src/rtl/tbf_crossbar.sv",
+    "build/tbf/ungated/src/rtl/tbf_fft_csa_tree.sv",
+    "build/tbf/ungated/src/rtl/tbf_fft_eighth_turn.sv",
+    "build/tbf/ungated/src/rtl/tbf_fft_minus_j.sv",
+    "build/tbf/ungated/src/rtl/tbf_sram_tp_128x64.sv",
+    "build/tbf/ungated/src/rtl/tbf_sram_tp_32x46.sv",
+    "build/tbf/ungated/src/rtl/tbf_sram_tp_64x64.sv",
+    "build/tbf/ungated/src/rtl/tbf_fft_stage.sv",
+    "build/tbf/ungated/src/rtl/tbf_fft_twiddle.sv",
+    "build/tbf/ungated/src/rtl/tbf_fft.sv",
+    "build/tbf/ungated/src/rtl/tbf_sram_sp_256x64.sv",
+    "build/tbf/ungated/src/rtl/tbf_input_buffer.sv",
+    "build/tbf/ungated/src/rtl/tbf_clock_gate.sv",
+    "build/tbf/ungated/src/rtl/tbf_regs.sv",
+    "build/tbf/ungated/src/rtl/tbf_reorder.sv",
+    "build/tbf/ungated/src/rtl/tbf_reset_sync.sv",
+    "build/tbf/ungated/src/rtl/tbf_rotator.sv",
+    "build/tbf/ungated/src/rtl/tbf_sram_sp_64x256.sv",
+    "build/tbf/ungated/src/rtl/tbf_slope_table.sv",
+    "build/tbf/ungated/src/rtl/tbf_weight_lane.sv",
+    "build/tbf/ungated/src/rtl/tbf_weight_gen.sv",
+    "build/tbf/ungated/src/rtl/tbf.sv"
   ],
   "inc": [],
   "clocks": [

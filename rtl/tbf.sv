@@ -144,6 +144,7 @@ module tbf #(
   tbf_input_buffer u_input_buffer (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .carrier_valid (carrier_valid),
     .carrier_frame (carrier_frame),
     .carrier_i     (carrier_i),
@@ -175,6 +176,7 @@ module tbf #(
   tbf_reorder u_reorder (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_valid    (fft_valid),
     .in_first    (fft_first),
     .in_i        (fft_i),

@@ -1,6 +1,7 @@
 module tbf_input_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        carrier_valid,
   input  logic        carrier_frame,
   input  logic [11:0] carrier_i,
@@ -254,12 +255,13 @@ module tbf_input_buffer (
   /* verilator lint_on UNUSEDSIGNAL */
 
   tbf_sram_sp_256x64 u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_address),
-    .wdata ({8'd0, ram_wdata[47:24], 8'd0, ram_wdata[23:0]}),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_address),
+    .wdata   ({8'd0, ram_wdata[47:24], 8'd0, ram_wdata[23:0]}),
+    .rdata   (ram_rdata)
   );
 
   // read data registers

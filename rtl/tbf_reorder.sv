@@ -1,6 +1,7 @@
 module tbf_reorder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [15:0] in_i,
@@ -193,26 +194,28 @@ module tbf_reorder (
   logic [63:0] ram_rdata [2];
   logic [63:0] word_data [2];
 
-  tbf_sram_tp_128x64 u_ram0 (
-    .clk   (clk),
-    .ren   (ram_ren[0]),
-    .raddr (ram_raddr[0]),
-    .rdata (ram_rdata[0]),
-    .wen   (ram_wen[0]),
-    .waddr (ram_waddr[0]),
-    .wdata ({ram_wdata[0], ram_wdata[0]}),
-    .wmask ({{32{ram_whigh[0]}}, {32{~ram_whigh[0]}}})
+  tbf_sram_tp_128x64_gated u_ram0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ram_ren[0]),
+    .raddr   (ram_raddr[0]),
+    .rdata   (ram_rdata[0]),
+    .wen     (ram_wen[0]),
+    .waddr   (ram_waddr[0]),
+    .wdata   ({ram_wdata[0], ram_wdata[0]}),
+    .wmask   ({{32{ram_whigh[0]}}, {32{~ram_whigh[0]}}})
   );
 
-  tbf_sram_tp_128x64 u_ram1 (
-    .clk   (clk),
-    .ren   (ram_ren[1]),
-    .raddr (ram_raddr[1]),
-    .rdata (ram_rdata[1]),
-    .wen   (ram_wen[1]),
-    .waddr (ram_waddr[1]),
-    .wdata ({ram_wdata[1], ram_wdata[1]}),
-    .wmask ({{32{ram_whigh[1]}}, {32{~ram_whigh[1]}}})
+  tbf_sram_tp_128x64_gated u_ram1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ram_ren[1]),
+    .raddr   (ram_raddr[1]),
+    .rdata   (ram_rdata[1]),
+    .wen     (ram_wen[1]),
+    .waddr   (ram_waddr[1]),
+    .wdata   ({ram_wdata[1], ram_wdata[1]}),
+    .wmask   ({{32{ram_whigh[1]}}, {32{~ram_whigh[1]}}})
   );
 
   // read data registers

@@ -175,6 +175,7 @@ module tbf_slope_table #(
 
   tbf_sram_sp_64x256 u_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

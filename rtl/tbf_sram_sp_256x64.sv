@@ -1,5 +1,8 @@
+// The input buffer's macro. Its clock pin takes an edge only where the registered access enable ce is set, or
+// while scan_en shifts.
 module tbf_sram_sp_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,8 +10,17 @@ module tbf_sram_sp_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  logic macro_clk;
+
+  tbf_macro_clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

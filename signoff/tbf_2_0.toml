@@ -2,7 +2,7 @@ include = "signoff/tbf.limits.toml"
 name = "tbf_2_0"
 
 # release 2.0, the 1.2 GHz speed grade: release 1.2's RTL laid out anew at a core period of 833 ps
-design = "design.json"
+design = "eco/design_2_0.json"
 
 [files]
 synth = "build/tbf/release_2_0/synth/tbf.v"
