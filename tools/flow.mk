@@ -13,5 +13,5 @@ define synthesize
 endef
 
 # release 1.0, from its sources taken back from the head's
-$(BASE_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(BASE_RTL_FILES)
+$(BASE_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc eco/design_1_0.json $(BASE_RTL_FILES)
 	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES))

@@ -27,8 +27,8 @@ R20_INPUTS = $(R20_SYNTH_DIR)/tbf.v build/tbf/metal/layout/11_final.odb
 # clk_core at the release's period.
 R20_SYNTH_TRIES = 4
 
-$(R20_SYNTH_DIR)/tbf.v: tools/synthesis.tcl $(R20_SDC) constraints/func.sdc design.json $(RTL_FILES)
-	$(call synthesize,$(R20_SYNTH_DIR),$(RTL_FILES),$(R20_SDC),$(R20_SYNTH_TRIES))
+$(R20_SYNTH_DIR)/tbf.v: tools/synthesis.tcl $(R20_SDC) constraints/func.sdc eco/design_2_0.json $(UNGATED_RTL_FILES)
+	$(call synthesize,$(R20_SYNTH_DIR),$(UNGATED_RTL_FILES),$(R20_SDC),$(R20_SYNTH_TRIES))
 	grep -q "clock of 833 ps" $(R20_SYNTH_DIR)/synthesis.log \
 		|| { echo "release 2.0: synthesis did not time clk_core at 833 ps"; exit 1; }
 
@@ -80,7 +80,7 @@ endif
 .PHONY: equiv-2.0 early-2.0
 
 equiv-2.0: $(R20_SYNTH_DIR)/tbf.v
-	$(R20_MAKE) equiv EQUIV_DIR=$(R20_DIR)/equiv EQUIV_RTL_FILES="$(RTL_FILES)" EQUIV_SYNTH_DIR=$(R20_SYNTH_DIR)
+	$(R20_MAKE) equiv EQUIV_DIR=$(R20_DIR)/equiv EQUIV_RTL_FILES="$(UNGATED_RTL_FILES)" EQUIV_SYNTH_DIR=$(R20_SYNTH_DIR)
 
 early-2.0: $(R20_LAYOUT_DIR)/06_detail_place.odb
 	signoff run signoff/tbf_2_0.toml --early $(R20_LAYOUT_DIR)/06_detail_place.def --out build/signoff-early-2.0

@@ -27,8 +27,8 @@ R30_INPUTS = $(R30_SYNTH_DIR)/tbf.v build/tbf/metal/layout/11_final.odb
 # netlist is deleted with the failed recipe unless synthesis timed clk_core at the release's period.
 R30_SYNTH_TRIES = 4
 
-$(R30_SYNTH_DIR)/tbf.v: tools/synthesis.tcl $(R30_SDC) design.json $(RTL_FILES)
-	$(call synthesize,$(R30_SYNTH_DIR),$(RTL_FILES),$(R30_SDC),$(R30_SYNTH_TRIES))
+$(R30_SYNTH_DIR)/tbf.v: tools/synthesis.tcl $(R30_SDC) $(R30_DESIGN) $(UNGATED_RTL_FILES)
+	$(call synthesize,$(R30_SYNTH_DIR),$(UNGATED_RTL_FILES),$(R30_SDC),$(R30_SYNTH_TRIES))
 	grep -q "clock of 1000 ps" $(R30_SYNTH_DIR)/synthesis.log \
 		|| { echo "release 3.0: synthesis did not time clk_core at 1000 ps"; exit 1; }
 
@@ -80,7 +80,7 @@ endif
 .PHONY: equiv-3.0 early-3.0
 
 equiv-3.0: $(R30_SYNTH_DIR)/tbf.v
-	$(R30_MAKE) equiv EQUIV_DIR=$(R30_DIR)/equiv EQUIV_RTL_FILES="$(RTL_FILES)" EQUIV_SYNTH_DIR=$(R30_SYNTH_DIR)
+	$(R30_MAKE) equiv EQUIV_DIR=$(R30_DIR)/equiv EQUIV_RTL_FILES="$(UNGATED_RTL_FILES)" EQUIV_SYNTH_DIR=$(R30_SYNTH_DIR)
 
 early-3.0: $(R30_LAYOUT_DIR)/05_scan_stitch.odb
 	signoff run signoff/tbf_3_0.toml --early $(R30_LAYOUT_DIR)/05_scan_stitch.def --out build/signoff-early-3.0

@@ -8,8 +8,8 @@ METAL_ENV = METAL_DIR=$(METAL_LAYOUT_DIR)
 
 .PHONY: metal-synth metal release-1.2 metal-equiv
 
-$(METAL_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc design.json $(RTL_FILES)
-	$(call synthesize,$(METAL_SYNTH_DIR),$(RTL_FILES))
+$(METAL_SYNTH_DIR)/tbf.v: tools/synthesis.tcl constraints/func.sdc eco/design_1_2.json $(UNGATED_RTL_FILES)
+	$(call synthesize,$(METAL_SYNTH_DIR),$(UNGATED_RTL_FILES))
 
 metal-synth: $(METAL_SYNTH_DIR)/tbf.v
 
@@ -54,4 +54,4 @@ METAL_EQUIV_NETLIST = $(METAL_LAYOUT_DIR)/11_final.equiv.v
 
 metal-equiv: $(METAL_EQUIV_NETLIST) $(METAL_SYNTH_DIR)/tbf.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(METAL_DIR)/equiv EQUIV_NETLIST=$(METAL_EQUIV_NETLIST) \
-		EQUIV_RTL_FILES="$(RTL_FILES)" EQUIV_SYNTH_DIR=$(METAL_SYNTH_DIR)
+		EQUIV_RTL_FILES="$(UNGATED_RTL_FILES)" EQUIV_SYNTH_DIR=$(METAL_SYNTH_DIR)
