@@ -46,7 +46,7 @@ SCAN_LONGEST = 513
 
 # A base layout's stitch cuts each clock's flops into chains of equal count, so they differ by one flop at most. An
 # ECO puts its flops where it can and is held to the longest chain alone.
-SCAN_SPREAD = $(if $(filter $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/,$(dir $(CHECK_DB))),--spread 1)
+SCAN_SPREAD = $(if $(filter $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/ $(R31_LAYOUT_DIR)/,$(dir $(CHECK_DB))),--spread 1)
 
 scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --record $(SCAN_RECORD) \
