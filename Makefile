@@ -66,6 +66,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/release_2_0.mk
 include tools/release_3_0.mk
+include tools/release_3_1.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/equiv.mk

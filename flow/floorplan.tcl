@@ -149,12 +149,43 @@ proc macro_size {inst} {
 # N keeps the pins on the west edge, FN turns them east. The position is taken down to the site and row grid,
 # and place_macro then moves the macro by less than a track to put its pins on the M4 tracks.
 proc put_macro {inst x y orient} {
-  global site_width row_height
+  global site_width row_height macros_clear_of_straps
   set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
   set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
+  if {$macros_clear_of_straps} {
+    set x [clear_of_straps $x [lindex [macro_size $inst] 0]]
+  }
   set orientation [dict get {N R0 FN MY} $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
+}
+
+# The core grid's M9 straps run north to south, centred every half pitch from a quarter pitch east of the core's
+# west edge. A macro edge under a strap leaves the macro's supply pins there with a part of a stack or none, so a
+# release that asks for it moves each macro by whole sites, the least way east or west within a strap pitch, until
+# both its edges lie two sites clear of every strap, more than any macro sets its supply pins in from its edges.
+proc strap_crossed {x} {
+  global core_x1 m9_pitch m9_width site_width
+  set step [expr {$m9_pitch / 2}]
+  set first [expr {$core_x1 + $m9_pitch / 4}]
+  set nearest [expr {$first + round(($x - $first) / $step) * $step}]
+  expr {abs($x - $nearest) < $m9_width / 2 + 2 * $site_width - 1e-6}
+}
+proc clear_of_straps {x width} {
+  global m9_pitch site_width core_x1 core_x2
+  set limit [expr {int($m9_pitch / $site_width)}]
+  for {set shift 0} {$shift < $limit} {incr shift} {
+    foreach step [lsort -integer -unique [list $shift -$shift]] {
+      set moved [expr {$x + $step * $site_width}]
+      if {$moved < $core_x1 - 1e-6 || $moved + $width > $core_x2 + 1e-6} {
+        continue
+      }
+      if {![strap_crossed $moved] && ![strap_crossed [expr {$moved + $width}]]} {
+        return $moved
+      }
+    }
+  }
+  error "no place within a strap pitch of $x um keeps both edges of a $width um macro clear of the M9 straps"
 }
 
 set input_buffer [find_macro u_input_buffer.*u_macro]
@@ -224,6 +255,9 @@ foreach macro $macros {
   }
   if {$blocked} {
     error "the pin edge of [$macro getName] has less than $pin_edge_rows um of rows"
+  }
+  if {$macros_clear_of_straps && ([strap_crossed $x1] || [strap_crossed $x2])} {
+    error "an M9 strap lies within two sites of an edge of [$macro getName] at $x1 to $x2 um"
   }
   puts [format "macro %-45s %-3s at %7.3f %7.3f" [$macro getName] [$macro getOrient] $x1 $y1]
 }

@@ -12,8 +12,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Straps and pitches follow the static drop budget of the power grid specification. The M9 straps alternate VDD
 # and VSS every 1.2 um. At a 4.8 um pitch the 6 um wide 32x46 register file got 11 via stacks a net and dropped 4.3%, so
 # the pitch was halved to give every macro enough stacks.
-set m9_width 0.48
-set m9_pitch 2.4
 set core [$block getCoreArea]
 set row_height 0.27
 
@@ -33,6 +31,100 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch
 
 pdngen -failed_via_report $layout_dir/02_power_grid.failed_vias.rpt
+
+# macro stacks
+# Each M9 strap that lies over a macro's M4 supply pin of its own net, wholly or in part, joins that pin by a
+# stack. The stacks that the grid left out or removed are counted, and those under a strap across a pin's end, and a
+# release that keeps its macros clear of the straps stops on any.
+proc macro_stacks_missing {} {
+  global m9_width m9_pitch
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set half [dbu [expr {$m9_width / 2}]]
+  set first [expr {[$core xMin] + [dbu [expr {$m9_pitch / 4}]]}]
+  set step [dbu [expr {$m9_pitch / 2}]]
+  # stacks by net and strap, at the centre of their M4 via
+  set stacks [dict create]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+        if {[[$via getBottomLayer] getName] eq "M4"} {
+          set index [expr {round(double(([$sbox xMin] + [$sbox xMax]) / 2 - $first) / $step)}]
+          dict lappend stacks $net_name,$index [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set missing 0
+  set expected 0
+  set partial 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set mirrored [expr {[$inst getOrient] eq "MY"}]
+    foreach mterm [$master getMTerms] {
+      set net_name [$mterm getName]
+      if {$net_name ni {VDD VSS}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+          if {[[$pin_box getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          if {$mirrored} {
+            set x1 [expr {[$box xMax] - [$pin_box xMax]}]
+            set x2 [expr {[$box xMax] - [$pin_box xMin]}]
+          } else {
+            set x1 [expr {[$box xMin] + [$pin_box xMin]}]
+            set x2 [expr {[$box xMin] + [$pin_box xMax]}]
+          }
+          set y1 [expr {[$box yMin] + [$pin_box yMin]}]
+          set y2 [expr {[$box yMin] + [$pin_box yMax]}]
+          # the straps of the pin's net that lie over it, wholly or in part: VDD first, then alternating
+          set index [expr {int(ceil(double($x1 - $half - $first) / $step))}]
+          for {} {$first + $index * $step - $half < $x2} {incr index} {
+            set centre [expr {$first + $index * $step}]
+            if {($index % 2 == 0) != ($net_name eq "VDD")} {
+              continue
+            }
+            if {$centre - $half < $x1 || $centre + $half > $x2} {
+              incr partial
+            }
+            incr expected
+            set found 0
+            if {[dict exists $stacks $net_name,$index]} {
+              foreach y [dict get $stacks $net_name,$index] {
+                if {$y >= $y1 && $y <= $y2} {
+                  set found 1
+                  break
+                }
+              }
+            }
+            if {!$found} {
+              incr missing
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $expected $missing $partial]
+}
+lassign [macro_stacks_missing] expected_stacks missing_stacks partial_stacks
+puts "power grid: $missing_stacks of $expected_stacks macro supply stacks left out or removed,\
+  $partial_stacks under a strap across a pin's end"
+if {$macros_clear_of_straps && $missing_stacks + $partial_stacks > 0} {
+  error "with the macros clear of the straps, the grid left out or removed $missing_stacks macro supply stacks and\
+    $partial_stacks lie under a strap across a pin's end"
+}
 
 # more V5 cuts in the macro stacks
 # The kit's M5 to M6 via rule gives one cut where both wires are at their minimum width, so every stack that pdngen

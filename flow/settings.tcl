@@ -41,6 +41,13 @@ set apb_pins_to_clocks 0
 # power grid
 # V5 cuts in each macro supply stack, 1 to 3
 set macro_v5_cuts 1
+# M9 straps of the core grid, alternating VDD and VSS from the core's west edge: width and the pitch of each net,
+# in um. The floorplan reads them to keep the macro edges clear of the straps.
+set m9_width 0.48
+set m9_pitch 2.4
+# Whether each macro moves east or west by less than a strap pitch so that no M9 strap crosses its east or west
+# edge, where the grid can join the macro's supply pins under that strap only in part or not at all.
+set macros_clear_of_straps 0
 
 # placement
 set placement_density 0.65
