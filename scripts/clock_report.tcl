@@ -13,6 +13,15 @@ proc clock_arrivals {pin scene} {
   return $found
 }
 
+# the larger of the rise and fall slews, late
+proc late_slew {pin scene} {
+  with_output_to_variable text [list report_slews -scene $scene $pin]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "no slew read at [get_full_name $pin] in $scene: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
 proc spread {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
@@ -42,6 +51,20 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# registers that launch into each macro's data, address and enable pins
+set launching {}
+foreach macro $macro_instances {
+  set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+  set names {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $register_pins $name]} {
+      lappend names $name
+    }
+  }
+  dict set launching [get_full_name $macro] $names
+}
+
 
 puts "clock tree report"
 set arrivals {}
@@ -61,10 +84,24 @@ foreach scene $::corners {
       $scene $clock [llength $values] $low $high $mean [expr {$high - $low}]]
   }
   foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_clock_pins] {
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set slew [late_slew $pin $scene]
     dict for {clock time} [clock_arrivals $pin $scene] {
       set offset [expr {$time - [dict get $means $scene $clock]}]
-      puts [format "macro     %-3s %-9s %-55s insertion %6.1f ps  %+6.1f ps from the registers' mean" \
-        $scene $clock [get_full_name $pin] $time $offset]
+      set times {}
+      foreach name [dict get $launching $macro] {
+        set found [dict get $arrivals $scene $name]
+        if {[dict exists $found $clock]} {
+          lappend times [dict get $found $clock]
+        }
+      }
+      if {![llength $times]} {
+        error "no register on $clock launches into $macro"
+      }
+      set beside [expr {$time - [lindex [spread $times] 2]}]
+      puts [format "macro     %-3s %-9s %-55s insertion %6.1f ps  %+6.1f ps from the registers' mean  slew %5.1f ps\
+  %+6.1f ps from the mean of its %d launching registers" \
+        $scene $clock [get_full_name $pin] $time $offset $slew $beside [llength $times]]
     }
   }
 }

@@ -5,6 +5,9 @@ import sys
 
 REGISTERS = re.compile(r"^registers (\S+)\s+(\S+)\s+(\d+) pins  insertion\s+(-?[0-9.]+) to\s+(-?[0-9.]+) mean\s+(-?[0-9.]+) ps  "
                        r"skew\s+(-?[0-9.]+) ps$")
+MACRO = re.compile(r"^macro\s+(\S+)\s+(\S+)\s+(\S+/\S+)\s+insertion\s+(-?[0-9.]+) ps\s+[-+][0-9.]+ ps "
+                   r"from the registers' mean  slew\s+[0-9.]+ ps\s+[-+][0-9.]+ ps from the mean of its \d+ "
+                   r"launching registers$")
 
 
 def main():
@@ -12,28 +15,50 @@ def main():
     parser.add_argument("log", help="clock report of the timer, with its registers lines")
     parser.add_argument("--clock", required=True)
     parser.add_argument("--at-most", type=float, required=True, help="skew limit in ps at every corner")
+    parser.add_argument("--macros", action="store_true",
+                        help="count the macro clock pins in the skew together with the register clock pins")
     arguments = parser.parse_args()
 
     found = {}
+    macros = {}
     with open(arguments.log) as handle:
         for line in handle:
             line = line.rstrip("\n")
-            if not line.startswith("registers "):
-                continue
-            match = REGISTERS.match(line)
-            if not match:
-                sys.exit(f"clock skew: line not read: {line}")
-            corner, clock, pins, low, high, mean, skew = match.groups()
-            if clock == arguments.clock:
-                found[corner] = (int(pins), float(low), float(high), float(mean), float(skew))
+            if line.startswith("registers "):
+                match = REGISTERS.match(line)
+                if not match:
+                    sys.exit(f"clock skew: line not read: {line}")
+                corner, clock, pins, low, high, mean, skew = match.groups()
+                if clock == arguments.clock:
+                    found[corner] = (int(pins), float(low), float(high), float(mean), float(skew))
+            elif arguments.macros and line.startswith("macro ") and not line.startswith("macro inputs "):
+                match = MACRO.match(line)
+                if not match:
+                    sys.exit(f"clock skew: line not read: {line}")
+                corner, clock, pin, insertion = match.groups()
+                if clock == arguments.clock:
+                    macros.setdefault(corner, {})[pin] = float(insertion)
 
     if not found:
         sys.exit(f"clock skew: no registers line for {arguments.clock} in {arguments.log}")
     misses = 0
     for corner, (pins, low, high, mean, skew) in sorted(found.items()):
+        counted = f"{pins} register pins"
+        if arguments.macros:
+            if corner not in macros:
+                print(f"clock skew {corner} {arguments.clock}: no macro clock pin in {arguments.log}: miss")
+                misses += 1
+                continue
+            # The registers' skew is taken as reported, and widened where a macro pin lies outside their range.
+            earliest = min(macros[corner].values())
+            latest = max(macros[corner].values())
+            skew += max(0.0, low - earliest) + max(0.0, latest - high)
+            low = min(low, earliest)
+            high = max(high, latest)
+            counted += f" and {len(macros[corner])} macro clock pins"
         met = skew <= arguments.at_most
         misses += not met
-        print(f"clock skew {corner} {arguments.clock}: {skew:.1f} ps over {pins} register pins, insertion {low:.1f} to "
+        print(f"clock skew {corner} {arguments.clock}: {skew:.1f} ps over {counted}, insertion {low:.1f} to "
               f"{high:.1f} ps, mean {mean:.1f} ps (at most {arguments.at_most:.0f} ps): {'pass' if met else 'miss'}")
     return 1 if misses else 0
 

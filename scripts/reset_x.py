@@ -30,6 +30,12 @@ CORE_RESET_PHASES = {"after_both_resets": ["both_resets", "after_both_resets"]}
 for kind in ("core_reset", "both_resets"):
     for point in POINTS:
         CORE_RESET_PHASES[f"after_{kind}_{point}"] = [f"{kind}_{point}", f"after_{kind}_{point}"]
+# The macro clock pins that a clock gate may stop are judged from the falling edge after the first core reset acts,
+# so every phase has figures of them but the APB reset alone from X.
+GATED_PINS = ["u_input_buffer.u_ram.u_macro/clk", "u_weight_gen.u_slope_table.u_ram.u_macro/clk",
+              "u_reorder.u_ram0.u_macro/wclk", "u_reorder.u_ram0.u_macro/rclk", "u_reorder.u_ram1.u_macro/wclk",
+              "u_reorder.u_ram1.u_macro/rclk"]
+GATED_PHASES = [phase for phase in PHASES if phase != "apb_alone_from_x"]
 STARTS = ["core", "apb"]
 TIME_LIMIT_S = 1200
 
@@ -104,6 +110,20 @@ def main():
         verdict = "pass" if unknown == 0 and samples > 0 else "miss"
         misses += verdict == "miss"
         print(f"elem_data of valid bins {PHASES[phase][0]}: unknown in {unknown} of {samples} cycles: {verdict}")
+
+    for phase in GATED_PHASES:
+        text = f"macro clock pins {PHASES[phase][0]}"
+        if any((phase, pin) not in counts for pin in GATED_PINS):
+            print(f"{text}: no figure: miss")
+            misses += 1
+            continue
+        unknown = {pin: counts[phase, pin][0] for pin in GATED_PINS if counts[phase, pin][0]}
+        samples = [counts[phase, pin][2] for pin in GATED_PINS]
+        verdict = "pass" if not unknown and min(samples) > 0 else "miss"
+        misses += verdict == "miss"
+        named = "".join(f", {pin} in {count}" for pin, count in unknown.items())
+        print(f"{text}: unknown in {sum(unknown.values())} of {sum(samples)} samples at the {len(GATED_PINS)} pins "
+              f"of the input buffer, slope table and reorder{named}: {verdict}")
 
     for phase in FRAME_PHASES:
         shown = frames.get(phase, 0)

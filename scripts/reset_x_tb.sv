@@ -87,13 +87,16 @@ module reset_x_tb;
   localparam int KINDS = 3;
   localparam int POINTS = 3;
   localparam int PHASES = 5 + 2 * KINDS * POINTS;
-  localparam int GROUPS = 7;
+  localparam int GROUPS = 13;
   string kind_names [KINDS] = '{"core_reset", "apb_reset", "both_resets"};
   string point_names [POINTS] = '{"boundary", "mid_frame", "group_read"};
   int point_offsets [POINTS] = '{AT_BOUNDARY, AT_MID_FRAME, AT_GROUP_READ};
   string phase_names [PHASES];
   string group_names [GROUPS] = '{"elem_valid", "elem_frame", "elem_data", "elem_data_valid", "apb_pready",
-                                  "apb_pslverr", "apb_prdata"};
+                                  "apb_pslverr", "apb_prdata", "u_input_buffer.u_ram.u_macro/clk",
+                                  "u_weight_gen.u_slope_table.u_ram.u_macro/clk", "u_reorder.u_ram0.u_macro/wclk",
+                                  "u_reorder.u_ram0.u_macro/rclk", "u_reorder.u_ram1.u_macro/wclk",
+                                  "u_reorder.u_ram1.u_macro/rclk"};
   int phase;
   int samples [PHASES][GROUPS];
   int unknown [PHASES][GROUPS];
@@ -283,6 +286,30 @@ module reset_x_tb;
       count(2, $isunknown({quiet_i, quiet_q}), {quiet_i, quiet_q} != '0);
       if (expected_valid != 8'h00) begin
         count(3, $isunknown({shown_i, shown_q}), 1'b0);
+      end
+    end
+  end
+
+  // gated macro clock pins
+  // Each gate's enable register clears at the edge at which the synchronized core reset acts, and the gate's latch
+  // takes the cleared enable while the clock is low after that edge, so the six pins must be known from that
+  // falling edge on. They are judged from it after the first core reset to the end, just after every edge of
+  // clk_core, so that no later reset may leave them unknown either.
+  localparam int GATED_PINS = 6;
+  localparam int FIRST_GATED_GROUP = 7;
+  logic [0:GATED_PINS-1] gated_pins;
+  bit gated_pins_judged;
+
+  assign gated_pins = {dut.\u_input_buffer.u_ram.u_macro .clk, dut.\u_weight_gen.u_slope_table.u_ram.u_macro .clk,
+                       dut.\u_reorder.u_ram0.u_macro .wclk, dut.\u_reorder.u_ram0.u_macro .rclk,
+                       dut.\u_reorder.u_ram1.u_macro .wclk, dut.\u_reorder.u_ram1.u_macro .rclk};
+
+  always @(clk_core) begin
+    #0.1;
+    gated_pins_judged |= clk_core === 1'b0 && core_edges >= 3;
+    if (gated_pins_judged) begin
+      for (int pin = 0; pin < GATED_PINS; pin++) begin
+        count(FIRST_GATED_GROUP + pin, $isunknown(gated_pins[pin]), 1'b0);
       end
     end
   end
