@@ -16,9 +16,9 @@ SIMULATE = poppy sim -nospecify --threads 4 --timescale 1ns/1ps
 # the reset check runs two simulations side by side
 RESET_SIMULATE = poppy sim -nospecify --threads 2 --timescale 1ns/1ps
 
-OWN_CHECKS = scan-shift reset-x vt-mix utilization-2.0
+OWN_CHECKS = scan-shift reset-x vt-mix utilization-2.0 clock-skew-2.0
 
-.PHONY: own-checks plant-database-fault $(OWN_CHECKS)
+.PHONY: own-checks plant-database-fault macro-clock-gates $(OWN_CHECKS)
 
 $(CHECK_NETLIST): $(CHECK_DB) flow/netlist.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
@@ -59,6 +59,20 @@ reset-x: $(SIM_NETLIST)
 
 vt-mix:
 	python3 scripts/vt_mix.py $(CHECK_DEF)
+
+# The clock gates of the macro clock pins in the netlist drawn from the database, or in the one named by
+# GATES_NETLIST, such as a synthesized netlist. The macros' Liberty tells their clock pins.
+GATES_NETLIST = $(CHECK_NETLIST)
+MACRO_LIBERTY = $(patsubst %,$(KIT)/lib/NLDM/%.lib,$(shell $(design) 'd["macros"]'))
+
+macro-clock-gates: $(GATES_NETLIST)
+	python3 scripts/macro_clock_gates.py $(GATES_NETLIST) --liberty $(MACRO_LIBERTY)
+
+# clk_core skew at the registers and the macro clock pins of release 2.0, at most the tree's target at every corner
+R20_WORST_PATHS = build/tbf/worst_paths.log
+
+clock-skew-2.0: worst-paths
+	python3 scripts/clock_skew.py $(R20_WORST_PATHS) --clock clk_core --at-most 30 --macros
 
 utilization:
 	python3 scripts/utilization.py --lef $(CHECK_LEFS) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \

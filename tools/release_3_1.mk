@@ -86,6 +86,14 @@ equiv-3.1: $(R31_SYNTH_DIR)/tbf.v
 early-3.1: $(R31_LAYOUT_DIR)/05_scan_stitch.odb
 	signoff run signoff/tbf_3_1.toml --early $(R31_LAYOUT_DIR)/05_scan_stitch.def --out build/signoff-early-3.1
 
+# The ports, pin shapes and outline of the first floorplan, held to release 3.0's final layout as sign-off holds the
+# final one.
+.PHONY: frozen-3.1
+
+frozen-3.1: $(R31_LAYOUT_DIR)/01_floorplan.odb
+	signoff run signoff/tbf_3_1.toml --only frozen -D layout_def=$(R31_LAYOUT_DIR)/01_floorplan.def \
+		--out build/signoff-frozen-3.1
+
 # Worst paths by class and the clock report on the final netlist, with sign-off's parasitics of release 3.1 where it
 # wrote them and the hand-off's otherwise.
 R31_SIGNOFF_DIR = build/signoff-3.1
@@ -102,13 +110,19 @@ worst-paths-3.1: $(R31_FINAL_DIR)/tbf.gds
 
 # clk_core skew at the registers and the macro clock pins, at most the tree's target at every corner
 clock-skew-3.1: worst-paths-3.1
-	python3 scripts/clock_skew.py $(R31_WORST_PATHS) --clock clk_core --at-most 30
+	python3 scripts/clock_skew.py $(R31_WORST_PATHS) --clock clk_core --at-most 30 --macros
 
 R31_CHECKS = build/checks_3_1
 
 own-checks-3.1:
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(R31_LAYOUT_DIR)/11_final.odb CHECK_DIR=$(R31_CHECKS) \
-		OWN_CHECKS="scan-shift reset-x vt-mix utilization-3.1 clock-skew-3.1"
+		OWN_CHECKS="scan-shift reset-x vt-mix utilization-3.1 clock-skew-3.1 macro-clock-gates"
+
+# the macro clock gates of the synthesized netlist, ahead of the layout
+.PHONY: macro-clock-gates-3.1
+
+macro-clock-gates-3.1: $(R31_SYNTH_DIR)/tbf.v
+	$(MAKE) --no-print-directory macro-clock-gates GATES_NETLIST=$(R31_SYNTH_DIR)/tbf.v
 
 # static drop with the workload at 1.0 ns
 ir-drop-3.1:
