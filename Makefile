@@ -102,22 +102,23 @@ bench: build/bench/V$(BENCH_TOP)
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-# lint, bench, coverage and mutants of the RTL, whose verdict may be PARTIAL but never FAIL
+# lint, bench, coverage and mutants of the head's RTL (release 3.1), whose verdict may be PARTIAL but never FAIL
 ci-signoff:
 	mkdir -p build
-	set -o pipefail; signoff run signoff/tbf_2_0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
+	set -o pipefail; signoff run signoff/tbf_3_1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
 		| tee build/signoff-ci.log
 	grep "^SIGNOFF" build/signoff-ci.log | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) "
 
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
-# Release 3.0's early sign-off reads its global placement. Its floorplan check waits for detailed placement, because
+# Release 3.1 is placed on release 3.0's pins, so release 3.0 is laid out first. Its early sign-off reads the global
+# placement, its frozen check the first floorplan, and its floorplan check waits for detailed placement, because
 # global placement leaves cells across the keep-out's edge that legalization moves out.
-CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv global-place-3.0 \
-	early-3.0 place-3.0 floorplan-check-3.0
+CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv global-place-3.1 \
+	early-3.1 frozen-3.1 place-3.1 floorplan-check-3.1 equiv-3.1 macro-clock-gates-3.1
 PLACED_STEPS = floorplan-check-2.0 equiv-2.0 early-2.0
-GLOBAL_PLACED_STEPS = early-3.0 place-3.0 floorplan-check-3.0
+GLOBAL_PLACED_STEPS = early-3.1 frozen-3.1 place-3.1 floorplan-check-3.1 equiv-3.1
 SIDE_STEP = ci-signoff
 
 define check_line
@@ -141,7 +142,7 @@ check:
 		else \
 			result=FAIL; \
 			[ $$step = place-2.0 ] && placed=no; \
-			[ $$step = global-place-3.0 ] || [ $$step = place-3.0 ] && global_placed=no; \
+			[ $$step = global-place-3.1 ] || [ $$step = place-3.1 ] && global_placed=no; \
 		fi; \
 		$(call check_line,$$step,$$result,$$start) >> build/check.txt; \
 	done; \
@@ -155,19 +156,19 @@ check:
 	[ $$failed -eq 0 ]
 
 # The whole sign-off: every release's layout to GDS from the committed sources, the sign-off command on releases 2.0
-# and 3.0, then the project's own checks on their final databases and their hand-off views. Only SIGNOFF PASS with
-# every own check passing signs the design off. Each part runs after a failure of another, so that one run shows
-# every miss.
-signoff: final release release-1.2 release-2.0 release-3.0
+# and 3.1, the current parts of the two lines, then the project's own checks on their final databases and their
+# hand-off views. Only SIGNOFF PASS with every own check passing signs the design off. Each part runs after a failure
+# of another, so that one run shows every miss.
+signoff: final release release-1.2 release-2.0 release-3.0 release-3.1
 	signoff run signoff/tbf_2_0.toml -j 4 --out build/signoff | tee build/signoff.log
-	signoff run signoff/tbf_3_0.toml -j 4 --out $(R30_SIGNOFF_DIR) | tee build/signoff-3.0.log
+	signoff run signoff/tbf_3_1.toml -j 4 --out $(R31_SIGNOFF_DIR) | tee build/signoff-3.1.log
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory own-checks-3.0 || status=1; \
-	$(MAKE) --no-print-directory handoff-3.0 || status=1; \
+	$(MAKE) --no-print-directory own-checks-3.1 || status=1; \
+	$(MAKE) --no-print-directory handoff-3.1 || status=1; \
 	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
-	grep "^SIGNOFF" build/signoff-3.0.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
+	grep "^SIGNOFF" build/signoff-3.1.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
 
 # the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
@@ -177,19 +178,23 @@ worst-paths: $(HANDOFF_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS)
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 
-# The spare kits' places in the integration notes, read from the final layouts of releases 2.0 and 3.0. The tables
-# are committed, so they are written again only on request.
+# The spare kits' places in the integration notes, read from the final layouts of releases 2.0, 3.0 and 3.1. The
+# tables are committed, so they are written again only on request.
 SPARE_TABLE = doc/spare_kits.rst
 SPARE_TABLE_3_0 = doc/spare_kits_3_0.rst
+SPARE_TABLE_3_1 = doc/spare_kits_3_1.rst
 
 .PHONY: spare-kits
 
-spare-kits: $(R20_FINAL_DIR)/tbf.gds $(R30_FINAL_DIR)/tbf.gds
+spare-kits: $(R20_FINAL_DIR)/tbf.gds $(R30_FINAL_DIR)/tbf.gds $(R31_FINAL_DIR)/tbf.gds
 	mkdir -p build
 	python3 scripts/spare_kits.py $(R20_FINAL_DIR)/tbf.def flow/settings.tcl $(R20_SETTINGS) > build/spare_kits.rst
 	python3 scripts/spare_kits.py $(R30_FINAL_DIR)/tbf.def flow/settings.tcl $(R30_SETTINGS) > build/spare_kits_3_0.rst
+	python3 scripts/spare_kits.py $(R31_FINAL_DIR)/tbf.def flow/settings.tcl $(R30_SETTINGS) $(R31_SETTINGS) \
+		> build/spare_kits_3_1.rst
 	mv build/spare_kits.rst $(SPARE_TABLE)
 	mv build/spare_kits_3_0.rst $(SPARE_TABLE_3_0)
+	mv build/spare_kits_3_1.rst $(SPARE_TABLE_3_1)
 
 clean:
 	rm -rf build/tbf build/bench build/verilator build/checks
