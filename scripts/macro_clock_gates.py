@@ -148,8 +148,23 @@ def main():
     ungated = 0
     for pin_name, (macro, pin, net) in clock_pins.items():
         faults = []
-        driver = drivers.get(net) if net else None
+        # The tree builder may put a clock buffer between a gate and its pin, so the gate is looked for behind
+        # buffers and inverters, each of which must drive nothing else.
+        chain = []
+        walk = net
+        inversions = 0
+        while walk in drivers:
+            cell = drivers[walk][0]
+            master = cells[cell][0]
+            if not (BUFFER.match(master) or INVERTER.match(master)) or net_of(cell, "A") is None:
+                break
+            chain.append(walk)
+            inversions += bool(INVERTER.match(master))
+            walk = net_of(cell, "A")
+        driver = drivers.get(walk) if walk else None
         gate = driver[0] if driver and GATE.match(cells[driver[0]][0]) else None
+        if gate is None:
+            driver = drivers.get(net) if net else None
         if pin_name in GATED:
             if gate is None:
                 faults.append("no clock gate drives the pin")
@@ -160,8 +175,11 @@ def main():
             else:
                 enable_pin = GATED[pin_name]
                 enable = net_of(macro, enable_pin)
-                if loads[net] != [(macro, pin)]:
-                    faults.append(f"the gate drives {len(loads[net])} pins")
+                shared = [name for name in chain[1:] + [walk] if len(loads[name]) != 1]
+                if loads[net] != [(macro, pin)] or shared:
+                    faults.append("the gate's clock reaches other pins too")
+                if inversions % 2:
+                    faults.append("the gate's clock reaches the pin inverted")
                 if enable is None or net_of(gate, "ENA") != enable:
                     faults.append(f"its enable {net_of(gate, 'ENA')} is not the net {enable} of {enable_pin}")
                 test_ok, test_text = from_port(net_of(gate, "SE"), TEST_ENABLE)
@@ -170,8 +188,9 @@ def main():
                 clock_ok, clock_text = from_port(net_of(gate, "CLK"), CLOCK)
                 if not clock_ok:
                     faults.append(f"its clock comes from {clock_text}")
-                text = (f"gated by {gate} ({cells[gate][0]}), enable {enable_pin} on {enable}, test enable from "
-                        f"{test_text}, clock from {clock_text}")
+                buffers = f" through {len(chain)} buffer{'' if len(chain) == 1 else 's'}" if chain else ""
+                text = (f"gated by {gate} ({cells[gate][0]}){buffers}, enable {enable_pin} on {enable}, "
+                        f"test enable from {test_text}, clock from {clock_text}")
             gated += not faults
         elif UNGATED.search(pin_name):
             clock_ok, clock_text = from_port(net, CLOCK) if net else (False, "no net")

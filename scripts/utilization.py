@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -7,14 +8,25 @@ TOLERANCE_PCT = 1.0
 SETTING = re.compile(r"^set (target_utilization|keepout_width_share|keepout_height_share|keepout_size) (.+)$", re.M)
 ASIDE = re.compile(r"(FILLER|DECAP)")
 TAP = re.compile(r"TAPCELL")
+SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] ([\w.]+)\]$")
+
+
+# A release's settings may start from another release's file, which they source from their own folder.
+def read_setting_lines(path, settings):
+    with open(path) as handle:
+        for line in handle:
+            sourced = SOURCED.match(line)
+            if sourced:
+                read_setting_lines(os.path.join(os.path.dirname(path), sourced.group(1)), settings)
+                continue
+            for name, value in SETTING.findall(line):
+                settings[name] = value.strip()
 
 
 def read_settings(paths):
     settings = {}
     for path in paths:
-        with open(path) as handle:
-            for name, value in SETTING.findall(handle.read()):
-                settings[name] = value.strip()
+        read_setting_lines(path, settings)
     missing = [name for name in ("target_utilization", "keepout_size") if name not in settings]
     if missing:
         sys.exit(f"utilization: {', '.join(missing)} not set in {' '.join(paths)}")
