@@ -67,3 +67,20 @@ tbf_3_0,setup_slack_ns,0.045625
 tbf_3_0,synth_cells,43989
 tbf_3_0,timed_endpoints,33624
 tbf_3_0,wire_length_um,204661
+tbf_3_1,bench_frame_cycles,256
+tbf_3_1,bench_latency_cycles,528
+tbf_3_1,bench_latency_spread_cycles,0
+tbf_3_1,bench_valid_pct,100
+tbf_3_1,cell_area_um2,7453.15
+tbf_3_1,core_area_um2,16674.8
+tbf_3_1,die_area_um2,17248.7
+tbf_3_1,excepted_endpoints,680
+tbf_3_1,exceptions,20
+tbf_3_1,hold_slack_ns,0.009223
+tbf_3_1,max_delays_ns,1
+tbf_3_1,period_ns,1
+tbf_3_1,power_mw,61.3529
+tbf_3_1,setup_slack_ns,0.049119
+tbf_3_1,synth_cells,44034
+tbf_3_1,timed_endpoints,33636
+tbf_3_1,wire_length_um,201937
