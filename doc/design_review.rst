@@ -13,7 +13,8 @@ requirements, the specification change and the spare plan net by net before the 
 the planned gates against the release 1.1 netlist. Cases G1 to G4 came from a review of the plan for release 2.0, the
 1.2 GHz speed grade, which read the requirements, the locked limits, the trial layout at 0.833 ns and the
 specification. The findings of the review of the compact-outline plan for release 3.0 are listed in a
-table of their own under *Compact outline*, because that review labelled them C1 to C6 as well.
+table of their own under *Compact outline*, because that review labelled them C1 to C6 as well. Cases P1 to P4 came
+from a review of the power-recovery plan for release 3.1 and are listed under *Power recovery*.
 
 Testbench runs are named as the testbench names them (``test=NAME``), and all thirteen pass on the release 1.2 RTL
 at ``LANES`` = 10. ``test=framing`` is no longer in the sign-off's list of runs, because ``test=error_counts`` runs
@@ -353,3 +354,63 @@ configuration. The review ran nothing. Each finding changed the plan and needed 
      - The specification derives the rail part again from the measured rows of release 3.0 (0.98 mV).
      - Sign-off's drop on release 3.0's final layout, 1.58% on VSS and 1.45% on VDD with 3 mW a macro (runs
        r18 and r19)
+
+
+Power recovery
+--------------
+
+The plan for release 3.1, release 3.0's block with six idle macro clock pins gated by their access enables, was
+reviewed against the requirements, the whole plan, the macro wrappers, the reorder, the input buffer, the slope table,
+the Liberty views of the macros and of the kit's clock gates, and sign-off's rules. The review ran nothing. It traced
+the gated accesses of the three units, the slope table's read-modify-write beside group reads one to three cycles
+later among them, a core reset in mid-frame, the first access after a reset, unknown values from power-up, scan shift
+and the return to functional mode, and found no difference from release 3.0 in them. Each finding changed the plan
+and needs the run named in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each gated net has one sink, the macro's 25 fF clock pin, and the tree builder builds nothing below a net with
+       one sink. The block's gate cell, ICGx1, drives that pin with about 220 ps of transition at TT and 360 ps at SS,
+       against sign-off's clock-pin slew limit of 60 ps at TT. Balanced as a register's clock pin, the gate also
+       makes the macro clock arrive about 75 ps after the registers at FF, which fails hold at about 600 macro inputs.
+     - high
+     - Each gate is ``tbf_macro_clock_gate``, the kit's ICGx8DC, placed beside its macro, which drives the pin and its
+       wire (about 28 fF) with about 34 ps at TT and 55 ps at SS. The skew target of 30 ps covers the macro clock
+       pins with the registers, and what remains is met as macro-input hold, with its buffers counted in the
+       utilization.
+     - Release 3.1's sign-off timing and clock slew, hold at SS and FF, the project's clock report of slew and
+       arrival at every macro clock pin against its registers, and the skew check with the macro pins counted at
+       30 ps (run r20)
+   * - P2
+     - ``tbf_sram_tp_128x64`` serves both reorder macros and FFT stage 1's delay. Gates inside it would also gate
+       stage 1 with an enable that is set in every cycle, put two gates on the FFT's longest feedback loop and need
+       ``scan_en`` through the FFT.
+     - medium
+     - The reorder takes a gated wrapper of its own, ``tbf_sram_tp_128x64_gated``, and stage 1's wrapper and the
+       FFT's ports stay unchanged.
+     - The check of the macro clock gates on release 3.1's netlist: exactly six, each enabled by its macro's enable,
+       and none on the stage 1 to 3 delays (run r20)
+   * - P3
+     - The design descriptions of releases 1.2, 2.0 and 3.0 named ``rtl/``. With the gates in ``rtl/``, sign-off's
+       equivalence would compare each of their ungated netlists with gated RTL and fail, and release 3.1 could not
+       take release 2.0's description, whose workload runs at 0.833 ns against a 1,000 ps constraint.
+     - medium
+     - Releases 1.2, 2.0 and 3.0 are built from the head's sources with the gates taken back
+       (``eco/macro_clock_gates.patch``), and their descriptions (``eco/design_1_2.json``, ``eco/design_2_0.json``)
+       name those sources. Release 3.1 has its own description at 1.0 ns, ``design.json``, which names ``rtl/``.
+     - All six releases under ``--release`` on one build (run r20)
+   * - P4
+     - Sign-off's power covers the whole workload run, whose first part loads 160 slope entries before the carrier
+       starts, so idle cycles count and the gates save a little more than the full-rate estimate. Nothing fails.
+     - low
+     - The specification states it, and the goal of 67.8 mW stays, set from the full-rate estimate.
+     - Release 3.1's sign-off power at TT, with the macros' part and each gated macro's power from the power report
+       beside the estimate (run r20)

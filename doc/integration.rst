@@ -1,15 +1,15 @@
 alresford-tbf integration notes
 ===============================
 
-alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed
-standard cells, clocked by ``clk_core`` at 1.0 GHz, or 1.2 GHz in release 2.0, and ``clk_apb`` at 200 MHz. These
-notes describe release 1.2, the *Release 2.0* section gives what differs in the 1.2 GHz part, and the *Release 3.0*
-section what differs in the compact outline of the 1.0 GHz part. The outline, pins, supplies and port budget slacks
-below were measured on release 1.0 in run r06 (commit 7b78633), which the release 1.1 and 1.2 ECOs left in place.
-The clock, scan and timing figures that the release 1.1 ECO changed come from run r08 on release 1.1 (commit
-803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own figures from run r10, whose sign-off and own
-checks the *Status and estimates* section gives. Coordinates are in um from the lower-left corner of the die, with
-the block placed N. The function, ports and registers are given in
+alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed standard
+cells, clocked by ``clk_core`` at 1.0 GHz, or 1.2 GHz in release 2.0, and ``clk_apb`` at 200 MHz. These notes describe
+release 1.2, the *Release 2.0* section gives what differs in the 1.2 GHz part, the *Release 3.0* section what differs in
+the compact outline of the 1.0 GHz part, and the *Release 3.1* section what the power-recovery release of that part
+changes. The outline, pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit
+7b78633), which the release 1.1 and 1.2 ECOs left in place. The clock, scan and timing figures that the release 1.1 ECO
+changed come from run r08 on release 1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own
+figures from run r10, whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in um from
+the lower-left corner of the die, with the block placed N. The function, ports and registers are given in
 *alresford-tbf specification* and *alresford-tbf interface*.
 
 
@@ -69,7 +69,7 @@ Total                      85.27 mW (sign-off at TT, run r15)
 Macros                     60.63 mW (their Liberty power at the workload and 3 mW each)
 Clock                      4.94 mW
 Logic                      19.70 mW (12.35 mW sequential, 7.34 mW combinational)
-Leakage                    0.96 mW, of which the standard cells take 0.055 mW (SLVT 0.036, LVT 0.015, RVT 0.004, flow analysis)
+Leakage                    0.96 mW, 0.055 mW of it in standard cells (SLVT 0.036, LVT 0.015, RVT 0.004, flow analysis)
 Supply current             122 mA at 0.7 V
 ========================== ========================================================================
 
@@ -225,6 +225,78 @@ at y = 1.080 um. The tables are generated from release 3.0's final layout, ``bui
 by ``scripts/spare_kits.py``, which ``make spare-kits`` runs to write ``doc/spare_kits_3_0.rst``.
 
 .. include:: spare_kits_3_0.rst
+
+
+Release 3.1
+-----------
+
+Release 3.1 is the power-recovery release of the compact 1.0 GHz part. It is release 3.0 with six of the twelve macro
+clock pins gated by the macros' access enables, and keeps release 3.0's function, registers and reset values, ID
+0x54424603, ``LANES`` = 10, seven macros, latency of 528 cycles at every port, constraints and timing targets. It is
+laid out anew at 1.0 ns on release 3.0's outline (391 rows by 2,925 sites, die 160.110 x 107.730 um), with release
+3.0's keep-out, pin shapes and pin order, and its sign-off holds the ports, the pins and the outline to release 3.0's
+final layout. It is a drop-in for release 3.0, and a chip built for release 3.0 takes release 3.1 unchanged. Software,
+the modem and the return link see no change, and no register tells the two apart.
+
+For the chip team the following holds:
+
+* Outline, pins and keep-out. The die, the keep-out's corners and every pin's place, layer and order are those of
+  the *Release 3.0* section.
+* Supplies. The supply pins are release 3.0's M9 straps, 66 of each net, with the same M8 mesh and M1 and M2 rails.
+  The macros sit less than one strap pitch (2.4 um) east or west of their release 3.0 places, so that no M9 strap
+  crosses a macro edge, and the grid leaves out or removes no macro supply stack. Nothing at the block's boundary
+  moves.
+* Spare kits. The 72 kits follow release 3.0's rule: 64 by logic density, 8 beside the APB and status registers and
+  none in the corner west of the slope table and below the input buffer. They stand in release 3.1's own base
+  placement, so their places are new, and the table at the end of this section gives them.
+* Gated macro clocks. The clocks of the input buffer's macro, the slope table's macro and each port of the two reorder
+  macros are stopped in the cycles in which that macro takes no access. The six gates lie inside the block beside
+  their macros, and nothing of them shows at the ports. In scan shift ``scan_en`` opens every gate, so every macro
+  takes each shift clock as in release 3.0, and the scan ports, shift constraints and chain rules are unchanged.
+* Power supply. At the workload the block draws about 13% less (estimate, the specification's *Power* section), and
+  its current follows the traffic more closely: the gated macros take about 6.2 mW while frames pass and next to
+  nothing without a carrier (estimate).
+* Hand-off views. Every view of *Hand-off views* is built again from release 3.1's final database, in
+  ``build/tbf/release_3_1/handoff/`` by ``make handoff-3.1``. The LEF keeps release 3.0's outline, pins and supply
+  pins. The Liberty views, netlist, parasitics and Vt-mix report are new, and so is the scan description, because the
+  chains are stitched again.
+* Clock. ``clk_core`` has a tree of its own (below), and the port budgets count from its mean arrival at the
+  registers, as under *Port budgets*. The constraints are release 1.2's, so the port budgets, crossing bounds and
+  reset pin bounds are unchanged.
+
+Release 3.1 must draw at most 67.8 mW at the workload, 10% below release 3.0's 75.39 mW, which its sign-off
+configuration holds as a goal. The figures of release 3.1 below come from run r20. The supply current is the total
+power over the TT supply of 0.7 V.
+
+========================== ============================ ============================
+Power at the workload      Release 3.0 (run r18)        Release 3.1
+========================== ============================ ============================
+Total                      75.39 mW                     61.35 mW (-18.6%)
+Macros, with 3 mW each     54.21 mW                     40.72 mW
+Clock                      4.38 mW                      4.05 mW
+Logic                      16.80 mW                     16.58 mW
+Leakage                    0.95 mW                      0.93 mW
+Supply current at 0.7 V    108 mA                       88 mA
+========================== ============================ ============================
+
+========================================== ============================ ============================
+Clock and drop figure                      Release 3.0 (run r18)        Release 3.1
+========================================== ============================ ============================
+``clk_core`` mean arrival at SS, skew      218.8 ps, 15.4 ps            207.3 ps, 26.0 ps
+``clk_core`` mean arrival at FF, skew      117.7 ps, 10.7 ps            111.4 ps, 19.4 ps
+Worst static drop, VDD, sign-off, 3 mW     1.45% (10.1 mV)              1.62% (11.4 mV)
+Worst static drop, VSS, sign-off, 3 mW     1.58% (11.1 mV)              1.10% (7.7 mV)
+========================================== ============================ ============================
+
+Release 3.0's skew counts the registers alone, and release 3.1's counts the twelve macro clock pins with them. As for
+release 3.0, the chip's grid may drop at most 3% less the block's own figure on each rail between its supply and the
+block's M9 pins.
+
+The spare kits are given as for release 3.0. The tables are generated from release 3.1's final layout,
+``build/tbf/release_3_1/final/tbf.def``, by ``scripts/spare_kits.py``, which ``make spare-kits`` runs to write
+``doc/spare_kits_3_1.rst``.
+
+.. include:: spare_kits_3_1.rst
 
 
 Release 1.2
@@ -425,16 +497,15 @@ The bring-up from power-on is:
 Scan
 ----
 
-The flow stitches 16 chains after the first global placement, each within one clock. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. Every scan flop has only an inverted output, and the chain passes from each
-flop's QN to the next flop's scan input, so a chain of odd length inverts. The lengths and polarities below are
-those of release 1.1 (r08) and of release 1.2 (r11), confirmed flop by flop by the project's scan shift simulation through every chain of
-the final netlist. The ECO put each of its 12 new flops into one of the shortest chains of its clock, between two
-flops, so the ``clk_core`` chains hold 512 or 513 flops. The scan shift check writes the order of every chain as
-traced in the final
-database to ``build/checks/11_final.scan_order.txt``, the scan description for test: one line per flop with its
-chain, position, instance name and the polarity at its scan input (``true`` when it captures the ``scan_in`` bit
-itself), and a last line per chain with ``scan_out`` and its polarity. Position 0 is the flop next to ``scan_in``.
+The flow stitches 16 chains after the first global placement, each within one clock. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. Every scan flop has only an inverted output, and the chain passes from each flop's QN to the next
+flop's scan input, so a chain of odd length inverts. The lengths and polarities below are those of release 1.1 (r08) and
+of release 1.2 (r11), confirmed flop by flop by the project's scan shift simulation through every chain of the final
+netlist. The ECO put each of its 12 new flops into one of the shortest chains of its clock, between two flops, so the
+``clk_core`` chains hold 512 or 513 flops. The scan shift check writes the order of every chain as traced in the final
+database to ``build/checks/11_final.scan_order.txt``, the scan description for test: one line per flop with its chain,
+position, instance name and the polarity at its scan input (``true`` when it captures the ``scan_in`` bit itself), and a
+last line per chain with ``scan_out`` and its polarity. Position 0 is the flop next to ``scan_in``.
 
 ======== ============ ========== ========
 Chains   Clock        Flops each Polarity

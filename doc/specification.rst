@@ -18,12 +18,12 @@ The ports, registers and the outcome of every collision seen at them are given i
 Data flow
 ---------
 
-Samples enter on the west side and bins leave on the east side. Every unit in the core domain runs free: each
-register and delay line advances in every cycle, and the valid and frame tags travel with the data. Each FFT stage
-delays the frame mark by its own latency and rebuilds valid as the 256 cycles from it, so the delay lines carry no
-tags and need no clean contents after a reset. The bin index exists only inside the reorder, on its ``ahead_*``
-tags and in the crossbar's counter for the link test pattern. Nothing in the pipeline is ever stalled or enabled by valid, so a frame is always 256 consecutive valid cycles
-at every point, and a gap between frames only leaves invalid cycles between them.
+Samples enter on the west side and bins leave on the east side. Every unit in the core domain runs free: each register
+and delay line advances in every cycle, and the valid and frame tags travel with the data. Each FFT stage delays the
+frame mark by its own latency and rebuilds valid as the 256 cycles from it, so the delay lines carry no tags and need no
+clean contents after a reset. The bin index exists only inside the reorder, on its ``ahead_*`` tags and in the
+crossbar's counter for the link test pattern. Nothing in the pipeline is ever stalled or enabled by valid, so a frame is
+always 256 consecutive valid cycles at every point, and a gap between frames only leaves invalid cycles between them.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +67,9 @@ at every point, and a gap between frames only leaves invalid cycles between them
      -
      - APB4 slave, registers, crossings, core counters and reset flag
    * - Wrappers
-     - ``tbf_sram_*``, ``tbf_clock_gate``, ``tbf_sync``, ``tbf_reset_sync``
+     - ``tbf_sram_*``, ``tbf_clock_gate``, ``tbf_macro_clock_gate``, ``tbf_sync``, ``tbf_reset_sync``
      -
-     - macros, clock gate, synchronizers
+     - macros, clock gates, synchronizers
 
 
 Main sizes
@@ -112,36 +112,43 @@ Main sizes
 
 .. list-table:: Memories
    :header-rows: 1
-   :widths: 34 22 16 28
+   :widths: 28 19 13 20 20
 
    * - Instance
      - Macro
      - Size (um)
      - Contents
+     - Clock pins in release 3.1
    * - ``u_input_buffer.u_ram``
      - ``fakeram_256x64``
      - 16.72 x 42.0
      - sample ring, two samples per word
+     - ``clk`` gated by ``ce``
    * - ``u_fft.u_stage1.u_delay``
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 128-sample feedback delay
+     - ``rclk`` and ``wclk`` not gated
    * - ``u_fft.u_stage2.u_delay``
      - ``fakeregfile_64x64``
      - 8.36 x 28.0
      - 64-sample feedback delay
+     - ``rclk`` and ``wclk`` not gated
    * - ``u_fft.u_stage3.u_delay``
      - ``fakeregfile_32x46``
      - 6.08 x 16.8
      - 32-sample feedback delay
+     - ``rclk`` and ``wclk`` not gated
    * - ``u_reorder.u_ram0``, ``u_reorder.u_ram1``
      - ``fakeregfile_128x64``
      - 8.36 x 33.6 each
      - frame buffers, two bins per word
+     - ``wclk`` gated by ``wen``, ``rclk`` gated by ``ren``
    * - ``u_weight_gen.u_slope_table.u_ram``
      - ``fakeram7_64x256``
      - 33.25 x 46.8
      - two banks of 16 group words
+     - ``clk`` gated by ``ce``
 
 The seven macros cover 3,437 um2. Each wrapper holds its macro as ``u_macro``. Every macro input comes from a
 register placed beside the macro, and every macro output is registered beside it. The macros have typical-only
@@ -149,6 +156,12 @@ Liberty views (218 ps clock to output, 50 ps setup), so every timing figure that
 The project models each macro itself, because the kit's models are missing or have other ports. A two-port model
 returns an unknown word when one edge writes and reads the same address, a single-port model returns an unknown
 word after a write, and an unknown enable or address makes a single-port model's whole contents unknown.
+
+The seven macros have 12 clock pins. In releases 1.0 to 3.0 the tree drives every one of them. In release 3.1 six are
+gated, each by the access enable that drives its macro's enable pin (*Clocks, resets and scan*). The wrappers of the
+input buffer and the slope table hold the gate as ``u_clock_gate``. The reorder's macros take a gated wrapper of their
+own, ``tbf_sram_tp_128x64_gated``, with the gates ``u_write_gate`` and ``u_read_gate``, because FFT stage 1 keeps the
+ungated ``tbf_sram_tp_128x64``.
 
 
 Units and pipelines
@@ -292,14 +305,14 @@ replaces.
 Control
 ~~~~~~~
 
-The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank, link
-test) live in the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to the
-core continuously through a handshake. The core holds the latest complete snapshot and uses it at frame boundaries,
-the requested bank at the group-0 read and the map and enables at the crossbar's boundary. ``tbf_core_status``
-counts frames and errors in the core domain, and a second handshake sends the counters, the committed bank and the
-swap flag to a held copy in the APB domain, from which they are read. Slope table accesses cross as requests through
-a third handshake and are answered by the core. ``tbf_core_status`` also drives the core's in-reset flag, described
-under *Clocks, resets and scan*.
+The APB4 slave decodes a 12-bit byte address. The configuration registers (map, port enables, requested bank, link test)
+live in the APB domain, are the only copy that software writes, and sit behind a clock gate. Their snapshot is sent to
+the core continuously through a handshake. The core holds the latest complete snapshot and uses it at frame boundaries,
+the requested bank at the group-0 read and the map and enables at the crossbar's boundary. ``tbf_core_status`` counts
+frames and errors in the core domain, and a second handshake sends the counters, the committed bank and the swap flag to
+a held copy in the APB domain, from which they are read. Slope table accesses cross as requests through a third
+handshake and are answered by the core. ``tbf_core_status`` also drives the core's in-reset flag, described under
+*Clocks, resets and scan*.
 
 
 Arithmetic
@@ -627,7 +640,7 @@ Clocks, resets and scan
      - Tree
    * - ``clk_core``
      - 1.0 GHz, 1.2 GHz in release 2.0
-     - one tree from the south pin for the flops, the clock gates and the seven macros, skew target 30 ps
+     - one tree from the south pin for the flops, the clock gates and the macro clock pins, skew target 30 ps
    * - ``clk_apb``
      - 200 MHz
      - its own tree, asynchronous to ``clk_core``
@@ -638,6 +651,51 @@ from 0.8 to 1.0 ns (1.0 ns in releases 1.0 to 1.2, 0.833 ns in release 2.0), wit
 Clock gates are the kit's integrated clock gate behind ``tbf_clock_gate``, with its test enable on ``scan_en``. They
 gate the per-lane weight registers, the slope table's word register and the APB register file.
 
+Release 3.1 also gates six of the twelve macro clock pins, those of the macros that are idle in part of each frame.
+Each of these pins has a gate of its own, ``tbf_macro_clock_gate``, in the macro's wrapper and placed beside the
+macro, with its test enable on ``scan_en``. The gate's enable is the registered access enable that drives the macro's
+enable pin, from the register beside the macro. The gate therefore passes exactly the edges at which the macro takes
+an access, and at each edge that reaches the macro its inputs are the same as without the gate. The delay macros of
+FFT stages 1 to 3 are accessed in every cycle and stay on the ungated clock, because a gate would add only insertion
+delay and power there.
+
+.. list-table:: Macro clock gates of release 3.1
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Gate
+     - Pin
+     - Enable
+     - Set for
+   * - ``u_input_buffer.u_ram.u_clock_gate``
+     - ``clk``
+     - ``ce``
+     - a read in slot 1 or 3 while a frame is read, a write of a waiting pair in slot 0 or 2
+   * - ``u_reorder.u_ram0.u_write_gate``, ``u_reorder.u_ram1.u_write_gate``
+     - ``wclk``
+     - ``wen``
+     - each bin written into that macro
+   * - ``u_reorder.u_ram0.u_read_gate``, ``u_reorder.u_ram1.u_read_gate``
+     - ``rclk``
+     - ``ren``
+     - each word read from that macro, at its even bin
+   * - ``u_weight_gen.u_slope_table.u_ram.u_clock_gate``
+     - ``clk``
+     - ``ce``
+     - each group read, the read of a slope access to a lane below ``LANES`` and each write that is not refused
+
+A macro clock gate is the kit's ICGx8DC, where ``tbf_clock_gate`` uses ICGx1. The gated net has the macro's clock pin
+(25 fF) as its only sink and must reach it within sign-off's clock-pin slew limit of 60 ps at TT. With the pin and its
+wire, about 28 fF, the kit's Liberty tables give ICGx8DC a transition of about 34 ps at TT and 55 ps at SS, against
+about 220 ps for ICGx1 at TT. In the layout the tree builder puts a BUFx16f beside each macro between the gate and the
+pin, and repair then sizes the gate down to ICGx2, which drives only that buffer. The six gated pins see 25.9 to 28.1 ps
+of slew at SS and 13.9 to 16.4 ps at FF (run r20), where the ungated ones see about 31 and 16 ps. The tree builder
+balances the gate's and the buffer's delay against the registers. In release 3.1 the skew target of 30 ps covers the
+twelve macro clock pins, gated or not, together with the registers, at SS and at FF, and what remains between a macro
+pin and the registers that launch into it is met as hold at the macro inputs. In run r20 the gated pins arrive 6.5 to
+17.3 ps after the mean of their launching registers at SS and 5.6 to 9.6 ps after it at FF, and the layout holds 2,090
+hold buffers against release 3.0's 1,631.
+
 Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``,
 ``rst_apb_n``, active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary
 flops, so the reset that leaves it is synchronous in both directions and every path from it is timed. The clear
@@ -647,10 +705,10 @@ that clears the first two flops, however short, gives at least two cycles of syn
 uses this synchronous reset, or none in the datapath, so every flop outside the synchronizers can become a scan flop.
 No other flop has an asynchronous reset.
 
-A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the
-pipeline's control flops, the framing state, the counters, the committed bank (to 0) and the received snapshot (to
-bank request 0 with every port disabled and the link test off), so the element ports stay disabled until the core has received a snapshot
-and a frame boundary has passed.
+A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the pipeline's
+control flops, the framing state, the counters, the committed bank (to 0) and the received snapshot (to bank request 0
+with every port disabled and the link test off), so the element ports stay disabled until the core has received a
+snapshot and a frame boundary has passed.
 
 ``tbf_core_status`` raises the core's in-reset flag while the synchronized reset is asserted and holds it for 16 core
 cycles after the release. The flag therefore rises at the third rising ``clk_core`` edge after ``rst_core_n`` falls
@@ -671,10 +729,22 @@ An APB reset returns the registers to their defaults (every port disabled, bank 
 and the core applies them at its next frame boundary. The outcome at the ports, and the rule for the width of a
 reset pulse, are given in *alresford-tbf interface*, section *Resets*.
 
+The enable registers of the six macro clock gates are cleared by the core's synchronized reset. An access issued in
+the cycle before the reset acts still reaches its macro at the first edge at which the reset acts, as it would
+without the gate. From the next edge on, no gated macro clock takes an edge while the core is in reset, nor at the
+first edge after the release, because the enables are still clear then. The first access after a core reset
+therefore reaches its macro at the second edge after the release at the earliest. A gated macro clock is never
+unknown after a reset, even from power-up. The gate's latch takes the cleared enable while ``clk_core`` is low after
+the first edge at which the reset acts, so with ``scan_en`` low every gated macro clock is low from that falling edge
+on, until an access opens its gate. The four-state reset simulation holds the six gated pins to this. An APB reset
+alone does not touch the gates.
+
 In shift mode both clocks run at 100 MHz on the same trees. ``scan_mode`` holds every reset synchronizer's output
 released, ``scan_en`` selects the shift path and opens the clock gates, and the scan flops, which have no asynchronous
-reset, shift. The RTL carries the scan ports with ``scan_out`` tied low, and the flow stitches 16 chains after the
-first global placement. Each chain holds flops of one clock only and ends on no synchronizer's first stage.
+reset, shift. In release 3.1 ``scan_en`` opens the six macro clock gates as well, so every macro takes each shift clock
+as in the earlier releases, and each gate follows its enable again once ``scan_en`` falls. The RTL carries the scan
+ports with ``scan_out`` tied low, and the flow stitches 16 chains after the first global placement. Each chain holds
+flops of one clock only and ends on no synchronizer's first stage.
 
 
 Crossings
@@ -1016,6 +1086,128 @@ density and 8 beside the APB and status registers. None is placed in the corner 
 input buffer, so that the kits there go to less crowded rows. The integration notes give their places.
 
 
+Power
+-----
+
+Power is measured by sign-off at TT with the activity of the testbench's sustained workload run (``test=workload``) at
+the release's core period, over the whole run. Sign-off takes each macro's power from its typical-only Liberty view and
+adds the 3 mW a macro of the *Power grid* section whatever the activity, so the macros' part is an estimate. Release 3.0
+reads 75.39 mW (run r18). Its macros take 54.21 mW of that: 21 mW for the seven macros at 3 mW each and 33.2 mW of their
+own Liberty power.
+
+Nearly all of the macros' own power is clock-pin energy. The Liberty view of every macro type charges 1.345 pJ at
+each edge of a clock pin, whether or not the port is accessed, which is 2.69 mW a pin at 1.0 GHz. The 12 clock pins
+take 12 x 2.69 = 32.28 mW, and the data pins add about 0.9 mW. A gated pin takes an edge only for an access, so its
+power is its share of the cycles times 2.69 mW. The estimate below is for a sustained carrier at full rate, with
+frames of 256 cycles. The reorder's macros take frames in turn, so each sees one frame's accesses in 512 cycles.
+
+.. list-table:: Macro clock-pin power at full rate
+   :header-rows: 1
+   :widths: 26 34 10 15 15
+
+   * - Clock pins
+     - Accesses in each 256-cycle frame
+     - Share of cycles
+     - Release 3.0 (mW)
+     - Release 3.1, estimate (mW)
+   * - Input buffer ``clk``
+     - 128 reads in slots 1 and 3, 64 writes in slot 0, or slot 2 when a region closes with an odd count
+     - 75%
+     - 2.69
+     - 2.02
+   * - FFT stages 1 to 3, ``rclk`` and ``wclk`` (6 pins, not gated)
+     - a read and a write in every cycle
+     - 100%
+     - 16.14
+     - 16.14
+   * - Reorder ``wclk`` (2 pins)
+     - 256 writes into one of the two macros
+     - 50%
+     - 5.38
+     - 2.69
+   * - Reorder ``rclk`` (2 pins)
+     - 128 reads from one of the two macros
+     - 25%
+     - 5.38
+     - 1.35
+   * - Slope table ``clk``
+     - 16 group reads, and a read, or a read and a write, for each slope access
+     - about 6%
+     - 2.69
+     - 0.17
+   * - Total (12 pins)
+     -
+     -
+     - 32.28
+     - 22.37
+
+The gates save 32.28 - 22.37 = 9.91 mW at full rate, so release 3.1 should read about 75.39 - 9.91 = 65.5 mW, 13% below
+release 3.0, with about 44.3 mW in the macros. The workload's first part loads the 160 entries of a slope table bank
+before the carrier starts. In those cycles every clock pin of release 3.0 still takes each edge, while the gated pins of
+release 3.1 take only the slope table's accesses, so over the whole run the saving is a little larger than the full-rate
+figure. The goal is set from the full-rate estimate. Release 3.1 must read at most 67.8 mW at the workload, 10% below
+release 3.0 (0.9 x 75.39 = 67.85 mW, rounded down), and its sign-off configuration holds it as the goal ``power_mw``.
+This leaves about 2.3 mW for the six gates, their enables, the tree that drives them and the error of the estimate.
+Leakage lies almost wholly in the macros (in release 2.0 the standard cells took 0.055 mW of 0.96 mW, by the flow's
+analysis), so the Vt mix buys no power, and recovery keeps the limits of the *Timing* section.
+
+.. list-table:: Power at the workload, sign-off at TT
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 3.0 (run r18)
+     - Release 3.1 (run r20)
+   * - Total (mW)
+     - 75.39
+     - 61.35
+   * - Macros, with 3 mW each (mW)
+     - 54.21
+     - 40.72
+   * - Clock tree (mW)
+     - 4.38
+     - 4.05
+   * - Logic (mW)
+     - 16.80
+     - 16.58
+   * - Leakage (mW)
+     - 0.95
+     - 0.93
+
+Each gated macro's own power is read from sign-off's power report and compared with its estimate. The estimate counts
+the clock pins alone at full rate, and a reorder macro takes half of the reorder's write-clock power and half of its
+read-clock power. The report also counts each macro's data pins and its leakage of 0.13 mW, and it covers the whole
+workload, whose slope-table load and gaps between frames leave the gated pins idle for longer than full rate does.
+
+.. list-table:: Gated macros, own power at the workload
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro
+     - Release 3.0 (run r18, mW)
+     - Clock pins, estimate (mW)
+     - Release 3.1 (run r20, mW)
+   * - ``u_input_buffer.u_ram``
+     - 2.83
+     - 2.02
+     - 0.98
+   * - ``u_reorder.u_ram0``
+     - 5.51
+     - 2.02
+     - 0.97
+   * - ``u_reorder.u_ram1``
+     - 5.51
+     - 2.02
+     - 0.97
+   * - ``u_weight_gen.u_slope_table.u_ram``
+     - 2.82
+     - 0.17
+     - 0.26
+
+The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.73 mW, 13.48 mW
+against the 9.91 mW of the full-rate estimate, and the six gates themselves take 7 uW.
+
+
 Power grid
 ----------
 
@@ -1135,6 +1327,17 @@ release 3.0's are those of run r18. Taken over rows in the same way, release 1.2
 the 18.9 mV budget, and the worst drop is still set by the macro stacks, which do not depend on the outline. Sign-off
 reads 1.58% on VSS and 1.45% on VDD (11.1 and 10.1 mV) at the 32x46 register file of FFT stage 3 on release 3.0's
 final layout (run r18) with 3 mW a macro, against the limit of 3% per rail.
+
+Release 3.1 keeps release 3.0's grid. In release 3.0 an M9 VSS strap lies across the west edge of the slope table and
+of the 32x46 register file, where the grid left out 61 macro supply stacks and removed 11 (run r18). Release 3.1's
+floorplan therefore moves each macro east or west by whole sites, less than a strap pitch, until both of its edges
+lie two sites clear of every M9 strap, and stops when no such place exists. Two sites exceed the 0.096 um by which any
+macro sets its supply pins in from its edge, so no strap lies across a pin's end either. The power grid stage counts
+the stacks under every strap that crosses a macro supply pin and stops if it leaves out or removes any. In run r20
+the slope table moved 0.486 um west, the stage-3 macro 0.324 um west, the stage-2 macro 0.108 um west and the second
+reorder macro 0.216 um east, and the other three stayed. All 3,587 stacks were built, each with its second V5 cut,
+where release 3.0's grid reads 72 missing of 3,598 and 146 under a strap across a pin's end. Sign-off reads 1.62% on
+VDD and 1.10% on VSS (11.4 and 7.7 mV), both at the 32x46 register file, with 3 mW a macro.
 
 
 Timing
