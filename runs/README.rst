@@ -36,6 +36,9 @@ r18   release 3.0, 70%, record;      10           +45.6   0       +9.4      0   
 r19   releases 3.0 and 2.0 from a    10           +45.6   0       +9.4      0        0      49,466     cells 7,458, die 17,249
       clean clone, all five
       --release, PASS
+r20   release 3.1, gated macro       10           +49.1   0       +9.2      0        0      49,508     cells 7,453, die 17,249
+      clocks, record, clean clone
+      of all six
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -54,6 +57,9 @@ the reset check with slope tables and a map, the narrow reorder-wait fault, the 
 Liberty period) and the run that judged all four releases on one build, with ``r17_release_excerpt.txt``. Its
 figures are release 2.0's, whose layout is r16's byte for byte.
 
+``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
+of the targets table in the top-level README.
+
 ``r18_release_3_0.rst`` records release 3.0, the compact outline: its sizing, the first placement and global route
 with the congestion map, the record run and the comparison with release 1.2. ``r18_routed_3_0.png`` is the picture
 that ``make release-3.0`` drew of its final database, and ``r18_congestion_3_0.png`` the map that ``make
@@ -61,3 +67,8 @@ congestion-3.0`` drew of its global route (usage of the tracks on M2 to M7 per g
 outlined, the southwest corner and the crossbar dashed).
 The same record gives run r19, the clean-clone proof of releases 3.0 and 2.0 and the ``--release`` runs of all five
 releases on one build, with ``r19_release_excerpt.txt``.
+
+``r20_release_3_1.rst`` records release 3.1, the power recovery: the sources of the earlier releases taken back,
+the macros moved clear of the M9 straps, the gated macro clock pins against their registers, power by part and by
+macro against the estimate and release 3.0, the record run and the clean-clone proof of all six releases.
+``r20_routed_3_1.png`` is the picture that ``make release-3.1`` drew of its final database.

@@ -34,22 +34,18 @@ One outline was tried, 70% at a target density of 0.78. Placement read:
 .. code-block:: text
 
    row fill: 7003.6 um2 of movable cells in 10836.4 um2 of rows less taps, 64.6%, target density 0.78
-   [INFO GPL-1019] Final overflow: 0.0986
    spares: 64 kits by logic density, 8 beside the APB and status registers
 
-No kit lies in the southwest corner, west of the slope table and below the input buffer. Timing at detailed
-placement, with ideal clocks and placement estimates, missed by 78.5 ps on four endpoints of the eighth-turn
-rotation before stage 6 (``u_fft.u_rotate6.re_saved``). The tree stage's repair closed them (412 cells for setup,
-1,357 hold buffers) and the global route started at +34.0 ps. The global route had no overflow left after its third
-round, and its repair added 274 cells:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow of the first routes: 3514 tracks on 1952 gcell edges, 1952 edges short of tracks.
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 1 edges short of tracks.
-   [INFO GRT-9011] Tightest area (62.7, 95.8) (65.0, 98.0) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
-   worst slack max 34.71
-   worst slack min 9.86
+Global placement ended with an overflow of 0.0986, the share of cell area still above the target density. No kit
+lies in the southwest corner, west of the slope table and below the input buffer. Timing at detailed placement,
+with ideal clocks and placement estimates, missed by 78.5 ps on four endpoints of the eighth-turn rotation before
+stage 6 (``u_fft.u_rotate6.re_saved``). The tree stage's repair closed them (412 cells for setup, 1,357 hold
+buffers) and the global route started at +34.0 ps. Its first routes were 3,514 tracks short on 1,952 gcell edges,
+the later rounds brought that down to one track on one edge, and no overflow was left after the third. The
+router's tightest area, (62.7, 95.8) to (65.0, 98.0) um, was filled to 101% of what detailed routing can fill, and
+no part of the die was above 100%. The repair after the global route added 274 cells, and the flow then read a
+setup slack of +34.7 ps and a hold slack of +9.9 ps. The placer's and the router's own lines are kept with the tools
+(*Log excerpts*, section *r18: release 3.0*).
 
 The router names only its one tightest area, so ``make congestion-3.0`` draws a map from the global route's guides
 (``runs/r18_congestion_3_0.png``). It counts each net once in every gcell and layer that its guides cross, against
@@ -185,6 +181,6 @@ Not checked
   r02's 94% are router figures of other layouts. Only one outline was tried, so no outline nearer the 17,600 um2 cap
   was judged.
 * The power grid left 61 M4 to M9 stacks out under the VSS strap on the slope table's west edge and removed 11 at the
-  32x46 register file's west edge (PDN-0110, PDN-0195), both where a strap lies across a macro's edge. Sign-off's grid
-  and drop checks pass, and the macros were not moved off the straps.
+  32x46 register file's west edge, both where a strap lies across a macro's edge. Sign-off's grid and drop checks
+  pass, and the macros were not moved off the straps.
 * SRAM figures rest on typical-only models.
