@@ -52,13 +52,10 @@ index 18798fa..32b6345 100644
    // read data registers
 diff --git a/rtl/tbf_macro_clock_gate.sv b/rtl/tbf_macro_clock_gate.sv
 new file mode 100644
-index 0000000..58e25ec
+index 0000000..836577b
 --- /dev/null
 +++ b/rtl/tbf_macro_clock_gate.sv
-@@ -0,0 +1,18 @@
-+// Clock gate of a macro clock pin. The gated net has the macro's clock pin as its only sink, so no tree is built
-+// below the gate, and the gate itself drives the pin: the kit's strongest ICG keeps the pin's slew within the clock
-+// limit at every corner, where the single-drive ICG of tbf_clock_gate would not.
+@@ -0,0 +1,16 @@
 +module tbf_macro_clock_gate (
 +  input  logic clk,
 +  input  logic enable,
@@ -66,6 +63,7 @@ index 0000000..58e25ec
 +  output logic gclk
 +);
 +
++  // ICGx1 drives a 25 fF macro clock pin far beyond the clock slew limit
 +  ICGx8DC_ASAP7_75t_R u_icg (
 +    .CLK  (clk),
 +    .ENA  (enable),
@@ -146,23 +144,22 @@ index 639f5d1..92ea8d6 100644
      .we(ram_we),
      .addr(ram_addr),
 diff --git a/rtl/tbf_sram_sp_256x64.sv b/rtl/tbf_sram_sp_256x64.sv
-index b37ab49..8adc125 100644
+index b37ab49..ce2239b 100644
 --- a/rtl/tbf_sram_sp_256x64.sv
 +++ b/rtl/tbf_sram_sp_256x64.sv
-@@ -1,5 +1,8 @@
-+// The input buffer's macro. Its clock pin takes an edge only where the registered access enable ce is set, or
-+// while scan_en shifts.
+@@ -1,5 +1,6 @@
  module tbf_sram_sp_256x64 (
    input  logic        clk,
 +  input  logic        scan_en,
    input  logic        ce,
    input  logic        we,
    input  logic [7:0]  addr,
-@@ -7,8 +10,17 @@ module tbf_sram_sp_256x64 (
+@@ -7,8 +8,18 @@ module tbf_sram_sp_256x64 (
    output logic [63:0] rdata
  );
  
 -  fakeram_256x64 u_macro (
++  // macro clock, gated by the access enable
 +  logic macro_clk;
 +
 +  tbf_macro_clock_gate u_clock_gate (
@@ -178,23 +175,22 @@ index b37ab49..8adc125 100644
      .we_in   (we),
      .addr_in (addr),
 diff --git a/rtl/tbf_sram_sp_64x256.sv b/rtl/tbf_sram_sp_64x256.sv
-index 1d456f3..3b9dbac 100644
+index 1d456f3..e8a2736 100644
 --- a/rtl/tbf_sram_sp_64x256.sv
 +++ b/rtl/tbf_sram_sp_64x256.sv
-@@ -1,5 +1,8 @@
-+// The slope table's macro. Its clock pin takes an edge only where the registered access enable ce is set, or
-+// while scan_en shifts.
+@@ -1,5 +1,6 @@
  module tbf_sram_sp_64x256 (
    input  logic         clk,
 +  input  logic         scan_en,
    input  logic         ce,
    input  logic         we,
    input  logic [5:0]   addr,
-@@ -7,8 +10,17 @@ module tbf_sram_sp_64x256 (
+@@ -7,8 +8,18 @@ module tbf_sram_sp_64x256 (
    output logic [255:0] rdata
  );
  
 -  fakeram7_64x256 u_macro (
++  // macro clock, gated by the access enable
 +  logic macro_clk;
 +
 +  tbf_macro_clock_gate u_clock_gate (
@@ -211,13 +207,10 @@ index 1d456f3..3b9dbac 100644
      .addr_in (addr),
 diff --git a/rtl/tbf_sram_tp_128x64_gated.sv b/rtl/tbf_sram_tp_128x64_gated.sv
 new file mode 100644
-index 0000000..4d0fd4d
+index 0000000..3bb7da0
 --- /dev/null
 +++ b/rtl/tbf_sram_tp_128x64_gated.sv
-@@ -0,0 +1,45 @@
-+// A reorder macro. Each port's clock pin takes an edge only where its registered access enable is set, or while
-+// scan_en shifts: wclk by wen, rclk by ren. FFT stage 1's delay, accessed in every cycle, keeps the ungated
-+// tbf_sram_tp_128x64.
+@@ -0,0 +1,43 @@
 +module tbf_sram_tp_128x64_gated (
 +  input  logic        clk,
 +  input  logic        scan_en,
@@ -230,6 +223,7 @@ index 0000000..4d0fd4d
 +  input  logic [63:0] wmask
 +);
 +
++  // each port's clock, gated by its own access enable
 +  logic read_clk;
 +  logic write_clk;
 +

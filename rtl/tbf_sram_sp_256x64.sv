@@ -1,5 +1,3 @@
-// The input buffer's macro. Its clock pin takes an edge only where the registered access enable ce is set, or
-// while scan_en shifts.
 module tbf_sram_sp_256x64 (
   input  logic        clk,
   input  logic        scan_en,
@@ -10,6 +8,7 @@ module tbf_sram_sp_256x64 (
   output logic [63:0] rdata
 );
 
+  // macro clock, gated by the access enable
   logic macro_clk;
 
   tbf_macro_clock_gate u_clock_gate (

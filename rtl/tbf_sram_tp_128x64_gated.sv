@@ -1,6 +1,3 @@
-// A reorder macro. Each port's clock pin takes an edge only where its registered access enable is set, or while
-// scan_en shifts: wclk by wen, rclk by ren. FFT stage 1's delay, accessed in every cycle, keeps the ungated
-// tbf_sram_tp_128x64.
 module tbf_sram_tp_128x64_gated (
   input  logic        clk,
   input  logic        scan_en,
@@ -13,6 +10,7 @@ module tbf_sram_tp_128x64_gated (
   input  logic [63:0] wmask
 );
 
+  // each port's clock, gated by its own access enable
   logic read_clk;
   logic write_clk;
 
