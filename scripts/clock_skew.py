@@ -15,8 +15,9 @@ def main():
     parser.add_argument("log", help="clock report of the timer, with its registers lines")
     parser.add_argument("--clock", required=True)
     parser.add_argument("--at-most", type=float, required=True, help="skew limit in ps at every corner")
-    parser.add_argument("--macros", action="store_true",
-                        help="count the macro clock pins in the skew together with the register clock pins")
+    parser.add_argument("--macros", type=int, metavar="PINS",
+                        help="count this many macro clock pins in the skew together with the register clock pins")
+    parser.add_argument("--corners", nargs="+", default=[], help="corners that the report must give")
     arguments = parser.parse_args()
 
     found = {}
@@ -31,7 +32,7 @@ def main():
                 corner, clock, pins, low, high, mean, skew = match.groups()
                 if clock == arguments.clock:
                     found[corner] = (int(pins), float(low), float(high), float(mean), float(skew))
-            elif arguments.macros and line.startswith("macro ") and not line.startswith("macro inputs "):
+            elif arguments.macros is not None and line.startswith("macro ") and not line.startswith("macro inputs "):
                 match = MACRO.match(line)
                 if not match:
                     sys.exit(f"clock skew: line not read: {line}")
@@ -42,11 +43,16 @@ def main():
     if not found:
         sys.exit(f"clock skew: no registers line for {arguments.clock} in {arguments.log}")
     misses = 0
+    for corner in arguments.corners:
+        if corner not in found:
+            print(f"clock skew {corner} {arguments.clock}: no registers line in {arguments.log}: miss")
+            misses += 1
     for corner, (pins, low, high, mean, skew) in sorted(found.items()):
         counted = f"{pins} register pins"
-        if arguments.macros:
-            if corner not in macros:
-                print(f"clock skew {corner} {arguments.clock}: no macro clock pin in {arguments.log}: miss")
+        if arguments.macros is not None:
+            if len(macros.get(corner, {})) != arguments.macros:
+                print(f"clock skew {corner} {arguments.clock}: {len(macros.get(corner, {}))} macro clock pins in "
+                      f"{arguments.log}, not {arguments.macros}: miss")
                 misses += 1
                 continue
             # The registers' skew is taken as reported, and widened where a macro pin lies outside their range.
