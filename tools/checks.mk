@@ -46,7 +46,8 @@ SCAN_LONGEST = 513
 
 # A base layout's stitch cuts each clock's flops into chains of equal count, so they differ by one flop at most. An
 # ECO puts its flops where it can and is held to the longest chain alone.
-SCAN_SPREAD = $(if $(filter $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/ $(R31_LAYOUT_DIR)/,$(dir $(CHECK_DB))),--spread 1)
+BASE_LAYOUT_DIRS = $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/ $(R31_LAYOUT_DIR)/
+SCAN_SPREAD = $(if $(filter $(BASE_LAYOUT_DIRS),$(dir $(CHECK_DB))),--spread 1)
 
 scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --record $(SCAN_RECORD) \
@@ -72,7 +73,7 @@ macro-clock-gates: $(GATES_NETLIST)
 R20_WORST_PATHS = build/tbf/worst_paths.log
 
 clock-skew-2.0: worst-paths
-	python3 scripts/clock_skew.py $(R20_WORST_PATHS) --clock clk_core --at-most 30 --macros
+	python3 scripts/clock_skew.py $(R20_WORST_PATHS) --clock clk_core --at-most 30 --macros 12 --corners SS FF
 
 utilization:
 	python3 scripts/utilization.py --lef $(CHECK_LEFS) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \

@@ -1,5 +1,5 @@
 # Release 1.1: the link test pattern, as a functional ECO on the routed database of release 1.0. Its sources are the
-# head's with eco/error_counters.patch taken back, in a copy under the release's build folder.
+# ungated ones with eco/error_counters.patch taken back, in a copy under the release's build folder.
 RELEASE_DIR = build/tbf/eco
 RELEASE_LAYOUT_DIR = $(RELEASE_DIR)/layout
 RELEASE_FINAL_DIR = $(RELEASE_DIR)/final

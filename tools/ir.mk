@@ -1,7 +1,8 @@
 # Static drop on the database under the checks, with every macro at a set power and the activity of the workload
 # run on that database's netlist at the given core period. The settings and the period are release 2.0's by default
 # (IR_SETTINGS= for releases 1.0 to 1.2, and IR_PERIOD_NS=1 for the 1.0 ns releases).
-IR_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("eco/design_2_0.json"))["clocks"][0]["period_ns"])')
+IR_PERIOD_NS := $(shell python3 -c \
+	'import json; print(json.load(open("eco/design_2_0.json"))["clocks"][0]["period_ns"])')
 IR_SETTINGS = $(R20_SETTINGS)
 IR_MACRO_MW = 3.0
 IR_VCD = $(CHECK_DIR)/workload_$(IR_PERIOD_NS)ns.vcd

@@ -1,4 +1,4 @@
-# Release 2.0, the 1.2 GHz speed grade: the head's RTL synthesized at 833 ps and laid out anew by the stages of
+# Release 2.0, the 1.2 GHz speed grade: the ungated RTL synthesized at 833 ps and laid out anew by the stages of
 # release 1.0 in build/tbf/release_2_0/. Its constraints and settings are committed files, which the layout stages
 # read in a second make with the release's netlist and folders on its command line.
 R20_DIR = build/tbf/release_2_0

@@ -1,4 +1,4 @@
-# Release 3.0, the compact outline: the head's RTL synthesized at 1.0 ns and laid out anew at 70% utilization by the
+# Release 3.0, the compact outline: the ungated RTL synthesized at 1.0 ns and laid out anew at 70% utilization by the
 # stages of release 1.0 in build/tbf/release_3_0/. Its settings are a committed file, which the layout stages read in
 # a second make with the release's netlist and folders on its command line. The constraints are release 1.2's.
 R30_DIR = build/tbf/release_3_0

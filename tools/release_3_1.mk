@@ -110,7 +110,7 @@ worst-paths-3.1: $(R31_FINAL_DIR)/tbf.gds
 
 # clk_core skew at the registers and the macro clock pins, at most the tree's target at every corner
 clock-skew-3.1: worst-paths-3.1
-	python3 scripts/clock_skew.py $(R31_WORST_PATHS) --clock clk_core --at-most 30 --macros
+	python3 scripts/clock_skew.py $(R31_WORST_PATHS) --clock clk_core --at-most 30 --macros 12 --corners SS FF
 
 R31_CHECKS = build/checks_3_1
 
@@ -140,4 +140,5 @@ congestion-3.1: $(R31_INPUTS)
 
 handoff-3.1:
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(R31_LAYOUT_DIR) HANDOFF_FINAL_DIR=$(R31_FINAL_DIR) \
-		HANDOFF_DIR=$(R31_DIR)/handoff HANDOFF_FUNC_SDC=$(R31_SDC) HANDOFF_SETTINGS=$(R31_SETTINGS) HANDOFF_DESIGN=$(R31_DESIGN)
+		HANDOFF_DIR=$(R31_DIR)/handoff HANDOFF_FUNC_SDC=$(R31_SDC) HANDOFF_SETTINGS=$(R31_SETTINGS) \
+		HANDOFF_DESIGN=$(R31_DESIGN)

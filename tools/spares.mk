@@ -1,5 +1,5 @@
 # Release 1.2: saturating error counters and ID 0x54424603, as a metal-only ECO on the spares of release 1.1. Its
-# sources are the head's.
+# sources are the head's with the macro clock gates taken back.
 METAL_DIR = build/tbf/metal
 METAL_LAYOUT_DIR = $(METAL_DIR)/layout
 METAL_FINAL_DIR = $(METAL_DIR)/final
