@@ -565,8 +565,9 @@ File              Contents                                         Read back
 ``tbf.SS.lib``,   timing model of the functional mode at SS and    with the LEF: pins, clock to output faster at
 ``tbf.FF.lib``    FF, from the routed database and its             FF than at SS, a setup and hold arc on each
                   parasitics, written one corner a session         input, and every output and input within one
-                                                                   period at the clock periods of
-                                                                   ``design.json``, with no external delay
+                                                                   period at the clock periods of the
+                                                                   release's design description, with no
+                                                                   external delay
 ``tbf.v``         the final netlist                                by the SPEF read-back
 ``tbf.lvs.v``     the netlist with supplies and the physical-only  instance count against the layout's
                   cells (taps, fill, decap), for chip-level LVS    components
