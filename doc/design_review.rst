@@ -382,10 +382,11 @@ and needs the run named in its last column.
        against sign-off's clock-pin slew limit of 60 ps at TT. Balanced as a register's clock pin, the gate also
        makes the macro clock arrive about 75 ps after the registers at FF, which fails hold at about 600 macro inputs.
      - high
-     - Each gate is ``tbf_macro_clock_gate``, the kit's ICGx8DC, placed beside its macro, which drives the pin and its
-       wire (about 28 fF) with about 34 ps at TT and 55 ps at SS. The skew target of 30 ps covers the macro clock
-       pins with the registers, and what remains is met as macro-input hold, with its buffers counted in the
-       utilization.
+     - Each gate is ``tbf_macro_clock_gate``, the kit's ICGx8DC, which could drive the pin and its wire (about 28 fF)
+       with about 34 ps at TT and 55 ps at SS. In the layout the tree builder put a BUFx16f between each gate and its
+       pin, and repair sized the gates down to ICGx2, 0.7 to 3.5 um from their macros: the pins see 25.9 to 28.1 ps
+       of slew at SS. The skew target of 30 ps covers the macro clock pins with the registers, and what remains is
+       met as macro-input hold, which needed no buffer (worst slack +14.4 ps).
      - Release 3.1's sign-off timing and clock slew, hold at SS and FF, the project's clock report of slew and
        arrival at every macro clock pin against its registers, and the skew check with the macro pins counted at
        30 ps (run r20)
@@ -413,4 +414,5 @@ and needs the run named in its last column.
      - low
      - The specification states it, and the goal of 67.8 mW stays, set from the full-rate estimate.
      - Release 3.1's sign-off power at TT, with the macros' part and each gated macro's power from the power report
-       beside the estimate (run r20)
+       beside the estimate (run r20). The carrier brought 24 frames in the workload's 14,733 cycles, and the gates
+       saved 13.48 mW of the macros' own power against the 9.91 mW estimate.

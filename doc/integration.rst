@@ -253,9 +253,10 @@ For the chip team the following holds:
   macros are stopped in the cycles in which that macro takes no access. The six gates lie inside the block beside
   their macros, and nothing of them shows at the ports. In scan shift ``scan_en`` opens every gate, so every macro
   takes each shift clock as in release 3.0, and the scan ports, shift constraints and chain rules are unchanged.
-* Power supply. At the workload the block draws about 13% less (estimate, the specification's *Power* section), and
-  its current follows the traffic more closely: the gated macros take about 6.2 mW while frames pass and next to
-  nothing without a carrier (estimate).
+* Power supply. At the workload the block draws 18.6% less than release 3.0 (below). With a sustained carrier it
+  draws about 65.5 mW (94 mA), 13% less, by the specification's estimate, which is the figure to budget. Its current
+  follows the traffic more closely than release 3.0's: the gated macros take about 6.2 mW while frames pass and next
+  to nothing without a carrier (estimate).
 * Hand-off views. Every view of *Hand-off views* is built again from release 3.1's final database, in
   ``build/tbf/release_3_1/handoff/`` by ``make handoff-3.1``. The LEF keeps release 3.0's outline, pins and supply
   pins. The Liberty views, netlist, parasitics and Vt-mix report are new, and so is the scan description, because the

@@ -1097,7 +1097,7 @@ own Liberty power.
 
 Nearly all of the macros' own power is clock-pin energy. The Liberty view of every macro type charges 1.345 pJ at
 each edge of a clock pin, whether or not the port is accessed, which is 2.69 mW a pin at 1.0 GHz. The 12 clock pins
-take 12 x 2.69 = 32.28 mW, and the data pins add about 0.9 mW. A gated pin takes an edge only for an access, so its
+take 12 x 2.69 = 32.28 mW, and the macros' leakage, 0.13 mW each, adds about 0.9 mW. A gated pin takes an edge only for an access, so its
 power is its share of the cycles times 2.69 mW. The estimate below is for a sustained carrier at full rate, with
 frames of 256 cycles. The reorder's macros take frames in turn, so each sees one frame's accesses in 512 cycles.
 
@@ -1148,6 +1148,8 @@ release 3.1 take only the slope table's accesses, so over the whole run the savi
 figure. The goal is set from the full-rate estimate. Release 3.1 must read at most 67.8 mW at the workload, 10% below
 release 3.0 (0.9 x 75.39 = 67.85 mW, rounded down), and its sign-off configuration holds it as the goal ``power_mw``.
 This leaves about 2.3 mW for the six gates, their enables, the tree that drives them and the error of the estimate.
+At a sustained carrier the estimate, about 65.5 mW, is the figure to budget, and the workload's measured figure below
+is lower.
 Leakage lies almost wholly in the macros (in release 2.0 the standard cells took 0.055 mW of 0.96 mW, by the flow's
 analysis), so the Vt mix buys no power, and recovery keeps the limits of the *Timing* section.
 
@@ -1205,7 +1207,10 @@ workload, whose slope-table load and gaps between frames leave the gated pins id
      - 0.26
 
 The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.73 mW, 13.48 mW
-against the 9.91 mW of the full-rate estimate, and the six gates themselves take 7 uW.
+against the 9.91 mW of the full-rate estimate, and the six gates themselves take 7 uW. The workload's simulation on
+the final netlist shows why. In its 14,733 cycles the carrier brings 24 frames, so the input buffer's gated clock
+takes 4,608 edges (31%), each reorder macro's write clock 3,072 (21%) and read clock 1,536 (10%), and the slope
+table's 704 (5%). At 2.69 pJ a cycle for each edge, plus the leakage, these give the measured figures.
 
 
 Power grid

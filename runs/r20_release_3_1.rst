@@ -38,7 +38,7 @@ The power grid stage counts, for every M9 strap over a macro's M4 supply pin of 
 them, and whether the strap lies across the pin's end. Release 3.1's grid built all 3,587 stacks, none under a strap
 across a pin's end, and each took its second V5 cut. The same count on release 3.0's grid reads 72 missing of 3,598
 (61 at the slope table's west edge, 11 at the stage-3 macro's) and 146 partial, and on release 1.0's 0 missing and
-109 partial. The grid's own messages to that effect are kept with the tools (*Log excerpts*). The pins, ports and
+109 partial. The pins, ports and
 outline of the first floorplan were held to release 3.0's final layout by sign-off's frozen check (``make
 frozen-3.1``: 0 changes each).
 
@@ -56,14 +56,16 @@ pin, and repair then sized every gate down to ICGx2 (SLVT or LVT after recovery)
 tree stage added 1,680 hold buffers (release 3.0: 1,357). The global route's first pass was 3,756 tracks short, its
 later rounds brought that to one track on one edge, and no overflow was left. The router's tightest area, (62.7,
 19.4) to (65.0, 21.7) um east of the slope table, was filled to 107% of what detailed routing can fill, over 0.1% of
-the die (release 3.0: 101% in the north band). Setup read +30.4 ps after the repair at global route, and detailed
-routing ended with no violation at +42.5 ps setup and +9.4 ps hold by the flow's figures.
+the die (release 3.0: 101% in the north band). The placer's and router's own lines are kept with the tools (*Log
+excerpts*, section *r20: release 3.1*). Setup read +30.4 ps after the repair at global route, and detailed routing
+ended with no violation at +42.5 ps setup and +9.4 ps hold by the flow's figures.
 
 Macro clock pins
 ----------------
 
-The clock report (``make worst-paths-3.1``, sign-off's parasitics) gives each macro clock pin's arrival against the
-mean of the registers that launch into that macro, and its slew. The six gated pins:
+The clock report (``make worst-paths-3.1``) gives each macro clock pin's arrival against the mean of the registers
+that launch into that macro, and its slew. In the developer build it read the hand-off's parasitics, which come from
+the same extraction as sign-off's; in the proof below it reads sign-off's.
 
 ======================================== ============ ========== ============ ==========
 Pin                                      Offset at SS Slew at SS Offset at FF Slew at FF
@@ -74,20 +76,33 @@ Pin                                      Offset at SS Slew at SS Offset at FF Sl
 ``u_reorder.u_ram1.u_macro/rclk``        +17.3 ps     26.9 ps    +7.3 ps      14.9 ps
 ``u_reorder.u_ram1.u_macro/wclk``        +16.8 ps     25.9 ps    +6.7 ps      13.9 ps
 ``u_weight_gen.u_slope_table ... /clk``  +6.5 ps      26.9 ps    +5.6 ps      15.0 ps
+FFT stage 1 ``rclk``, not gated          -5.1 ps      30.4 ps    -2.1 ps      15.4 ps
+FFT stage 1 ``wclk``, not gated          -4.5 ps      31.1 ps    -1.5 ps      16.0 ps
+FFT stage 2 ``rclk``, not gated          +5.4 ps      31.2 ps    +3.5 ps      16.2 ps
+FFT stage 2 ``wclk``, not gated          +5.8 ps      31.9 ps    +4.0 ps      16.8 ps
+FFT stage 3 ``rclk``, not gated          -1.2 ps      30.6 ps    +0.3 ps      15.6 ps
+FFT stage 3 ``wclk``, not gated          -0.7 ps      31.3 ps    +0.8 ps      16.2 ps
 ======================================== ============ ========== ============ ==========
 
-The six ungated FFT delay pins lie between -5.1 and +5.8 ps of their registers at SS, with 30.4 to 31.9 ps of slew.
-Against the mean of all 7,695 ``clk_core`` register pins the gated pins arrive +7.4 to +11.5 ps late at SS and +3.2 to
-+7.5 ps at FF, inside the registers' own spread, so the skew check with the twelve macro pins counted reads 26.0 ps
-at SS and 19.4 ps at FF (at most 30 ps). The later macro clocks cost hold at the macro inputs: the final layout holds
-2,090 hold buffers (183.8 um2) against release 3.0's 1,631 (143.4 um2), and the worst hold slack at a macro input is
-+14.4 ps. Sign-off's clock-pin slew at TT is 30.1 ps at worst (limit 60 ps). The gate check on the final netlist
-reads 6 of 6 pins gated, each by a gate of its own through one buffer, enabled by the net on its macro's enable pin,
-with ``scan_en`` as test enable, and the six FFT delay pins ungated.
+Against the mean of all 7,695 ``clk_core`` register pins the gated pins arrive +7.4 to +11.5 ps late at SS and +3.2
+to +7.5 ps at FF, inside the registers' own spread (196.2 to 222.2 ps at SS), so the skew check with the twelve macro
+pins counted reads 26.0 ps at SS and 19.4 ps at FF (at most 30 ps). The registers alone spread 26.0 ps at SS, where
+release 3.0's spread 15.4 ps. Macro-input hold is met without a buffer: a walk of the final netlist finds one hold
+buffer on the way to a macro input (release 3.0: two), and the worst hold slack at a macro input is +14.4 ps. The
+final layout holds 2,090 hold buffers (183.8 um2) against release 3.0's 1,631 (143.4 um2); where the 459 more sit
+was not traced. Sign-off's clock-pin slew at TT is 30.1 ps at worst (limit 60 ps).
 
-With all 2,090 hold buffers counted in the specification's definition, release 3.1 would read 71.31% (release 3.0
-the same way 70.97%). The 459 hold buffers more than release 3.0 (40.4 um2) and the six buffers at the gates add
-0.3 point to the 70.08%, and the final cell area is 4.7 um2 below release 3.0's.
+Each gate stands 0.7 to 3.5 um from its macro's outline, and each buffer 0.9 to 2.8 um (final DEF). The gate check
+on the final netlist reads 6 of 6 pins gated, each by a gate of its own through one buffer, enabled by the net on
+its macro's enable pin, with ``scan_en`` as test enable, and the six FFT delay pins ungated.
+
+The specification's utilization counts the scan netlist, in which the kits and the six gates stand, and reads 70.08%.
+Counting also the six buffers at the gates (1.9 um2) and the 459 hold buffers more than release 3.0 (40.4 um2), as
+the plan counts the buffers that the gated clocks bring, gives 70.36%. Counting every one of the 2,090 hold buffers
+gives 71.31%, one third of a point above the band, where release 3.0 reads 70.97% the same way. The outline was
+sized at 70% without hold buffers and is frozen, so that reading stays above 71% for any layout on it that needs
+more than about 1,560 hold buffers. The final cell area, with every tree, repair and hold cell, is 4.7 um2 below
+release 3.0's.
 
 Power
 -----
@@ -109,7 +124,9 @@ Macro, own power                         Release 3.0 Estimate,    Release 3.1
                                                      clock pins
 ======================================== =========== ============ ===========
 Input buffer                             2.83 mW     2.02 mW      0.98 mW
-FFT stage 1, 2, 3 delays (each)          5.51 mW     5.38 mW      5.51 mW
+FFT stage 1 delay                        5.51 mW     5.38 mW      5.51 mW
+FFT stage 2 delay                        5.51 mW     5.38 mW      5.51 mW
+FFT stage 3 delay                        5.52 mW     5.38 mW      5.51 mW
 Reorder ``u_ram0``                       5.51 mW     2.02 mW      0.97 mW
 Reorder ``u_ram1``                       5.51 mW     2.02 mW      0.97 mW
 Slope table                              2.82 mW     0.17 mW      0.26 mW
@@ -117,9 +134,12 @@ Seven macros                             33.21 mW    22.37 mW     19.73 mW
 Six gates                                                         0.007 mW
 ======================================== =========== ============ ===========
 
-The gates save 13.48 mW of the macros' own power against the 9.91 mW of the full-rate estimate, because the workload
-(14.7 us) also holds the slope-table load before the carrier and gaps between frames, in which the gated pins take no
-edge (the design review's P4). The reported macro figures include each macro's 0.13 mW of leakage and its data pins.
+The gates save 13.48 mW of the macros' own power against the 9.91 mW of the full-rate estimate. The workload's
+simulation on the final netlist (``make ir-drop-3.1``) counts the edges that the gated clocks take in its 14,733
+cycles: 4,608 at the input buffer (31%), 3,072 at each reorder write clock (21%), 1,536 at each reorder read clock
+(10%) and 704 at the slope table (5%), because the carrier brings only 24 frames in that time, after the slope-table
+load (the design review's P4). At 2.69 pJ a cycle for each edge, plus each macro's 0.13 mW of leakage, these give
+the reported figures to within 0.01 mW.
 ``power_mw`` reads 61.35 mW against the goal of 67.8 mW. The flow's own drop analysis (``make ir-drop-3.1``) read
 0.54% on VDD and 0.34% on VSS with 3 mW a macro, both at the 32x46 register file of FFT stage 3, beside sign-off's
 1.62% and 1.10%.
@@ -135,15 +155,20 @@ first outline's 54% and a keep-out sized by shares, and the gate check looked fo
 where the tree builder had put a buffer. The new checks were each seen to fail: the gate check on release 3.0's
 netlist (0 of 6 gated) and with a reorder read clock moved onto the gate's clock (5 of 6), the reset check's
 gated-pin judgement with a gate enable register freed from its reset (``u_reorder.u_ram0.u_macro/wclk in 1: miss``),
-the skew check with the macro pins counted on an edited report (47.7 ps) and a low limit, and the grid's stack count
-on release 3.0's grid, where it reads 72 missing.
+the skew check with the macro pins counted on an edited report (47.7 ps), a low limit and a report short of a
+corner's macro lines or registers line, the floorplan's strap check on a copy of the floorplan script that leaves
+the macros where release 3.0 has them (``an M9 strap lies within two sites of an edge of
+u_fft.u_stage2.g_macro.g_64.u_delay.u_macro at 57.834 to 66.194 um``), and the grid's stop on release 3.0's
+floorplan with the macros asked to be clear (``72 of 3598 macro supply stacks left out or removed, 146 under a strap
+across a pin's end``).
 
 CI (``.ci/run`` on a clean clone of 7b2756b, empty ``HOME``) passed all 17 steps in 14 minutes 48 seconds, with
 release 3.0 laid out and release 3.1 placed, its frozen check, floorplan check, equivalence with the RTL and the gate
 check on its synthesized netlist. Mutants read 28 of 30 and 18 of 20 in control logic
 (survivors: ``slope_sent``, the stage-2 write enable, the input buffer's fill count and the ``tag_index`` reset, each
-with its written reason), and coverage 851 of 851 lines and 359 of 359 branches. No mutant of a gate's enable was
-drawn.
+with its written reason), and coverage 851 of 851 lines and 359 of 359 branches. Of the draws on the new wrappers,
+one inverts the enable at a reorder write gate and one holds a reorder macro's write enable pin at 1, and both were
+caught. No draw held a gate's enable at 1, the change that the ports cannot show.
 
 Release 3.1 against release 3.0
 -------------------------------
@@ -160,7 +185,7 @@ Wire length                         204,661 um                   201,937 um
 Setup, func                         +45.6 ps                     +49.1 ps
 Setup, shift                        +736.8 ps                    +719.5 ps
 Hold at SS, FF                      +36.9 ps, +9.4 ps            +39.0 ps, +9.2 ps
-Element outputs, carrier inputs     +292.8 ps, +378.5 ps         +279.2 ps, +355.4 ps
+Element outputs, carrier inputs     +292.8 ps, +378.5 ps         +278.4 ps, +355.4 ps
 APB inputs, outputs                 +1946.4 ps, +2071.8 ps       +2028.2 ps, +2079.9 ps
 Vt mix (SLVT, LVT, RVT of cells)    6.78%, 20.02%, 73.20%        3.09%, 12.75%, 84.15%
 Worst rail, sign-off, 3 mW          1.58% VSS, 1.45% VDD         1.10% VSS, 1.62% VDD
@@ -172,8 +197,9 @@ Hold buffers                        1,631                        2,090
 Coverage, mutants                   100%, 100%; 28/30, 19/20     100%, 100%; 28/30, 18/20
 =================================== ============================ ============================
 
-Release 3.0's skew counts its registers alone; counted the same way, release 3.1's registers spread 26.0 ps at SS,
-because the tree balanced the gated macro pins within them. The worst setup path runs from ``u_fft.u_stage2.out_first``
+Release 3.0's skew counts its registers alone. Release 3.1's registers alone spread 26.0 ps at SS too, and the macro
+pins lie within them. Element outputs are sign-off's worst output setup slack, and the carrier and APB figures come
+from the worst paths by class of the clock report's run. The worst setup path runs from ``u_fft.u_stage2.out_first``
 to the eighth-turn rotation before stage 3. The Vt mix holds fewer SLVT and LVT cells than release 3.0's.
 
 Not checked
