@@ -60,7 +60,12 @@ clocks of both reorder macros, passed through a clock gate beside each macro and
 enable that drives the macro's enable pin. Its target is a workload power of at most 67.8 mW. The layout keeps release
 3.0's outline, keep-out and pins, and its settings (``flow/release_3_1.tcl``, commit 4cf1887) start from release
 3.0's and move each macro by less than a strap pitch, so that no M9 strap crosses a macro's edge.
-``make release-3.1`` builds it in ``build/tbf/release_3_1/``. It is laid out and judged in run r20.
+``make release-3.1`` builds it in ``build/tbf/release_3_1/``. Run r20 laid it out at the first attempt: the
+macros moved by 0.108 to 0.486 um, every macro supply stack was built, global routing ended with no overflow, and
+its record run read 61.35 mW at the workload (goal 67.8 mW), +49.1 ps setup and +9.2 ps hold. From a clean clone of
+cd07329 beside the locked limits, ``make signoff`` rebuilt all six layouts, the five earlier ones byte for byte,
+and gave SIGNOFF PASS for releases 2.0 and 3.1 with every own check and hand-off read-back passing, in 92 minutes
+(``runs/r20_release_3_1.rst``).
 
 Release 3.0
 -----------
@@ -156,7 +161,9 @@ Release 2.0's figures in the hand-off page's targets table were measured in run 
 the locked limits and the targets of the speed grade, and release 1.2's in r11 (the same layout rebuilt in r13, r16,
 r17 and r19). Mutants, coverage and the sign-off drop at 3.6 mW are from run r17, on the same layouts. Release 3.0's
 were measured in its record run r18 and again, with the same figures, in the clean-clone run r19, against the same
-targets at 1.0 ns.
+targets at 1.0 ns. Release 3.1's were measured in run r20, in its record run and again in the clean clone. Its
+``clk_core`` skew counts the twelve macro clock pins with the registers, as release 2.0's own check does from r20 on
+(16.8 ps at SS, the figure of its registers alone in r16), and release 3.0's counts its registers alone.
 
 Cell counts are synthesized and placed. Coverage reaches every line and branch at 0.833 ns since the testbench cuts
 SLOPE accesses by APB resets while frames flow (*Testbench*, section *Cut SLOPE accesses*), where release 2.0 first
@@ -176,7 +183,9 @@ comes to the planned cell count without padding (r01).
 CI and the whole sign-off
 -------------------------
 
-On a clean clone of commit 7a80dfd, with an empty ``HOME``, ``.ci/run`` took 9 minutes 39 seconds of wall time and
-passed all 14 steps (run r19). ``make signoff`` took 77 minutes in r19 (five syntheses, the five layouts, two
-sign-off runs on four jobs, then the own checks and the hand-off of releases 2.0 and 3.0), with CI running beside
-it for part of the time.
+On a clean clone of commit c1522b3, with an empty ``HOME``, ``.ci/run`` took 15 minutes 50 seconds of wall time and
+passed all 17 steps (run r20), where it lays release 3.0 out in full, for the pins of release 3.1, and places release
+3.1. In r19, on 7a80dfd, it took 9 minutes 39 seconds for 14 steps. ``make signoff`` took 92 minutes in r20 (six
+layouts, the sign-off of releases 2.0 and 3.1, then their own checks and hand-off views). ``make signoff`` took 77
+minutes in r19 (five syntheses, the five layouts, two sign-off runs on four jobs, then the own checks and the
+hand-off of releases 2.0 and 3.0), with CI running beside it for part of the time.

@@ -170,6 +170,24 @@ with its written reason), and coverage 851 of 851 lines and 359 of 359 branches.
 one inverts the enable at a reorder write gate and one holds a reorder macro's write enable pin at 1, and both were
 caught. No draw held a gate's enable at 1, the change that the ports cannot show.
 
+r20: clean clone
+----------------
+
+From a clean clone of cd07329 beside the locked limits, in an empty build folder, ``make signoff`` rebuilt all six
+layouts, the five earlier final DEFs byte for byte (1.0 b9362644..., 1.1 217489e8..., 1.2 b2552321..., 2.0
+96ba977c..., 3.0 81c2917d...) and release 3.1's as in the developer build (39cb5119...). It gave SIGNOFF PASS for
+release 2.0 (31 checks, 5 of 5 faults, record 19 of 19) and for release 3.1 (31 checks, 7 of 7 faults, record 19 of
+19, goals 8 of 8 with ``power_mw`` 61.353 at most 67.8), with every own check (431 pass lines, no miss) and every
+hand-off read-back of both releases passing, in 92 minutes. Release 2.0's new skew check, with its twelve macro clock
+pins counted, read 16.8 ps at SS and 12.6 ps at FF. Release 3.1's own checks read as in the developer build: 16
+chains of at most 513 flops with a spread of 1, the reset check with the six gated pins known after every core
+reset, 3.09% SLVT and 84.15% RVT, 70.08% utilization, skew 26.0 and 19.4 ps, and the six gates.
+
+The commits after cd07329 change the gate wrappers' comments (release 3.1's synthesized netlist is byte for byte
+the proof's, and the sources taken back equal the proof build's), the skew check's hold on its report's pins and
+corners (rerun on the proof's report: the same figures), the drop analysis's default period, documents and records.
+CI on c1522b3 passed all 17 steps in 15 minutes 50 seconds, with the same mutant and coverage figures.
+
 Release 3.1 against release 3.0
 -------------------------------
 
@@ -210,4 +228,6 @@ Not checked
 * The gates are sized by the flow (ICGx2 behind a BUFx16f), not kept at the RTL's ICGx8DC, and nothing holds the gate
   cell to a size: the clock-pin slew and the skew check judge the result.
 * The macro figures rest on typical-only Liberty views, and the power of a macro is only what its view states.
+* The grid's stack count stops on a missing or partial stack, but would pass a layout in which it found no macro
+  supply pin on M4 at all (it read 3,587 here).
 * The router's 107% area east of the slope table routed clean, but no second placement was tried to lower it.
