@@ -38,9 +38,8 @@ The power grid stage counts, for every M9 strap over a macro's M4 supply pin of 
 them, and whether the strap lies across the pin's end. Release 3.1's grid built all 3,587 stacks, none under a strap
 across a pin's end, and each took its second V5 cut. The same count on release 3.0's grid reads 72 missing of 3,598
 (61 at the slope table's west edge, 11 at the stage-3 macro's) and 146 partial, and on release 1.0's 0 missing and
-109 partial. The pins, ports and
-outline of the first floorplan were held to release 3.0's final layout by sign-off's frozen check (``make
-frozen-3.1``: 0 changes each).
+109 partial. The pins, ports and outline of the first floorplan were held to release 3.0's final layout by sign-off's
+frozen check (``make frozen-3.1``: 0 changes each).
 
 Placement, tree and route
 -------------------------
@@ -51,14 +50,14 @@ placement ended at an overflow of 0.099, and detailed placement with ideal clock
 -78.5 ps), which the tree stage's repair closed. The utilization by the specification's definition is 70.08% with
 the kits and the six gates counted, 71.03% on the placed design.
 
-The tree builder took each gate's clock pin early and put a BUFx16f beside each gated macro between the gate and the
-pin, and repair then sized every gate down to ICGx2 (SLVT or LVT after recovery), which drives only that buffer. The
-tree stage added 1,680 hold buffers (release 3.0: 1,357). The global route's first pass was 3,756 tracks short, its
-later rounds brought that to one track on one edge, and no overflow was left. The router's tightest area, (62.7,
-19.4) to (65.0, 21.7) um east of the slope table, was filled to 107% of what detailed routing can fill, over 0.1% of
-the die (release 3.0: 101% in the north band). The placer's and router's own lines are kept with the tools (*Log
-excerpts*, section *r20: release 3.1*). Setup read +30.4 ps after the repair at global route, and detailed routing
-ended with no violation at +42.5 ps setup and +9.4 ps hold by the flow's figures.
+The tree builder put a BUFx16f beside each gated macro between the gate and the pin, and repair then sized every gate
+down to ICGx2 (SLVT or LVT after recovery), which drives only that buffer. The tree stage added 1,680 hold buffers
+(release 3.0: 1,357). The global route's first pass was 3,756 tracks short, its later rounds brought that to one
+track on one edge, and no overflow was left. The router's tightest area, (62.7, 19.4) to (65.0, 21.7) um east of the
+slope table, was filled to 107% of what detailed routing can fill, over 0.1% of the die (release 3.0: 101% in the
+north band). The placer's and router's own lines are kept with the tools (*Log excerpts*, section *r20: release
+3.1*). Setup read +30.4 ps after the repair at global route, and detailed routing ended with no violation at +42.5 ps
+setup and +9.4 ps hold by the flow's figures.
 
 Macro clock pins
 ----------------
@@ -138,11 +137,10 @@ The gates save 13.48 mW of the macros' own power against the 9.91 mW of the full
 simulation on the final netlist (``make ir-drop-3.1``) counts the edges that the gated clocks take in its 14,733
 cycles: 4,608 at the input buffer (31%), 3,072 at each reorder write clock (21%), 1,536 at each reorder read clock
 (10%) and 704 at the slope table (5%), because the carrier brings only 24 frames in that time, after the slope-table
-load (the design review's P4). At 2.69 pJ a cycle for each edge, plus each macro's 0.13 mW of leakage, these give
-the reported figures to within 0.01 mW.
-``power_mw`` reads 61.35 mW against the goal of 67.8 mW. The flow's own drop analysis (``make ir-drop-3.1``) read
-0.54% on VDD and 0.34% on VSS with 3 mW a macro, both at the 32x46 register file of FFT stage 3, beside sign-off's
-1.62% and 1.10%.
+load (the design review's P4). At 2.69 pJ a cycle for each edge, plus each macro's 0.13 mW of leakage, these give the
+reported figures to within 0.01 mW. ``power_mw`` reads 61.35 mW against the goal of 67.8 mW. The flow's own drop
+analysis (``make ir-drop-3.1``) read 0.54% on VDD and 0.34% on VSS with 3 mW a macro, both at the 32x46 register file
+of FFT stage 3, beside sign-off's 1.62% and 1.10%.
 
 Record and checks
 -----------------
@@ -164,11 +162,11 @@ across a pin's end``).
 
 CI (``.ci/run`` on a clean clone of 7b2756b, empty ``HOME``) passed all 17 steps in 14 minutes 48 seconds, with
 release 3.0 laid out and release 3.1 placed, its frozen check, floorplan check, equivalence with the RTL and the gate
-check on its synthesized netlist. Mutants read 28 of 30 and 18 of 20 in control logic
-(survivors: ``slope_sent``, the stage-2 write enable, the input buffer's fill count and the ``tag_index`` reset, each
-with its written reason), and coverage 851 of 851 lines and 359 of 359 branches. Of the draws on the new wrappers,
-one inverts the enable at a reorder write gate and one holds a reorder macro's write enable pin at 1, and both were
-caught. No draw held a gate's enable at 1, the change that the ports cannot show.
+check on its synthesized netlist. Mutants read 28 of 30 and 18 of 20 in control logic (survivors: ``slope_sent``, the
+stage-2 write enable, the input buffer's fill count and the ``tag_index`` reset, each with its written reason), and
+coverage 851 of 851 lines and 359 of 359 branches. Of the draws on the new wrappers, one inverts the enable at a
+reorder write gate and one holds a reorder macro's write enable pin at 1, and both were caught. No draw held a gate's
+enable at 1, the change that the ports cannot show.
 
 r20: clean clone
 ----------------
