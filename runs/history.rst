@@ -64,8 +64,8 @@ enable that drives the macro's enable pin. Its target is a workload power of at 
 macros moved by 0.108 to 0.486 um, every macro supply stack was built, global routing ended with no overflow, and
 its record run read 61.35 mW at the workload (goal 67.8 mW), +49.1 ps setup and +9.2 ps hold. From a clean clone of
 cd07329 beside the locked limits, ``make signoff`` rebuilt all six layouts, the five earlier ones byte for byte,
-and gave SIGNOFF PASS for releases 2.0 and 3.1 with every own check and hand-off read-back passing, in 92 minutes
-(``runs/r20_release_3_1.rst``).
+and gave SIGNOFF PASS for releases 2.0 and 3.1 with every own check and hand-off read-back passing, in 92 minutes.
+On that build ``signoff run ... --release`` then gave SIGNOFF PASS for all six releases (``runs/r20_release_3_1.rst``).
 
 Release 3.0
 -----------

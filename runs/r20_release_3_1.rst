@@ -4,7 +4,7 @@ r20: release 3.1, power recovery
 Release 3.1 is release 3.0 with the six macro clock pins that are idle part of the time gated by their access
 enables (design commit 1309d26), laid out anew at 1.0 ns on release 3.0's outline, keep-out, pins and macro plan
 (settings 4cf1887). Run r20 built it in the developer build and recorded it with ``signoff run signoff/tbf_3_1.toml
---record`` in a copy of that build at 7b2756b. The proof of all six releases runs from a clean clone of cd07329, the
+--record`` in a copy of that build at 7b2756b. The proof of all six releases ran from a clean clone of cd07329, the
 commit that adds the record, beside the locked limits.
 
 Sources and the earlier releases
@@ -185,6 +185,23 @@ The commits after cd07329 change the gate wrappers' comments (release 3.1's synt
 the proof's, and the sources taken back equal the proof build's), the skew check's hold on its report's pins and
 corners (rerun on the proof's report: the same figures), the drop analysis's default period, documents and records.
 CI on c1522b3 passed all 17 steps in 15 minutes 50 seconds, with the same mutant and coverage figures.
+
+On the same build, ``signoff run ... --release`` gave, one run at a time:
+
+================ ================ ====== ============= ========
+Release          Configuration    Checks Faults        Minutes
+================ ================ ====== ============= ========
+3.1              tbf_3_1.toml     31     12 of 12      28
+3.0              tbf_3_0.toml     31     10 of 10      30
+2.0              tbf_2_0.toml     31     10 of 10      27
+1.2              tbf.toml         31     9 of 9        24
+1.1              tbf_1_1.toml     31     9 of 9        23
+1.0              tbf_1_0.toml     30     9 of 9        20
+================ ================ ====== ============= ========
+
+Each ended with SIGNOFF PASS and nothing pending, 244 minutes for the whole chain with ``make signoff``
+(``runs/r20_release_excerpt.txt``). Mutants read 28 of 30 in every run, and in control logic 18 of 20 for release 3.1
+and 19 of 20 for the others.
 
 Release 3.1 against release 3.0
 -------------------------------
