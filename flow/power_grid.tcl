@@ -35,7 +35,8 @@ pdngen -failed_via_report $layout_dir/02_power_grid.failed_vias.rpt
 # macro stacks
 # Each M9 strap that lies over a macro's M4 supply pin of its own net, wholly or in part, joins that pin by a
 # stack. The stacks that the grid left out or removed are counted, and those under a strap across a pin's end, and a
-# release that keeps its macros clear of the straps stops on any.
+# release that keeps its macros clear of the straps stops on any. A macro with no M4 pin of either net would give no
+# stack to count, so the grid stops on it.
 proc macro_stacks_missing {} {
   global m9_width m9_pitch
   set block [ord::get_db_block]
@@ -69,6 +70,7 @@ proc macro_stacks_missing {} {
     }
     set box [$inst getBBox]
     set mirrored [expr {[$inst getOrient] eq "MY"}]
+    set supply_pins {VDD 0 VSS 0}
     foreach mterm [$master getMTerms] {
       set net_name [$mterm getName]
       if {$net_name ni {VDD VSS}} {
@@ -79,6 +81,7 @@ proc macro_stacks_missing {} {
           if {[[$pin_box getTechLayer] getName] ne "M4"} {
             continue
           }
+          dict incr supply_pins $net_name
           if {$mirrored} {
             set x1 [expr {[$box xMax] - [$pin_box xMax]}]
             set x2 [expr {[$box xMax] - [$pin_box xMin]}]
@@ -113,6 +116,11 @@ proc macro_stacks_missing {} {
             }
           }
         }
+      }
+    }
+    dict for {net_name count} $supply_pins {
+      if {$count == 0} {
+        error "macro [$inst getName] ([$master getName]) has no M4 pin of $net_name for the grid's stacks"
       }
     }
   }
