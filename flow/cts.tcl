@@ -21,9 +21,44 @@ detailed_placement
 # seven macros as its sinks, balanced together from the pin on the south edge.
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-  -max_skew 30 -apply_ndr root_only
+  -max_skew $tree_max_skew -apply_ndr root_only
 set clock_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: $clock_cells clock tree cells"
+
+# macro clock gates
+# The tree builder sizes each macro clock gate down and hangs the macro pin on a buffer of its own behind it, which
+# puts the pin after the registers that launch into the macro, and hold buffers at the macro inputs then make up for
+# it. A release that names a gate cell takes the buffer out and has the gate, at that size and held there, drive
+# the pin.
+if {$macro_gate_cell ne {}} {
+  set direct {}
+  foreach gate [get_cells -hierarchical *.u_icg] {
+    set gate_inst [$block findInst [get_full_name $gate]]
+    set loads [lsearch -all -inline -not [[[$gate_inst findITerm GCLK] getNet] getITerms] [$gate_inst findITerm GCLK]]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set threshold [lindex [split [[$gate_inst getMaster] getName] _] end]
+        lappend direct [list [$gate_inst getName] [$buffer getName] ${macro_gate_cell}_ASAP7_75t_$threshold]
+        break
+      }
+    }
+  }
+  foreach entry $direct {
+    lassign $entry gate buffer cell
+    remove_buffers [list $buffer]
+    replace_cell $gate $cell
+    set_dont_touch [get_cells $gate]
+    puts "cts: $gate as $cell drives its macro pin, $buffer taken out"
+  }
+  detailed_placement
+}
 
 # port budgets against the built tree
 read_tree_constraints

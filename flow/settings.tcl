@@ -52,6 +52,12 @@ set macros_clear_of_straps 0
 # placement
 set placement_density 0.65
 
+# clock tree
+# the skew that the tree builder may leave, in ps
+set tree_max_skew 30
+# the cell of each macro clock gate that drives its macro pin without a buffer, or none to keep the tree builder's
+set macro_gate_cell {}
+
 # layers
 set signal_layers {M2 M7}
 set power_layers {M8 M9}
