@@ -39,15 +39,18 @@ $(SCAN_ORDER): $(CHECK_DB) scripts/scan_order.tcl flow/scan_chains.tcl
 # changes no chain, so its database is held to release 1.1's record.
 SCAN_RECORD = $(patsubst $(METAL_LAYOUT_DIR)/%,$(RELEASE_LAYOUT_DIR)/%,$(dir $(CHECK_DB)))scan_record.txt
 
-# The specification gives no shift time, so the longest chain is held to the smallest bound that 16 chains, each of
-# one clock, can meet with the scan flops of releases 1.1 to 2.0. The 7,691 clk_core flops in 15 chains need 513, a
-# load of 5.13 us at 100 MHz, and the 258 clk_apb flops fit in the last chain.
-SCAN_LONGEST = 513
-
 # A base layout's stitch cuts each clock's flops into chains of equal count, so they differ by one flop at most. An
 # ECO puts its flops where it can and is held to the longest chain alone.
-BASE_LAYOUT_DIRS = $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/ $(R31_LAYOUT_DIR)/
+BASE_LAYOUT_DIRS = $(LAYOUT_DIR)/ $(R20_LAYOUT_DIR)/ $(R30_LAYOUT_DIR)/ $(R31_LAYOUT_DIR)/ $(R40_LAYOUT_DIR)/
 SCAN_SPREAD = $(if $(filter $(BASE_LAYOUT_DIRS),$(dir $(CHECK_DB))),--spread 1)
+
+# The specification gives no shift time, so the longest chain is held to the smallest bound that the release's own
+# clk_core flops meet in 15 chains of one clock each, read from the chains that its stitch wrote (7,691 flops need
+# 513, a load of 5.13 us at 100 MHz). The 258 clk_apb flops fit in the last chain. An ECO is held to the bound of the
+# layout that it changes, so flops that one release adds never loosen the bound of another.
+SCAN_CHAINS = $(if $(SCAN_SPREAD),$(dir $(CHECK_DB)),$(LAYOUT_DIR)/)scan_chains.txt
+SCAN_LONGEST = $$(awk '$$2 == "clk_core" {flops += $$3; chains++} END {if (chains) print int((flops + chains - 1) / chains)}' \
+	$(SCAN_CHAINS))
 
 scan-shift: $(CHECK_NETLIST) $(SIM_NETLIST) $(SCAN_ORDER)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --order $(SCAN_ORDER) --record $(SCAN_RECORD) \
