@@ -67,6 +67,7 @@ include tools/layout.mk
 include tools/release_2_0.mk
 include tools/release_3_0.mk
 include tools/release_3_1.mk
+include tools/release_4_0.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/equiv.mk
@@ -112,13 +113,14 @@ ci-signoff:
 # The sign-off subset needs no layout, so it runs beside the others, which follow one another. Every step runs after
 # a failure too, except those that need the placed design, which fail unrun when placement fails, because each would
 # only repeat it.
-# Release 3.1 is placed on release 3.0's pins, so release 3.0 is laid out first. Its early sign-off reads the global
-# placement, its frozen check the first floorplan, and its floorplan check waits for detailed placement, because
-# global placement leaves cells across the keep-out's edge that legalization moves out.
-CHECK_STEPS = model-test place-2.0 floorplan-check-2.0 equiv-2.0 early-2.0 eco-equiv metal-equiv global-place-3.1 \
-	early-3.1 frozen-3.1 place-3.1 floorplan-check-3.1 equiv-3.1 macro-clock-gates-3.1
-PLACED_STEPS = floorplan-check-2.0 equiv-2.0 early-2.0
-GLOBAL_PLACED_STEPS = early-3.1 frozen-3.1 place-3.1 floorplan-check-3.1 equiv-3.1
+# Releases 3.1 and 4.0 are placed on release 3.0's pins, so release 3.0 is laid out first. The early sign-off of each
+# reads its global placement, its frozen check the first floorplan, and its floorplan check waits for detailed
+# placement, because global placement leaves cells across the keep-out's edge that legalization moves out.
+CHECK_STEPS = model-test eco-equiv metal-equiv global-place-3.1 early-3.1 frozen-3.1 place-3.1 floorplan-check-3.1 \
+	equiv-3.1 macro-clock-gates-3.1 global-place-4.0 early-4.0 frozen-4.0 place-4.0 floorplan-check-4.0 equiv-4.0 \
+	macro-clock-gates-4.0
+GLOBAL_PLACED_STEPS_3_1 = early-3.1 frozen-3.1 place-3.1 floorplan-check-3.1 equiv-3.1
+GLOBAL_PLACED_STEPS_4_0 = early-4.0 frozen-4.0 place-4.0 floorplan-check-4.0 equiv-4.0
 SIDE_STEP = ci-signoff
 
 define check_line
@@ -130,19 +132,19 @@ check:
 	( start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $(SIDE_STEP) > build/$(SIDE_STEP).out 2>&1; then result=pass; else result=FAIL; fi; \
 	  $(call check_line,$(SIDE_STEP),$$result,$$start) > build/$(SIDE_STEP).txt ) & \
-	side=$$!; placed=yes; global_placed=yes; \
+	side=$$!; placed_3_1=yes; placed_4_0=yes; \
 	for step in $(CHECK_STEPS); do \
 		start=$$(date +%s); \
-		if [ $$placed = no ] && [[ " $(PLACED_STEPS) " == *" $$step "* ]]; then \
+		if [ $$placed_3_1 = no ] && [[ " $(GLOBAL_PLACED_STEPS_3_1) " == *" $$step "* ]]; then \
 			result="FAIL (not run)"; \
-		elif [ $$global_placed = no ] && [[ " $(GLOBAL_PLACED_STEPS) " == *" $$step "* ]]; then \
+		elif [ $$placed_4_0 = no ] && [[ " $(GLOBAL_PLACED_STEPS_4_0) " == *" $$step "* ]]; then \
 			result="FAIL (not run)"; \
 		elif $(MAKE) --no-print-directory $$step; then \
 			result=pass; \
 		else \
 			result=FAIL; \
-			[ $$step = place-2.0 ] && placed=no; \
-			[ $$step = global-place-3.1 ] || [ $$step = place-3.1 ] && global_placed=no; \
+			[ $$step = global-place-3.1 ] || [ $$step = place-3.1 ] && placed_3_1=no; \
+			[ $$step = global-place-4.0 ] || [ $$step = place-4.0 ] && placed_4_0=no; \
 		fi; \
 		$(call check_line,$$step,$$result,$$start) >> build/check.txt; \
 	done; \
@@ -155,20 +157,21 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole sign-off: every release's layout to GDS from the committed sources, the sign-off command on releases 2.0
-# and 3.1, the current parts of the two lines, then the project's own checks on their final databases and their
-# hand-off views. Only SIGNOFF PASS with every own check passing signs the design off. Each part runs after a failure
-# of another, so that one run shows every miss.
-signoff: final release release-1.2 release-2.0 release-3.0 release-3.1
-	signoff run signoff/tbf_2_0.toml -j 4 --out build/signoff | tee build/signoff.log
+# The whole sign-off: every release's layout to GDS from the committed sources, the sign-off command on releases 3.1
+# and 4.0, the current parts of the 1.0 and 1.2 GHz grades, then the project's own checks on their final databases,
+# their hand-off views and release 4.0's drop probe. Only SIGNOFF PASS with every own check passing signs the design
+# off. Each part runs after a failure of another, so that one run shows every miss.
+signoff: final release release-1.2 release-2.0 release-3.0 release-3.1 release-4.0
 	signoff run signoff/tbf_3_1.toml -j 4 --out $(R31_SIGNOFF_DIR) | tee build/signoff-3.1.log
+	signoff run signoff/tbf_4_0.toml -j 4 --out $(R40_SIGNOFF_DIR) | tee build/signoff-4.0.log
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks-3.1 || status=1; \
 	$(MAKE) --no-print-directory handoff-3.1 || status=1; \
-	grep "^SIGNOFF" build/signoff.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) --no-print-directory own-checks-4.0 || status=1; \
+	$(MAKE) --no-print-directory handoff-4.0 || status=1; \
+	$(MAKE) --no-print-directory drop-probe-4.0 || status=1; \
 	grep "^SIGNOFF" build/signoff-3.1.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
+	grep "^SIGNOFF" build/signoff-4.0.log | tail -n 1 | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
 
 # the worst setup and hold paths by class, and the clock report, on the final netlist with sign-off's parasitics,
