@@ -10,7 +10,6 @@ from netlist import Netlist
 
 WAITING = r"\\u_reorder\.waiting\$"
 RESET_STAGE = r"\\u_reset_core\.hold_stage\[1\]"
-BUFFER = r"(BUF|HB|INV)"
 # the input level that decides a gate's output, and that output
 CONTROLLING = {"NAND": (0, 1), "AND": (0, 0), "NOR": (1, 0), "OR": (1, 1)}
 
@@ -50,22 +49,7 @@ def main():
         sys.exit(f"keep_reorder_wait: {len(flops)} waiting flags, not 1")
     flag = flops[0]
     first = netlist.driver(flag.pins["D"])
-    inputs = [(pin, net) for pin, net in first.pins.items() if pin != "Y" and netlist.driver(net) is not None]
-    paths = [[first]] + [[netlist.driver(net), first] for _pin, net in inputs]
-    paths = [path for path in paths if gate_with_reset(path[0], running_level)]
-
-    # Repair may put buffers and inverters between the gates, so the search goes on through them where the gates
-    # next to the flag take no reset term.
-    if not paths:
-        for _pin, net in inputs:
-            path = [first]
-            while netlist.driver(net) is not None and net not in running_level:
-                path.insert(0, netlist.driver(net))
-                if not re.match(BUFFER, path[0].master):
-                    break
-                net = path[0].pins.get("A")
-            if gate_with_reset(path[0], running_level):
-                paths.append(path)
+    paths = reset_paths(netlist, [first], running_level)
     if not paths:
         sys.exit(f"keep_reorder_wait: no reset pin in front of {flag.name}")
 
@@ -87,6 +71,22 @@ def main():
     copied = f" (copies {', '.join(copies)})" if copies else ""
     print(f"keep_reorder_wait: {', '.join(tied)}{copied} tied to the running level in front of {flag.name} "
           f"in {netlist.path}")
+
+
+# Every path from a gate that takes a reset term to the flag's first gate, through the flag's next-state logic up to
+# the flops. Repair may put buffers, inverters and further gates between them, so the search goes on through all
+# of them and stops only at flops and at the reset nets themselves.
+def reset_paths(netlist, path, running_level):
+    cell = path[0]
+    found = [path] if gate_with_reset(cell, running_level) else []
+    for pin, net in cell.pins.items():
+        if pin == "Y" or net in running_level:
+            continue
+        driver = netlist.driver(net)
+        if driver is None or driver in path or re.match(r"(SDF|DFF)", driver.master):
+            continue
+        found += reset_paths(netlist, [driver] + path, running_level)
+    return found
 
 
 def gate_with_reset(cell, running_level):
