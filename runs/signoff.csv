@@ -84,3 +84,20 @@ tbf_3_1,setup_slack_ns,0.049119
 tbf_3_1,synth_cells,44034
 tbf_3_1,timed_endpoints,33636
 tbf_3_1,wire_length_um,201937
+tbf_4_0,bench_frame_cycles,256
+tbf_4_0,bench_latency_cycles,528
+tbf_4_0,bench_latency_spread_cycles,0
+tbf_4_0,bench_valid_pct,100
+tbf_4_0,cell_area_um2,7592.02
+tbf_4_0,core_area_um2,16674.8
+tbf_4_0,die_area_um2,17248.7
+tbf_4_0,excepted_endpoints,680
+tbf_4_0,exceptions,20
+tbf_4_0,hold_slack_ns,0.010488
+tbf_4_0,max_delays_ns,1.833
+tbf_4_0,period_ns,0.833
+tbf_4_0,power_mw,69.0192
+tbf_4_0,setup_slack_ns,0.02784
+tbf_4_0,synth_cells,46092
+tbf_4_0,timed_endpoints,33636
+tbf_4_0,wire_length_um,198373
