@@ -161,3 +161,20 @@ handoff-4.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(R40_LAYOUT_DIR) HANDOFF_FINAL_DIR=$(R40_FINAL_DIR) \
 		HANDOFF_DIR=$(R40_DIR)/handoff HANDOFF_FUNC_SDC=$(R40_SDC) HANDOFF_SETTINGS=$(R40_SETTINGS) \
 		HANDOFF_DESIGN=$(R40_DESIGN)
+
+# The clock tree by level, each sink's arrival and each hold buffer's worst path on a release's final database, with
+# the hand-off's parasitics of each corner, written as tables beside the release's layout.
+.PHONY: clock-tree-3.1 clock-tree-4.0
+
+define clock_tree_tables
+	$(MAKE) --no-print-directory handoff-$(1)
+	LAYOUT_DIR=$(2) RELEASE_SETTINGS=$(3) TREE_STAGE=11_final TREE_PARASITICS=$(4) TREE_OUT=$(5) \
+		$(PNR) scripts/clock_tree_detail.tcl > $(5).log 2>&1 || { tail -n 20 $(5).log; exit 1; }
+	grep -E "^(level|region|hold buffers)" $(5).log
+endef
+
+clock-tree-3.1:
+	$(call clock_tree_tables,3.1,$(R31_LAYOUT_DIR),$(R31_SETTINGS),$(R31_DIR)/handoff,$(R31_DIR)/clock_tree)
+
+clock-tree-4.0:
+	$(call clock_tree_tables,4.0,$(R40_LAYOUT_DIR),$(R40_SETTINGS),$(R40_DIR)/handoff,$(R40_DIR)/clock_tree)
