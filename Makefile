@@ -181,23 +181,27 @@ worst-paths: $(HANDOFF_LAYOUT_DIR)/11_final.odb $(foreach corner,$(SPEF_CORNERS)
 		|| { tail -n 20 build/tbf/worst_paths.log; exit 1; }
 	echo "worst paths: build/tbf/worst_paths.log"
 
-# The spare kits' places in the integration notes, read from the final layouts of releases 2.0, 3.0 and 3.1. The
+# The spare kits' places in the integration notes, read from the final layouts of releases 2.0, 3.0, 3.1 and 4.0. The
 # tables are committed, so they are written again only on request.
 SPARE_TABLE = doc/spare_kits.rst
 SPARE_TABLE_3_0 = doc/spare_kits_3_0.rst
 SPARE_TABLE_3_1 = doc/spare_kits_3_1.rst
+SPARE_TABLE_4_0 = doc/spare_kits_4_0.rst
 
 .PHONY: spare-kits
 
-spare-kits: $(R20_FINAL_DIR)/tbf.gds $(R30_FINAL_DIR)/tbf.gds $(R31_FINAL_DIR)/tbf.gds
+spare-kits: $(R20_FINAL_DIR)/tbf.gds $(R30_FINAL_DIR)/tbf.gds $(R31_FINAL_DIR)/tbf.gds $(R40_FINAL_DIR)/tbf.gds
 	mkdir -p build
 	python3 scripts/spare_kits.py $(R20_FINAL_DIR)/tbf.def flow/settings.tcl $(R20_SETTINGS) > build/spare_kits.rst
 	python3 scripts/spare_kits.py $(R30_FINAL_DIR)/tbf.def flow/settings.tcl $(R30_SETTINGS) > build/spare_kits_3_0.rst
 	python3 scripts/spare_kits.py $(R31_FINAL_DIR)/tbf.def flow/settings.tcl $(R30_SETTINGS) $(R31_SETTINGS) \
 		> build/spare_kits_3_1.rst
+	python3 scripts/spare_kits.py $(R40_FINAL_DIR)/tbf.def flow/settings.tcl $(R30_SETTINGS) $(R31_SETTINGS) \
+		$(R40_SETTINGS) > build/spare_kits_4_0.rst
 	mv build/spare_kits.rst $(SPARE_TABLE)
 	mv build/spare_kits_3_0.rst $(SPARE_TABLE_3_0)
 	mv build/spare_kits_3_1.rst $(SPARE_TABLE_3_1)
+	mv build/spare_kits_4_0.rst $(SPARE_TABLE_4_0)
 
 clean:
 	rm -rf build/tbf build/bench build/verilator build/checks
