@@ -103,6 +103,35 @@ sized at 70% without hold buffers and is frozen, so that reading stays above 71%
 more than about 1,560 hold buffers. The final cell area, with every tree, repair and hold cell, is 4.7 um2 below
 release 3.0's.
 
+Spread and hold buffers, traced in r21
+--------------------------------------
+
+Run r21 traced the wider spread and the extra hold buffers on release 3.1's databases with
+``scripts/clock_tree_detail.tcl`` (``make clock-tree-3.1``, the hand-off's parasitics, which reproduce sign-off's
+spread to 0.1 ps). Release 3.1 stays as released. The tree stage bounds the builder by 30 ps of skew alone, and on
+release 3.1's placement the builder took a tree one level shallower than release 3.0's, with 24.4 ps of its own
+skew against 16.1 ps:
+
+================================== =========== ===========
+Tree (final)                       Release 3.0 Release 3.1
+================================== =========== ===========
+Clock buffers, levels to the flops 459, five   395, four
+Root fanout, level-3 fanout        2, up to 8  4, up to 21
+Registers, 5% to 95% at SS         6.9 ps      14.8 ps
+Leaf-buffer inputs, 5% to 95%      5.9 ps      26.4 ps
+================================== =========== ===========
+
+Each macro gate hangs at the fourth level with the builder's BUFx16f below it, and the gated branches land 7 to
+12 ps after the registers' mean. At FF the four gated macros' clock pins arrive 6 to 10 ps after the registers that
+launch into them (release 3.0: within 2 ps), and those macros' inputs need more delay to meet their 50 ps hold time.
+Each hold buffer was given to the worst hold path through it: 1,643 of the 2,090 end at a macro input (release 3.0:
+1,198 of 1,631), and 428 of the 459 more sit at the four gated macros (slope table +256, reorder ``u_ram0`` +74,
+input buffer +57, ``u_ram1`` +41). The statement above that macro-input hold is met without a buffer is wrong: it was
+met with these buffers, which a walk from the macro pins through buffers alone misses where an inverter stands
+between them and the pin. In a diagnostic tree stage with the six gates taken out the tree stayed shallow (19.8 ps)
+but the hold buffers fell to 1,320, so the bound lets the tree go shallow and the gates bring the late pins and the
+buffers. Release 4.0 bounds its tree at 15 ps and has each macro gate drive its pin (*r21: release 4.0*).
+
 Power
 -----
 
@@ -243,6 +272,7 @@ Not checked
 * The gates are sized by the flow (ICGx2 behind a BUFx16f), not kept at the RTL's ICGx8DC, and nothing holds the gate
   cell to a size: the clock-pin slew and the skew check judge the result.
 * The macro figures rest on typical-only Liberty views, and the power of a macro is only what its view states.
-* The grid's stack count stops on a missing or partial stack, but would pass a layout in which it found no macro
-  supply pin on M4 at all (it read 3,587 here).
+* The grid's stack count stopped on a missing or partial stack, but would have passed a layout in which it found no
+  macro supply pin on M4 at all (it read 3,587 here). From r21 the grid stage stops on a macro with no M4 supply
+  pin.
 * The router's 107% area east of the slope table routed clean, but no second placement was tried to lower it.
