@@ -39,6 +39,10 @@ r19   releases 3.0 and 2.0 from a    10           +45.6   0       +9.4      0   
 r20   release 3.1, gated macro       10           +49.1   0       +9.2      0        0      49,508     cells 7,453, die 17,249
       clocks, record, clean clone
       of all six
+r21   release 4.0 at 0.833 ns on the 10           +27.8   0       +10.5     0        0      50,997     cells 7,592, die 17,249
+      compact outline, record FAIL
+      (faults), mended; clean clone
+      of all seven, 3.1 and 4.0 PASS
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -56,6 +60,10 @@ r15 (and r16 byte for byte): each kit's share and bin and the point that it was 
 the reset check with slope tables and a map, the narrow reorder-wait fault, the scan chain bounds, the hand-off
 Liberty period) and the run that judged all four releases on one build, with ``r17_release_excerpt.txt``. Its
 figures are release 2.0's, whose layout is r16's byte for byte.
+
+``r21_release_4_0.rst`` records release 4.0 and the trace of release 3.1's clock spread, with
+``r21_routed_4_0.png``, the picture that ``make release-4.0`` drew of its final database, and
+``r21_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``.
 
 ``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
 of the targets table in the top-level README.

@@ -28,6 +28,9 @@ Release Design commit Run    Change and the runs that judged it
 3.1     1309d26       r20    release 3.0 with the six idle macro clock pins gated by their access
                              enables, on release 3.0's outline, pins and keep-out (layout settings
                              of commit 4cf1887)
+4.0     ef0d880       r21    the 1.2 GHz part on the compact outline: release 3.1's RTL laid out anew
+                             at 0.833 ns on release 3.0's outline, pins and pin order (clean clone of
+                             55c1778; not yet judged under ``--release``)
 ======= ============= ====== ============================================================================
 
 Sources
@@ -51,6 +54,21 @@ From commit 1309d26 the head holds release 3.1's sources, described by ``design.
 and 3.0 are built from them with ``eco/macro_clock_gates.patch`` taken back, in ``build/tbf/ungated/src``, and their
 descriptions (``eco/design_1_2.json`` and the new ``eco/design_2_0.json``) name those files. Releases 1.1 and 1.0
 are derived from them as before.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's block at 0.833 ns on the compact footprint, so that the footprint takes either speed
+grade, and it supersedes release 2.0 as the current 1.2 GHz part. It is synthesized with release 2.0's constraints
+and settings, and ``flow/release_4_0.tcl`` starts from release 3.1's settings with a utilization target of 71% (its
+first synthesis reads 71.34% on the frozen outline), a tree bounded at 15 ps and each macro clock gate driving its
+pin as ICGx8DC. Its design description is ``eco/design_4_0.json``, its configuration ``signoff/tbf_4_0.toml``, with
+the goals ``period_ns`` at most 0.8333, ``die_area_um2`` at most 17,600 and ``power_mw`` at most 76.7 and the ports,
+pins, pin order and outline frozen to release 3.0. Run r21 recorded it (one fault, ``keep_reorder_wait``, had to
+follow a reset term deeper into release 4.0's netlist) and, from a clean clone of 55c1778, ``make signoff`` rebuilt
+all seven layouts, the six earlier ones byte for byte, and signed off releases 3.1 and 4.0
+(``runs/r21_release_4_0.rst``). The same run traced release 3.1's wider clock spread to a shallower tree that the
+30 ps bound allowed and its extra hold buffers to the late pins of the four gated macros.
 
 Release 3.1
 -----------
@@ -172,6 +190,9 @@ of ``u_config_cdc``, which the snapshot sweep now catches (r17). In control logi
 the ``--release`` run of release 2.0 18 of 20, where the draw's proof of the reset value of ``tag_index`` was not
 decided under load (r17).
 
+Release 4.0's figures were measured in run r21, in its record run and again in the clean clone, against the
+targets of the 1.2 GHz grade on the compact outline, with its own utilization target of 71%.
+
 The drop at 3.6 mW is given twice. The flow's own analysis (``make ir-drop``) gives each macro that power in place
 of its Liberty power and read 0.69% (r15). Sign-off adds the figure to the Liberty power, and read 1.93% on VSS at
 the 32x46 register file with a scratch copy of the limits at 3.6 mW, which is not committed (r17). Release 2.0's
@@ -183,6 +204,8 @@ comes to the planned cell count without padding (r01).
 CI and the whole sign-off
 -------------------------
 
+On a clean clone of ef0d880, with an empty ``HOME``, ``.ci/run`` passed all 20 steps in 15 minutes 45 seconds
+(run r21), placing releases 3.1 and 4.0 after laying release 3.0 out; release 2.0's steps left CI.
 On a clean clone of commit c1522b3, with an empty ``HOME``, ``.ci/run`` took 15 minutes 50 seconds of wall time and
 passed all 17 steps (run r20), where it lays release 3.0 out in full, for the pins of release 3.1, and places release
 3.1. In r19, on 7a80dfd, it took 9 minutes 39 seconds for 14 steps. ``make signoff`` took 92 minutes in r20 (six
