@@ -14,7 +14,9 @@ the planned gates against the release 1.1 netlist. Cases G1 to G4 came from a re
 1.2 GHz speed grade, which read the requirements, the locked limits, the trial layout at 0.833 ns and the
 specification. The findings of the review of the compact-outline plan for release 3.0 are listed in a
 table of their own under *Compact outline*, because that review labelled them C1 to C6 as well. Cases P1 to P4 came
-from a review of the power-recovery plan for release 3.1 and are listed under *Power recovery*.
+from a review of the power-recovery plan for release 3.1 and are listed under *Power recovery*. Cases S1 to S5 came
+from a review of the plan for release 4.0, the 1.2 GHz part on the compact outline, and are listed under *1.2 GHz on
+the compact outline*.
 
 Testbench runs are named as the testbench names them (``test=NAME``), and all thirteen pass on the release 1.2 RTL
 at ``LANES`` = 10. ``test=framing`` is no longer in the sign-off's list of runs, because ``test=error_counts`` runs
@@ -386,7 +388,8 @@ and needs the run named in its last column.
        with about 34 ps at TT and 55 ps at SS. In the layout the tree builder put a BUFx16f between each gate and its
        pin, and repair sized the gates down to ICGx2, 0.7 to 3.5 um from their macros: the pins see 25.9 to 28.1 ps
        of slew at SS. The skew target of 30 ps covers the macro clock pins with the registers, and what remains is
-       met as macro-input hold, which needed no buffer (worst slack +14.4 ps).
+       met as macro-input hold (worst slack +14.4 ps). That hold took buffers: 1,643 of the layout's 2,090 hold
+       buffers have a macro input among their endpoints (run r21, on release 3.1's database).
      - Release 3.1's sign-off timing and clock slew, hold at SS and FF, the project's clock report of slew and
        arrival at every macro clock pin against its registers, and the skew check with the macro pins counted at
        30 ps (run r20)
@@ -416,3 +419,78 @@ and needs the run named in its last column.
      - Release 3.1's sign-off power at TT, with the macros' part and each gated macro's power from the power report
        beside the estimate (run r20). The carrier brought 24 frames in the workload's 14,733 cycles, and the gates
        saved 13.48 mW of the macros' own power against the 9.91 mW estimate.
+
+
+1.2 GHz on the compact outline
+------------------------------
+
+The plan for release 4.0, release 3.1's block laid out anew at 0.833 ns on release 3.0's frozen outline, was reviewed
+against the requirements, the whole plan and the measured figures of releases 2.0, 3.0 and 3.1 in their run records,
+sign-off records, sign-off configurations, specification and integration notes. The review recomputed the plan's
+budgets from those figures, and each finding was checked against the same files. Each finding changed the plan and
+needed the run named in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The integration notes of releases 3.0 and 3.1 let the chip's grid drop 3% less the block's own figure, 1.38%
+       on VDD beside release 3.1's 1.62%. From 1.0 to 1.2 GHz sign-off's drop grew by a factor of about 1.125 on the
+       large outline, and 3.6 mW a macro adds about 6.5%, so release 4.0 would read about 1.82% on VDD at 3 mW and
+       1.94% at 3.6 mW, and a chip built to release 3.1's notes would see 3.2%. The flow's analysis read 0.69% on
+       release 2.0 where sign-off read 1.93% at 3.6 mW a macro, so a bound of 2.1% on the flow's figure would pass a
+       layout far above it.
+     - high
+     - Release 4.0's sign-off drop at 3.6 mW a macro, its full-rate power, is held to 2.1% per rail by a probe of
+       sign-off's drop check (``make drop-probe-4.0``, which ``make signoff`` runs). The integration notes of releases
+       3.0, 3.1 and 4.0 give one split for the compact footprint, 2.1% for the block and 0.9% for the chip's grid per
+       rail, and hold each release's sign-off drop at its full-rate macro power to 2.1%. The grid is strengthened
+       below M9 if the probe reads above 2.1%.
+     - Release 4.0's sign-off reads 1.83% on VDD and 1.24% on VSS at 3 mW a macro, and the probe reads 1.94%
+       and 1.31% at 3.6 mW on the final layout (run r21). *alresford-tbf integration notes*, sections
+       *Release 3.0*, *Release 3.1* and *Release 4.0*, give the split, with releases 3.0 and 3.1 at 1.58% and 1.62%
+   * - S2
+     - Release 4.0 starts from release 3.1's settings, whose floorplan check holds 70% within one point. Release
+       2.0's netlist at 833 ps and the macros, 10,616 um2, give about 71.2% of the frozen outline's 14,913 um2
+       outside the keep-out, so CI's first placement of release 4.0 would fail. With the band removed, the outline
+       fault planted from release 3.1 (``target 70% within 1 point: miss``) would no longer be caught, and
+       sign-off's fault check would fail.
+     - high
+     - Release 4.0's target is read from its first synthesis at 833 ps on the frozen outline (71.34%) and written
+       into its settings and the specification as 71% within one point, with the hold buffers reported apart in the
+       placed design's figure. The floorplan check, the utilization check and the planted outline fault hold to it.
+     - CI's floorplan check of release 4.0 passes, and the planted outline fault reads
+       ``(target 71% within 1 point): miss`` (run r21)
+   * - S3
+     - Detailed routing was to start with setup within 5% of 833 ps after global route, so a layout at -41.7 ps
+       could enter it. Detailed routing has moved setup by -2.2 ps (release 3.0), +12.1 ps (release 3.1) and
+       +15.1 ps (run r12) on this block, so such a layout would end at about -44 to -27 ps.
+     - medium
+     - Detailed routing starts only when setup is met at SS after the repair at global route, as in release 3.0.
+     - Release 4.0's detailed routing started at +14.1 ps after the repair at global route, with no global-route
+       overflow (run r21)
+   * - S4
+     - The chain bound of 513 flops comes from 7,691 ``clk_core`` flops in 15 chains, so only four more flops fit,
+       and duplicating the weight registers would add about 160. Written into ``rtl/``, a duplication would also
+       rebuild release 3.1 differently.
+     - medium
+     - Each release's chain bound is derived from its own ``clk_core`` flops over the 15 chains, rounded up, and a
+       duplication or RTL change for release 4.0 is a patch that releases 1.0 to 3.1 do not take. No duplication was
+       needed, and release 4.0 adds no flop.
+     - The scan shift check of release 4.0 with the bound of 513 derived from its 7,691 flops, and the final DEFs of
+       the six earlier releases rebuilt byte for byte in run r21's clean clone
+   * - S5
+     - Run r20 reports the leakage inside the other parts, so the plan's estimate, which added 1.0 mW for it, counted
+       it twice. The chip budgets its supply at a sustained carrier, where the gated macros run at their full-rate
+       duty, and the plan gave it only the workload's figure.
+     - low
+     - The estimate is corrected to about 69.5 mW at the workload. The integration notes give the sustained
+       carrier's figure, about 74.4 mW (21 + 1.2 x 44.5 mW), beside the workload's.
+     - Release 4.0's sign-off power by part, 69.02 mW against the corrected 69.5 mW (run r21), and *alresford-tbf
+       integration notes*, section *Release 4.0*

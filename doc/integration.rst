@@ -1,15 +1,16 @@
 alresford-tbf integration notes
 ===============================
 
-alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed standard
-cells, clocked by ``clk_core`` at 1.0 GHz, or 1.2 GHz in release 2.0, and ``clk_apb`` at 200 MHz. These notes describe
-release 1.2, the *Release 2.0* section gives what differs in the 1.2 GHz part, the *Release 3.0* section what differs in
-the compact outline of the 1.0 GHz part, and the *Release 3.1* section what the power-recovery release of that part
-changes. The outline, pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit
-7b78633), which the release 1.1 and 1.2 ECOs left in place. The clock, scan and timing figures that the release 1.1 ECO
-changed come from run r08 on release 1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own
-figures from run r10, whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in um from
-the lower-left corner of the die, with the block placed N. The function, ports and registers are given in
+alresford-tbf is handed to the chip as one flat hard block on ASAP7: seven SRAM macros and about 51,100 placed
+standard cells, clocked by ``clk_core`` at 1.0 GHz, or 1.2 GHz in releases 2.0 and 4.0, and ``clk_apb`` at 200 MHz.
+These notes describe release 1.2, the *Release 2.0* section gives what differs in the 1.2 GHz part, the *Release 3.0*
+section what differs in the compact outline of the 1.0 GHz part, the *Release 3.1* section what the power-recovery
+release of that part changes, and the *Release 4.0* section what differs in the 1.2 GHz part on the compact outline.
+The outline, pins, supplies and port budget slacks below were measured on release 1.0 in run r06 (commit 7b78633),
+which the release 1.1 and 1.2 ECOs left in place. The clock, scan and timing figures that the release 1.1 ECO changed
+come from run r08 on release 1.1 (commit 803ccd9, the same layout as 73bf71e in run r09), and release 1.2's own
+figures from run r10, whose sign-off and own checks the *Status and estimates* section gives. Coordinates are in um
+from the lower-left corner of the die, with the block placed N. The function, ports and registers are given in
 *alresford-tbf specification* and *alresford-tbf interface*.
 
 
@@ -213,9 +214,14 @@ and +9.4 ps at FF (run r18). The port budgets keep +292.8 ps at the element outp
 and +1,946.4 and +2,071.8 ps at the APB inputs and outputs. It draws 75.39 mW at the workload (sign-off at TT):
 54.21 mW of macros, 4.38 mW of clock, 16.80 mW of logic and 0.95 mW of leakage. The block's own static drop at
 sign-off with 3 mW a macro is 1.45% (10.1 mV) on VDD and 1.58% (11.1 mV) on VSS, both at the 32x46 register file of
-FFT stage 3, and the flow's own analysis reads 0.42% and 0.62%. The chip's grid may therefore drop at most 1.55% on
-VDD and 1.42% on VSS between its supply and the block's M9 pins. The Vt mix is 6.78% SLVT, 20.02% LVT and 73.20%
+FFT stage 3, and the flow's own analysis reads 0.42% and 0.62%. The Vt mix is 6.78% SLVT, 20.02% LVT and 73.20%
 RVT of the cells.
+
+The compact footprint takes the 1.0 GHz part (releases 3.0 and 3.1) or the 1.2 GHz part (release 4.0), so its 3% of
+static drop per rail is shared out once for all three releases. The block takes 2.1% and the chip's grid 0.9% on each
+rail between its supply and the block's M9 pins. Each release's sign-off drop at its full-rate macro power, 3 mW a
+macro at 1.0 GHz and 3.6 mW at 1.2 GHz, is held to the block's 2.1%. Release 3.0 reads 1.58% on its worse rail at
+3 mW a macro.
 
 Release 3.0 places the 72 spare kits of the specification's *Spare cells* section in its base placement, 64 by logic
 density (kits 00 to 63) and 8 beside the APB and status registers (kits 64 to 71). None is in the corner west of the
@@ -289,15 +295,120 @@ Worst static drop, VDD, sign-off, 3 mW     1.45% (10.1 mV)              1.62% (1
 Worst static drop, VSS, sign-off, 3 mW     1.58% (11.1 mV)              1.10% (7.7 mV)
 ========================================== ============================ ============================
 
-Release 3.0's skew counts the registers alone, and release 3.1's counts the twelve macro clock pins with them. As for
-release 3.0, the chip's grid may drop at most 3% less the block's own figure on each rail between its supply and the
-block's M9 pins.
+Release 3.0's skew counts the registers alone, and release 3.1's counts the twelve macro clock pins with them. The
+drop is shared out as in the *Release 3.0* section, 2.1% for the block and 0.9% for the chip's grid on each rail.
+Release 3.1 reads 1.62% on VDD at 3 mW a macro, its full-rate power.
 
 The spare kits are given as for release 3.0. The tables are generated from release 3.1's final layout,
 ``build/tbf/release_3_1/final/tbf.def``, by ``scripts/spare_kits.py``, which ``make spare-kits`` runs to write
 ``doc/spare_kits_3_1.rst``.
 
 .. include:: spare_kits_3_1.rst
+
+
+Release 4.0
+-----------
+
+Release 4.0 is the 1.2 GHz part on the compact outline. It is release 3.1's block, with its six gated macro clocks,
+laid out anew at a core period of 0.833 ns, and keeps release 3.1's function, registers and reset values, ID
+0x54424603, ``LANES`` = 10, seven macros and latency of 528 cycles at every port. It takes release 3.0's outline (391
+rows by 2,925 sites, die 160.110 x 107.730 um), keep-out, pin shapes, pin order and supply straps, and its sign-off
+holds the ports, the pins, the pin order and the outline to release 3.0's final layout. One footprint on the chip
+therefore takes either speed grade, release 3.1 at 1.0 GHz or release 4.0 at 1.2 GHz. Release 4.0 takes the place of
+release 2.0 as the current 1.2 GHz part. In cycles and in time it behaves as release 2.0, whose section gives the
+carrier rate, frame time and latency at 1.2 GHz, and no register tells the parts apart. The figures below are from
+run r21, measured on the final layout.
+
+For the chip team the following holds:
+
+* Outline, pins and keep-out. The die, the keep-out's corners and every pin's place, layer and order are those of
+  the *Release 3.0* section. Run r21 found no change to them on the first floorplan or on the final layout.
+* Supplies. The supply pins are release 3.0's M9 straps, 66 of each net, with the same M8 mesh and M1 and M2 rails.
+  The macros follow release 3.1's plan, clear of every M9 strap, and all 3,587 macro supply stacks are built.
+  Nothing at the block's boundary differs from release 3.1.
+* Clock. ``clk_core`` runs at 1.2 GHz (0.833 ns). The functional mode takes release 2.0's constraints,
+  ``constraints/func_2_0.sdc``, so the crossing bounds and the reset pins' bounds are 833 ps, and they must stay in
+  force at chip level, as under *Clocks*. The port budgets stay in ps. ``clk_apb`` stays at 200 MHz, and the shift
+  constraints are release 1.2's. ``clk_core`` has a tree of its own (below), and the port budgets count from its
+  mean arrival at the registers, as under *Port budgets*.
+* Gated macro clocks. The six gates of release 3.1 gate the same pins with the same enables, and ``scan_en`` opens
+  them in shift. Each gate is the kit's ICGx8DC and drives its macro's clock pin with no buffer between them, so the
+  gated pins are clocked slightly ahead of the registers. Nothing of them shows at the ports.
+* Power supply. The block draws 69.02 mW at the workload. With a sustained carrier it draws about 74.4 mW (about
+  106 mA) by the specification's estimate, which is the figure to budget.
+* Hand-off views. Every view of *Hand-off views* is built again from release 4.0's final database, in
+  ``build/tbf/release_4_0/handoff/`` by ``make handoff-4.0``. The LEF keeps release 3.0's outline, pins and supply
+  pins. The Liberty views, netlist, parasitics and Vt-mix report are new, and the Liberty read-back clocks the model
+  at 833 ps. The scan description is new as well, because the chains are stitched again.
+* Spare kits. The 72 kits follow release 3.0's rule in release 4.0's own base placement, and the table at the end of
+  this section gives their places.
+
+================================================ =================================================================
+Figure                                           Release 4.0
+================================================ =================================================================
+Setup, functional mode at SS                     +27.8 ps
+Setup, shift mode at SS                          +739.1 ps
+Hold at SS and at FF                             +32.2 ps and +10.5 ps
+Element outputs, setup at SS                     +124.3 ps
+Crossing paths, against their bound of 833 ps    +77.1 ps
+``clk_core`` skew at the port registers, SS      5.0 ps
+``clk_core`` at the registers, SS                190.4 to 210.2 ps, mean 200.6 ps, skew 19.8 ps
+``clk_core`` at the registers, FF                102.7 to 114.4 ps, skew 11.7 ps
+``clk_core`` skew with the twelve macro pins     25.5 ps at SS, 14.6 ps at FF
+Scan chains                                      512 or 513 flops on ``clk_core``, 258 on ``clk_apb``
+Vt mix                                           9.13% SLVT, 24.97% LVT and 65.90% RVT of 50,997 cells
+================================================ =================================================================
+
+The clock arrivals are the project's clock report on the final netlist with the hand-off's parasitics (``make
+clock-skew-4.0``), and the other figures are sign-off's. An arrival is the midpoint of its early and late times, and
+the release's own checks hold the skew with the macro pins counted to at most 30 ps at every corner. The resolved
+constraints among the hand-off views give the port budgets as numbers at each corner.
+
+Release 4.0 must draw at most 76.7 mW at the workload, 10% below release 2.0's 85.27 mW, which its sign-off
+configuration holds as a goal. The supply current is the total power over the TT supply of 0.7 V. The sustained
+carrier's figure rests on release 3.1's estimate at full rate, scaled to 1.2 GHz, and is an estimate.
+
+========================== ============================ ============================
+Power                      Release 3.1 (run r20)        Release 4.0
+========================== ============================ ============================
+Total at the workload      61.35 mW                     69.02 mW
+Macros, with 3 mW each     40.72 mW                     44.16 mW
+Clock                      4.05 mW                      5.15 mW
+Logic                      16.58 mW                     19.71 mW
+Leakage                    0.93 mW                      0.97 mW
+Supply current at 0.7 V    88 mA                        98.6 mA
+Sustained carrier          about 65.5 mW (94 mA)        about 74.4 mW (106 mA)
+========================== ============================ ============================
+
+The leakage lies inside the three parts above it, which add up to the total.
+
+========================================== ============================================
+Worst static drop                          Release 4.0
+========================================== ============================================
+VDD, 3 mW a macro, sign-off                1.83% (12.8 mV)
+VSS, 3 mW a macro, sign-off                1.24% (8.66 mV)
+VDD, 3.6 mW a macro, sign-off probe        1.94%
+VSS, 3.6 mW a macro, sign-off probe        1.31%
+VDD, 3 mW a macro, the flow's analysis     0.54%
+VSS, 3 mW a macro, the flow's analysis     0.34%
+VDD, 3.6 mW a macro, the flow's analysis   0.65%
+VSS, 3.6 mW a macro, the flow's analysis   0.41%
+========================================== ============================================
+
+Sign-off's worst drop at 3 mW a macro lies at the supply stacks of the 32x46 register file of FFT stage 3 on both
+rails. A macro at full rate at 1.2 GHz is taken at 3.6 mW, so the probe (``make drop-probe-4.0``, which ``make
+signoff`` runs) repeats sign-off's drop check alone on the final layout with every macro at 3.6 mW and fails above
+2.1% on either rail, the block's share under *Release 3.0*. The chip's grid may therefore drop at most 0.9% on each
+rail between its supply and the block's M9 pins, with either part in the footprint. The flow's analysis (``make
+ir-drop-4.0``) gives each macro the stated power in place of its Liberty power, with the workload's activity at
+0.833 ns. It read about a third of sign-off's figure on release 2.0 (0.69% against 1.93% on VSS at 3.6 mW a macro,
+runs r15 and r17), so only sign-off's figures are held against the share.
+
+The spare kits are given as for release 3.0. The tables are generated from release 4.0's final layout,
+``build/tbf/release_4_0/final/tbf.def``, by ``scripts/spare_kits.py``, which ``make spare-kits`` runs to write
+``doc/spare_kits_4_0.rst``.
+
+.. include:: spare_kits_4_0.rst
 
 
 Release 1.2

@@ -3,8 +3,8 @@ alresford-tbf specification
 
 alresford-tbf is the transmit beam steerer of the flat-panel satcom terminal chip. It takes one carrier from the
 modem, cuts it into 256-sample overlap-save frames, transforms each frame into 256 bins, multiplies every bin by a
-complex weight for each element lane and drives eight subarray ports. It runs at 1.0 GHz on ASAP7, or at 1.2 GHz
-in release 2.0, and is hardened flat with seven SRAM macros and, at ten lanes, about 44,100 standard cells after
+complex weight for each element lane and drives eight subarray ports. It runs at 1.0 GHz on ASAP7, or at 1.2 GHz in
+releases 2.0 and 4.0, and is hardened flat with seven SRAM macros and, at ten lanes, about 44,100 standard cells after
 synthesis.
 
 Each port receives one 256-bin frame every 256 cycles, one bin per cycle, in natural bin order. The weights steer
@@ -118,7 +118,7 @@ Main sizes
      - Macro
      - Size (um)
      - Contents
-     - Clock pins in release 3.1
+     - Clock pins in releases 3.1 and 4.0
    * - ``u_input_buffer.u_ram``
      - ``fakeram_256x64``
      - 16.72 x 42.0
@@ -157,11 +157,11 @@ The project models each macro itself, because the kit's models are missing or ha
 returns an unknown word when one edge writes and reads the same address, a single-port model returns an unknown
 word after a write, and an unknown enable or address makes a single-port model's whole contents unknown.
 
-The seven macros have 12 clock pins. In releases 1.0 to 3.0 the tree drives every one of them. In release 3.1 six are
-gated, each by the access enable that drives its macro's enable pin (*Clocks, resets and scan*). The wrappers of the
-input buffer and the slope table hold the gate as ``u_clock_gate``. The reorder's macros take a gated wrapper of their
-own, ``tbf_sram_tp_128x64_gated``, with the gates ``u_write_gate`` and ``u_read_gate``, because FFT stage 1 keeps the
-ungated ``tbf_sram_tp_128x64``.
+The seven macros have 12 clock pins. In releases 1.0 to 3.0 the tree drives every one of them. In releases 3.1 and 4.0
+six are gated, each by the access enable that drives its macro's enable pin (*Clocks, resets and scan*). The wrappers
+of the input buffer and the slope table hold the gate as ``u_clock_gate``. The reorder's macros take a gated wrapper
+of their own, ``tbf_sram_tp_128x64_gated``, with the gates ``u_write_gate`` and ``u_read_gate``, because FFT stage 1
+keeps the ungated ``tbf_sram_tp_128x64``.
 
 
 Units and pipelines
@@ -639,27 +639,28 @@ Clocks, resets and scan
      - Frequency
      - Tree
    * - ``clk_core``
-     - 1.0 GHz, 1.2 GHz in release 2.0
+     - 1.0 GHz, 1.2 GHz in releases 2.0 and 4.0
      - one tree from the south pin for the flops, the clock gates and the macro clock pins, skew target 30 ps
    * - ``clk_apb``
      - 200 MHz
      - its own tree, asynchronous to ``clk_core``
 
 The RTL is the same at both core clocks. Figures that depend on the core period are given below for any period T
-from 0.8 to 1.0 ns (1.0 ns in releases 1.0 to 1.2, 0.833 ns in release 2.0), with ``clk_apb`` at 5 ns.
+from 0.8 to 1.0 ns (1.0 ns in releases 1.0 to 1.2, 3.0 and 3.1, and 0.833 ns in releases 2.0 and 4.0, whose
+functional constraints are release 2.0's and set 833 ps), with ``clk_apb`` at 5 ns.
 
 Clock gates are the kit's integrated clock gate behind ``tbf_clock_gate``, with its test enable on ``scan_en``. They
 gate the per-lane weight registers, the slope table's word register and the APB register file.
 
-Release 3.1 also gates six of the twelve macro clock pins, those of the macros that are idle in part of each frame.
-Each of these pins has a gate of its own, ``tbf_macro_clock_gate``, in the macro's wrapper and placed beside the
-macro, with its test enable on ``scan_en``. The gate's enable is the registered access enable that drives the macro's
-enable pin, from the register beside the macro. The gate therefore passes exactly the edges at which the macro takes
-an access, and at each edge that reaches the macro its inputs are the same as without the gate. The delay macros of
-FFT stages 1 to 3 are accessed in every cycle and stay on the ungated clock, because a gate would add only insertion
-delay and power there.
+Releases 3.1 and 4.0 also gate six of the twelve macro clock pins, those of the macros that are idle in part of each
+frame. Each of these pins has a gate of its own, ``tbf_macro_clock_gate``, in the macro's wrapper and placed beside
+the macro, with its test enable on ``scan_en``. The gate's enable is the registered access enable that drives the
+macro's enable pin, from the register beside the macro. The gate therefore passes exactly the edges at which the macro
+takes an access, and at each edge that reaches the macro its inputs are the same as without the gate. The delay macros
+of FFT stages 1 to 3 are accessed in every cycle and stay on the ungated clock, because a gate would add only
+insertion delay and power there.
 
-.. list-table:: Macro clock gates of release 3.1
+.. list-table:: Macro clock gates of releases 3.1 and 4.0
    :header-rows: 1
    :widths: 40 10 10 40
 
@@ -687,14 +688,61 @@ delay and power there.
 A macro clock gate is the kit's ICGx8DC, where ``tbf_clock_gate`` uses ICGx1. The gated net has the macro's clock pin
 (25 fF) as its only sink and must reach it within sign-off's clock-pin slew limit of 60 ps at TT. With the pin and its
 wire, about 28 fF, the kit's Liberty tables give ICGx8DC a transition of about 34 ps at TT and 55 ps at SS, against
-about 220 ps for ICGx1 at TT. In the layout the tree builder puts a BUFx16f beside each macro between the gate and the
-pin, and repair then sizes the gate down to ICGx2, which drives only that buffer. The six gated pins see 25.9 to 28.1 ps
-of slew at SS and 13.9 to 16.4 ps at FF (run r20), where the ungated ones see about 31 and 16 ps. The tree builder
-balances the gate's and the buffer's delay against the registers. In release 3.1 the skew target of 30 ps covers the
-twelve macro clock pins, gated or not, together with the registers, at SS and at FF, and what remains between a macro
-pin and the registers that launch into it is met as hold at the macro inputs. In run r20 the gated pins arrive 6.5 to
-17.3 ps after the mean of their launching registers at SS and 5.6 to 9.6 ps after it at FF, and the layout holds 2,090
-hold buffers against release 3.0's 1,631.
+about 220 ps for ICGx1 at TT. In release 3.1's layout the tree builder puts a BUFx16f beside each macro between the
+gate and the pin, and repair then sizes the gate down to ICGx2, which drives only that buffer. The six gated pins see
+25.9 to 28.1 ps of slew at SS and 13.9 to 16.4 ps at FF (run r20), where the ungated ones see about 31 and 16 ps. The
+tree builder balances the gate's and the buffer's delay against the registers. In release 3.1 the skew target of 30 ps
+covers the twelve macro clock pins, gated or not, together with the registers, at SS and at FF, and what remains
+between a macro pin and the registers that launch into it is met as hold at the macro inputs. In run r20 the gated
+pins arrive 6.5 to 17.3 ps after the mean of their launching registers at SS and 5.6 to 9.6 ps after it at FF, and the
+layout holds 2,090 hold buffers against release 3.0's 1,631.
+
+The growth comes from release 3.1's tree, as run r21 traced it on release 3.1's final database. Bounded only by the
+30 ps target, the tree builder took a tree one level shallower than release 3.0's, with the registers four buffers deep
+in place of five, and its own skew was 24.4 ps against 16.1 ps. The gated branches landed 7 to 12 ps after the
+registers' mean, and at FF the clock pins of the four gated macros came 6 to 10 ps after their launching registers,
+where release 3.0's came within 2 ps. Of the 459 hold buffers that release 3.1 adds over release 3.0, 428 sit at the
+inputs of those four macros, and 1,643 of its 2,090 have a macro input among their endpoints. Release 3.1 stays as
+released.
+
+At 0.833 ns every picosecond of skew is taken from setup on the tightest classes, so release 4.0 sets two things
+differently in its tree stage (``flow/release_4_0.tcl``):
+
+* The tree builder's skew bound is 15 ps, half the target, at which it builds the extra level.
+* Each macro clock gate stays the kit's ICGx8DC and drives its macro's clock pin itself. The builder's BUFx16f is
+  left out, and the gate is kept from being resized.
+
+The gated pins then arrive ahead of the registers. Their macros' inputs take the difference as hold, and the setup of
+those inputs, at least 149.0 ps with the hand-off's parasitics (run r21), pays for it. The bound alone placed the
+gated pins 10.4 to 11.7 ps after their launching registers and left 1,959 hold buffers at the tree stage, against
+1,504 with both changes. In run r21 the gated pins arrive 12.9 to 18.8 ps before the registers' mean at SS by the
+estimate at global route, and the pins of the FFT delays 3.7 ps before to 2.0 ps after it. With the hand-off's
+parasitics the registers spread 19.8 ps at SS and 11.7 ps at FF, and 25.5 and 14.6 ps with the twelve macro clock
+pins, against the target of 30 ps. The layout holds 1,795 hold buffers, 1,344 of them with a macro input among their
+endpoints.
+
+.. list-table:: ``clk_core`` tree of release 4.0 (run r21)
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Level
+     - Cells
+     - Kinds
+   * - 1
+     - 1
+     - BUFx16f at the root, driving five
+   * - 2
+     - 5
+     - BUFx12f
+   * - 3
+     - 43
+     - 42 BUFx12f and the slope table's word register gate (ICGx5p33DC)
+   * - 4
+     - 409
+     - 386 BUFx8 leaves, 17 BUFx12f and the six macro clock gates (ICGx8DC)
+   * - 5
+     - 10
+     - the lane gates
 
 Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``,
 ``rst_apb_n``, active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary
@@ -741,10 +789,16 @@ alone does not touch the gates.
 
 In shift mode both clocks run at 100 MHz on the same trees. ``scan_mode`` holds every reset synchronizer's output
 released, ``scan_en`` selects the shift path and opens the clock gates, and the scan flops, which have no asynchronous
-reset, shift. In release 3.1 ``scan_en`` opens the six macro clock gates as well, so every macro takes each shift clock
-as in the earlier releases, and each gate follows its enable again once ``scan_en`` falls. The RTL carries the scan
-ports with ``scan_out`` tied low, and the flow stitches 16 chains after the first global placement. Each chain holds
-flops of one clock only and ends on no synchronizer's first stage.
+reset, shift. In releases 3.1 and 4.0 ``scan_en`` opens the six macro clock gates as well, so every macro takes each
+shift clock as in the earlier releases, and each gate follows its enable again once ``scan_en`` falls. The RTL carries
+the scan ports with ``scan_out`` tied low, and the flow stitches 16 chains after the first global placement. Each
+chain holds flops of one clock only and ends on no synchronizer's first stage.
+
+The bound on the longest chain is derived for each release from its own ``clk_core`` flops, as its stitch counts
+them, over the 15 ``clk_core`` chains and rounded up. Releases 2.0 to 4.0 have 7,691 such flops, which gives 513,
+and release 1.0 has 7,681, which gives 513 as well. Release 4.0 adds no flop to release 3.1. An ECO keeps the bound
+of the layout that it changes, and in a base layout the chains of one clock differ by one flop at most. A flop added
+for one release, such as a duplicated launch flop, therefore changes only that release's bound.
 
 
 Crossings
@@ -1085,6 +1139,25 @@ The 72 kits of the *Spare cells* section are placed in the base placement and co
 density and 8 beside the APB and status registers. None is placed in the corner west of the slope table and below the
 input buffer, so that the kits there go to less crowded rows. The integration notes give their places.
 
+The 1.2 GHz part on the compact outline (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is release 3.1's block at 0.833 ns on release 3.0's frozen outline, keep-out, pin shapes and pin order,
+with release 3.1's macro plan, so that one footprint on the chip takes either speed grade. Its settings
+(``flow/release_4_0.tcl``) start from release 3.1's. The outline is the chip's and is not sized again, so the
+utilization target is read from the first synthesis at 833 ps on that outline. The synthesis, the best of four
+builds, gives 46,099 cells and 9,911.0 um2 by synthesis's area (run r21). The scan netlist with the 72 kits and the
+macro clock gates takes 7,202.4 um2 of standard cells, and with the macros' 3,437.3 um2 the utilization is
+
+    utilization = (7,202.4 um2 + 3,437.3 um2) / (16,674.8 um2 - 1,761.8 um2)
+
+which the floorplan reports as 71.34% from the unrounded areas. The target is therefore 71% within one point
+(``target_utilization`` 0.71). The floorplan check, the utilization check and the outline fault planted in release
+4.0's sign-off configuration hold to it, and the fault reads a miss against it. The target applies to the scan netlist
+before placement, as for the earlier releases. The hold buffers and the cells that the tree stage and repair add are
+reported apart, in the placed design's figure, which has no target and reads 72.04% (run r21). An outline sized for
+exactly 71% would be 2,938 sites wide, 13 more than the frozen one.
+
 
 Power
 -----
@@ -1153,28 +1226,54 @@ is lower.
 Leakage lies almost wholly in the macros (in release 2.0 the standard cells took 0.055 mW of 0.96 mW, by the flow's
 analysis), so the Vt mix buys no power, and recovery keeps the limits of the *Timing* section.
 
+Release 4.0 runs release 3.1's block at 1.2 GHz. Every part that switches with the clock is therefore taken as 1.2
+times release 3.1's measured figure (run r20), while the 3 mW a macro that sign-off adds stays fixed. The macros take
+21.0 + 1.2 x 19.7 = 44.7 mW, the clock tree 1.2 x 4.05 = 4.9 mW and the logic 1.2 x 16.6 = 19.9 mW, about 69.5 mW in
+all, against release 2.0's 85.27 mW. The leakage lies inside these parts and is not added again. Release 4.0 must
+read at most 76.7 mW at the workload, 10% below release 2.0 (0.9 x 85.27 = 76.74 mW, rounded down), and its sign-off
+configuration holds it as the goal ``power_mw``. This leaves about 7 mW for faster cells, repair and hold buffers at
+the shorter period. At a sustained carrier the gated macros run at their full-rate share of cycles, and release 3.1's
+full-rate estimate, 21 mW fixed and 44.5 mW that scales, gives 21 + 1.2 x 44.5 = 74.4 mW for release 4.0. That is
+the figure to budget, and the integration notes give it beside the workload's.
+
 .. list-table:: Power at the workload, sign-off at TT
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Item
      - Release 3.0 (run r18)
      - Release 3.1 (run r20)
+     - Release 4.0, estimate
+     - Release 4.0 (run r21)
    * - Total (mW)
      - 75.39
      - 61.35
+     - 69.5
+     - 69.02
    * - Macros, with 3 mW each (mW)
      - 54.21
      - 40.72
+     - 44.7
+     - 44.16
    * - Clock tree (mW)
      - 4.38
      - 4.05
+     - 4.9
+     - 5.15
    * - Logic (mW)
      - 16.80
      - 16.58
+     - 19.9
+     - 19.71
    * - Leakage (mW)
      - 0.95
      - 0.93
+     - inside the parts
+     - 0.97
+
+Release 4.0 reads 69.02 mW, 0.5 mW below its estimate and 7.7 mW below its goal. Its logic takes 12.45 mW in
+sequential and 7.25 mW in combinational cells, and, as in the other releases, the leakage lies inside the three parts
+above it.
 
 Each gated macro's own power is read from sign-off's power report and compared with its estimate. The estimate counts
 the clock pins alone at full rate, and a reorder macro takes half of the reorder's write-clock power and half of its
@@ -1183,34 +1282,40 @@ workload, whose slope-table load and gaps between frames leave the gated pins id
 
 .. list-table:: Gated macros, own power at the workload
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 32 17 17 17 17
 
    * - Macro
      - Release 3.0 (run r18, mW)
      - Clock pins, estimate (mW)
      - Release 3.1 (run r20, mW)
+     - Release 4.0 (run r21, mW)
    * - ``u_input_buffer.u_ram``
      - 2.83
      - 2.02
      - 0.98
+     - 1.05
    * - ``u_reorder.u_ram0``
      - 5.51
      - 2.02
      - 0.97
+     - 1.05
    * - ``u_reorder.u_ram1``
      - 5.51
      - 2.02
      - 0.97
+     - 1.05
    * - ``u_weight_gen.u_slope_table.u_ram``
      - 2.82
      - 0.17
      - 0.26
+     - 0.27
 
 The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.73 mW, 13.48 mW
 against the 9.91 mW of the full-rate estimate, and the six gates themselves take 7 uW. The workload's simulation on
 the final netlist shows why. In its 14,733 cycles the carrier brings 24 frames, so the input buffer's gated clock
 takes 4,608 edges (31%), each reorder macro's write clock 3,072 (21%) and read clock 1,536 (10%), and the slope
-table's 704 (5%). At 2.69 pJ a cycle for each edge, plus the leakage, these give the measured figures.
+table's 704 (5%). At 2.69 pJ a cycle for each edge, plus the leakage, these give the measured figures. In release
+4.0 the three FFT delays take 6.58 mW each, the six gates 31 uW, and the macros' own power is 23.16 mW.
 
 
 Power grid
@@ -1344,6 +1449,19 @@ reorder macro 0.216 um east, and the other three stayed. All 3,587 stacks were b
 where release 3.0's grid reads 72 missing of 3,598 and 146 under a strap across a pin's end. Sign-off reads 1.62% on
 VDD and 1.10% on VSS (11.4 and 7.7 mV), both at the 32x46 register file, with 3 mW a macro.
 
+The compact footprint takes release 3.1 at 1.0 GHz or release 4.0 at 1.2 GHz, so its 3% per rail is shared out once
+for releases 3.0, 3.1 and 4.0, as for release 2.0 on the large outline. The block takes 2.1% and the chip's grid
+0.9%. Each release's sign-off drop at its full-rate macro power, 3 mW a macro at 1.0 GHz and 3.6 mW at 1.2 GHz, is
+held to 2.1% per rail. Releases 3.0 and 3.1 read 1.58% and 1.62% on their worse rails at 3 mW. Sign-off's own limit
+stays at 3% with 3 mW a macro, and the flow's analysis reads well below sign-off, so neither can hold release 4.0 to
+its share.
+
+Release 4.0 keeps release 3.1's grid and macro plan, and all 3,587 stacks are built. Sign-off reads 1.83% on VDD
+and 1.24% on VSS (12.8 and 8.66 mV) with 3 mW a macro, both at the 32x46 register file of FFT stage 3 (run r21). A
+probe (``make drop-probe-4.0``, which ``make signoff`` runs) repeats sign-off's drop check alone on the final layout
+with every macro at 3.6 mW and a limit of 2.1%, and reads 1.94% on VDD and 1.31% on VSS. Should the probe
+read above 2.1%, the grid is strengthened below M9, which leaves the block's supply pins as they are.
+
 
 Timing
 ------
@@ -1400,6 +1518,15 @@ logic, wires and scan multiplexer, rounded up to 5 ps, and the logic takes the r
 Release 2.0 keeps the RTL's stages, and at 0.833 ns the logic planned for 600 ps in RVT cells must fit 438 ps. Faster
 thresholds within the Vt-mix limits close that gap, and the wires took far less than planned in the trial layout at
 0.833 ns (25 ps or less on the worst path of every class, run r12).
+
+Release 4.0 keeps the same stages at 0.833 ns on the compact outline. The remedies for a setup miss are taken in
+order: faster thresholds within the Vt-mix limits, duplicated launch flops on the most heavily loaded nets (the
+twiddle table index and the weight registers), and then an RTL change that keeps the latency. Any duplication or RTL
+change for release 4.0 is a patch that releases 1.0 to 3.1 do not take, so that they still rebuild byte for byte.
+Detailed routing starts only when setup is met at SS after the repair at global route. Detailed routing has moved
+setup by -2.2 to +15.1 ps on this block, so a start allowed 5% of the period (41.7 ps) below zero could end as much as
+44 ps short. In run r21 detailed routing started at +14.1 ps with no overflow, no duplicated flop or RTL change was
+needed, and sign-off reads +27.8 ps of setup with 9.13% SLVT.
 
 Hold uncertainty is 10 ps, and hold must be met at SS and FF. The macros' typical-only views are derated by 10%. The
 rotators, the twiddle multipliers and the broadcast are the first long paths, and their stages are set in the RTL.
