@@ -87,7 +87,7 @@ Each drop is the block's worst on that rail, at the supply stacks of the 32x46 r
 power, sign-off adds the specification's 3 mW to each macro's own Liberty power at the workload. The flow's analysis
 (``make ir-drop``) gives each macro the stated power in place of its Liberty power, with the workload's activity
 at 0.833 ns, and so reads lower. The larger figure, sign-off's 1.81%, is the one held against the block's share of
-2.1%, so the chip's grid may drop at most 1.19% between its supply and the block's M9 pins. Release 2.0 has a second
+2.1%, and the chip's grid keeps its 0.9% between its supply and the block's M9 pins, as on the compact footprint. Release 2.0 has a second
 V5 cut in every macro supply stack, which took sign-off's figure from 2.34% with one cut (run r14) to 1.81%.
 
 ========================================== ==========================================================================
