@@ -124,7 +124,10 @@ logic up to the flops; on the final netlists of releases 1.0 to 3.1 it ties the 
 miss``. The record run wrote release 4.0's 17 rows: setup +27.8 ps (``u_fft.u_rotate7.sine_index`` to
 ``sine_digits``), hold +10.5 ps, power 69.02 mW, 46,092 cells, 198,373 um of wire.
 
-The grid stage now stops on a macro with no M4 supply pin, seen on release 3.1's floorplan with one more block whose
+The drop probe's own verdict was seen to fail twice: on a copy of the limits whose macro lines were not all changed
+(``the limits' macro power and drop lines were not all found``), and on the final layout with the bar at 1.9%
+(``fail drop/VDD: 1.943 % (at most 1.9)``, SIGNOFF FAIL, the make step exits 1). The grid stage now stops on a macro
+with no M4 supply pin, seen on release 3.1's floorplan with one more block whose
 supply pins lie on M3 (``macro bad_block (bad_macro) has no M4 pin of VDD for the grid's stacks``). CI (``.ci/run``
 on a clean clone of ef0d880, empty ``HOME``) passed all 20 steps in 15 minutes 45 seconds, with release 4.0's
 placement, early sign-off, frozen check, floorplan check, equivalence and gate check in place of release 2.0's.
