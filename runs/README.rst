@@ -63,7 +63,8 @@ figures are release 2.0's, whose layout is r16's byte for byte.
 
 ``r21_release_4_0.rst`` records release 4.0 and the trace of release 3.1's clock spread, with
 ``r21_routed_4_0.png``, the picture that ``make release-4.0`` drew of its final database, and
-``r21_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``.
+``r21_signoff_excerpt.txt`` and ``r21_release_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``
+and of the ``--release`` runs of releases 4.0, 3.1 and 3.0 on its build.
 
 ``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
 of the targets table in the top-level README.

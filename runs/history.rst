@@ -30,7 +30,7 @@ Release Design commit Run    Change and the runs that judged it
                              of commit 4cf1887)
 4.0     ef0d880       r21    the 1.2 GHz part on the compact outline: release 3.1's RTL laid out anew
                              at 0.833 ns on release 3.0's outline, pins and pin order (clean clone of
-                             55c1778; not yet judged under ``--release``)
+                             55c1778; judged under ``--release`` in r21)
 ======= ============= ====== ============================================================================
 
 Sources
@@ -66,8 +66,8 @@ pin as ICGx8DC. Its design description is ``eco/design_4_0.json``, its configura
 the goals ``period_ns`` at most 0.8333, ``die_area_um2`` at most 17,600 and ``power_mw`` at most 76.7 and the ports,
 pins, pin order and outline frozen to release 3.0. Run r21 recorded it (one fault, ``keep_reorder_wait``, had to
 follow a reset term deeper into release 4.0's netlist) and, from a clean clone of 55c1778, ``make signoff`` rebuilt
-all seven layouts, the six earlier ones byte for byte, and signed off releases 3.1 and 4.0
-(``runs/r21_release_4_0.rst``). The same run traced release 3.1's wider clock spread to a shallower tree that the
+all seven layouts, the six earlier ones byte for byte, and signed off releases 3.1 and 4.0. On that build
+``signoff run ... --release`` gave SIGNOFF PASS for releases 4.0, 3.1 and 3.0 (``runs/r21_release_4_0.rst``). The same run traced release 3.1's wider clock spread to a shallower tree that the
 30 ps bound allowed and its extra hold buffers to the late pins of the four gated macros.
 
 Release 3.1

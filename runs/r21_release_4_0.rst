@@ -146,6 +146,20 @@ lines, no miss) and the drop probe at 3.6 mW reading 1.94% on VDD and 1.31% on V
 1, the reset check with the six gated pins known after every core reset, 9.13% SLVT and 65.90% RVT, 71.34% against
 its target of 71%, skew 25.5 and 14.6 ps with the macro pins, and the six gates, each driven as ICGx8DC.
 
+On the same build ``signoff run ... --release`` gave, one run at a time (``runs/r21_release_excerpt.txt``):
+
+======= ================ ====== ========== ======== ==================
+Release Configuration    Checks Faults     Minutes  Mutants, control
+======= ================ ====== ========== ======== ==================
+4.0     tbf_4_0.toml     31     12 of 12   21       28 of 30, 19 of 20
+3.1     tbf_3_1.toml     31     12 of 12   22       28 of 30, 18 of 20
+3.0     tbf_3_0.toml     31     10 of 10   29       28 of 30, 19 of 20
+======= ================ ====== ========== ======== ==================
+
+Each ended with SIGNOFF PASS and nothing pending. Releases 2.0, 1.2, 1.1 and 1.0 were not run under ``--release``
+on this build in r21; their final DEFs are r20's byte for byte, and r20 judged them so. CI on a clean clone of
+563e468 (empty ``HOME``) passed all 20 steps in 12 minutes 19 seconds.
+
 Release 4.0 against releases 2.0 and 3.1
 ----------------------------------------
 
