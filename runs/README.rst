@@ -43,6 +43,8 @@ r21   release 4.0 at 0.833 ns on the 10           +27.8   0       +10.5     0   
       compact outline, record FAIL
       (faults), mended; clean clone
       of all seven, 3.1 and 4.0 PASS
+r22   releases 2.0, 1.2, 1.1, 1.0    10           +31.6   0       +8.7      0        0      50,863     cells 7,575
+      --release on r21's build, PASS
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -64,7 +66,8 @@ figures are release 2.0's, whose layout is r16's byte for byte.
 ``r21_release_4_0.rst`` records release 4.0 and the trace of release 3.1's clock spread, with
 ``r21_routed_4_0.png``, the picture that ``make release-4.0`` drew of its final database, and
 ``r21_signoff_excerpt.txt`` and ``r21_release_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``
-and of the ``--release`` runs of releases 4.0, 3.1 and 3.0 on its build.
+and of the ``--release`` runs on its build: releases 4.0, 3.1 and 3.0 in r21, then releases 2.0, 1.2, 1.1 and 1.0
+in r22, whose row gives release 2.0's figures (its layout is r16's byte for byte).
 
 ``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
 of the targets table in the top-level README.

@@ -1,7 +1,7 @@
 alresford-tbf release history
 =============================
 
-alresford-tbf has six releases, each named by the commit of its design, because a clone carries no tags. This
+alresford-tbf has seven releases, each named by the commit of its design, because a clone carries no tags. This
 history follows each release through the runs that built and judged it. The records of those runs stand beside this
 file, and the table of runs is in the index of ``runs/``.
 
@@ -11,23 +11,23 @@ Releases and their runs
 ======= ============= ====== ============================================================================
 Release Design commit Run    Change and the runs that judged it
 ======= ============= ====== ============================================================================
-1.0     33275e7       r19    the block (first signed off under ``--release`` in r07)
-1.1     73bf71e       r19    the link test pattern on the element ports, as a functional ECO on the
+1.0     33275e7       r22    the block (first signed off under ``--release`` in r07)
+1.1     73bf71e       r22    the link test pattern on the element ports, as a functional ECO on the
                              routed database of release 1.0 (first signed off as 803ccd9 in r08,
                              before a testbench change, and in r09)
-1.2     325ccf7       r19    error counters that stop at 255 and ID 0x54424603, as a metal-only ECO
+1.2     325ccf7       r22    error counters that stop at 255 and ID 0x54424603, as a metal-only ECO
                              on four spare cells of release 1.1 (first run as r10, which failed on
                              the sign-off's faults and record checks, then signed off in r11)
-2.0     ea199c3       r19    the 1.2 GHz speed grade: release 1.2's RTL laid out anew at 0.833 ns,
+2.0     ea199c3       r22    the 1.2 GHz speed grade: release 1.2's RTL laid out anew at 0.833 ns,
                              with the 72 spare kits in the base placement, pins held to release 1.2
                              and a second V5 cut in the macro supply stacks (first run as r14,
                              which failed on pins, faults and record, then signed off in r16)
-3.0     15528d2       r19    the compact outline: release 1.2's RTL laid out anew at 1.0 ns and 70%
+3.0     15528d2       r21    the compact outline: release 1.2's RTL laid out anew at 1.0 ns and 70%
                              utilization, die 17,248.7 um2 against 21,786.5, ports and pin order
                              held to release 1.2 (recorded in r18)
-3.1     1309d26       r20    release 3.0 with the six idle macro clock pins gated by their access
+3.1     1309d26       r21    release 3.0 with the six idle macro clock pins gated by their access
                              enables, on release 3.0's outline, pins and keep-out (layout settings
-                             of commit 4cf1887)
+                             of commit 4cf1887; recorded in r20)
 4.0     ef0d880       r21    the 1.2 GHz part on the compact outline: release 3.1's RTL laid out anew
                              at 0.833 ns on release 3.0's outline, pins and pin order (clean clone of
                              55c1778; judged under ``--release`` in r21)
@@ -67,7 +67,9 @@ the goals ``period_ns`` at most 0.8333, ``die_area_um2`` at most 17,600 and ``po
 pins, pin order and outline frozen to release 3.0. Run r21 recorded it (one fault, ``keep_reorder_wait``, had to
 follow a reset term deeper into release 4.0's netlist) and, from a clean clone of 55c1778, ``make signoff`` rebuilt
 all seven layouts, the six earlier ones byte for byte, and signed off releases 3.1 and 4.0. On that build
-``signoff run ... --release`` gave SIGNOFF PASS for releases 4.0, 3.1 and 3.0 (``runs/r21_release_4_0.rst``). The same run traced release 3.1's wider clock spread to a shallower tree that the
+``signoff run ... --release`` gave SIGNOFF PASS for releases 4.0, 3.1 and 3.0, and run r22 then gave it on the same
+build for releases 2.0, 1.2, 1.1 and 1.0, so all seven releases passed under ``--release`` on one build
+(``runs/r21_release_4_0.rst``). Run r21 also traced release 3.1's wider clock spread to a shallower tree that the
 30 ps bound allowed and its extra hold buffers to the late pins of the four gated macros.
 
 Release 3.1
