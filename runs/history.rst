@@ -208,6 +208,8 @@ CI and the whole sign-off
 
 On a clean clone of ef0d880, with an empty ``HOME``, ``.ci/run`` passed all 20 steps in 15 minutes 45 seconds
 (run r21), placing releases 3.1 and 4.0 after laying release 3.0 out; release 2.0's steps left CI.
+On a clean clone of 384c6be, whose changes after 55c1778 are records and documents, it passed all 20 steps in 18
+minutes 31 seconds (run r22).
 On a clean clone of commit c1522b3, with an empty ``HOME``, ``.ci/run`` took 15 minutes 50 seconds of wall time and
 passed all 17 steps (run r20), where it lays release 3.0 out in full, for the pins of release 3.1, and places release
 3.1. In r19, on 7a80dfd, it took 9 minutes 39 seconds for 14 steps. ``make signoff`` took 92 minutes in r20 (six

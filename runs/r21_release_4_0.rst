@@ -160,14 +160,13 @@ Release Configuration    Checks Faults     Minutes  Mutants, control
 1.0     tbf_1_0.toml     30     9 of 9     24       28 of 30, 19 of 20
 ======= ================ ====== ========== ======== ==================
 
-Each ended with SIGNOFF PASS and nothing pending. Releases 4.0, 3.1 and 3.0 ran in r21; releases 2.0, 1.2, 1.1 and
-1.0 ran afterwards as run r22, on the same build of 55c1778 unchanged (its seven final DEFs read b9362644,
-217489e8, b2552321, 96ba977c, 81c2917d, 39cb5119 and f010eccf after the runs), so all seven releases passed under
-``--release`` on one build. Release 1.0's configuration freezes nothing, so its frozen check does not apply (30
-checks). Control mutants read 18 of 20 in three of the seven runs (3.1, 2.0 and 1.1), where the mutant of the reset of
-``tag_index`` survived beside the reset value of the input buffer's ``fill``, which survives in all seven, as in r17
-and r20. CI on a clean clone of
-563e468 (empty ``HOME``) passed all 20 steps in 12 minutes 19 seconds.
+Each ended with SIGNOFF PASS and nothing pending. Releases 4.0, 3.1 and 3.0 ran in r21; releases 2.0, 1.2, 1.1 and 1.0
+ran afterwards as run r22, on the same build of 55c1778 unchanged (its seven final DEFs read b9362644, 217489e8,
+b2552321, 96ba977c, 81c2917d, 39cb5119 and f010eccf after the runs), so all seven releases passed under ``--release``
+on one build. Release 1.0's configuration freezes nothing, so its frozen check does not apply (30 checks). Control
+mutants read 18 of 20 in three of the seven runs (3.1, 2.0 and 1.1), where the mutant of the reset of ``tag_index``
+survived beside the reset value of the input buffer's ``fill``, which survives in all seven, as in r17 and r20. CI on
+a clean clone of 563e468 (empty ``HOME``) passed all 20 steps in 12 minutes 19 seconds.
 
 Release 4.0 against releases 2.0 and 3.1
 ----------------------------------------
