@@ -37,6 +37,8 @@ module tbf #(
 
   logic                        core_rst_n;
   logic                        apb_rst_n;
+  logic                        apb_rst_next_n;
+  logic                        unused_core_rst_next_n;
 
   logic                        smp_valid;
   logic                        smp_first;
@@ -130,14 +132,16 @@ module tbf #(
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .rst_next_n  (unused_core_rst_next_n)
   );
 
   tbf_reset_sync u_reset_apb (
     .clk         (clk_apb),
     .rst_async_n (rst_apb_n),
     .scan_mode   (scan_mode),
-    .rst_n       (apb_rst_n)
+    .rst_n       (apb_rst_n),
+    .rst_next_n  (apb_rst_next_n)
   );
 
   // sample path
@@ -275,6 +279,7 @@ module tbf #(
   tbf_apb u_apb (
     .clk              (clk_apb),
     .rst_n            (apb_rst_n),
+    .rst_next_n       (apb_rst_next_n),
     .psel             (apb_psel),
     .pwrite           (apb_pwrite),
     .paddr            (apb_paddr[11:2]),
@@ -382,13 +387,15 @@ module tbf #(
     .receive_answer ({access_error, access_rdata})
   );
 
+  // a status copy waits out the in-reset flag, which holds the request low
+  // long enough for the APB side to see it fall before new data go out
   tbf_cdc_handshake #(
     .REQUEST_WIDTH (58),
     .FLUSH_STALE   (1'b1)
   ) u_status_cdc (
     .clk_send       (clk_core),
     .rst_send_n     (core_rst_n),
-    .send_start     (1'b1),
+    .send_start     (!core_in_reset),
     .send_abort     (1'b0),
     .send_data      (core_status),
     .send_ready     (unused_status_ready),

@@ -1,6 +1,7 @@
 module tbf_apb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,
   input  logic        psel,
   input  logic        pwrite,
   input  logic [11:2] paddr,
@@ -30,8 +31,10 @@ module tbf_apb (
   logic slope_wait;
   logic slope_sent;
 
+  // nothing is taken at the edge at which the reset asserts
+  assign start = psel && !pready && !slope_wait && rst_next_n;
+
   // address decode
-  assign start = psel && !pready && !slope_wait;
   assign slope_hit = paddr[11];
   assign local_hit = !paddr[11] && paddr[10:5] == 6'd0;
   assign strobe_error = pwrite && pstrb != 4'hF;
@@ -42,7 +45,7 @@ module tbf_apb (
 
   // slope request: write, bank, group, lane, entry
   assign slope_request = {pwrite, paddr[10:2], pwdata};
-  assign slope_start = slope_wait && !slope_sent && slope_ready && !snapshot_pending && !core_in_reset;
+  assign slope_start = slope_wait && !slope_sent && slope_ready && !snapshot_pending && !core_in_reset && rst_next_n;
 
   // a transfer is taken on psel alone: in its setup phase, or in its access
   // phase when the setup phase fell inside reset. pready then rises in the

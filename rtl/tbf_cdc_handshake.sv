@@ -131,6 +131,9 @@ module tbf_cdc_handshake #(
     end
   end
 
+  // the sender may change its data only while the receiver sees the request low
+  request_data_held : assert property (@(posedge clk_receive) disable iff (!rst_receive_n) request_sync |-> $stable(request_data));
+
   // answer held by the receiver while acknowledge is high
   if (ANSWERED) begin : answer
     logic [ANSWER_WIDTH-1:0] answer_data;

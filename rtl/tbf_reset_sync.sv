@@ -2,7 +2,8 @@ module tbf_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_next_n
 );
 
   logic [1:0] clear_stage;
@@ -23,5 +24,9 @@ module tbf_reset_sync (
   end
 
   assign rst_n = hold_stage[1] | scan_mode;
+
+  // low in the cycle before rst_n asserts, so that a port can refuse a
+  // transfer that the reset would undo at the next edge
+  assign rst_next_n = hold_stage[0] | scan_mode;
 
 endmodule

@@ -27,7 +27,12 @@ module tbf_slope_table #(
   localparam int USED = 24 * LANES;
 
   // committed bank
+  // swap_pending compares against the bank committed at the same edge, so that
+  // the pair never shows a state that the core did not hold
   logic snapshot_seen;
+  logic bank_next;
+
+  assign bank_next = group_read && group_first ? bank_request : active_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,10 +40,8 @@ module tbf_slope_table #(
       swap_pending <= 1'b0;
       snapshot_seen <= 1'b0;
     end else begin
-      if (group_read && group_first) begin
-        active_bank <= bank_request;
-      end
-      swap_pending <= bank_request != active_bank;
+      active_bank <= bank_next;
+      swap_pending <= bank_request != bank_next;
       snapshot_seen <= snapshot_seen | snapshot_valid;
     end
   end
