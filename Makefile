@@ -9,14 +9,16 @@ CORE_PERIOD_NS := $(shell $(design) '[d["clocks"][0]["period_ns"]]')
 MACRO_MODELS := $(wildcard models/*.v)
 
 # release sources
-# The head holds release 3.1's sources. Releases 1.2, 2.0 and 3.0 are laid out from these with
-# eco/macro_clock_gates.patch taken back, release 1.1's sources are those with eco/error_counters.patch taken back,
-# and release 1.0's are release 1.1's with eco/link_test.patch taken back, each written to a copy under build/. The
-# patches' hunks on documents are skipped, because the head's documents have moved on since.
+# The head holds the sources of releases 3.1 and 4.0. Releases 1.2, 2.0 and 3.0 are laid out from these with
+# eco/status_mends.patch and eco/macro_clock_gates.patch taken back, release 1.1's sources are those with
+# eco/error_counters.patch taken back, and release 1.0's are release 1.1's with eco/link_test.patch taken back, each
+# written to a copy under build/. The patches' hunks on documents are skipped, because the head's documents have moved
+# on since.
 RELEASE_COPIED = rtl tb model tests
 UNGATED_SOURCE = build/tbf/ungated/src
 BASE_SOURCE = build/tbf/src
 ECO_SOURCE = build/tbf/eco/src
+MENDS_PATCH = eco/status_mends.patch
 GATES_PATCH = eco/macro_clock_gates.patch
 ECO_PATCH = eco/link_test.patch
 METAL_PATCH = eco/error_counters.patch
@@ -28,12 +30,13 @@ define take_back
 	rm -rf $(2)
 	mkdir -p $(2)
 	cp -r $(addprefix $(1)/,$(RELEASE_COPIED)) $(2)/
-	awk '/^diff /{keep = ($$NF !~ /\.rst$$/)} keep' $(3) | patch -R -p1 -s --no-backup-if-mismatch -d $(2)
+	cat $(3) | awk '/^diff /{keep = ($$NF !~ /\.rst$$/)} keep' | patch -R -p1 -s --no-backup-if-mismatch -d $(2)
 	touch $(2)/applied
 endef
 
-$(UNGATED_SOURCE)/applied: $(GATES_PATCH) $(shell git ls-files $(RELEASE_COPIED) 2> /dev/null)
-	$(call take_back,.,$(UNGATED_SOURCE),$(GATES_PATCH))
+# the newest patch first, since each was made on the sources that the one before it left
+$(UNGATED_SOURCE)/applied: $(MENDS_PATCH) $(GATES_PATCH) $(shell git ls-files $(RELEASE_COPIED) 2> /dev/null)
+	$(call take_back,.,$(UNGATED_SOURCE),$(MENDS_PATCH) $(GATES_PATCH))
 
 $(ECO_SOURCE)/applied: $(METAL_PATCH) $(UNGATED_SOURCE)/applied
 	$(call take_back,$(UNGATED_SOURCE),$(ECO_SOURCE),$(METAL_PATCH))
