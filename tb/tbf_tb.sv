@@ -454,13 +454,16 @@ module tbf_tb;
   localparam int EXCUSED = 2;
   localparam int UNLISTED = 3;
 
+  // each core reset takes three
+  localparam int MAX_WINDOWS = 256;
+
   int window_count = 0;
-  int window_kind [MAX_EVENTS];
-  longint window_from [MAX_EVENTS];
-  longint window_to [MAX_EVENTS];
+  int window_kind [MAX_WINDOWS];
+  longint window_from [MAX_WINDOWS];
+  longint window_to [MAX_WINDOWS];
 
   function automatic int open_window(input int kind, input longint from, input longint to);
-    if (window_count >= MAX_EVENTS) begin
+    if (window_count >= MAX_WINDOWS) begin
       fail("too many windows in one run");
       return 0;
     end
@@ -532,10 +535,17 @@ module tbf_tb;
   longint carrier_start = -1;
   int carrier_index = 0;
   int carrier_end = CARRIER_DEPTH;
+  int carrier_lead = 0;
+  int carrier_frames = 0;
+  int carrier_span = 0;
 
   always @(negedge clk_core) begin
     if (carrier_on && cycle >= carrier_start) begin
       carrier_index = int'(cycle - carrier_start);
+      if (carrier_span > 0 && carrier_index >= carrier_lead) begin
+        carrier_index = (carrier_index - carrier_lead) % carrier_span;
+        carrier_index = carrier_index < carrier_frames * POINTS ? carrier_index + carrier_lead : CARRIER_DEPTH;
+      end
       if (carrier_index < carrier_cycles && carrier_index < carrier_end)
         {carrier_valid, carrier_frame, carrier_i, carrier_q} = carrier_mem[carrier_index][25:0];
       else
@@ -562,6 +572,45 @@ module tbf_tb;
         end
       join_none
   endtask
+
+  // The first frames of the case run again and again, each time after the given count of idle cycles, for as long as
+  // a run needs traffic. Every frame but the first has an old half that the model does not give, so the ports must be
+  // disabled, and the frames are not matched to strobes.
+  task automatic loop_carrier(input int frames, input int idle);
+    carrier_lead = int'(meta[16][30:0]);
+    for (int f = 0; f < frames; f++)
+      if (int'(meta[16 + f][30:0]) != carrier_lead + f * POINTS) begin
+        fail($sformatf("case %s does not strobe every %0d cycles and cannot be looped", case_name, POINTS));
+        finish_run();
+      end
+    carrier_frames = frames;
+    carrier_span = frames * POINTS + idle;
+    carrier_end = CARRIER_DEPTH;
+    start_carrier();
+  endtask
+
+  task automatic stop_carrier();
+    @(negedge clk_core);
+    carrier_span = 0;
+    carrier_end = 0;
+  endtask
+
+  // strobes of the looped carrier presented in cycles from to to
+  function automatic int loop_strobes(input longint from, input longint to);
+    int count;
+    longint strobe;
+
+    count = 0;
+    if (carrier_span <= 0)
+      return 0;
+    for (longint pass = carrier_start + carrier_lead; pass <= to; pass += carrier_span)
+      for (int f = 0; f < carrier_frames; f++) begin
+        strobe = pass + f * POINTS;
+        if (strobe >= from && strobe <= to)
+          count++;
+      end
+    return count;
+  endfunction
 
   // element monitor
   int frame_latency = -1;
@@ -1027,6 +1076,77 @@ module tbf_tb;
     check_bank(0, lane_set);
     check_bank(1, '1);
     check_frames(cycle);
+    swap_series();
+  endtask
+
+  // Each status copy is taken in one core cycle, so bit 0 never shows a bank that bit 1 still reports as pending. A
+  // commit leaves one core cycle in which a copy could show that pair, and a copy is taken once in a status round of
+  // 7 clk_apb periods. The carrier repeats two frames and some idle cycles, so that the commits, one at the first
+  // frame of every repeat, move against the rounds by half a core cycle to a whole one each time and meet every core
+  // cycle of a round in turn. Each request is written once STATUS shows the last swap done and after the second
+  // frame's commit. The ports are disabled.
+  localparam int SWAP_TOGGLES = 100;
+  localparam int SWAP_LEAD = 200;
+  localparam int SWAP_READS = 200;
+  localparam int STATUS_ROUND_PERIODS = 7;
+  localparam int COMMIT_AHEAD = 10;
+
+  task automatic swap_series();
+    bit bank;
+    bit done;
+    int reads;
+    int shown;
+    int total;
+    int rounds;
+    int spacing;
+    real round;
+    longint commit;
+
+    if (frame_latency < 0) begin
+      fail("no frame latency for the swap series");
+      return;
+    end
+    round = STATUS_ROUND_PERIODS * APB_PERIOD_NS / core_period_time;
+    rounds = int'($ceil(2 * POINTS / round));
+    spacing = int'($floor(rounds * round)) + (rounds * round - $floor(rounds * round) < 0.5 ? 1 : 0);
+    bank = control_shadow[8];
+    write_control({23'h0, bank, 8'h00});
+    loop_carrier(2, spacing - 2 * POINTS);
+    commit = carrier_start + carrier_lead + frame_latency - CROSSBAR_CYCLES - COMMIT_AHEAD;
+    wait_until(commit - SWAP_LEAD);
+    total = 0;
+    shown = 0;
+    for (int toggle = 0; toggle < SWAP_TOGGLES; toggle++) begin
+      bank = !bank;
+      write_control({23'h0, bank, 8'h00});
+      done = 1'b0;
+      reads = 0;
+      while (!done || cycle < commit + spacing - SWAP_LEAD) begin
+        apb_read(ADDR_STATUS);
+        reads++;
+        if (apb_error) begin
+          fail($sformatf("STATUS read ended with pslverr during swap %0d", toggle));
+        end else if (apb_rdata[1:0] == {1'b1, bank}) begin
+          shown++;
+          fail($sformatf("swap %0d to bank %0d: STATUS reads %h, the new bank with the swap still pending", toggle,
+                         bank, apb_rdata));
+        end else if (apb_rdata[1:0] == {1'b0, bank}) begin
+          done = 1'b1;
+        end else if (done) begin
+          fail($sformatf("swap %0d to bank %0d: STATUS reads %h after it showed the swap done", toggle, bank,
+                         apb_rdata));
+        end
+        if (!done && reads >= SWAP_READS) begin
+          fail($sformatf("swap %0d to bank %0d not shown done in %0d STATUS reads", toggle, bank, SWAP_READS));
+          break;
+        end
+      end
+      total += reads;
+      commit += spacing;
+    end
+    stop_carrier();
+    $display("%0d swaps %0d cycles apart, a status round of %0.2f cycles, %0d STATUS reads, %0d with the new bank and the swap pending",
+             SWAP_TOGGLES, spacing, round, total, shown);
   endtask
 
   task automatic run_phases();
@@ -1129,6 +1249,80 @@ module tbf_tb;
     wait_frames_out();
     check_counters();
     check_frames(cycle);
+
+    // writes set up in the cycle before the synchronized reset asserts, after a pulse within one cycle and after a
+    // pulse across three edges
+    reset_edge_write(ADDR_MAP, 32'h8128_3260, 0.32, 0.18);
+    reset_edge_write(ADDR_CONTROL, 32'h0000_015A, 0.3, 15.2);
+  endtask
+
+  // A transfer set up in the first cycle after rst_apb_n falls meets the slave at the edge at which the synchronized
+  // reset asserts. The slave must not take it there, because the reset would undo it at the next edge. pready stays
+  // low until the release at the fourth edge after the pin rises, and the write is taken at the edge after that.
+  localparam int RELEASE_EDGES = 4;
+
+  task automatic reset_edge_write(input logic [11:0] address, input logic [31:0] data, input real fall_ns,
+                                  input real width_ns);
+    string what;
+    longint fall_edge;
+    longint rise_edge;
+    longint ready_edge;
+    bit error;
+
+    what = address == ADDR_MAP ? "MAP" : "CONTROL";
+    @(posedge clk_apb);
+    #(fall_ns);
+    fall_edge = apb_edges;
+    ready_edge = -1;
+    error = 1'b0;
+    fork
+      begin
+        apb_reset_pulse(width_ns);
+        rise_edge = apb_edges;
+      end
+      begin
+        while (apb_edges < fall_edge + 1)
+          @(negedge clk_apb);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = address;
+        apb_pwdata = data;
+        apb_pstrb = 4'hF;
+        apb_pprot = 3'b000;
+        @(negedge clk_apb);
+        apb_penable = 1'b1;
+        while (apb_pready !== 1'b1 && apb_edges - fall_edge < APB_TIMEOUT)
+          @(negedge clk_apb);
+        if (apb_pready === 1'b1) begin
+          ready_edge = apb_edges;
+          error = apb_pslverr;
+        end
+        @(negedge clk_apb);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+      end
+    join
+
+    if (ready_edge < 0) begin
+      fail($sformatf("%s write set up in the first cycle after rst_apb_n falls got no pready in %0d cycles", what,
+                     APB_TIMEOUT));
+      return;
+    end
+    if (ready_edge != rise_edge + RELEASE_EDGES + 1)
+      fail($sformatf("%s write set up in cycle 1 after rst_apb_n falls: pready rose in cycle %0d, expected low to the release at edge %0d and high in cycle %0d",
+                     what, ready_edge - fall_edge, rise_edge + RELEASE_EDGES - fall_edge,
+                     rise_edge + RELEASE_EDGES + 1 - fall_edge));
+    if (error !== 1'b0)
+      fail($sformatf("%s write set up in cycle 1 after rst_apb_n falls ended with pslverr", what));
+    if (address == ADDR_MAP)
+      map_shadow = data;
+    else
+      control_shadow = data & 32'h3FF;
+    record_config(cycle);
+    expect_read(address, address == ADDR_MAP ? map_shadow : control_shadow, 32'hFFFF_FFFF,
+                $sformatf("%s written in cycle 1 after rst_apb_n falls", what));
   endtask
 
   // While frames flow, the slope table's group read takes one core cycle in every 16 and can hold a SLOPE access back
@@ -1430,6 +1624,115 @@ module tbf_tb;
     for (int group = 0; group < 16; group++)
       slope_write(0, group, 0, ~slope_word(0, group, 0), 1'b0, "bank 0 spoiled for lane 0");
     snapshot_sweep();
+    short_core_resets();
+  endtask
+
+  // Core resets shorter than a clk_core period restart the status handshake a few core cycles after the release,
+  // while the APB side may still see the request from before the reset. The interval between two pulses grows by a
+  // step that is not a whole core period, so the pulses move across a status round of 7 clk_apb periods, and each
+  // falls at its own phase of the core period. The carrier runs so that the counters are not zero at a pulse, with
+  // the ports disabled.
+  localparam int SHORT_CORE_STEPS = 56;
+  localparam real SHORT_CORE_STEP_NS = 0.7;
+  localparam real SHORT_CORE_INTERVAL_NS = 900.0;
+  localparam real SHORT_CORE_WIDTH = 0.4;
+  localparam int SHORT_CORE_READ_PERIODS = 40;
+
+  // A read returns the core's status of at most 10 clk_apb periods before its edge, one more for a late synchronizer
+  // flop, so a read taken that long after the reset acted shows the counts since the reset. A frame counts as started
+  // 7 cycles after its strobe, a strobe counts from the fifth rising edge after the pin rises, and STATUS bit 2 reads
+  // 0 from the eighth.
+  localparam int COPY_AGE_PERIODS = 11;
+  localparam int STARTED_CYCLES = 7;
+  localparam int FIRST_TAKEN_CYCLES = 4;
+  localparam int STROBE_SLACK = 3;
+  localparam int IN_RESET_PERIODS = 8;
+
+  // frames started since the reset that rose in cycle rise, the most and the fewest that a copy of cycle at counts
+  function automatic int started_most(input longint rise, input longint at);
+    return loop_strobes(rise + FIRST_TAKEN_CYCLES - STROBE_SLACK, at - STARTED_CYCLES + STROBE_SLACK);
+  endfunction
+
+  function automatic int started_least(input longint rise, input longint at);
+    return loop_strobes(rise + FIRST_TAKEN_CYCLES + STROBE_SLACK, at - STARTED_CYCLES - STROBE_SLACK);
+  endfunction
+
+  task automatic short_core_resets();
+    logic [11:0] address;
+    longint last_rise;
+    longint rise;
+    longint take;
+    realtime due;
+    realtime rise_time;
+    realtime take_time;
+    realtime fresh_time;
+    real after;
+    int held;
+    int least;
+    int most;
+    int age_cycles;
+    int reads;
+
+    write_control(32'h100);
+    expect_read(ADDR_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS before the short core resets");
+    loop_carrier(frame_count, 0);
+    last_rise = -1;
+    age_cycles = int'($ceil(COPY_AGE_PERIODS * APB_PERIOD_NS / period_ns));
+    due = $realtime;
+    for (int step = 0; step < SHORT_CORE_STEPS; step++) begin
+      expect_write(ADDR_STATUS, 32'h10, 1'b0, "STATUS clear before a short core reset");
+      due += SHORT_CORE_INTERVAL_NS + step * SHORT_CORE_STEP_NS;
+      #(due - $realtime);
+      @(posedge clk_core);
+      #((0.05 + 0.05 * ((step * 3) % 11)) * period_ns);
+      held = last_rise < 0 ? 1 << 16 : started_most(last_rise, cycle);
+      fresh_time = $realtime + CLOSE_EDGES * period_ns + COPY_AGE_PERIODS * APB_PERIOD_NS;
+      core_reset_pulse(SHORT_CORE_WIDTH * period_ns);
+      rise = cycle;
+      rise_time = $realtime;
+
+      // every read is a copy that the core held, and the cleared counts arrive within the copy's age
+      reads = 0;
+      while ($realtime < rise_time + SHORT_CORE_READ_PERIODS * APB_PERIOD_NS) begin
+        case (reads % 3)
+          0: address = ADDR_FRAMES;
+          1: address = ADDR_ERRORS;
+          default: address = ADDR_STATUS;
+        endcase
+        reads++;
+        apb_read(address);
+        take_time = $realtime - 1.5 * APB_PERIOD_NS;
+        take = cycle - longint'($ceil(1.5 * APB_PERIOD_NS / period_ns));
+        after = (take_time - rise_time) / APB_PERIOD_NS;
+        if (apb_error || apb_waits != 0) begin
+          fail($sformatf("short core reset %0d: read of 0x%03h ended with pslverr %b after %0d wait cycles", step,
+                         address, apb_error, apb_waits));
+        end else if (address == ADDR_ERRORS) begin
+          if (apb_rdata !== 32'h0)
+            fail($sformatf("short core reset %0d: ERRORS reads %h, which the core never held", step, apb_rdata));
+        end else if (address == ADDR_STATUS) begin
+          if (apb_rdata[1:0] === 2'b11)
+            fail($sformatf("short core reset %0d: STATUS reads %h, bank 1 active with a swap pending", step,
+                           apb_rdata));
+          if (after > IN_RESET_PERIODS && (apb_rdata[4] !== 1'b1 || apb_rdata[2] !== 1'b0))
+            fail($sformatf("short core reset %0d: STATUS reads %h %0.1f clk_apb periods after the pin rose", step,
+                           apb_rdata, after));
+        end else begin
+          most = started_most(rise, take);
+          least = take_time >= fresh_time ? started_least(rise, take - age_cycles) : 0;
+          if (apb_rdata[31:16] !== 16'h0
+              || !(apb_rdata[15:0] >= least && apb_rdata[15:0] <= most
+                   || take_time < fresh_time && apb_rdata[15:0] <= held))
+            fail($sformatf("short core reset %0d: FRAMES reads %h %0.1f clk_apb periods after the pin rose, with %0d to %0d frames started since the reset%s",
+                           step, apb_rdata, after, least, most,
+                           take_time < fresh_time && last_rise >= 0 ? $sformatf(" or up to %0d before it", held) : ""));
+        end
+      end
+      last_rise = rise;
+    end
+    stop_carrier();
+    $display("%0d core resets of %0.1f core periods, %0.0f ns apart and %0.1f ns more at each step", SHORT_CORE_STEPS,
+             SHORT_CORE_WIDTH, SHORT_CORE_INTERVAL_NS, SHORT_CORE_STEP_NS);
   endtask
 
   // replays the first frames of the case, since frame 0 starts from a zero old half like the first frame after any
