@@ -57,7 +57,7 @@
   "bench": {
     "top": "tbf_tb",
     "files": [
-      "tb/tbf_tb.sv"
+      "build/tbf/ungated/src/tb/tbf_tb.sv"
     ],
     "inc": [],
     "data": [
