@@ -160,8 +160,9 @@ its case whole before its own program, so every check that names ``test=framing`
        a frame whose bank had been committed before the snapshot, so that frame was steered from bank 0, which may
        never have been written. Found by reading the RTL against the interface document.
      - medium
-     - The crossbar opens the ports only at a boundary 15 or more cycles after the first snapshot, so the frame's
-       bank was committed from the snapshot.
+     - The crossbar opens the ports only at the first frame boundary whose cycle starts 16 or more core cycles
+       after the rising ``clk_core`` edge at which the core takes the first snapshot, so the frame's bank was
+       committed from the snapshot.
      - ``test=resets``: its last 22 steps each hold an APB reset across a core reset and end it with a CONTROL
        write that the first snapshot carries. The write moves one cycle per step, so the snapshot is taken from 2
        cycles after to 19 cycles before a frame boundary. Every frame that leaves must be bit-exact from bank 1 while

@@ -588,8 +588,9 @@ Ports         ``rst_core_n`` alone                                  ``rst_apb_n`
               4 is set, and SLOPE accesses end with an error        registers back to their defaults
 ============= ===================================================== ==================================================
 
-After a core reset the ports open at the first frame boundary at least 15 cycles after the first snapshot has
-reached the core, and the first frame shown is steered from the bank in that snapshot. The APB registers keep their
+After a core reset the ports open at the first frame boundary whose cycle starts 16 or more core cycles after the
+rising ``clk_core`` edge at which the core takes the first snapshot, and the first frame shown is steered from the
+bank in that snapshot. The APB registers keep their
 values through a core reset, and the ports open again without any write. A frame reaches the element ports 528
 cycles after its strobe at the carrier pins.
 

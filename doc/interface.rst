@@ -198,7 +198,7 @@ is as follows.
      - FRAMES dropped
      - the frame is dropped, its samples still serve the next frame's old half
    * - Samples before the first strobe after a core reset
-     - none
+     - ERRORS rate errors among them
      - discarded
    * - A pair completed too late for its read (specification, *Framing*, rule 10)
      - none
@@ -357,18 +357,22 @@ and STATUS bits 1 and 0, FRAMES and ERRORS read 0 until the first status from th
        two-flop synchronizer
    * - 3
      - snapshot pending
-     - set by an APB reset, by an accepted CONTROL or MAP write and while bit 2 is 1, cleared when the core
+     - set by an APB reset, by an accepted CONTROL or MAP write and at each ``clk_apb`` edge at which bit 2 reads 1,
+       so a read at the edge after bit 2 rises still shows the value from before, and cleared when the core
        acknowledges a fresh snapshot (specification, *Crossings*)
    * - 4
      - core reset seen
-     - set while bit 2 is 1, cleared by writing 1 while bit 2 is 0, so a clearing write while bit 2 reads 1 leaves it
-       set
+     - set at each ``clk_apb`` edge at which bit 2 reads 1, so a read at the edge after bit 2 rises still shows the
+       value from before, cleared by an APB reset and by writing 1 while bit 2 is 0, so a clearing write while bit 2
+       reads 1 leaves it set
 
 Bits 0 and 1 and the counters are sent from the core through the status handshake and read from a copy in the APB
-domain. A read returns the core's status of at most 10 ``clk_apb`` periods before the edge that takes it, at every
-core period from 0.8 to 1.0 ns, because a copy is taken every 7 periods. A synchronizer flop that resolves late can
-add a period (specification, *Crossings*). Each copy is taken in one core cycle, but FRAMES and ERRORS are read in
-separate transfers and can come from different copies. Bits 2 to 4 are held in the APB domain and read as they are.
+domain. From a core reset until the first copy after its release, bits 0 and 1 and the counters keep the copy from
+before the reset. At all other times a read returns the core's status of at most 10 ``clk_apb`` periods before the
+edge that takes it, at every core period from 0.8 to 1.0 ns, because a copy is taken every 7 periods. A synchronizer
+flop that resolves late can add a period (specification, *Crossings*). Each copy is taken in one core cycle, but
+FRAMES and ERRORS are read in separate transfers and can come from different copies. Bits 2 to 4 are held in the APB
+domain and read as they are.
 
 Each error counter of ERRORS counts up to 255 and then holds 255 until a core reset, so a value of 255 means 255
 errors or more. A counter at 254 reads 255 after its next event and stays there through every later one.
@@ -396,7 +400,8 @@ core checks against the latest requested bank. It ends with an error and no effe
 An APB reset abandons an outstanding SLOPE access, which then gets no ``apb_pready``. A write abandoned in this way
 may or may not have been applied.
 
-Software loads the bank that is neither active nor requested, and then requests it through CONTROL.
+Software loads the bank that is neither active nor requested, and then requests it through CONTROL. The table keeps
+its contents through a core reset and an APB reset.
 
 
 Colliding requests
@@ -492,9 +497,9 @@ resolves late or the pin rises within the first flop's recovery window. A transf
 bit 2 as 1. The specification derives these edges in its *Clocks, resets and scan* section.
 
 A frame's bank is committed 10 cycles before its bin 0 enters the crossbar. After a core reset the ports are
-therefore enabled only at the first frame boundary at least 15 cycles after the first snapshot is valid in the core,
-which is two cycles after the core takes it, so the first frame shown is always steered from the bank in that
-snapshot.
+therefore enabled only at the first frame boundary whose cycle starts 16 or more core cycles after the rising
+``clk_core`` edge at which the core takes the first snapshot, so the first frame shown is always steered from the
+bank in that snapshot.
 
 The outcome of a transfer in the first cycle after each reset ends is:
 

@@ -285,15 +285,15 @@ rounded and saturated outputs), so its latency is 3 cycles. Like the broadcast, 
 Crossbar
 ~~~~~~~~
 
-Port p takes lane ``map[p]`` when it is enabled, and one lane can feed several ports. The map and the enables in
-force change only in the cycle in which the lanes present bin 0, which is taken from lane 0 because every lane
-presents it in the same cycle. Every port therefore sees whole frames from one lane. After a core reset the enables
-taken at a boundary stay 0 until the core has received a snapshot and a frame boundary has passed at least 15
-cycles after it. A disabled port, and an enabled port without a
-valid bin, drive valid, frame and data low. The crossbar has two register stages for every map, so its latency is
-2 cycles, and its output registers are the last stage, placed at the east edge. The core's synchronized reset clears
-the data of both stages as well as valid and frame, so every port drives zeros from the first clock edge at which
-the reset acts.
+Port p takes lane ``map[p]`` when it is enabled, and one lane can feed several ports. The map and the enables in force
+change only in the cycle in which the lanes present bin 0, which is taken from lane 0 because every lane presents it
+in the same cycle. Every port therefore sees whole frames from one lane. After a core reset the ports open at the
+first frame boundary whose cycle starts 16 or more core cycles after the rising ``clk_core`` edge at which the core
+takes the first snapshot, and the enables taken at earlier boundaries stay 0. A disabled port, and an enabled port
+without a valid bin, drive valid, frame and data low. The crossbar has two register stages for every map, so its
+latency is 2 cycles, and its output registers are the last stage, placed at the east edge. The core's synchronized
+reset clears the data of both stages as well as valid and frame, so every port drives zeros from the first clock edge
+at which the reset acts.
 
 The link test bit of the snapshot is taken at the same boundary as the map and the enables, into a flop beside them.
 While it is set, the first crossbar stage loads each enabled port's data register with the pattern of *alresford-tbf
@@ -545,7 +545,7 @@ frame, every 128 samples. The input buffer applies these rules in order.
 1. A transfer is a cycle with ``carrier_valid`` high. ``carrier_frame`` is read only with it.
 2. A transfer in the cycle after an accepted one is dropped, with its strobe, and counted as a rate error. Gaps of any
    length are allowed.
-3. Samples before the first strobe after a core reset are discarded.
+3. Samples before the first strobe after a core reset are discarded, and rate errors among them are still counted.
 4. The stream is cut into regions of at most 128 samples (64 words), four regions to the ring. A strobe opens a new
    region. A strobe that opens a region while the region before holds fewer than 128 samples counts a cadence error,
    except for the first strobe after a core reset.
@@ -852,7 +852,9 @@ after its edge at 1.0 ns, and 6.7 to 37.5 ns after it at 0.833 ns. STATUS bit 3 
 after that start, at most 11 periods after the write. After an APB reset the first snapshot starts at the second
 rising edge after the synchronized reset is released, or later while the acknowledge of an earlier one is still
 falling, and it carries a write taken at the first edge. After a core reset the first snapshot starts at the edge
-after STATUS bit 2 returns to 0.
+after STATUS bit 2 returns to 0, or up to three edges later while the acknowledge of an aborted round falls. A
+snapshot that started before bit 2 rose can reach the core first, with the registers as they stand, and does not
+count as fresh.
 
 After its own reset a receiver takes a request only once it has seen the request low, because a request still high
 may be stale while its data change. The status receiver in the APB domain acknowledges such a stale request without
