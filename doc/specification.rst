@@ -744,14 +744,16 @@ endpoints.
      - 10
      - the lane gates
 
-Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``,
-``rst_apb_n``, active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary
-flops, so the reset that leaves it is synchronous in both directions and every path from it is timed. The clear
-acts at once, so the output is asserted at the second rising edge after the pin falls. It is released at the fourth
-rising edge after the pin rises (the fifth when the pin rises within the first flop's recovery window). Any pulse
-that clears the first two flops, however short, gives at least two cycles of synchronized reset. Every other flop
-uses this synchronous reset, or none in the datapath, so every flop outside the synchronizers can become a scan flop.
-No other flop has an asynchronous reset.
+Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``, ``rst_apb_n``,
+active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary flops, so the
+reset that leaves it is synchronous in both directions and every path from it is timed. The clear acts at once, so the
+output is asserted at the second rising edge after the pin falls. It is released at the fourth rising edge after the
+pin rises (the fifth when the pin rises within the first flop's recovery window). Any pulse that clears the first two
+flops, however short, gives at least two cycles of synchronized reset. The first ordinary flop falls one edge ahead of
+the output, and in the APB domain it holds off the slave's start and the start of a slope access in the cycle before
+the reset asserts, so that no transfer is taken and then undone by the reset. Every other flop uses this synchronous
+reset, or none in the datapath, so every flop outside the synchronizers can become a scan flop. No other flop has an
+asynchronous reset.
 
 A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the pipeline's
 control flops, the framing state, the counters, the committed bank (to 0) and the received snapshot (to bank request 0
@@ -856,12 +858,17 @@ after STATUS bit 2 returns to 0, or up to three edges later while the acknowledg
 snapshot that started before bit 2 rose can reach the core first, with the registers as they stand, and does not
 count as fresh.
 
-After its own reset a receiver takes a request only once it has seen the request low, because a request still high
-may be stale while its data change. The status receiver in the APB domain acknowledges such a stale request without
-taking its data, since the core never learns of an APB reset. A request that falls before the receiver has replied
-was abandoned, and its reply raises no acknowledge. After its own reset or an abort, a sender waits for the
-acknowledge to fall before it raises another request. No stale acknowledge can therefore complete a new request.
-The APB side aborts the snapshot and slope requests while it sees the core in reset, and starts no snapshot then.
+After its own reset a receiver takes a request only once it has seen the request low, because a request still high may
+be stale while its data change. The status receiver in the APB domain acknowledges such a stale request without taking
+its data, since the core never learns of an APB reset. A request that falls before the receiver has replied was
+abandoned, and its reply raises no acknowledge. After its own reset or an abort, a sender waits for the acknowledge to
+fall before it raises another request. No stale acknowledge can therefore complete a new request. The status sender
+raises no request while the core's in-reset flag is set, so after a core reset its request stays low for at least 18
+core cycles, more than two ``clk_apb`` periods at every core period from 0.8 to 1.0 ns. The APB side's synchronized
+request has therefore fallen, and an acknowledge of the request from before the reset has fallen at the core, before
+new data go out. The handshake's assertion ``request_data_held`` checks in every testbench run that the request data
+do not change while the receiver's synchronized request is high. The APB side aborts the snapshot and slope requests
+while it sees the core in reset, and starts no snapshot then.
 
 A configuration snapshot counts as fresh only when it was taken after the last accepted write to CONTROL or MAP,
 after the last APB reset and after the APB side last saw the core in reset. A slope access waits for the acknowledge
