@@ -168,6 +168,11 @@ module = "tbf_slope_table"
 text = ["default: begin"]
 reason = "the access state holds one of its six named codes from reset on, so the default item is reached by no input"
 
+[[coverage.exclude]]
+module = "tbf_cdc_handshake"
+text = ["end else if (!request_sync) begin"]
+reason = "a request that falls while its receiver is busy: only the slope receiver is busy for more than one cycle, seven core cycles at most from its capture, and since the APB slave starts no slope request in the cycle before its reset asserts, such a request falls at the earliest two clk_apb periods after it rose, which the receiver sees only after its reply at every core period from 0.8 to 1.0 ns; a core reset clears the receiver before the APB side aborts"
+
 # faults for the project's own checks
 # The project is over 3 GB, so the copies that a fault is planted in take the large built files only as needs lists.
 # Each fault of release 3.1's configuration is planted in release 4.0's own placement, check netlist or database. The
