@@ -690,38 +690,34 @@ A macro clock gate is the kit's ICGx8DC, where ``tbf_clock_gate`` uses ICGx1. Th
 wire, about 28 fF, the kit's Liberty tables give ICGx8DC a transition of about 34 ps at TT and 55 ps at SS, against
 about 220 ps for ICGx1 at TT. In release 3.1's layout the tree builder puts a BUFx16f beside each macro between the
 gate and the pin, and repair then sizes the gate down to ICGx2, which drives only that buffer. The six gated pins see
-25.9 to 28.1 ps of slew at SS and 13.9 to 16.4 ps at FF (run r20), where the ungated ones see about 31 and 16 ps. The
-tree builder balances the gate's and the buffer's delay against the registers. In release 3.1 the skew target of 30 ps
-covers the twelve macro clock pins, gated or not, together with the registers, at SS and at FF, and what remains
-between a macro pin and the registers that launch into it is met as hold at the macro inputs. In run r20 the gated
-pins arrive 6.5 to 17.3 ps after the mean of their launching registers at SS and 5.6 to 9.6 ps after it at FF, and the
-layout holds 2,090 hold buffers against release 3.0's 1,631.
-
-The growth comes from release 3.1's tree, as run r21 traced it on release 3.1's final database. Bounded only by the
-30 ps target, the tree builder took a tree one level shallower than release 3.0's, with the registers four buffers deep
-in place of five, and its own skew was 24.4 ps against 16.1 ps. The gated branches landed 7 to 12 ps after the
-registers' mean, and at FF the clock pins of the four gated macros came 6 to 10 ps after their launching registers,
-where release 3.0's came within 2 ps. Of the 459 hold buffers that release 3.1 adds over release 3.0, 428 sit at the
-inputs of those four macros, and 1,643 of its 2,090 have a macro input among their endpoints. Release 3.1 stays as
-released.
+26.0 to 27.4 ps of slew at SS and 14.0 to 15.6 ps at FF (run r23), where the ungated ones see 30.5 to 31.4 ps at SS.
+The tree builder balances the gate's and the buffer's delay against the registers. In release 3.1 the skew target of
+30 ps covers the twelve macro clock pins, gated or not, together with the registers, at SS and at FF, and what remains
+between a macro pin and the registers that launch into it is met as hold at the macro inputs. In run r23 the tree has
+five levels, with a BUFx16f at the root driving four BUFx12f, the six gates at the fourth level and their buffers at
+the fifth. The registers spread 18.6 ps at SS and 13.0 ps at FF, the twelve macro clock pins included. The gated pins
+arrive 5.7 to 8.0 ps after their launching registers at SS and 3.7 to 6.1 ps after them at FF. The layout holds
+2,065 hold buffers, 1,546 of them with a macro input among their endpoints, against release 3.0's 1,631.
 
 At 0.833 ns every picosecond of skew is taken from setup on the tightest classes, so release 4.0 sets two things
 differently in its tree stage (``flow/release_4_0.tcl``):
 
-* The tree builder's skew bound is 15 ps, half the target, at which it builds the extra level.
+* The tree builder's skew bound is 15 ps, half the target, at which it builds one level more than release 3.1's tree.
 * Each macro clock gate stays the kit's ICGx8DC and drives its macro's clock pin itself. The builder's BUFx16f is
   left out, and the gate is kept from being resized.
 
-The gated pins then arrive ahead of the registers. Their macros' inputs take the difference as hold, and the setup of
-those inputs, at least 149.0 ps with the hand-off's parasitics (run r21), pays for it. The bound alone placed the
-gated pins 10.4 to 11.7 ps after their launching registers and left 1,959 hold buffers at the tree stage, against
-1,504 with both changes. In run r21 the gated pins arrive 12.9 to 18.8 ps before the registers' mean at SS by the
-estimate at global route, and the pins of the FFT delays 3.7 ps before to 2.0 ps after it. With the hand-off's
-parasitics the registers spread 19.8 ps at SS and 11.7 ps at FF, and 25.5 and 14.6 ps with the twelve macro clock
-pins, against the target of 30 ps. The layout holds 1,795 hold buffers, 1,344 of them with a macro input among their
-endpoints.
+Both were chosen after release 3.1's first layout (run r20) reached 26.0 ps at SS with the macro pins counted and put
+the gated pins late (*r20: release 3.1*, section *Spread and hold buffers, traced in r21*, and *r21: release 4.0*,
+section *Placement and the clock tree*).
 
-.. list-table:: ``clk_core`` tree of release 4.0 (run r21)
+With both, the gated pins arrive ahead of the registers. Their macros' inputs take the difference as hold, and the
+setup of those inputs, at least 164.7 ps (run r23), pays for it. In run r23 the gated pins arrive 3.0 to 11.2 ps
+before their launching registers at SS and 0.2 to 3.7 ps before them at FF, and the pins of the FFT delays 2.2 to 5.1
+ps after the registers' mean at SS. The registers spread 15.6 ps at SS and 7.6 ps at FF, and 16.5 and 7.6 ps with the
+twelve macro clock pins, against the target of 30 ps. The layout holds 1,932 hold buffers, 1,347 of them with a macro
+input among their endpoints.
+
+.. list-table:: ``clk_core`` tree of release 4.0 (run r23)
    :header-rows: 1
    :widths: 12 18 70
 
@@ -730,19 +726,23 @@ endpoints.
      - Kinds
    * - 1
      - 1
-     - BUFx16f at the root, driving five
+     - BUFx16f at the root, driving three
    * - 2
-     - 5
+     - 3
      - BUFx12f
    * - 3
-     - 43
-     - 42 BUFx12f and the slope table's word register gate (ICGx5p33DC)
+     - 12
+     - BUFx12f
    * - 4
-     - 409
-     - 386 BUFx8 leaves, 17 BUFx12f and the six macro clock gates (ICGx8DC)
+     - 45
+     - 43 BUFx12f and 2 BUFx8
    * - 5
-     - 10
-     - the lane gates
+     - 292
+     - 275 BUFx12f and all 17 clock gates: seven ICGx8DC, the six macro clock gates among them, six ICGx4 and four
+       ICGx5
+   * - 6
+     - 7
+     - BUFx12f
 
 Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``, ``rst_apb_n``,
 active low). It has two flops with an asynchronous clear (the first takes 1), followed by two ordinary flops, so the
@@ -1154,18 +1154,18 @@ The 1.2 GHz part on the compact outline (release 4.0)
 Release 4.0 is release 3.1's block at 0.833 ns on release 3.0's frozen outline, keep-out, pin shapes and pin order,
 with release 3.1's macro plan, so that one footprint on the chip takes either speed grade. Its settings
 (``flow/release_4_0.tcl``) start from release 3.1's. The outline is the chip's and is not sized again, so the
-utilization target is read from the first synthesis at 833 ps on that outline. The synthesis, the best of four
-builds, gives 46,099 cells and 9,911.0 um2 by synthesis's area (run r21). The scan netlist with the 72 kits and the
-macro clock gates takes 7,202.4 um2 of standard cells, and with the macros' 3,437.3 um2 the utilization is
+utilization target is read from the first synthesis at 833 ps on that outline. That synthesis, the best of four
+builds, gave 46,099 cells and 9,911.0 um2 by synthesis's area (run r21). The scan netlist with the 72 kits and the
+macro clock gates took 7,202.4 um2 of standard cells, and with the macros' 3,437.3 um2 the utilization is
 
     utilization = (7,202.4 um2 + 3,437.3 um2) / (16,674.8 um2 - 1,761.8 um2)
 
-which the floorplan reports as 71.34% from the unrounded areas. The target is therefore 71% within one point
-(``target_utilization`` 0.71). The floorplan check, the utilization check and the outline fault planted in release
-4.0's sign-off configuration hold to it, and the fault reads a miss against it. The target applies to the scan netlist
-before placement, as for the earlier releases. The hold buffers and the cells that the tree stage and repair add are
-reported apart, in the placed design's figure, which has no target and reads 72.04% (run r21). An outline sized for
-exactly 71% would be 2,938 sites wide, 13 more than the frozen one.
+which the floorplan reported as 71.34% from the unrounded areas. The target is therefore 71% within one point
+(``target_utilization`` 0.71), and the floorplan of run r23 reads 71.39%. The floorplan check, the utilization check
+and the outline fault planted in release 4.0's sign-off configuration hold to it, and the fault reads a miss against
+it. The target applies to the scan netlist before placement, as for the earlier releases. The hold buffers and the
+cells that the tree stage and repair add are reported apart, in the placed design's figure, which has no target and
+reads 72.11% (run r23). An outline sized for exactly 71% would be 2,938 sites wide, 13 more than the frozen one.
 
 
 Power
@@ -1251,14 +1251,14 @@ the figure to budget, and the integration notes give it beside the workload's.
 
    * - Item
      - Release 3.0 (run r18)
-     - Release 3.1 (run r20)
+     - Release 3.1 (run r23)
      - Release 4.0, estimate
-     - Release 4.0 (run r21)
+     - Release 4.0 (run r23)
    * - Total (mW)
      - 75.39
-     - 61.35
+     - 61.28
      - 69.5
-     - 69.02
+     - 69.49
    * - Macros, with 3 mW each (mW)
      - 54.21
      - 40.72
@@ -1266,22 +1266,22 @@ the figure to budget, and the integration notes give it beside the workload's.
      - 44.16
    * - Clock tree (mW)
      - 4.38
-     - 4.05
+     - 4.00
      - 4.9
-     - 5.15
+     - 5.56
    * - Logic (mW)
      - 16.80
-     - 16.58
+     - 16.55
      - 19.9
-     - 19.71
+     - 19.77
    * - Leakage (mW)
      - 0.95
      - 0.93
      - inside the parts
-     - 0.97
+     - 0.96
 
-Release 4.0 reads 69.02 mW, 0.5 mW below its estimate and 7.7 mW below its goal. Its logic takes 12.45 mW in
-sequential and 7.25 mW in combinational cells, and, as in the other releases, the leakage lies inside the three parts
+Release 4.0 reads 69.49 mW, which matches its estimate and is 7.2 mW below its goal. Its logic takes 12.45 mW in
+sequential and 7.32 mW in combinational cells, and, as in the other releases, the leakage lies inside the three parts
 above it.
 
 Each gated macro's own power is read from sign-off's power report and compared with its estimate. The estimate counts
@@ -1296,8 +1296,8 @@ workload, whose slope-table load and gaps between frames leave the gated pins id
    * - Macro
      - Release 3.0 (run r18, mW)
      - Clock pins, estimate (mW)
-     - Release 3.1 (run r20, mW)
-     - Release 4.0 (run r21, mW)
+     - Release 3.1 (run r23, mW)
+     - Release 4.0 (run r23, mW)
    * - ``u_input_buffer.u_ram``
      - 2.83
      - 2.02
@@ -1307,24 +1307,24 @@ workload, whose slope-table load and gaps between frames leave the gated pins id
      - 5.51
      - 2.02
      - 0.97
-     - 1.05
+     - 1.04
    * - ``u_reorder.u_ram1``
      - 5.51
      - 2.02
      - 0.97
-     - 1.05
+     - 1.04
    * - ``u_weight_gen.u_slope_table.u_ram``
      - 2.82
      - 0.17
      - 0.26
      - 0.27
 
-The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.73 mW, 13.48 mW
+The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.71 mW, 13.50 mW
 against the 9.91 mW of the full-rate estimate, and the six gates themselves take 7 uW. The workload's simulation on
-the final netlist shows why. In its 14,733 cycles the carrier brings 24 frames, so the input buffer's gated clock
-takes 4,608 edges (31%), each reorder macro's write clock 3,072 (21%) and read clock 1,536 (10%), and the slope
-table's 704 (5%). At 2.69 pJ a cycle for each edge, plus the leakage, these give the measured figures. In release
-4.0 the three FFT delays take 6.58 mW each, the six gates 31 uW, and the macros' own power is 23.16 mW.
+the final netlist of run r20 shows why. In its 14,733 cycles the carrier brings 24 frames, so the input buffer's gated
+clock takes 4,608 edges (31%), each reorder macro's write clock 3,072 (21%) and read clock 1,536 (10%), and the slope
+table's 704 (5%). At 2.69 pJ a cycle for each edge, plus the leakage, these give the measured figures. In release 4.0
+the three FFT delays take 6.58 mW each, the six gates 30 uW, and the macros' own power is 23.14 mW.
 
 
 Power grid
@@ -1465,11 +1465,11 @@ held to 2.1% per rail. Releases 3.0 and 3.1 read 1.58% and 1.62% on their worse 
 stays at 3% with 3 mW a macro, and the flow's analysis reads well below sign-off, so neither can hold release 4.0 to
 its share.
 
-Release 4.0 keeps release 3.1's grid and macro plan, and all 3,587 stacks are built. Sign-off reads 1.83% on VDD
-and 1.24% on VSS (12.8 and 8.66 mV) with 3 mW a macro, both at the 32x46 register file of FFT stage 3 (run r21). A
-probe (``make drop-probe-4.0``, which ``make signoff`` runs) repeats sign-off's drop check alone on the final layout
-with every macro at 3.6 mW and a limit of 2.1%, and reads 1.94% on VDD and 1.31% on VSS. Should the probe
-read above 2.1%, the grid is strengthened below M9, which leaves the block's supply pins as they are.
+Release 4.0 keeps release 3.1's grid and macro plan, and all 3,587 stacks are built. Sign-off reads 1.83% on VDD and
+1.24% on VSS (12.8 and 8.66 mV) with 3 mW a macro, both at the 32x46 register file of FFT stage 3 (run r23). A probe
+(``make drop-probe-4.0``, which ``make signoff`` runs) repeats sign-off's drop check alone on the final layout with
+every macro at 3.6 mW and a limit of 2.1%, and reads 1.94% on VDD and 1.31% on VSS. Should the probe read above 2.1%,
+the grid is strengthened below M9, which leaves the block's supply pins as they are.
 
 
 Timing
@@ -1534,8 +1534,8 @@ twiddle table index and the weight registers), and then an RTL change that keeps
 change for release 4.0 is a patch that releases 1.0 to 3.1 do not take, so that they still rebuild byte for byte.
 Detailed routing starts only when setup is met at SS after the repair at global route. Detailed routing has moved
 setup by -2.2 to +15.1 ps on this block, so a start allowed 5% of the period (41.7 ps) below zero could end as much as
-44 ps short. In run r21 detailed routing started at +14.1 ps with no overflow, no duplicated flop or RTL change was
-needed, and sign-off reads +27.8 ps of setup with 9.13% SLVT.
+44 ps short. In run r23 detailed routing started at +19.9 ps with no overflow, no duplicated flop or RTL change for
+timing was needed, and sign-off reads +31.9 ps of setup with 8.25% SLVT.
 
 Hold uncertainty is 10 ps, and hold must be met at SS and FF. The macros' typical-only views are derated by 10%. The
 rotators, the twiddle multipliers and the broadcast are the first long paths, and their stages are set in the RTL.
