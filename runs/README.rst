@@ -45,6 +45,11 @@ r21   release 4.0 at 0.833 ns on the 10           +27.8   0       +10.5     0   
       of all seven, 3.1 and 4.0 PASS
 r22   releases 2.0, 1.2, 1.1, 1.0    10           +31.6   0       +8.7      0        0      50,863     cells 7,575
       --release on r21's build, PASS
+r23   release 4.0 with the APB reset 10           +31.9   0       +8.5      0        0      51,372     cells 7,637, die 17,249
+      and status mends, record;
+      clean clone, 3.1 and 4.0 PASS
+r23   release 3.1 with the same      10           +47.9   0       +7.3      0        0      49,549     cells 7,451, die 17,249
+      mends, record
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -68,6 +73,11 @@ figures are release 2.0's, whose layout is r16's byte for byte.
 ``r21_signoff_excerpt.txt`` and ``r21_release_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``
 and of the ``--release`` runs on its build: releases 4.0, 3.1 and 3.0 in r21, then releases 2.0, 1.2, 1.1 and 1.0
 in r22, whose row gives release 2.0's figures (its layout is r16's byte for byte).
+
+``r23_status_mends.rst`` records the mends of the APB reset, the status copy's swap flag and the status handshake,
+the checks that found each fault, and releases 3.1 and 4.0 laid out anew, with ``r23_routed_4_0.png`` and
+``r23_routed_3_1.png``, the pictures that ``make release-4.0`` and ``make release-3.1`` drew of their final
+databases, and ``r23_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``.
 
 ``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
 of the targets table in the top-level README.
