@@ -77,7 +77,8 @@ in r22, whose row gives release 2.0's figures (its layout is r16's byte for byte
 ``r23_status_mends.rst`` records the mends of the APB reset, the status copy's swap flag and the status handshake,
 the checks that found each fault, and releases 3.1 and 4.0 laid out anew, with ``r23_routed_4_0.png`` and
 ``r23_routed_3_1.png``, the pictures that ``make release-4.0`` and ``make release-3.1`` drew of their final
-databases, and ``r23_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff``.
+databases, and ``r23_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff`` and of the
+``--release`` runs of releases 4.0 and 3.1 on its build.
 
 ``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
 of the targets table in the top-level README.

@@ -82,7 +82,8 @@ Run r23 laid releases 4.0 and 3.1 out again from commit ed7e4d2, whose RTL takes
 the synchronized APB reset asserts, forms the swap flag from the bank committed at the same edge and holds the status
 sender through the core's in-reset flag, with the same settings and no ECO (``runs/r23_status_mends.rst``). Release
 4.0 read +31.9 ps of setup, 16.5 ps of skew with the macro pins and 69.49 mW, and release 3.1 +47.9 ps, 18.6 ps and
-61.28 mW, where its tree now has five levels. Both were recorded and signed off again.
+61.28 mW, where its tree now has five levels. Both were recorded, signed off again by ``make signoff`` from a clean
+clone of 7d5bbaa, and passed under ``--release`` on that build.
 
 Release 3.1
 -----------

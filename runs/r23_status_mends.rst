@@ -94,7 +94,9 @@ both (31 checks each, 7 of 7 faults, the record within 2%, coverage 100% of 849 
 own-check and read-back pass lines and no miss, in 99 minutes (``r23_signoff_excerpt.txt``). Control mutants read 18
 of 20 for release 3.1 and 19 of 20 for release 4.0, whose proof of ``tag_index`` was decided there, where the record
 run read 18. CI (``.ci/run`` on a clean clone of b98487d, empty ``HOME``) passed all 20 steps in 15 minutes 48
-seconds.
+seconds. On the clean clone's build ``signoff run ... --release`` then gave SIGNOFF PASS for release 4.0 (31 checks,
+12 of 12 faults, 30 minutes, mutants 28 of 30 and 18 of 20) and release 3.1 (31, 12 of 12, 29 minutes, 28 and 18), one
+at a time, with both final DEFs unchanged after the runs.
 
 Before and after
 ----------------
@@ -126,7 +128,6 @@ Not checked
 * The status fault cannot show at the pins in simulation, since a copy is taken whole, so its check is the assertion
   alone. The pin checks after the short core resets were seen to fail only on a copy whose core reset kept the frame
   count.
-* ``--release`` was not run on releases 3.1 and 4.0 in r23, nor again on releases 1.0 to 3.0, whose layouts are
-  r21's byte for byte.
+* ``--release`` was not run again on releases 1.0 to 3.0, whose layouts are r21's byte for byte.
 * One placement and one tree were tried for each release, as in r20 and r21.
 * Macro figures rest on typical-only Liberty views.
