@@ -31,7 +31,7 @@ module tbf_apb (
   logic slope_wait;
   logic slope_sent;
 
-  // nothing is taken at the edge at which the reset asserts
+  // nothing is taken or answered at the edge at which the reset asserts
   assign start = psel && !pready && !slope_wait && rst_next_n;
 
   // address decode
@@ -71,7 +71,7 @@ module tbf_apb (
           prdata <= register_data;
         end
       end
-    end else if (slope_wait) begin
+    end else if (slope_wait && rst_next_n) begin
       if (core_in_reset) begin
         pready <= 1'b1;
         pslverr <= 1'b1;
