@@ -56,7 +56,7 @@ index b676691..2f3914c 100644
      .send_data      (core_status),
      .send_ready     (unused_status_ready),
 diff --git a/rtl/tbf_apb.sv b/rtl/tbf_apb.sv
-index 66cf8c3..2bf8837 100644
+index 66cf8c3..061b398 100644
 --- a/rtl/tbf_apb.sv
 +++ b/rtl/tbf_apb.sv
 @@ -1,6 +1,7 @@
@@ -71,7 +71,7 @@ index 66cf8c3..2bf8837 100644
    logic slope_wait;
    logic slope_sent;
  
-+  // nothing is taken at the edge at which the reset asserts
++  // nothing is taken or answered at the edge at which the reset asserts
 +  assign start = psel && !pready && !slope_wait && rst_next_n;
 +
    // address decode
@@ -88,6 +88,15 @@ index 66cf8c3..2bf8837 100644
  
    // a transfer is taken on psel alone: in its setup phase, or in its access
    // phase when the setup phase fell inside reset. pready then rises in the
+@@ -68,7 +71,7 @@ module tbf_apb (
+           prdata <= register_data;
+         end
+       end
+-    end else if (slope_wait) begin
++    end else if (slope_wait && rst_next_n) begin
+       if (core_in_reset) begin
+         pready <= 1'b1;
+         pslverr <= 1'b1;
 diff --git a/rtl/tbf_cdc_handshake.sv b/rtl/tbf_cdc_handshake.sv
 index 554d1eb..c015e3e 100644
 --- a/rtl/tbf_cdc_handshake.sv
@@ -156,10 +165,27 @@ index 92ea8d6..5c315c2 100644
      end
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index 95b9da0..dd8d84a 100644
+index 95b9da0..49f9683 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -35,18 +35,21 @@ Run              Case         Checks
+@@ -7,10 +7,12 @@ is mapped to, or with the model's link test pattern while CONTROL bit 9 is set.
+ register, and the first LANES lanes of the ten in the vectors are used. Each run prints ``BENCH PASS`` as its last
+ line when every check passed, and ``BENCH FAIL`` with the reason otherwise.
+ 
+-This is the testbench of release 1.2, whose RTL, model and vectors the repository holds. Release 1.1's sources are
+-those with ``eco/error_counters.patch`` taken back, and release 1.0's are release 1.1's with ``eco/link_test.patch``
+-taken back, in the copies that ``make release-sources`` writes to ``build/tbf/eco/src/`` and ``build/tbf/src/``.
+-``make bench`` builds and runs the testbench on the repository's RTL.
++This is the testbench of releases 3.1 and 4.0, whose RTL, model and vectors the repository holds. Releases 1.2, 2.0
++and 3.0 run the testbench of their own sources, those with ``eco/status_mends.patch`` and
++``eco/macro_clock_gates.patch`` taken back, release 1.1's are those with ``eco/error_counters.patch`` taken back as
++well, and release 1.0's are release 1.1's with ``eco/link_test.patch`` taken back, in the copies that ``make
++release-sources`` writes to ``build/tbf/ungated/src/``, ``build/tbf/eco/src/`` and ``build/tbf/src/``. ``make bench``
++builds and runs the testbench on the repository's RTL.
+ 
+ A frame is matched to its strobe by time: a frame mark belongs to the latest strobe at least 480 cycles earlier,
+ and every frame of a run must then show the same latency, at most 560 cycles. A configuration written over APB
+@@ -35,18 +37,21 @@ Run              Case         Checks
  ================ ============ ========================================================================================
  ``workload``     nominal      sustained traffic on eight ports over all lanes, counters, the four ``FIGURE`` lines
  ``swap``         nominal      bring-up swap, bank 0 loaded during traffic, requests before, at and after the group 0
@@ -184,7 +210,21 @@ index 95b9da0..dd8d84a 100644
  ``error_counts`` framing,     early, late and missing strobes and a broken valid rate, counters against the model,
                   error_counts then every error counter past 255 and the dropped frames past 2^16 (below)
  ``gap``          gap          frames separated by gaps keep their latency, counters
-@@ -254,6 +257,32 @@ steps move the write by 0 or 2 cycles at most periods (``sweep write at -6 follo
+@@ -202,9 +207,10 @@ at every port. Whether frame 0 leaves is derived from the crossing's timing. The
+ starts at the sixth rising ``clk_apb`` edge after ``rst_apb_n`` rises, which is the edge at which the write ends, and
+ the run fails if the write ends at another edge. *alresford-tbf specification*, section *Crossings*, has the core take
+ the snapshot at a rising ``clk_core`` edge 2T to 3T after that. By *alresford-tbf interface*, section *Resets*, the
+-snapshot is valid two cycles after the take and the ports open at a boundary 15 cycles or more after that. Frame 0
+-must therefore leave when the take falls 17 cycles or more before its boundary, the cycle in which bin 0 enters the
+-crossbar, and must not leave otherwise. The take is counted as the cycle that ends at the taking edge.
++ports open at the first frame boundary whose cycle starts 16 or more core cycles after the rising ``clk_core`` edge at
++which the core takes the snapshot. Frame 0 must therefore leave when the take falls 17 cycles or more before its
++boundary, the cycle in which bin 0 enters the crossbar, and must not leave otherwise. The take is counted as the cycle
++that ends at the taking edge.
+ 
+ The run finds the core edges in that window from the time of the request's edge, and fails on every step whose frame
+ 0 does not follow the take, and when the count of steps that show frame 0 lies outside the range that the takes give.
+@@ -254,6 +260,32 @@ steps move the write by 0 or 2 cycles at most periods (``sweep write at -6 follo
  reset left at its 1 ns time the write lands 89 to 110 cycles after the boundary at 0.833 ns and 118 to 139 at 0.8 ns
  (``frame 0 leaves for no write of the sweep``).
  
@@ -217,7 +257,7 @@ index 95b9da0..dd8d84a 100644
  Short APB resets
  ----------------
  
-@@ -308,6 +337,57 @@ the write at two, because a write meets the group read both when it reads its wo
+@@ -308,6 +340,57 @@ the write at two, because a write meets the group read both when it reads its wo
  the counter saw a cut read and a cut write at each of the 16 offsets of the capture to the group read. Over the 45
  periods of the sweep under *Running* the run takes the branch 3 to 33 times.
  
@@ -275,7 +315,7 @@ index 95b9da0..dd8d84a 100644
  Running
  -------
  
-@@ -333,10 +413,10 @@ what ``clk_apb`` times in ``clk_apb`` periods:
+@@ -333,10 +416,10 @@ what ``clk_apb`` times in ``clk_apb`` periods:
  * APB resets, the polls, the short APB resets and the excused wait states of a local register after an APB reset
    (10 periods) are in ``clk_apb`` periods;
  * where both clocks meet, the timing allows for both periods: the snapshot sweep (above), the link test steps (under
@@ -290,7 +330,7 @@ index 95b9da0..dd8d84a 100644
  
  Three core resets are given in time, 4 ns each: ``error_counts``, the first link test replay and the snapshot sweep.
  They last 4 to 5 cycles between 0.8 and 1.0 ns, within the model's window of 12 cycles from the fall without a
-@@ -351,6 +431,12 @@ period, ``resets`` failed at 44 of them (every period but 1.0 ns), ``slope_abort
+@@ -351,6 +434,12 @@ period, ``resets`` failed at 44 of them (every period but 1.0 ns), ``slope_abort
  reset ... (core in reset expected)``, where the in-reset flag had not yet crossed at the read) and ``link_test`` at
  0.875 and 0.885 ns (``the steps never place the snapshot on both sides of a boundary``).
  
