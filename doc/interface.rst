@@ -397,8 +397,8 @@ core checks against the latest requested bank. It ends with an error and no effe
 * STATUS bit 2 rises while the access is outstanding. Such a write may already have been applied, and software
   writes the entry again.
 
-An APB reset abandons an outstanding SLOPE access, which then gets no ``apb_pready``. A write abandoned in this way
-may or may not have been applied.
+An APB reset abandons a SLOPE access that is still outstanding at the edge at which the synchronized reset asserts,
+and that access then gets no ``apb_pready``. A write abandoned in this way may or may not have been applied.
 
 Software loads the bank that is neither active nor requested, and then requests it through CONTROL. The table keeps
 its contents through a core reset and an APB reset.
@@ -481,7 +481,8 @@ Resets
        reset is asserted
    * - SLOPE accesses
      - error, as listed under *Slope table access*
-     - an outstanding access is abandoned, and a write may or may not have been applied
+     - an access still outstanding when the synchronized reset asserts is abandoned, and a write may or may not
+       have been applied
 
 Each domain's synchronized reset is asserted at the second rising edge of its clock after its pin falls and released
 at the fourth rising edge after the pin rises. A pulse of any width that clears the synchronizer's two asynchronous

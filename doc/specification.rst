@@ -750,9 +750,10 @@ reset that leaves it is synchronous in both directions and every path from it is
 output is asserted at the second rising edge after the pin falls. It is released at the fourth rising edge after the
 pin rises (the fifth when the pin rises within the first flop's recovery window). Any pulse that clears the first two
 flops, however short, gives at least two cycles of synchronized reset. The first ordinary flop falls one edge ahead of
-the output, and in the APB domain it holds off the slave's start and the start of a slope access in the cycle before
-the reset asserts, so that no transfer is taken and then undone by the reset. Every other flop uses this synchronous
-reset, or none in the datapath, so every flop outside the synchronizers can become a scan flop. No other flop has an
+the output, and in the APB domain it holds off the slave's start, the start of a slope access and the answer to a
+waiting slope access in the cycle before the reset asserts, so that no transfer is taken and then undone by the reset,
+and no answer raises ``apb_pready`` while the reset is asserted. Every other flop uses this synchronous reset, or
+none in the datapath, so every flop outside the synchronizers can become a scan flop. No other flop has an
 asynchronous reset.
 
 A reset of one domain alone clears that domain's state and never hangs the other. A core reset clears the pipeline's
