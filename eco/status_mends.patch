@@ -165,7 +165,7 @@ index 92ea8d6..5c315c2 100644
      end
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index 95b9da0..49f9683 100644
+index 95b9da0..0f060dd 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -7,10 +7,12 @@ is mapped to, or with the model's link test pattern while CONTROL bit 9 is set.
@@ -185,7 +185,7 @@ index 95b9da0..49f9683 100644
  
  A frame is matched to its strobe by time: a frame mark belongs to the latest strobe at least 480 cycles earlier,
  and every frame of a run must then show the same latency, at most 560 cycles. A configuration written over APB
-@@ -35,18 +37,21 @@ Run              Case         Checks
+@@ -35,18 +37,24 @@ Run              Case         Checks
  ================ ============ ========================================================================================
  ``workload``     nominal      sustained traffic on eight ports over all lanes, counters, the four ``FIGURE`` lines
  ``swap``         nominal      bring-up swap, bank 0 loaded during traffic, requests before, at and after the group 0
@@ -198,7 +198,10 @@ index 95b9da0..49f9683 100644
  ``apb_reset``    nominal      APB reset in mid-traffic, a write in the first cycle after it, register defaults, ports
 -                              disabled and enabled again
 +                              disabled and enabled again, then writes that meet the edge at which the synchronized
-+                              reset asserts (below)
++                              reset asserts (below), then SLOPE reads and writes abandoned by a pulse within one
++                              ``clk_apb`` period in each cycle of their wait, so that the core's answer meets that
++                              edge, each with a MAP or CONTROL read or write in the first cycle after the pulse that
++                              must get no ``apb_pready`` before the release and then the default or written value
  ``slope_abort``  nominal      4-cycle core reset during a slope write, read-back and a further write, a local
                                register read in the first cycle after a core reset, the cut SLOPE accesses below, an
                                APB reset in the setup cycle of a slope read with the carrier idle and the reads after
@@ -210,7 +213,7 @@ index 95b9da0..49f9683 100644
  ``error_counts`` framing,     early, late and missing strobes and a broken valid rate, counters against the model,
                   error_counts then every error counter past 255 and the dropped frames past 2^16 (below)
  ``gap``          gap          frames separated by gaps keep their latency, counters
-@@ -202,9 +207,10 @@ at every port. Whether frame 0 leaves is derived from the crossing's timing. The
+@@ -202,9 +210,10 @@ at every port. Whether frame 0 leaves is derived from the crossing's timing. The
  starts at the sixth rising ``clk_apb`` edge after ``rst_apb_n`` rises, which is the edge at which the write ends, and
  the run fails if the write ends at another edge. *alresford-tbf specification*, section *Crossings*, has the core take
  the snapshot at a rising ``clk_core`` edge 2T to 3T after that. By *alresford-tbf interface*, section *Resets*, the
@@ -224,7 +227,7 @@ index 95b9da0..49f9683 100644
  
  The run finds the core edges in that window from the time of the request's edge, and fails on every step whose frame
  0 does not follow the take, and when the count of steps that show frame 0 lies outside the range that the takes give.
-@@ -254,6 +260,32 @@ steps move the write by 0 or 2 cycles at most periods (``sweep write at -6 follo
+@@ -254,6 +263,32 @@ steps move the write by 0 or 2 cycles at most periods (``sweep write at -6 follo
  reset left at its 1 ns time the write lands 89 to 110 cycles after the boundary at 0.833 ns and 118 to 139 at 0.8 ns
  (``frame 0 leaves for no write of the sweep``).
  
@@ -257,7 +260,7 @@ index 95b9da0..49f9683 100644
  Short APB resets
  ----------------
  
-@@ -308,6 +340,57 @@ the write at two, because a write meets the group read both when it reads its wo
+@@ -308,6 +343,57 @@ the write at two, because a write meets the group read both when it reads its wo
  the counter saw a cut read and a cut write at each of the 16 offsets of the capture to the group read. Over the 45
  periods of the sweep under *Running* the run takes the branch 3 to 33 times.
  
@@ -315,7 +318,7 @@ index 95b9da0..49f9683 100644
  Running
  -------
  
-@@ -333,10 +416,10 @@ what ``clk_apb`` times in ``clk_apb`` periods:
+@@ -333,10 +419,10 @@ what ``clk_apb`` times in ``clk_apb`` periods:
  * APB resets, the polls, the short APB resets and the excused wait states of a local register after an APB reset
    (10 periods) are in ``clk_apb`` periods;
  * where both clocks meet, the timing allows for both periods: the snapshot sweep (above), the link test steps (under
@@ -330,7 +333,7 @@ index 95b9da0..49f9683 100644
  
  Three core resets are given in time, 4 ns each: ``error_counts``, the first link test replay and the snapshot sweep.
  They last 4 to 5 cycles between 0.8 and 1.0 ns, within the model's window of 12 cycles from the fall without a
-@@ -351,6 +434,12 @@ period, ``resets`` failed at 44 of them (every period but 1.0 ns), ``slope_abort
+@@ -351,6 +437,12 @@ period, ``resets`` failed at 44 of them (every period but 1.0 ns), ``slope_abort
  reset ... (core in reset expected)``, where the in-reset flag had not yet crossed at the read) and ``link_test`` at
  0.875 and 0.885 ns (``the steps never place the snapshot on both sides of a boundary``).
  
@@ -344,7 +347,7 @@ index 95b9da0..49f9683 100644
  --------
  
 diff --git a/tb/tbf_tb.sv b/tb/tbf_tb.sv
-index da44b78..f6852de 100644
+index da44b78..3c0485a 100644
 --- a/tb/tbf_tb.sv
 +++ b/tb/tbf_tb.sv
 @@ -454,13 +454,16 @@ module tbf_tb;
@@ -432,7 +435,24 @@ index da44b78..f6852de 100644
    // element monitor
    int frame_latency = -1;
    bit frame_seen [PORTS][MAX_FRAMES];
-@@ -1027,6 +1076,77 @@ module tbf_tb;
+@@ -723,10 +772,14 @@ module tbf_tb;
+     if (checks_on && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
+       fail($sformatf("unknown apb control: pready %b pslverr %b", apb_pready, apb_pslverr));
+ 
+-  // read data only in the last cycle of a read without an error
++  // read data only in the last cycle of a read without an error, which for a read that its master dropped at a fall
++  // of rst_apb_n can come in the cycle before the synchronized reset asserts
++  bit read_dropped = 1'b0;
++
+   always @(posedge clk_apb)
+     if (checks_on && rst_apb_n && apb_prdata !== 32'h0
+-        && !(apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1 && apb_pslverr === 1'b0))
++        && !(apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1 && apb_pslverr === 1'b0)
++        && !(read_dropped && apb_pready === 1'b1 && apb_pslverr === 1'b0))
+       fail($sformatf("apb_prdata is %h outside the last cycle of a read", apb_prdata));
+ 
+   // frame judgement against the configuration history
+@@ -1027,6 +1080,77 @@ module tbf_tb;
      check_bank(0, lane_set);
      check_bank(1, '1);
      check_frames(cycle);
@@ -510,7 +530,7 @@ index da44b78..f6852de 100644
    endtask
  
    task automatic run_phases();
-@@ -1129,6 +1249,80 @@ module tbf_tb;
+@@ -1129,6 +1253,298 @@ module tbf_tb;
      wait_frames_out();
      check_counters();
      check_frames(cycle);
@@ -519,6 +539,11 @@ index da44b78..f6852de 100644
 +    // pulse across three edges
 +    reset_edge_write(ADDR_MAP, 32'h8128_3260, 0.32, 0.18);
 +    reset_edge_write(ADDR_CONTROL, 32'h0000_015A, 0.3, 15.2);
++
++    // slope accesses abandoned by pulses within one cycle, across their wait
++    abandoned_slope_sweep(1'b0);
++    write_control(32'h100);
++    abandoned_slope_sweep(1'b1);
 +  endtask
 +
 +  // A transfer set up in the first cycle after rst_apb_n falls meets the slave at the edge at which the synchronized
@@ -588,10 +613,223 @@ index da44b78..f6852de 100644
 +    record_config(cycle);
 +    expect_read(address, address == ADDR_MAP ? map_shadow : control_shadow, 32'hFFFF_FFFF,
 +                $sformatf("%s written in cycle 1 after rst_apb_n falls", what));
++  endtask
++
++  // A pulse on rst_apb_n within one clk_apb period, in cycle k of a SLOPE access's wait, abandons the access. The
++  // master, reset by the pin, drops psel at the fall and sets up a MAP or CONTROL transfer in the first cycle after the
++  // rise. The same access without a reset waits W cycles, so the core's answer reaches the slave at the edge after
++  // cycle W. The synchronized reset asserts at the edge after cycle k + 1, which is that edge for k = W - 1, and the
++  // slave must not answer the new transfer there. For k = W the answer shows one edge before the reset acts, which
++  // places the answer's edge at the pins in every pass of the sweep.
++  localparam real EARLY_FALL_NS = 0.82;
++  localparam real EARLY_WIDTH_NS = 0.76;
++
++  // after the falling clk_apb edge, at which the master drives the bus
++  localparam real LATE_FALL_NS = 3.1;
++  localparam real LATE_WIDTH_NS = 1.2;
++
++  task automatic abandoned_slope_step(input bit write, input logic [11:0] target, input logic [31:0] value,
++                                      input int offset, input real fall_ns, input real width_ns,
++                                      input logic [11:0] address, input bit second_write, input logic [31:0] data,
++                                      output bit answered);
++    string what;
++    string register_name;
++    string slope_kind;
++    string second_kind;
++    longint setup_edge;
++    longint fall_edge;
++    longint rise_edge;
++    longint early_edge;
++    longint data_edge;
++    longint ready_edge;
++    logic [31:0] answer_data;
++    logic [31:0] read_data;
++    bit answer_error;
++    bit error;
++    bit dropped;
++
++    register_name = address == ADDR_MAP ? "MAP" : "CONTROL";
++    slope_kind = write ? "write" : "read";
++    second_kind = second_write ? "write" : "read";
++    what = $sformatf("%s %s set up in cycle 1 after a pulse in cycle %0d of a slope %s's wait", register_name,
++                     second_kind, offset, slope_kind);
++    @(negedge clk_apb);
++    setup_edge = apb_edges;
++    fall_edge = setup_edge + offset;
++    dropped = 1'b0;
++    early_edge = -1;
++    data_edge = -1;
++    ready_edge = -1;
++    apb_psel = 1'b1;
++    apb_penable = 1'b0;
++    apb_pwrite = write;
++    apb_paddr = target;
++    apb_pwdata = write ? value : 32'h0;
++    apb_pstrb = write ? 4'hF : 4'h0;
++    apb_pprot = 3'b000;
++    fork
++      begin
++        repeat (offset) @(posedge clk_apb);
++        #(fall_ns);
++        dropped = 1'b1;
++        read_dropped = !write;
++        apb_psel = 1'b0;
++        apb_penable = 1'b0;
++        apb_reset_pulse(width_ns);
++        rise_edge = apb_edges;
++      end
++      begin
++        @(negedge clk_apb);
++        if (!dropped)
++          apb_penable = 1'b1;
++        while (apb_edges <= fall_edge) begin
++          if (apb_pready !== 1'b0 && early_edge < 0)
++            early_edge = apb_edges;
++          @(negedge clk_apb);
++        end
++
++        // the reset acts from the next edge, so the answer may still show in this cycle
++        answered = apb_pready === 1'b1;
++        answer_data = apb_prdata;
++        answer_error = apb_pslverr;
++        apb_psel = 1'b1;
++        apb_penable = 1'b0;
++        apb_pwrite = second_write;
++        apb_paddr = address;
++        apb_pwdata = second_write ? data : 32'h0;
++        apb_pstrb = second_write ? 4'hF : 4'h0;
++        @(negedge clk_apb);
++        read_dropped = 1'b0;
++        apb_penable = 1'b1;
++        while (apb_pready !== 1'b1 && apb_edges - fall_edge < APB_TIMEOUT) begin
++          if (apb_prdata !== 32'h0 && data_edge < 0)
++            data_edge = apb_edges;
++          @(negedge clk_apb);
++        end
++        if (apb_pready === 1'b1) begin
++          ready_edge = apb_edges;
++          read_data = apb_prdata;
++          error = apb_pslverr;
++        end
++        @(negedge clk_apb);
++        apb_psel = 1'b0;
++        apb_penable = 1'b0;
++        apb_pwrite = 1'b0;
++      end
++    join
++
++    if (early_edge >= 0)
++      fail($sformatf("%s: the slope access was answered in cycle %0d of its wait, before the pulse", what,
++                     early_edge - setup_edge));
++    if (answered && (answer_error !== 1'b0 || (!write && answer_data !== value)))
++      fail($sformatf("%s: the answer one edge after the fall carried %h (pslverr %b), expected the slope access's own",
++                     what, answer_data, answer_error));
++    if (ready_edge < 0) begin
++      fail($sformatf("%s got no pready in %0d cycles", what, APB_TIMEOUT));
++      return;
++    end
++    if (ready_edge != rise_edge + RELEASE_EDGES + 1)
++      fail($sformatf("%s: pready rose in cycle %0d, expected low to the release at edge %0d and high in cycle %0d",
++                     what, ready_edge - fall_edge, rise_edge + RELEASE_EDGES - fall_edge,
++                     rise_edge + RELEASE_EDGES + 1 - fall_edge));
++    else if (data_edge >= 0)
++      fail($sformatf("%s: prdata not 0 in cycle %0d without pready", what, data_edge - fall_edge));
++    if (error !== 1'b0)
++      fail($sformatf("%s ended with pslverr", what));
++    if (!second_write) begin
++      if (read_data !== 32'h0)
++        fail($sformatf("%s: read of 0x%03h gave %h, expected the default 00000000", what, address, read_data));
++      return;
++    end
++    if (address == ADDR_MAP)
++      map_shadow = data;
++    else
++      control_shadow = data & 32'h3FF;
++    record_config(cycle);
++    expect_read(address, address == ADDR_MAP ? map_shadow : control_shadow, 32'hFFFF_FFFF, what);
++  endtask
++
++  // The reads go to bank 1, which holds the case's entries. The writes go to bank 0, which is neither committed nor
++  // requested while CONTROL requests bank 1 with the carrier idle, so each step of the writes leaves bank 1 requested.
++  task automatic abandoned_slope_sweep(input bit write);
++    string kind;
++    logic [11:0] target;
++    logic [31:0] value;
++    logic [11:0] address;
++    logic [31:0] data;
++    logic [31:0] status;
++    logic [31:0] status_mask;
++    int lane;
++    int waits;
++    int shown;
++    int steps;
++    int failed;
++    bit second_write;
++    bit answered;
++
++    kind = write ? "write" : "read";
++    lane = 8 % lanes;
++    address = write ? ADDR_CONTROL : ADDR_MAP;
++    status = write ? 32'h1 : 32'h0;
++    status_mask = write ? 32'h0F : 32'h0C;
++    target = slope_address(write ? 0 : 1, 2, lane);
++    value = {8'h00, slope_word(write ? 0 : 1, 2, lane)};
++
++    // the wait of the same access without a reset, from a fresh snapshot as in every step
++    poll(ADDR_STATUS, status, status_mask, 40, $sformatf("fresh snapshot before the abandoned slope %ss", kind));
++    if (write)
++      expect_write(target, value, 1'b0, "slope write before the abandoned ones");
++    else
++      expect_read(target, value, 32'hFFFF_FFFF, "slope read before the abandoned ones");
++    waits = apb_waits;
++    if (waits < 2) begin
++      fail($sformatf("a slope %s waits %0d cycles, too few for a pulse ahead of the answer's edge", kind, waits));
++      return;
++    end
++    if (write)
++      value = ~value & 32'h00FF_FFFF;
++
++    shown = 0;
++    steps = 0;
++    for (int offset = 1; offset <= waits; offset++)
++      for (int phase = 0; phase < 2; phase++)
++        for (int second = 0; second < 2; second++) begin
++          second_write = second == 0;
++          if (write)
++            data = 32'h140 + 32'(16 * phase + offset);
++          else
++            data = spread_map(offset + phase, 3);
++          poll(ADDR_STATUS, status, status_mask, 40,
++               $sformatf("fresh snapshot before a slope %s with a pulse in cycle %0d of its wait", kind, offset));
++          failed = errors;
++          abandoned_slope_step(write, target, value, offset, phase == 0 ? EARLY_FALL_NS : LATE_FALL_NS,
++                               phase == 0 ? EARLY_WIDTH_NS : LATE_WIDTH_NS, address, second_write, data, answered);
++          steps++;
++          if (answered && offset == waits)
++            shown++;
++          else if (answered)
++            fail($sformatf("slope %s with a pulse in cycle %0d of its wait was answered one edge after the fall, but it waits %0d cycles without a reset",
++                           kind, offset, waits));
++          else if (offset == waits)
++            fail($sformatf("slope %s with a pulse in cycle %0d of its wait, the last, was not answered one edge after the fall, so the pulses in cycle %0d need not have met the answer's edge",
++                           kind, offset, offset - 1));
++          if (write && (!second_write || errors > failed))
++            write_control(32'h100);
++        end
++    $display("%0d slope %ss abandoned by a pulse in each cycle of a wait of %0d: answered one edge after the fall in %0d of %0d steps with the pulse in cycle %0d%s",
++             steps, kind, waits, shown, steps / waits, waits,
++             shown == steps / waits ? $sformatf(", so the synchronized reset met the answer's edge with the pulse in cycle %0d",
++                                                waits - 1) : "");
++
++    if (write) begin
++      apb_read(target);
++      if (apb_error || (apb_rdata !== value && apb_rdata !== (~value & 32'h00FF_FFFF)))
++        fail($sformatf("slope entry after the abandoned writes reads %h (pslverr %b)", apb_rdata, apb_error));
++    end
    endtask
  
    // While frames flow, the slope table's group read takes one core cycle in every 16 and can hold a SLOPE access back
-@@ -1430,6 +1624,115 @@ module tbf_tb;
+@@ -1430,6 +1846,115 @@ module tbf_tb;
      for (int group = 0; group < 16; group++)
        slope_write(0, group, 0, ~slope_word(0, group, 0), 1'b0, "bank 0 spoiled for lane 0");
      snapshot_sweep();
