@@ -71,33 +71,33 @@ tbf_3_1,bench_frame_cycles,256
 tbf_3_1,bench_latency_cycles,528
 tbf_3_1,bench_latency_spread_cycles,0
 tbf_3_1,bench_valid_pct,100
-tbf_3_1,cell_area_um2,7450.95
+tbf_3_1,cell_area_um2,7467.42
 tbf_3_1,core_area_um2,16674.8
 tbf_3_1,die_area_um2,17248.7
 tbf_3_1,excepted_endpoints,680
 tbf_3_1,exceptions,20
-tbf_3_1,hold_slack_ns,0.007251
+tbf_3_1,hold_slack_ns,0.010963
 tbf_3_1,max_delays_ns,1
 tbf_3_1,period_ns,1
-tbf_3_1,power_mw,61.2772
-tbf_3_1,setup_slack_ns,0.047942
-tbf_3_1,synth_cells,44077
+tbf_3_1,power_mw,61.7974
+tbf_3_1,setup_slack_ns,0.044512
+tbf_3_1,synth_cells,43921
 tbf_3_1,timed_endpoints,33636
-tbf_3_1,wire_length_um,196987
+tbf_3_1,wire_length_um,194007
 tbf_4_0,bench_frame_cycles,256
 tbf_4_0,bench_latency_cycles,528
 tbf_4_0,bench_latency_spread_cycles,0
 tbf_4_0,bench_valid_pct,100
-tbf_4_0,cell_area_um2,7636.54
+tbf_4_0,cell_area_um2,7604.04
 tbf_4_0,core_area_um2,16674.8
 tbf_4_0,die_area_um2,17248.7
 tbf_4_0,excepted_endpoints,680
 tbf_4_0,exceptions,20
-tbf_4_0,hold_slack_ns,0.00851
+tbf_4_0,hold_slack_ns,0.009019
 tbf_4_0,max_delays_ns,1.833
 tbf_4_0,period_ns,0.833
-tbf_4_0,power_mw,69.4857
-tbf_4_0,setup_slack_ns,0.031868
-tbf_4_0,synth_cells,46260
+tbf_4_0,power_mw,69.6581
+tbf_4_0,setup_slack_ns,0.034026
+tbf_4_0,synth_cells,46069
 tbf_4_0,timed_endpoints,33636
-tbf_4_0,wire_length_um,201353
+tbf_4_0,wire_length_um,208444
