@@ -386,14 +386,13 @@ and needs the run named in its last column.
        makes the macro clock arrive about 75 ps after the registers at FF, which fails hold at about 600 macro inputs.
      - high
      - Each gate is ``tbf_macro_clock_gate``, the kit's ICGx8DC, which could drive the pin and its wire (about 28 fF)
-       with about 34 ps at TT and 55 ps at SS. In the layout the tree builder put a BUFx16f between each gate and its
-       pin, and repair sized the gates down to ICGx2: the pins see 26.0 to 27.4 ps of slew at SS. The skew target
-       of 30 ps covers the macro clock pins with the registers, and what remains is met as macro-input hold (worst
-       slack +15.3 ps). That hold took buffers: 1,546 of the layout's 2,065 hold buffers have a macro input among
-       their endpoints (run r23).
+       with about 34 ps at TT and 55 ps at SS. In the layout each gate drives its pin itself: the pins see 29.1 to
+       30.3 ps of slew at SS. The skew target of 30 ps covers the macro clock pins with the registers, and what
+       remains is met as macro-input hold (worst slack +14.5 ps). That hold took buffers: 1,246 of the layout's 2,140
+       hold buffers have a macro input among their endpoints (run r24).
      - Release 3.1's sign-off timing and clock slew, hold at SS and FF, the project's clock report of slew and
        arrival at every macro clock pin against its registers, and the skew check with the macro pins counted at
-       30 ps, which reads 18.6 ps at SS (run r23)
+       30 ps, which reads 18.3 ps at SS (run r24)
    * - P2
      - ``tbf_sram_tp_128x64`` serves both reorder macros and FFT stage 1's delay. Gates inside it would also gate
        stage 1 with an enable that is set in every cycle, put two gates on the FFT's longest feedback loop and need
@@ -418,7 +417,7 @@ and needs the run named in its last column.
      - low
      - The specification states it, and the goal of 67.8 mW stays, set from the full-rate estimate.
      - Release 3.1's sign-off power at TT, with the macros' part and each gated macro's power from the power report
-       beside the estimate (run r23). The gates saved 13.50 mW of the macros' own power against the 9.91 mW
+       beside the estimate (run r24). The gates saved 13.49 mW of the macros' own power against the 9.91 mW
        estimate.
 
 
@@ -454,7 +453,7 @@ needed the run named in its last column.
        rail, and hold each release's sign-off drop at its full-rate macro power to 2.1%. The grid is strengthened
        below M9 if the probe reads above 2.1%.
      - Release 4.0's sign-off reads 1.83% on VDD and 1.24% on VSS at 3 mW a macro, and the probe reads 1.94%
-       and 1.31% at 3.6 mW on the final layout (run r23). *alresford-tbf integration notes*, sections
+       and 1.31% at 3.6 mW on the final layout (run r24). *alresford-tbf integration notes*, sections
        *Release 3.0*, *Release 3.1* and *Release 4.0*, give the split, with releases 3.0 and 3.1 at 1.58% and 1.62%
    * - S2
      - Release 4.0 starts from release 3.1's settings, whose floorplan check holds 70% within one point. Release
@@ -467,16 +466,16 @@ needed the run named in its last column.
        written into its settings and the specification as 71% within one point, with the hold buffers reported apart
        in the placed design's figure. The floorplan check, the utilization check and the planted outline fault hold to
        it.
-     - CI's floorplan check of release 4.0 passes at 71.39%, and the planted outline fault reads
-       ``(target 71% within 1 point): miss`` (run r23)
+     - CI's floorplan check of release 4.0 passes at 71.32%, and the planted outline fault reads
+       ``(target 71% within 1 point): miss`` (run r24)
    * - S3
      - Detailed routing was to start with setup within 5% of 833 ps after global route, so a layout at -41.7 ps
        could enter it. Detailed routing has moved setup by -2.2 ps (release 3.0), +12.1 ps (release 3.1) and
        +15.1 ps (run r12) on this block, so such a layout would end at about -44 to -27 ps.
      - medium
      - Detailed routing starts only when setup is met at SS after the repair at global route, as in release 3.0.
-     - Release 4.0's detailed routing started at +19.9 ps after the repair at global route, with no global-route
-       overflow (run r23)
+     - Release 4.0's detailed routing started at +18.6 ps after the repair at global route, with no global-route
+       overflow (run r24)
    * - S4
      - The chain bound of 513 flops comes from 7,691 ``clk_core`` flops in 15 chains, so only four more flops fit,
        and duplicating the weight registers would add about 160. Written into ``rtl/``, a duplication would also
@@ -494,5 +493,5 @@ needed the run named in its last column.
      - low
      - The estimate is corrected to about 69.5 mW at the workload. The integration notes give the sustained
        carrier's figure, about 74.4 mW (21 + 1.2 x 44.5 mW), beside the workload's.
-     - Release 4.0's sign-off power by part, 69.49 mW against the corrected 69.5 mW (run r23), and *alresford-tbf
+     - Release 4.0's sign-off power by part, 69.66 mW against the corrected 69.5 mW (run r24), and *alresford-tbf
        integration notes*, section *Release 4.0*

@@ -259,7 +259,7 @@ For the chip team the following holds:
   macros are stopped in the cycles in which that macro takes no access. The six gates lie inside the block beside
   their macros, and nothing of them shows at the ports. In scan shift ``scan_en`` opens every gate, so every macro
   takes each shift clock as in release 3.0, and the scan ports, shift constraints and chain rules are unchanged.
-* Power supply. At the workload the block draws 18.7% less than release 3.0 (below). With a sustained carrier it
+* Power supply. At the workload the block draws 18.0% less than release 3.0 (below). With a sustained carrier it
   draws about 65.5 mW (94 mA), 13% less, by the specification's estimate, which is the figure to budget. Its current
   follows the traffic more closely than release 3.0's: the gated macros take about 6.2 mW while frames pass and next
   to nothing without a carrier (estimate).
@@ -272,16 +272,16 @@ For the chip team the following holds:
   reset pin bounds are unchanged.
 
 Release 3.1 must draw at most 67.8 mW at the workload, 10% below release 3.0's 75.39 mW, which its sign-off
-configuration holds as a goal. The figures of release 3.1 below come from run r23. The supply current is the total
+configuration holds as a goal. The figures of release 3.1 below come from run r24. The supply current is the total
 power over the TT supply of 0.7 V.
 
 ========================== ============================ ============================
 Power at the workload      Release 3.0 (run r18)        Release 3.1
 ========================== ============================ ============================
-Total                      75.39 mW                     61.28 mW (-18.7%)
+Total                      75.39 mW                     61.80 mW (-18.0%)
 Macros, with 3 mW each     54.21 mW                     40.72 mW
-Clock                      4.38 mW                      4.00 mW
-Logic                      16.80 mW                     16.55 mW
+Clock                      4.38 mW                      4.48 mW
+Logic                      16.80 mW                     16.59 mW
 Leakage                    0.95 mW                      0.93 mW
 Supply current at 0.7 V    108 mA                       88 mA
 ========================== ============================ ============================
@@ -289,8 +289,8 @@ Supply current at 0.7 V    108 mA                       88 mA
 ========================================== ============================ ============================
 Clock and drop figure                      Release 3.0 (run r18)        Release 3.1
 ========================================== ============================ ============================
-``clk_core`` mean arrival at SS, skew      218.8 ps, 15.4 ps            202.1 ps, 18.6 ps
-``clk_core`` mean arrival at FF, skew      117.7 ps, 10.7 ps            107.8 ps, 13.0 ps
+``clk_core`` mean arrival at SS, skew      218.8 ps, 15.4 ps            203.3 ps, 18.3 ps
+``clk_core`` mean arrival at FF, skew      117.7 ps, 10.7 ps            110.0 ps, 11.0 ps
 Worst static drop, VDD, sign-off, 3 mW     1.45% (10.1 mV)              1.62% (11.4 mV)
 Worst static drop, VSS, sign-off, 3 mW     1.58% (11.1 mV)              1.10% (7.7 mV)
 ========================================== ============================ ============================
@@ -317,12 +317,12 @@ holds the ports, the pins, the pin order and the outline to release 3.0's final 
 therefore takes either speed grade, release 3.1 at 1.0 GHz or release 4.0 at 1.2 GHz. Release 4.0 takes the place of
 release 2.0 as the current 1.2 GHz part. In cycles and in time it behaves as release 2.0, whose section gives the
 carrier rate, frame time and latency at 1.2 GHz, and no register tells the parts apart. The figures below are from
-run r23, measured on the final layout.
+run r24, measured on the final layout.
 
 For the chip team the following holds:
 
 * Outline, pins and keep-out. The die, the keep-out's corners and every pin's place, layer and order are those of
-  the *Release 3.0* section. Run r23 found no change to them on the first floorplan or on the final layout.
+  the *Release 3.0* section. Run r24 found no change to them on the first floorplan or on the final layout.
 * Supplies. The supply pins are release 3.0's M9 straps, 66 of each net, with the same M8 mesh and M1 and M2 rails.
   The macros follow release 3.1's plan, clear of every M9 strap, and all 3,587 macro supply stacks are built.
   Nothing at the block's boundary differs from release 3.1.
@@ -334,7 +334,7 @@ For the chip team the following holds:
 * Gated macro clocks. The six gates of release 3.1 gate the same pins with the same enables, and ``scan_en`` opens
   them in shift. Each gate is the kit's ICGx8DC and drives its macro's clock pin with no buffer between them, so the
   gated pins are clocked slightly ahead of the registers. Nothing of them shows at the ports.
-* Power supply. The block draws 69.49 mW at the workload. With a sustained carrier it draws about 74.4 mW (about
+* Power supply. The block draws 69.66 mW at the workload. With a sustained carrier it draws about 74.4 mW (about
   106 mA) by the specification's estimate, which is the figure to budget.
 * Hand-off views. Every view of *Hand-off views* is built again from release 4.0's final database, in
   ``build/tbf/release_4_0/handoff/`` by ``make handoff-4.0``. The LEF keeps release 3.0's outline, pins and supply
@@ -346,17 +346,17 @@ For the chip team the following holds:
 ================================================ =================================================================
 Figure                                           Release 4.0
 ================================================ =================================================================
-Setup, functional mode at SS                     +31.9 ps
-Setup, shift mode at SS                          +732.1 ps
-Hold at SS and at FF                             +37.1 ps and +8.5 ps
-Element outputs, setup at SS                     +124.7 ps
-Crossing paths, against their bound of 833 ps    +95.7 ps
-``clk_core`` skew at the port registers, SS      5.6 ps
-``clk_core`` at the registers, SS                218.4 to 234.0 ps, mean 224.4 ps, skew 15.6 ps
-``clk_core`` at the registers, FF                117.8 to 125.4 ps, skew 7.6 ps
-``clk_core`` skew with the twelve macro pins     16.5 ps at SS, 7.6 ps at FF
+Setup, functional mode at SS                     +34.0 ps
+Setup, shift mode at SS                          +729.3 ps
+Hold at SS and at FF                             +38.5 ps and +9.0 ps
+Element outputs, setup at SS                     +128.1 ps
+Crossing paths, against their bound of 833 ps    +71.6 ps
+``clk_core`` skew at the port registers, SS      8.4 ps
+``clk_core`` at the registers, SS                227.0 to 241.9 ps, mean 232.6 ps, skew 14.8 ps
+``clk_core`` at the registers, FF                120.3 to 132.1 ps, skew 11.8 ps
+``clk_core`` skew with the twelve macro pins     15.4 ps at SS, 11.8 ps at FF
 Scan chains                                      512 or 513 flops on ``clk_core``, 258 on ``clk_apb``
-Vt mix                                           8.25% SLVT, 23.60% LVT and 68.15% RVT of 51,372 cells
+Vt mix                                           7.88% SLVT, 25.70% LVT and 66.41% RVT of 51,030 cells
 ================================================ =================================================================
 
 The clock arrivals are the project's clock report on the final netlist with sign-off's parasitics (``make
@@ -369,14 +369,14 @@ configuration holds as a goal. The supply current is the total power over the TT
 carrier's figure rests on release 3.1's estimate at full rate, scaled to 1.2 GHz, and is an estimate.
 
 ========================== ============================ ============================
-Power                      Release 3.1 (run r23)        Release 4.0
+Power                      Release 3.1 (run r24)        Release 4.0
 ========================== ============================ ============================
-Total at the workload      61.28 mW                     69.49 mW
+Total at the workload      61.80 mW                     69.66 mW
 Macros, with 3 mW each     40.72 mW                     44.16 mW
-Clock                      4.00 mW                      5.56 mW
-Logic                      16.55 mW                     19.77 mW
+Clock                      4.48 mW                      5.70 mW
+Logic                      16.59 mW                     19.80 mW
 Leakage                    0.93 mW                      0.96 mW
-Supply current at 0.7 V    88 mA                        99.3 mA
+Supply current at 0.7 V    88 mA                        99.5 mA
 Sustained carrier          about 65.5 mW (94 mA)        about 74.4 mW (106 mA)
 ========================== ============================ ============================
 
@@ -389,7 +389,7 @@ VDD, 3 mW a macro, sign-off                1.83% (12.8 mV)
 VSS, 3 mW a macro, sign-off                1.24% (8.66 mV)
 VDD, 3.6 mW a macro, sign-off probe        1.94%
 VSS, 3.6 mW a macro, sign-off probe        1.31%
-VDD, 3 mW a macro, the flow's analysis     0.54%
+VDD, 3 mW a macro, the flow's analysis     0.59%
 VSS, 3 mW a macro, the flow's analysis     0.34%
 VDD, 3.6 mW a macro, the flow's analysis   0.65%
 VSS, 3.6 mW a macro, the flow's analysis   0.41%

@@ -688,16 +688,16 @@ insertion delay and power there.
 A macro clock gate is the kit's ICGx8DC, where ``tbf_clock_gate`` uses ICGx1. The gated net has the macro's clock pin
 (25 fF) as its only sink and must reach it within sign-off's clock-pin slew limit of 60 ps at TT. With the pin and its
 wire, about 28 fF, the kit's Liberty tables give ICGx8DC a transition of about 34 ps at TT and 55 ps at SS, against
-about 220 ps for ICGx1 at TT. In release 3.1's layout the tree builder puts a BUFx16f beside each macro between the
-gate and the pin, and repair then sizes the gate down to ICGx2, which drives only that buffer. The six gated pins see
-26.0 to 27.4 ps of slew at SS and 14.0 to 15.6 ps at FF (run r23), where the ungated ones see 30.5 to 31.4 ps at SS.
-The tree builder balances the gate's and the buffer's delay against the registers. In release 3.1 the skew target of
-30 ps covers the twelve macro clock pins, gated or not, together with the registers, at SS and at FF, and what remains
-between a macro pin and the registers that launch into it is met as hold at the macro inputs. In run r23 the tree has
-five levels, with a BUFx16f at the root driving four BUFx12f, the six gates at the fourth level and their buffers at
-the fifth. The registers spread 18.6 ps at SS and 13.0 ps at FF, the twelve macro clock pins included. The gated pins
-arrive 5.7 to 8.0 ps after their launching registers at SS and 3.7 to 6.1 ps after them at FF. The layout holds
-2,065 hold buffers, 1,546 of them with a macro input among their endpoints, against release 3.0's 1,631.
+about 220 ps for ICGx1 at TT. In release 3.1's layout each gate stays ICGx8DC and drives its macro's clock pin
+itself, with no buffer between them. The six gated pins see 29.1 to 30.3 ps of slew at SS and 15.4 to 16.8 ps at FF
+(run r24), where the ungated ones see 30.1 to 31.0 ps at SS. The tree builder balances the gate's delay against the
+registers. In release 3.1 the skew target of 30 ps covers the twelve macro clock pins, gated or not, together with
+the registers, at SS and at FF, and what remains between a macro pin and the registers that launch into it is met as
+hold at the macro inputs. In run r24 the tree has five levels, with a BUFx16f at the root driving five BUFx12f and
+the six gates at the fourth level. The registers spread 18.3 ps at SS and 11.0 ps at FF, the twelve macro clock pins
+included. The gated pins arrive 6.3 to 11.6 ps before their launching registers at SS, and from 5.3 ps before to
+0.2 ps after them at FF. The layout holds 2,140 hold buffers, 1,246 of them with a macro input among their
+endpoints, against release 3.0's 1,631.
 
 At 0.833 ns every picosecond of skew is taken from setup on the tightest classes, so release 4.0 sets two things
 differently in its tree stage (``flow/release_4_0.tcl``):
@@ -711,13 +711,13 @@ the gated pins late (*r20: release 3.1*, section *Spread and hold buffers, trace
 section *Placement and the clock tree*).
 
 With both, the gated pins arrive ahead of the registers. Their macros' inputs take the difference as hold, and the
-setup of those inputs, at least 164.7 ps (run r23), pays for it. In run r23 the gated pins arrive 3.0 to 11.2 ps
-before their launching registers at SS and 0.2 to 3.7 ps before them at FF, and the pins of the FFT delays 2.2 to 5.1
-ps after the registers' mean at SS. The registers spread 15.6 ps at SS and 7.6 ps at FF, and 16.5 and 7.6 ps with the
-twelve macro clock pins, against the target of 30 ps. The layout holds 1,932 hold buffers, 1,347 of them with a macro
-input among their endpoints.
+setup of those inputs, at least 270.9 ps (run r24), pays for it. In run r24 the gated pins arrive 3.9 to 6.1 ps
+before their launching registers at SS and 0.7 to 3.9 ps before them at FF, and the pins of the FFT delays 6.8 to
+10.0 ps after the registers' mean at SS. The registers spread 14.8 ps at SS and 11.8 ps at FF, and 15.4 and 11.8 ps
+with the twelve macro clock pins, against the target of 30 ps. The layout holds 1,813 hold buffers, 1,326 of them
+with a macro input among their endpoints.
 
-.. list-table:: ``clk_core`` tree of release 4.0 (run r23)
+.. list-table:: ``clk_core`` tree of release 4.0 (run r24)
    :header-rows: 1
    :widths: 12 18 70
 
@@ -726,22 +726,22 @@ input among their endpoints.
      - Kinds
    * - 1
      - 1
-     - BUFx16f at the root, driving three
+     - BUFx16f at the root, driving four
    * - 2
-     - 3
-     - BUFx12f
+     - 4
+     - 3 BUFx12f and 1 BUFx8
    * - 3
-     - 12
-     - BUFx12f
+     - 13
+     - 11 BUFx12f and 2 BUFx8
    * - 4
-     - 45
-     - 43 BUFx12f and 2 BUFx8
+     - 63
+     - 61 BUFx12f and 2 BUFx8
    * - 5
-     - 292
-     - 275 BUFx12f and all 17 clock gates: seven ICGx8DC, the six macro clock gates among them, six ICGx4 and four
+     - 286
+     - 269 BUFx12f and all 17 clock gates: seven ICGx8DC, the six macro clock gates among them, nine ICGx4 and one
        ICGx5
    * - 6
-     - 7
+     - 13
      - BUFx12f
 
 Each domain has one reset synchronizer, ``tbf_reset_sync``, fed by its own reset pin (``rst_core_n``, ``rst_apb_n``,
@@ -1162,11 +1162,11 @@ macro clock gates took 7,202.4 um2 of standard cells, and with the macros' 3,437
     utilization = (7,202.4 um2 + 3,437.3 um2) / (16,674.8 um2 - 1,761.8 um2)
 
 which the floorplan reported as 71.34% from the unrounded areas. The target is therefore 71% within one point
-(``target_utilization`` 0.71), and the floorplan of run r23 reads 71.39%. The floorplan check, the utilization check
+(``target_utilization`` 0.71), and the floorplan of run r24 reads 71.32%. The floorplan check, the utilization check
 and the outline fault planted in release 4.0's sign-off configuration hold to it, and the fault reads a miss against
 it. The target applies to the scan netlist before placement, as for the earlier releases. The hold buffers and the
 cells that the tree stage and repair add are reported apart, in the placed design's figure, which has no target and
-reads 72.11% (run r23). An outline sized for exactly 71% would be 2,938 sites wide, 13 more than the frozen one.
+reads 72.03% (run r24). An outline sized for exactly 71% would be 2,938 sites wide, 13 more than the frozen one.
 
 
 Power
@@ -1252,14 +1252,14 @@ the figure to budget, and the integration notes give it beside the workload's.
 
    * - Item
      - Release 3.0 (run r18)
-     - Release 3.1 (run r23)
+     - Release 3.1 (run r24)
      - Release 4.0, estimate
-     - Release 4.0 (run r23)
+     - Release 4.0 (run r24)
    * - Total (mW)
      - 75.39
-     - 61.28
+     - 61.80
      - 69.5
-     - 69.49
+     - 69.66
    * - Macros, with 3 mW each (mW)
      - 54.21
      - 40.72
@@ -1267,22 +1267,22 @@ the figure to budget, and the integration notes give it beside the workload's.
      - 44.16
    * - Clock tree (mW)
      - 4.38
-     - 4.00
+     - 4.48
      - 4.9
-     - 5.56
+     - 5.70
    * - Logic (mW)
      - 16.80
-     - 16.55
+     - 16.59
      - 19.9
-     - 19.77
+     - 19.80
    * - Leakage (mW)
      - 0.95
      - 0.93
      - inside the parts
      - 0.96
 
-Release 4.0 reads 69.49 mW, which matches its estimate and is 7.2 mW below its goal. Its logic takes 12.45 mW in
-sequential and 7.32 mW in combinational cells, and, as in the other releases, the leakage lies inside the three parts
+Release 4.0 reads 69.66 mW, 0.2 mW above its estimate and 7.0 mW below its goal. Its logic takes 12.46 mW in
+sequential and 7.34 mW in combinational cells, and, as in the other releases, the leakage lies inside the three parts
 above it.
 
 Each gated macro's own power is read from sign-off's power report and compared with its estimate. The estimate counts
@@ -1297,8 +1297,8 @@ workload, whose slope-table load and gaps between frames leave the gated pins id
    * - Macro
      - Release 3.0 (run r18, mW)
      - Clock pins, estimate (mW)
-     - Release 3.1 (run r23, mW)
-     - Release 4.0 (run r23, mW)
+     - Release 3.1 (run r24, mW)
+     - Release 4.0 (run r24, mW)
    * - ``u_input_buffer.u_ram``
      - 2.83
      - 2.02
@@ -1320,12 +1320,12 @@ workload, whose slope-table load and gaps between frames leave the gated pins id
      - 0.26
      - 0.27
 
-The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.71 mW, 13.50 mW
-against the 9.91 mW of the full-rate estimate, and the six gates themselves take 7 uW. The workload's simulation on
+The three FFT delays take 5.51 mW each in both releases. The macros' own power falls from 33.21 to 19.72 mW, 13.49 mW
+against the 9.91 mW of the full-rate estimate, and the six gates themselves take 27 uW. The workload's simulation on
 the final netlist of run r20 shows why. In its 14,733 cycles the carrier brings 24 frames, so the input buffer's gated
 clock takes 4,608 edges (31%), each reorder macro's write clock 3,072 (21%) and read clock 1,536 (10%), and the slope
 table's 704 (5%). At 2.69 pJ a cycle for each edge, plus the leakage, these give the measured figures. In release 4.0
-the three FFT delays take 6.58 mW each, the six gates 30 uW, and the macros' own power is 23.14 mW.
+the three FFT delays take 6.58 to 6.59 mW each, the six gates 29 uW, and the macros' own power is 23.16 mW.
 
 
 Power grid
@@ -1467,7 +1467,7 @@ stays at 3% with 3 mW a macro, and the flow's analysis reads well below sign-off
 its share.
 
 Release 4.0 keeps release 3.1's grid and macro plan, and all 3,587 stacks are built. Sign-off reads 1.83% on VDD and
-1.24% on VSS (12.8 and 8.66 mV) with 3 mW a macro, both at the 32x46 register file of FFT stage 3 (run r23). A probe
+1.24% on VSS (12.8 and 8.66 mV) with 3 mW a macro, both at the 32x46 register file of FFT stage 3 (run r24). A probe
 (``make drop-probe-4.0``, which ``make signoff`` runs) repeats sign-off's drop check alone on the final layout with
 every macro at 3.6 mW and a limit of 2.1%, and reads 1.94% on VDD and 1.31% on VSS. Should the probe read above 2.1%,
 the grid is strengthened below M9, which leaves the block's supply pins as they are.
@@ -1535,8 +1535,8 @@ twiddle table index and the weight registers), and then an RTL change that keeps
 change for release 4.0 is a patch that releases 1.0 to 3.1 do not take, so that they still rebuild byte for byte.
 Detailed routing starts only when setup is met at SS after the repair at global route. Detailed routing has moved
 setup by -2.2 to +15.1 ps on this block, so a start allowed 5% of the period (41.7 ps) below zero could end as much as
-44 ps short. In run r23 detailed routing started at +19.9 ps with no overflow, no duplicated flop or RTL change for
-timing was needed, and sign-off reads +31.9 ps of setup with 8.25% SLVT.
+44 ps short. In run r24 detailed routing started at +18.6 ps with no overflow, no duplicated flop or RTL change for
+timing was needed, and sign-off reads +34.0 ps of setup with 7.88% SLVT.
 
 Hold uncertainty is 10 ps, and hold must be met at SS and FF. The macros' typical-only views are derated by 10%. The
 rotators, the twiddle multipliers and the broadcast are the first long paths, and their stages are set in the RTL.
