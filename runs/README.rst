@@ -50,6 +50,12 @@ r23   release 4.0 with the APB reset 10           +31.9   0       +8.5      0   
       clean clone, 3.1 and 4.0 PASS
 r23   release 3.1 with the same      10           +47.9   0       +7.3      0        0      49,549     cells 7,451, die 17,249
       mends, record
+r24   release 4.0 with the slope     10           +34.0   0       +9.0      0        0      51,030     cells 7,604, die 17,249
+      answer mend, record; clean
+      clone, 3.1 and 4.0 PASS
+r24   release 3.1 with the same      10           +44.5   0       +11.0     0        0      49,661     cells 7,467, die 17,249
+      mend, record, faults FAIL on
+      a stale folder, then PASS
 ===== ============================== ============ ======= ======= ========= ======== ====== ========== =========================
 
 Synthesis slack is the synthesis tool's own estimate from its layout model. The DRC column is filled from the
@@ -79,6 +85,12 @@ the checks that found each fault, and releases 3.1 and 4.0 laid out anew, with `
 ``r23_routed_3_1.png``, the pictures that ``make release-4.0`` and ``make release-3.1`` drew of their final
 databases, and ``r23_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff`` and of the
 ``--release`` runs of releases 4.0 and 3.1 on its build.
+
+``r24_slope_answer.rst`` records the mend of the SLOPE answer at the edge at which the APB reset asserts, the check
+that found it, and releases 3.1 and 4.0 laid out anew, with ``r24_routed_4_0.png`` and ``r24_routed_3_1.png``, the
+pictures that ``make release-4.0`` and ``make release-3.1`` drew of their final databases, and
+``r24_signoff_excerpt.txt``, the verdict lines of the clean clone's ``make signoff`` and of the ``--release`` runs
+of releases 4.0 and 3.1 on its build.
 
 ``history.rst`` follows each release through the runs that built and judged it, with the notes behind the figures
 of the targets table in the top-level README.

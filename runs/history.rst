@@ -25,14 +25,15 @@ Release Design commit Run    Change and the runs that judged it
 3.0     15528d2       r21    the compact outline: release 1.2's RTL laid out anew at 1.0 ns and 70%
                              utilization, die 17,248.7 um2 against 21,786.5, ports and pin order
                              held to release 1.2 (recorded in r18)
-3.1     ed7e4d2       r23    release 3.0 with the six idle macro clock pins gated by their access
+3.1     8a13027       r24    release 3.0 with the six idle macro clock pins gated by their access
                              enables, on release 3.0's outline, pins and keep-out (layout settings
                              of commit 4cf1887; first as 1309d26, recorded in r20), laid out again
-                             with the APB reset and status mends in r23
-4.0     ed7e4d2       r23    the 1.2 GHz part on the compact outline: release 3.1's RTL laid out anew
+                             with the APB reset and status mends in r23 and with the slope answer
+                             mend in r24
+4.0     8a13027       r24    the 1.2 GHz part on the compact outline: release 3.1's RTL laid out anew
                              at 0.833 ns on release 3.0's outline, pins and pin order (first as
                              ef0d880, judged under ``--release`` in r21), laid out again with the
-                             mends in r23
+                             mends in r23 and r24
 ======= ============= ====== ============================================================================
 
 Sources
@@ -57,9 +58,11 @@ and 3.0 are built from them with ``eco/macro_clock_gates.patch`` taken back, in 
 descriptions (``eco/design_1_2.json`` and the new ``eco/design_2_0.json``) name those files. Releases 1.1 and 1.0
 are derived from them as before.
 
-From commit ed7e4d2 the head holds the mended sources of releases 3.1 and 4.0. ``eco/status_mends.patch`` is taken
-back ahead of the gates patch, so releases 1.2, 2.0 and 3.0, and from them 1.1 and 1.0, keep their RTL and testbench
-file for file, and the descriptions of releases 1.2, 2.0 and 3.0 name the taken-back testbench.
+From commit ed7e4d2 the head holds the mended sources of releases 3.1 and 4.0. ``eco/status_mends.patch`` is taken back
+ahead of the gates patch, so releases 1.2, 2.0 and 3.0, and from them 1.1 and 1.0, keep their RTL and testbench file for
+file, and the descriptions of releases 1.2, 2.0 and 3.0 name the taken-back testbench. From commit 8a13027 the head also
+holds the slope answer mend, and ``eco/status_mends.patch`` is written anew from ``git diff b6f7fd2 HEAD`` whenever the
+head's sources or testbench change, so that taking it back still gives those releases the files of b6f7fd2.
 
 Release 4.0
 -----------
@@ -84,6 +87,13 @@ sender through the core's in-reset flag, with the same settings and no ECO (``ru
 4.0 read +31.9 ps of setup, 16.5 ps of skew with the macro pins and 69.49 mW, and release 3.1 +47.9 ps, 18.6 ps and
 61.28 mW, where its tree now has five levels. Both were recorded, signed off again by ``make signoff`` from a clean
 clone of 7d5bbaa, and passed under ``--release`` on that build.
+
+Run r24 laid both out again from commit 8a13027, whose APB slave no longer answers a waiting SLOPE access at the edge
+at which the synchronized APB reset asserts, with the same settings and no ECO (``runs/r24_slope_answer.rst``).
+Release 4.0 read +34.0 ps of setup, 15.4 ps of skew with the macro pins and 69.66 mW, and release 3.1 +44.5 ps,
+18.3 ps and 61.80 mW, where its tree builder now leaves each macro gate as ICGx8DC driving its pin. Both were
+recorded, signed off again by ``make signoff`` from a clean clone of fac02b6, and passed under ``--release`` on
+that build.
 
 Release 3.1
 -----------
@@ -194,7 +204,7 @@ Release 2.0's figures in the hand-off page's targets table were measured in run 
 the locked limits and the targets of the speed grade, and release 1.2's in r11 (the same layout rebuilt in r13, r16,
 r17 and r19). Mutants, coverage and the sign-off drop at 3.6 mW are from run r17, on the same layouts. Release 3.0's
 were measured in its record run r18 and again, with the same figures, in the clean-clone run r19, against the same
-targets at 1.0 ns. Release 3.1's were measured in run r23, in its record run and again in the clean clone. Its
+targets at 1.0 ns. Release 3.1's were measured in run r24, in its record run and again in the clean clone. Its
 ``clk_core`` skew counts the twelve macro clock pins with the registers, as release 2.0's own check does from r20 on
 (16.8 ps at SS, the figure of its registers alone in r16), and release 3.0's counts its registers alone.
 
@@ -205,7 +215,7 @@ of ``u_config_cdc``, which the snapshot sweep now catches (r17). In control logi
 the ``--release`` run of release 2.0 18 of 20, where the draw's proof of the reset value of ``tag_index`` was not
 decided under load (r17).
 
-Release 4.0's figures were measured in run r23, in its record run and again in the clean clone, against the
+Release 4.0's figures were measured in run r24, in its record run and again in the clean clone, against the
 targets of the 1.2 GHz grade on the compact outline, with its own utilization target of 71%, which run r21 read from
 its first synthesis.
 
@@ -220,6 +230,8 @@ comes to the planned cell count without padding (r01).
 CI and the whole sign-off
 -------------------------
 
+On a clean clone of fac02b6, with an empty ``HOME``, ``.ci/run`` passed all 20 steps in about 16.5 minutes (run
+r24), with the new ``apb_reset`` sweeps in its sign-off subset. ``make signoff`` took 98 minutes in r24.
 On a clean clone of b98487d, with an empty ``HOME``, ``.ci/run`` passed all 20 steps in 15 minutes 48 seconds
 (run r23), with the testbench's new checks in its sign-off subset. ``make signoff`` took 99 minutes in r23 (seven
 layouts, the sign-off of releases 3.1 and 4.0, their own checks and views, and the drop probe).
